@@ -1,0 +1,186 @@
+..
+   ===========================================================================
+   design_review.rst
+   Review findings on the tile plan and their fixes
+   ===========================================================================
+
+===========================
+Kazanlak-PLB design review
+===========================
+
+1 Scope
+=======
+
+The plan of the tile was reviewed before any design work, against the
+requirements alone, by reviewers who had no part in it. They worked concrete
+cases through the plan and reported only faults that they could show. A second
+review of the fixed plan followed. Every fix below is part of the
+specification and the interface specification.
+
+Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
+Nothing that covers a row exists yet, so every entry in the last column is
+planned. The bench runs are those of the specification, section 13.
+
+2 Findings
+==========
+
+The findings are listed below with their severity, the fix and the test or run
+that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pair-list entries held a 3-bit i-slot number into an eight-entry table
+       of i-clusters. After eight chunks with non-empty masks every table entry
+       pointed into the open buffer. That buffer was neither full nor idle, so
+       it never closed and the partition hung.
+     - high
+     - The 32-bit word of each entry holds the i cluster index itself, beside
+       the j index and the flags. The table is removed.
+     - ``swap`` (planned), with more than 256 short chunks to one partition and
+       every word checked.
+   * - R2
+     - A buffer closed on a short idle gap while the other was still in
+       replay (about 1,500 cycles for a full buffer). The filter then waited
+       for that whole replay, losing about 9% of its time against a margin of
+       4%.
+     - high
+     - A buffer closes on idle only when the other buffer has finished its
+       replay. The flush after a disable always closes it.
+     - The ``workload`` figure (planned), with idle gaps at chunk boundaries.
+   * - R3
+     - ``rpl_ready`` was registered in the top and again in the partition. A
+       partition learned of a refusal two edges late and its next beats
+       overwrote the one held at the pins. Atom pairs were lost whenever three
+       or four partitions replayed at once or ``fw_ready`` was low.
+     - high
+     - The replay stream runs on credits, with a FIFO of ``RPL_CREDITS`` beats
+       for each stream at the merger, counted in the top's size.
+     - ``dense`` (planned), with random ``fw_ready`` back-pressure, every word
+       checked and an assertion that no merger FIFO overflows.
+   * - R4
+     - With chunks of up to eight and a queue of eight, a full chunk fitted
+       only a partition with a free i-slot and an empty queue. The stream
+       waited about 70 cycles for one while the other three partitions ran dry
+       (about 96 idle partition-cycles in 160).
+     - medium
+     - Chunks hold at most half the queue depth (``MAX_CHUNK`` = 4). A
+       partition with a free i-slot then has credit for a whole chunk.
+     - The ``workload`` figure with chunk sizes from 1 to 4, and ``mixed``
+       with longer chunks checked word by word (both planned).
+   * - R5
+     - Cutoff writes were accepted as soon as the APB copy of ``enable`` was
+       0, while queued candidates were still being tested. One i-cluster's list
+       was then built with two cutoffs, and a larger new list cutoff made
+       earlier prefilter drops unsafe.
+     - high
+     - The core loads its cutoffs only when its ``enable`` rises.
+       ``STATUS.idle`` comes only from the core's drain report. Cutoff writes
+       need ``enable`` = 0 and ``idle`` = 1 and are refused with
+       ``apb_slverr`` otherwise. A disable closes an open chunk and records
+       the cut.
+     - ``disable`` (planned), with cutoff writes at each point of a drain and
+       disables in mid-chunk, checked against the model.
+   * - R6
+     - With two copies of the configuration, ``rst_n`` alone left the core
+       disabled while the register file read ``enable`` = 1, and
+       ``crd_ready`` stayed low for good. ``presetn`` alone let a cutoff write
+       reach a running core.
+     - high
+     - The register file owns the configuration and resends it whenever the
+       ``clk`` half leaves reset, with ``crd_ready`` low until it lands. The
+       ``clk`` copy of ``presetn`` clears the core's ``enable``. APB writes
+       wait while the ``clk`` half is in reset.
+     - ``resets`` (planned), with each reset alone at 40 ns in each cycle of a
+       configuration transfer and register readback compared with the tile's
+       behaviour.
+   * - R7
+     - End markers passed through the queue but returned no credit. With
+       about half the chunks ending on a dropped candidate, each partition lost
+       its last credit after about 16 chunks and the stream stopped.
+     - high
+     - Every queue entry costs one credit, and ``cand_done`` pulses for each
+       entry that leaves the queue.
+     - ``lastdrop`` (planned), with every chunk's last candidate dropped and an
+       assertion that all credits are back when the tile has drained.
+   * - R8
+     - A missing ``last``, a bare i-load or a candidate after a core reset in
+       mid-chunk had no recovery. i-slots were never freed and the tile hung,
+       or a candidate was tested against i coordinates never loaded and left
+       control outputs unknown.
+     - high
+     - The dispatcher tracks the open chunk, which reset closes. It closes an
+       open chunk with an end marker at the next i-load, drops a candidate
+       with no chunk open, skips empty chunks and records each error in a
+       sticky bit and a counter.
+     - ``errors`` (planned), one case for each error, including a core reset
+       in mid-chunk followed by the rest of the chunk.
+   * - R9
+     - The partition's flops were understated. Its named registers alone came
+       to over 5,000 against 4,400 planned, which put the 74 x 126 um outline
+       at 63 to 66% utilization and left the lower half too small for the
+       queue and the filter.
+     - high
+     - The estimate is raised to about 6,000 flops and 78 x 132 um. The flops
+       are recounted at the first synthesis, the queue depth is set to the
+       smallest that meets the workload figure and the outline is sized from
+       the count.
+     - The first synthesis count and the placed utilization in the run
+       records (planned).
+   * - R10
+     - About 700 ports of each partition are register-to-register hops across
+       its edge, with 11 to 16 ps of hold margin at the fast corner. A
+       partition register 15 ps late against a top register 15 ps early misses
+       hold by up to about 28 ps, in up to 2,800 places.
+     - medium
+     - The partition's budgets have minimum delays of 0 ps, so the master
+       carries the hold buffers for all four contexts. The top's near-pin
+       registers hang on the branch that feeds that partition's clock pin.
+     - Flat timing (planned) with extracted parasitics, hold at the fast
+       corner in both modes, with the partition in all four contexts.
+   * - R11
+     - The pipeline table allowed an optional extra spine stage for the north
+       pair, which made the farthest candidate latency 7 against a limit of 6.
+     - medium
+     - The option is removed, because the 150 um hop fits in edge 3 with about
+       500 ps to spare. The counting of the latency is defined, and it is 5
+       for every partition.
+     - The ``latency`` assertion (planned) in the RTL, active in every bench
+       run.
+   * - S1
+     - After ``presetn`` alone the core drains the old work. When the drain
+       cannot finish (``fw_ready`` held low), an enable written meanwhile would
+       load the reset cutoffs from the register file and test the old queued
+       work against them.
+     - high
+     - A new enable that arrives during an unfinished drain is held pending,
+       with ``crd_ready`` low and the old cutoffs kept, until the drain has
+       finished. The cutoffs are loaded then.
+     - ``resets`` (planned), with ``presetn`` alone while ``fw_ready`` is low
+       and an enable written during the drain, and ``disable`` (planned) for
+       the same case without a reset.
+   * - S2
+     - The tile's static IR-drop check, with its 2% share, loaded the grid
+       only with the top's own cells. A grid that fails under the current of
+       four partitions would have passed.
+     - medium
+     - Each partition instance counts as a load on the tile grid with the
+       power of the partition's own sign-off run, SRAMs included, which is the
+       sign-off default for a hardened block. The specification, section 8,
+       states this.
+     - The static IR-drop check of the tile's sign-off (planned).
+   * - S3
+     - The rounded-up box maximum of a cluster above 65,280 is 256, which
+       overflows 8 bits and wraps to 0. The prefilter then sees a wrong box
+       and can drop candidates that the exact filter would pass.
+     - high
+     - The maximum saturates at 255. This is conservative, because no
+       rounded-down minimum exceeds 255.
+     - ``boundary`` (planned), with coordinates and box bounds at the top step.
