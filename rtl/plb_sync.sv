@@ -1,0 +1,28 @@
+// ============================================================================
+// plb_sync.sv
+// Two-flop synchronizer for one control bit
+// ============================================================================
+
+module plb_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= data_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule
