@@ -1,0 +1,28 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off of the mask builder tile
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD_DIR    ?= build
+PYTHON       ?= python3
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+# ============================================================================
+# Entry points
+# ============================================================================
+
+.PHONY: help test ci signoff views
+
+help:
+	@echo "make test      checks of every landing (the CI run)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make views     hand-off views of the partition and the tile"
+	@echo "make cases     regenerate the bench's cases from the reference model"
+
+test: ci

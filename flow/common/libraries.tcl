@@ -1,0 +1,62 @@
+# ============================================================================
+# libraries.tcl
+# Kit views and stage database procedures
+# ============================================================================
+
+# Views
+# The settings of the level name the kit, the threshold flavours and the
+# macros; everything is read from the installed platform at run time.
+proc read_libraries {} {
+    set lef_dir $::PLATFORM_DIR/lef
+    set lib_dir $::PLATFORM_DIR/lib/NLDM
+
+    read_lef $lef_dir/$::TECH_LEF
+    foreach flavour $::VT_FLAVOURS {
+        read_lef $lef_dir/[format $::CELL_LEF_PATTERN $flavour]
+    }
+    foreach macro $::MACRO_MASTERS {
+        read_lef $lef_dir/$macro.lef
+    }
+
+    foreach flavour $::VT_FLAVOURS {
+        foreach family $::LIBERTY_FAMILIES {
+            set pattern asap7sc7p5t_${family}_${flavour}VT_${::LIBERTY_CORNER}_nldm_*
+            foreach file [glob -directory $lib_dir $pattern] {
+                read_liberty $file
+            }
+        }
+    }
+    foreach macro $::MACRO_MASTERS {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# Stage databases
+proc open_stage {stage} {
+    read_libraries
+    read_db $::env(LAYOUT_BUILD)/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::env(LAYOUT_BUILD)/$stage.odb
+    write_def $::env(LAYOUT_BUILD)/$stage.def
+}
+
+# Timing set-up for placed stages
+proc read_timing_setup {} {
+    read_sdc $::env(LAYOUT_SDC)
+    source $::PLATFORM_DIR/setRC.tcl
+    set_dont_use $::DONT_USE
+    set_routing_layers -signal $::ROUTING_LAYER_MIN-$::ROUTING_LAYER_MAX \
+        -clock $::CLOCK_LAYER_MIN-$::ROUTING_LAYER_MAX
+}
+
+# Micron figures from database units
+proc to_microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# JSON string of a design name, whose escapes must survive
+proc json_text {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
