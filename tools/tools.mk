@@ -42,8 +42,8 @@ PART_LIB      ?=
 # =============================================================================
 
 PNR           = laypnr
-PNR_LOG       = $(basename $@).log
-PNR_RUN       = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(PNR_LOG)
+# Each rule keeps the log from standard output.
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # =============================================================================
 # Simulation
