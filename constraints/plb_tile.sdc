@@ -1,0 +1,202 @@
+# ============================================================================
+# plb_tile.sdc
+# Tile timing constraints for functional and shift modes
+# ============================================================================
+
+# Mode
+# Sign-off sets SIGNOFF_MODE to func or shift. Without it (synthesis and layout)
+# the functional clocks are used and scan_en is left free, so that shift paths
+# also get hold repair.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Core clock
+set core_period 937.0
+if {$mode eq "shift"} {
+    set core_period 10000.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# APB clock
+set apb_period 10000.0
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Scan controls
+# ============================================================================
+
+if {$mode eq "func"} {
+    # Functional mode holds the scan multiplexers and clock gate test enables off
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode keeps the reset synchronizers in the reset path
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode selects the scan inputs of every flop and opens every clock gate
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode bypasses the reset synchronizers, so the resets come from the pins
+    set_case_analysis 1 [get_ports scan_mode]
+} else {
+    # Synthesis and layout keep the reset synchronizers and both scan_en paths
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ============================================================================
+# Electrical limits
+# ============================================================================
+
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# Port drivers and loads
+# A timing view session sets SDC_TIMING_VIEW to 1. It leaves out the drivers,
+# because the driver of a clock port would be counted into every arc of
+# the view.
+set timing_view 0
+if {[info exists ::env(SDC_TIMING_VIEW)]} {
+    set timing_view $::env(SDC_TIMING_VIEW)
+}
+if {!$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+# Cells and nets
+# The level above derates a timing view's arcs by 5% again, so a view
+# carries no derate of its own but the SRAMs' excess over 5%.
+set sram_early 0.90
+set sram_late 1.10
+if {$timing_view} {
+    set sram_early [expr {0.90 / 0.95}]
+    set sram_late [expr {1.10 / 1.05}]
+} else {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+}
+
+# SRAM timing views
+# The SRAMs sit inside the partitions and are instances here only in flat
+# timing. They have a typical view only, so they carry 10% at every corner.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+if {[llength $sram_cells]} {
+    set_timing_derate -early $sram_early -cell_delay $sram_cells
+    set_timing_derate -late $sram_late -cell_delay $sram_cells
+}
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Core clock ports
+# ============================================================================
+
+set core_outside [at_mean_arrival clk]
+
+# Coordinate stream
+set_input_delay {*}$core_outside -max 470 [get_ports {crd_valid crd_data*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {crd_valid crd_data*}]
+set_output_delay {*}$core_outside -max 420 [get_ports crd_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports crd_ready]
+
+# Force work
+set_input_delay {*}$core_outside -max 470 [get_ports fw_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports fw_ready]
+set_output_delay {*}$core_outside -max 420 [get_ports {fw_valid fw_data* fw_lanes*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {fw_valid fw_data* fw_lanes*}]
+
+# ============================================================================
+# APB clock ports
+# ============================================================================
+
+set apb_outside [at_mean_arrival pclk]
+
+set apb_inputs [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# ============================================================================
+# Test ports
+# ============================================================================
+
+# Scan ports carry data only in shift mode. Elsewhere the chains stay timed
+# with 40% of their clock's period outside, as the partition ports.
+set core_scan_budget [expr {0.4 * $core_period}]
+set apb_scan_budget [expr {0.4 * $apb_period}]
+if {$mode eq "shift"} {
+    set core_scan_budget 2000
+    set apb_scan_budget 2000
+}
+
+# Core clock chains and controls
+set core_scan_inputs [get_ports {
+    scan_en scan_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set core_scan_outputs [get_ports {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}]
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# APB clock chain
+set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+# rst_n is asynchronous to both clocks and reaches only reset synchronizers
+# (in shift mode it bypasses them). Bound its wires to one core period and
+# drop hold, which has no reference clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# rst_n has no clock, so hold against it is meaningless
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn is asynchronous to both clocks and reaches only reset synchronizers
+# (in shift mode it bypasses them). Bound its wires to one core period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports presetn]
+# presetn has no clock, so hold against it is meaningless
+set_false_path -hold -from [get_ports presetn]
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# Configuration crosses to clk by a toggle handshake with held data, and
+# status returns by a snapshot handshake. Bound every crossing to one core
+# period, so held data settles before the synchronized toggle selects it.
+set_max_delay -ignore_clock_latency 937 -from [get_clocks pclk] -to [get_clocks clk]
+# The clocks are asynchronous, so hold between them is meaningless
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Status and snapshot data cross back to pclk under the same bound
+set_max_delay -ignore_clock_latency 937 -from [get_clocks clk] -to [get_clocks pclk]
+# The clocks are asynchronous, so hold between them is meaningless
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
