@@ -1,0 +1,166 @@
+# ============================================================================
+# settings.tcl
+# Tile layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Design and views
+# ============================================================================
+
+set DESIGN                plb_tile
+set PLATFORM_DIR          $::env(FLOW_HOME)/platforms/asap7
+set TECH_LEF              asap7_tech_1x_201209.lef
+set CELL_LEF_PATTERN      asap7sc7p5t_28_%s_1x_220121a.lef
+set VT_FLAVOURS           {R L SL}
+set LIBERTY_CORNER        SS
+set LIBERTY_FAMILIES      {AO INVBUF OA SEQ SIMPLE}
+set MACRO_MASTERS         {}
+set DONT_USE              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set PARTITION_MASTER      plb_part
+
+# ============================================================================
+# 1 Floorplan
+# ============================================================================
+
+# Partitions: instance, row, side
+# The west copies are R0 and the east copies MY, so every partition faces
+# the spine with its pin edge.
+set PARTITION_PLACES      {{u_part0 south west} {u_part1 south east} {u_part2 north west} {u_part3 north east}}
+set WEST_ORIENTATION      R0
+set EAST_ORIENTATION      MY
+
+# Outline
+# The height follows from the partitions and the channel, the width from the
+# largest height over width that the specification allows, so the spine is
+# as narrow as the near-square rule lets it be.
+set ASPECT_MIN            1.0
+set ASPECT_MAX            1.2
+set CHANNEL_TARGET        8.0
+set CHANNEL_LIMIT         10.0
+set DIE_WIDTH_STEP        0.432
+set SITE                  asap7sc7p5t
+
+# The partition pins lie on M4 and M6 tracks, so a north partition moves in
+# steps of both pitches (0.048 and 0.064 um) to keep its pins on the tile's
+# tracks.
+set PARTITION_Y_STEP      0.192
+
+# Rows and taps
+# Rows stay one row clear of the partitions above and below, whose M1
+# obstruction the rails would otherwise touch.
+set PARTITION_HALO_X      0.216
+set PARTITION_HALO_Y      0.27
+set TAP_MASTER            TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE          30
+
+# ============================================================================
+# 2 Pins
+# ============================================================================
+
+# South and north edges in the spine, from west to east; the centre group
+# sits in the middle of the spine
+set PIN_SOUTH_GROUPS      {{crd_valid crd_ready crd_data}}
+set PIN_SOUTH_CENTRE      {clk rst_n}
+set PIN_NORTH_GROUPS      {{fw_valid fw_ready fw_lanes fw_data}}
+set PIN_NORTH_CENTRE      {}
+
+# West edge in the channel between the west partitions, from south to north
+set PIN_WEST_GROUPS       {{pclk presetn} {apb_sel apb_enable apb_write apb_addr apb_wdata apb_ready apb_slverr apb_rdata} {scan_en scan_mode scan_in scan_out}}
+
+set PIN_VERTICAL_LAYERS   {M5 M7}
+set PIN_HORIZONTAL_LAYERS {M4 M6}
+set PIN_SPINE_MARGIN      1.0
+set PIN_CHANNEL_MARGIN    0.5
+
+# ============================================================================
+# 3 Power grid
+# ============================================================================
+
+set POWER_NET             VDD
+set GROUND_NET            VSS
+
+# Spine rails and straps, as in the partition
+set PDN_RAIL_LAYER        M1
+set PDN_RAIL_WIDTH        0.018
+set PDN_M5_WIDTH          0.120
+set PDN_M5_SPACING        0.072
+set PDN_M5_PITCH          5.400
+set PDN_M5_OFFSET         0.300
+set PDN_M6_WIDTH          0.288
+set PDN_M6_SPACING        0.096
+set PDN_M6_PITCH          5.400
+set PDN_M6_OFFSET         0.513
+
+# M7 over the whole tile, landing on the partitions' M6 supply pins
+set PDN_M7_WIDTH          0.544
+set PDN_M7_SPACING        4.856
+set PDN_M7_PITCH          10.800
+set PDN_M7_OFFSET         2.000
+
+# M8 and M9 mesh
+# The M9 columns lie under the chip's bumps, which are 40 um apart and
+# alternate between the nets starting with VDD at x = 20 um. M8 carries no
+# signals, so its straps are dense to spread the bump current across the
+# tile: at a 40 um pitch the drop estimate was about twice as high.
+set PDN_M8_WIDTH          1.600
+set PDN_M8_SPACING        3.400
+set PDN_M8_PITCH          10.000
+set PDN_M8_OFFSET         1.700
+set PDN_M9_WIDTH          1.600
+set PDN_M9_SPACING        38.400
+set PDN_M9_PITCH          80.000
+set PDN_M9_OFFSET         19.200
+
+# Via cut pitches
+# The kit's stock vias above M6 break its spacing rules: M6 to M7 cuts need
+# 78 nm and M8 to M9 cuts 114 nm.
+set PDN_M6_M7_CUT_PITCH   0.078
+set PDN_M8_M9_CUT_PITCH   0.114
+
+# ============================================================================
+# 4 Spine placement
+# ============================================================================
+
+# Regions by data flow: name, west and east edge as fractions of the spine
+# width, low and high edge as fractions of the tile height, register
+# patterns. A register joins the first region that names it, so the
+# registers that belong away from their module's region come first: the
+# north candidate bank at the north partitions' candidate pins, and the
+# south partitions' replay pin registers at their replay pins.
+set SPINE_REGIONS {
+    {north_bank  0.00 1.00 0.50 0.62 {u_dispatch.north_*}}
+    {replay_west 0.00 0.50 0.27 0.41 {u_merger.g_stream?0?.pin_beat_q*}}
+    {replay_east 0.50 1.00 0.27 0.41 {u_merger.g_stream?1?.pin_beat_q*}}
+    {apb         0.00 0.50 0.41 0.50 {u_apb_regs.* u_cfg_cdc.* u_stat_cdc.* u_core_ctrl.* u_*reset*sync.*}}
+    {south       0.00 1.00 0.00 0.22 {u_ingress.* u_prefilter.* u_dispatch.*}}
+    {north       0.00 1.00 0.72 1.00 {u_merger.*}}
+}
+
+# The regions guide a first placement and are then removed, because the
+# buffers that later steps add join no region and would be kept out of
+# every region's area.
+set SPINE_GUIDE_DENSITY   0.60
+
+# ============================================================================
+# 5 Global placement and 6 detailed placement
+# ============================================================================
+
+set PLACE_DENSITY         0.60
+set ROUTING_LAYER_MIN     M2
+set ROUTING_LAYER_MAX     M7
+set CLOCK_LAYER_MIN       M4
+
+# Drop estimate
+# Feeds on the M9 straps under bumps every 40 um in height, three points
+# along the strap under each 16 um pad. Each partition counts with its
+# SRAMs' 8.2 mW and an allowance for its logic until its own power is known.
+set BUMP_PITCH_Y          40.0
+set BUMP_OFFSET_Y         20.0
+set BUMP_FEEDS            {-6.0 0.0 6.0}
+set PARTITION_POWER       0.020
+set SUPPLY_VOLTAGE        0.63
+
+# M8 and M9 have no resistance in the platform; drop analysis takes the
+# extraction rules' values.
+set M8_RESISTANCE         8.4e-3
+set M9_RESISTANCE         8.9e-3

@@ -1,0 +1,95 @@
+# ============================================================================
+# views.tcl
+# Abstract and timing view of the partition layout
+# ============================================================================
+
+source flow/part/settings.tcl
+source flow/common/libraries.tcl
+source flow/views/settings.tcl
+
+# One corner a session
+# With two corners loaded, the fast view takes the slow clock-to-output and
+# hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set LIBERTY_CORNER [dict get $VIEW_LIBERTY_CORNERS $corner]
+read_libraries
+read_db $::env(VIEW_SOURCE)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set wrong {}
+foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set allowed [expr {$supply ? [list $VIEW_SUPPLY_LAYER] : $VIEW_SIGNAL_LAYERS}]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend wrong "[$bterm getName] (no pin)"
+    }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $allowed} {
+                lappend wrong "[$bterm getName] ($layer)"
+            }
+        }
+    }
+}
+foreach net $VIEW_SUPPLY_NETS {
+    if {[$block findBTerm $net] eq "NULL"} {
+        lappend wrong "$net (no supply pin)"
+    }
+}
+if {[llength $wrong]} {
+    error "pins off their layers: [lrange $wrong 0 9]"
+}
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+# The make rule sets the constraints' switch that leaves out the port
+# drivers; a driver still present would enter every arc of the view.
+read_sdc $::env(VIEW_SDC)
+set written $::env(VIEW_BUILD)/plb_part_$corner.sdc
+write_sdc $written
+if {![catch {exec grep -c set_driving_cell $written}]} {
+    error "the view constraints still set port drivers"
+}
+source $PLATFORM_DIR/setRC.tcl
+
+# Routed nets are extracted, placed ones estimated
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_timing_model -library_name ${DESIGN}_$corner -cell_name $DESIGN $::env(VIEW_LIBERTY)
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef {*}$VIEW_ABSTRACT_OPTIONS $::env(VIEW_LEF)
+}
+
+set report [open $::env(VIEW_BUILD)/plb_part_$corner.rpt w]
+puts $report "source    $::env(VIEW_SOURCE)"
+puts $report "liberty   $LIBERTY_CORNER"
+puts $report "wires     [expr {$routed ? {extracted} : {estimated from placement}}]"
+close $report
+report_worst_slack -max >> $::env(VIEW_BUILD)/plb_part_$corner.rpt
+report_worst_slack -min >> $::env(VIEW_BUILD)/plb_part_$corner.rpt

@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_tile_floorplan.py
+# Placed tile against its floorplan targets
+# ============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow", "common"))
+from tcl_settings import Settings  # noqa: E402
+
+EPSILON = 1e-3
+BIT = re.compile(r"^(.*)\[(\d+)\]$")
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+REPEATERS = ("BUF", "INV", "HB", "TAPCELL")
+
+# DEF orientations of the placement orientations
+DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+MIRRORED_IN_X = ("FN", "S")
+
+# ============================================================================
+# LEF and DEF reading
+# ============================================================================
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.signal_x = []
+
+
+def read_lef(path, masters):
+    master = None
+    pin = None
+    signal = True
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = Master(words[1])
+                masters[master.name] = master
+            elif master is None:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                master.width = float(words[1])
+                master.height = float(words[3])
+            elif words[0] == "PIN":
+                pin = words[1]
+                signal = True
+            elif pin is not None and words[0] == "USE":
+                signal = words[1] == "SIGNAL"
+            elif pin is not None and words[0] == "RECT" and signal:
+                master.signal_x.append((float(words[1]) + float(words[3])) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                master = None
+
+
+def statements(lines):
+    tokens = []
+    for line in lines:
+        for token in line.split():
+            if token == ";":
+                yield tokens
+                tokens = []
+            else:
+                tokens.append(token)
+
+
+class Design:
+    def __init__(self, path):
+        self.scale = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.routed_layers = {}
+        sections = {}
+        current = None
+        header = []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS",
+                                "NONDEFAULTRULES", "GROUPS", "REGIONS", "SCANCHAINS", "FILLS"):
+                    current = words[0]
+                    sections[current] = []
+                elif words[0] == "END" and len(words) > 1 and words[1] == current:
+                    current = None
+                elif current:
+                    sections[current].append(line)
+                else:
+                    header.append(line)
+
+        for tokens in statements(header):
+            if tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.scale = float(tokens[3])
+            elif tokens and tokens[0] == "DIEAREA":
+                values = [float(t) / self.scale for t in tokens if re.match(r"^-?\d+$", t)]
+                self.die = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+
+        for tokens in statements(sections.get("COMPONENTS", [])):
+            if not tokens or tokens[0] != "-":
+                continue
+            record = {"master": tokens[2], "status": None, "x": None, "y": None, "orient": None}
+            for index, token in enumerate(tokens):
+                if token in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    record["status"] = token
+                    record["x"] = float(tokens[index + 2]) / self.scale
+                    record["y"] = float(tokens[index + 3]) / self.scale
+                    record["orient"] = tokens[index + 5]
+            self.components[tokens[1]] = record
+
+        for tokens in statements(sections.get("PINS", [])):
+            if not tokens or tokens[0] != "-":
+                continue
+            record = {"layer": None, "x": None, "y": None, "use": "SIGNAL"}
+            for index, token in enumerate(tokens):
+                if token == "LAYER" and record["layer"] is None:
+                    record["layer"] = tokens[index + 1]
+                elif token in ("PLACED", "FIXED", "COVER"):
+                    record["x"] = float(tokens[index + 2]) / self.scale
+                    record["y"] = float(tokens[index + 3]) / self.scale
+                elif token == "USE":
+                    record["use"] = tokens[index + 1]
+            self.pins[unescape(tokens[1])] = record
+
+        # Layers of the signal wiring, once the tile is routed
+        for tokens in statements(sections.get("NETS", [])):
+            for index, token in enumerate(tokens):
+                if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(tokens):
+                    layer = tokens[index + 1]
+                    self.routed_layers[layer] = self.routed_layers.get(layer, 0) + 1
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def judge(self, name, good, detail):
+        print("%s %-16s %s" % ("PASS" if good else "FAIL", name, detail))
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def box_of(record, master):
+    width, height = master.width, master.height
+    if record["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (record["x"], record["y"], record["x"] + width, record["y"] + height)
+
+
+def overlaps(first, second):
+    return (first[0] < second[2] - EPSILON and second[0] < first[2] - EPSILON
+            and first[1] < second[3] - EPSILON and second[1] < first[3] - EPSILON)
+
+
+def check_outline(checker, settings, design):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    aspect = height / width
+    low, high = settings.number("ASPECT_MIN"), settings.number("ASPECT_MAX")
+    checker.judge("aspect", low <= aspect <= high,
+                  "%.3f x %.3f um, height over width %.3f, range %.1f to %.1f" % (width, height, aspect, low, high))
+
+
+def check_partitions(checker, settings, design, masters):
+    """Partitions: count, places, orientations, pin edges and channels."""
+    master_name = settings.text("PARTITION_MASTER")
+    master = masters.get(master_name)
+    if master is None:
+        checker.judge("partition view", False, "no %s in the partition LEF" % master_name)
+        return {}
+
+    found = sorted(n for n, r in design.components.items() if r["master"] == master_name)
+    places = settings.groups("PARTITION_PLACES")
+    wanted = sorted(place[0] for place in places)
+    checker.judge("partition count", found == wanted, "%s in the layout, %s in the settings"
+                  % (" ".join(found), " ".join(wanted)))
+
+    boxes = {}
+    centre_x = (design.die[0] + design.die[2]) / 2
+    centre_y = (design.die[1] + design.die[3]) / 2
+    middle = sorted(master.signal_x)[len(master.signal_x) // 2]
+    drawn = "west" if middle < master.width / 2 else "east"
+    for name, row, side in places:
+        record = design.components.get(name)
+        if record is None or record["x"] is None:
+            checker.judge("partition place", False, "%s is not placed" % name)
+            continue
+        box = box_of(record, master)
+        boxes[name] = (row, side, box)
+        checker.judge("partition fixed", record["status"] in ("FIXED", "FIRM"), "%s is %s" % (name, record["status"]))
+
+        setting = "WEST_ORIENTATION" if side == "west" else "EAST_ORIENTATION"
+        orient = DEF_ORIENT[settings.text(setting)]
+        checker.judge("partition orient", record["orient"] == orient,
+                      "%s is %s, %s side wants %s" % (name, record["orient"], side, orient))
+
+        quadrant = ("west" if (box[0] + box[2]) / 2 < centre_x else "east",
+                    "south" if (box[1] + box[3]) / 2 < centre_y else "north")
+        checker.judge("partition place", quadrant == (side, row), "%s lies %s-%s, settings say %s-%s"
+                      % (name, quadrant[1], quadrant[0], row, side))
+
+        facing = drawn
+        if record["orient"] in MIRRORED_IN_X:
+            facing = "west" if drawn == "east" else "east"
+        spine_side = "east" if side == "west" else "west"
+        checker.judge("partition pins", facing == spine_side,
+                      "%s pins face %s, the spine lies %s" % (name, facing, spine_side))
+
+    names = list(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a][2], boxes[b][2])]
+    checker.judge("partition overlap", not clashes, "%d overlapping pairs" % len(clashes))
+
+    limit = settings.number("CHANNEL_LIMIT")
+    for side in ("west", "east"):
+        south = [b for r, s, b in boxes.values() if r == "south" and s == side]
+        north = [b for r, s, b in boxes.values() if r == "north" and s == side]
+        if len(south) != 1 or len(north) != 1:
+            checker.judge("channel", False, "%s side has no stacked pair" % side)
+            continue
+        channel = north[0][1] - south[0][3]
+        checker.judge("channel", 0 < channel <= limit + EPSILON,
+                      "%s channel %.3f um, at most %.1f" % (side, channel, limit))
+    return boxes
+
+
+def spine_and_channel(design, boxes):
+    spine = [design.die[0], design.die[2]]
+    channel = [design.die[1], design.die[3]]
+    for row, side, box in boxes.values():
+        if side == "west":
+            spine[0] = max(spine[0], box[2])
+            if row == "south":
+                channel[0] = box[3]
+            else:
+                channel[1] = box[1]
+        else:
+            spine[1] = min(spine[1], box[0])
+    return spine, channel
+
+
+def check_pins(checker, settings, design, boxes):
+    spine, channel = spine_and_channel(design, boxes)
+    signals = {n: p for n, p in design.pins.items() if p["use"] not in ("POWER", "GROUND")}
+
+    def members(keys):
+        patterns = []
+        for key in keys:
+            if key.endswith("_CENTRE"):
+                patterns.extend(settings.words(key))
+            else:
+                patterns.extend(pattern for group in settings.groups(key) for pattern in group)
+        return [n for n in signals if any(fnmatch.fnmatchcase(BIT.sub(r"\1", n), p) for p in patterns)]
+
+    sides = {
+        "south": (members(["PIN_SOUTH_GROUPS", "PIN_SOUTH_CENTRE"]),
+                  lambda p: abs(p["y"] - design.die[1]) <= 0.5 and spine[0] <= p["x"] <= spine[1],
+                  "south edge in the spine", settings.words("PIN_VERTICAL_LAYERS")),
+        "north": (members(["PIN_NORTH_GROUPS", "PIN_NORTH_CENTRE"]),
+                  lambda p: abs(p["y"] - design.die[3]) <= 0.5 and spine[0] <= p["x"] <= spine[1],
+                  "north edge in the spine", settings.words("PIN_VERTICAL_LAYERS")),
+        "west": (members(["PIN_WEST_GROUPS"]),
+                 lambda p: abs(p["x"] - design.die[0]) <= 0.5 and channel[0] <= p["y"] <= channel[1],
+                 "west edge in the west channel", settings.words("PIN_HORIZONTAL_LAYERS")),
+    }
+    covered = set()
+    for side, (names, placed_well, where, layers) in sides.items():
+        covered.update(names)
+        wrong = [n for n in names if signals[n]["x"] is None or not placed_well(signals[n])]
+        checker.judge("pin side", names and not wrong, "%d %s pins, %d off the %s %s"
+                      % (len(names), side, len(wrong), where, " ".join(sorted(wrong)[:4])))
+        off_layer = [n for n in names if signals[n]["layer"] not in layers]
+        checker.judge("pin layer", not off_layer, "%d %s pins off %s" % (len(off_layer), side, " ".join(layers)))
+    for name, pins in (("clock pin", ["clk"]), ("reset pin", ["rst_n"])):
+        wrong = [n for n in pins if n not in signals or abs(signals[n]["y"] - design.die[1]) > 0.5]
+        checker.judge(name, not wrong, "%s at the south edge" % " ".join(pins))
+    stray = sorted(set(signals) - covered)
+    checker.judge("pin groups", not stray, "%d pins in no group %s" % (len(stray), " ".join(stray[:4])))
+
+
+def check_layers(checker, settings, design, limits):
+    top = limits.get("routing", {}).get("top_layer")
+    setting = settings.text("ROUTING_LAYER_MAX")
+    checker.judge("top layer", setting == top, "flow routes signals to %s, limit %s" % (setting, top))
+    if top not in LAYERS:
+        checker.judge("pin top layer", False, "no top layer in the limits")
+        return
+    above = [n for n, p in design.pins.items() if p["use"] not in ("POWER", "GROUND")
+             and p["layer"] in LAYERS and LAYERS.index(p["layer"]) > LAYERS.index(top)]
+    checker.judge("pin top layer", not above, "%d signal pins above %s" % (len(above), top))
+    wires = sum(count for layer, count in design.routed_layers.items()
+                if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(top))
+    checker.judge("wire top layer", wires == 0, "%d signal wire pieces above %s" % (wires, top))
+
+
+def check_cells(checker, settings, design, masters, boxes):
+    """No cell on a partition or its halo, and only repeaters in the channels."""
+    halo_x = settings.number("PARTITION_HALO_X")
+    halo_y = settings.number("PARTITION_HALO_Y")
+    keepouts = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for r, s, b in boxes.values()]
+    spine, _ = spine_and_channel(design, boxes)
+    channels = []
+    for side in ("west", "east"):
+        south = [b for r, s, b in boxes.values() if r == "south" and s == side]
+        north = [b for r, s, b in boxes.values() if r == "north" and s == side]
+        if south and north:
+            channels.append((south[0][0], south[0][3], south[0][2], north[0][1]))
+
+    on_partition = []
+    in_channel = []
+    unplaced = []
+    for name, record in design.components.items():
+        master = masters.get(record["master"])
+        if record["master"] == settings.text("PARTITION_MASTER"):
+            continue
+        if master is None or record["x"] is None:
+            unplaced.append(name)
+            continue
+        box = box_of(record, master)
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            on_partition.append(unescape(name))
+        if any(overlaps(box, channel) for channel in channels) and not record["master"].startswith(REPEATERS):
+            in_channel.append(unescape(name))
+    checker.judge("cells placed", not unplaced, "%d cells unplaced or of no known master" % len(unplaced))
+    checker.judge("partition keep-out", not on_partition, "%d cells on a partition or its halo %s"
+                  % (len(on_partition), " ".join(on_partition[:4])))
+    checker.judge("channel cells", not in_channel, "%d cells other than repeaters in the channels %s"
+                  % (len(in_channel), " ".join(in_channel[:4])))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Placed tile against its floorplan targets")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--partition-lef", required=True)
+    arguments = parser.parse_args()
+
+    settings = Settings(arguments.settings)
+    with open(arguments.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    masters = {}
+    lef_dir = os.path.join(settings.text("PLATFORM_DIR"), "lef")
+    for flavour in settings.words("VT_FLAVOURS"):
+        read_lef(os.path.join(lef_dir, settings.text("CELL_LEF_PATTERN") % flavour), masters)
+    read_lef(arguments.partition_lef, masters)
+    design = Design(arguments.def_path)
+
+    checker = Checker()
+    check_outline(checker, settings, design)
+    boxes = check_partitions(checker, settings, design, masters)
+    check_pins(checker, settings, design, boxes)
+    check_layers(checker, settings, design, limits)
+    check_cells(checker, settings, design, masters, boxes)
+    print("%d passed, %d failed" % (checker.passed, checker.failed))
+    return 1 if checker.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
