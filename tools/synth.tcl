@@ -107,6 +107,13 @@ foreach module $setting(blackbox) {
 }
 read_rtl {*}$read_options {*}$sources
 
+# The reset bypass multiplexer is built alone: merged into the logic around
+# it, it gained a consensus term that carries the raw reset past the
+# synchronizer in functional mode.
+if {$top eq "plb_tile"} {
+  set_keep_hierarchy -ports plb_reset_sync
+}
+
 # -----------------------------------------------------------------------------
 # Design rules
 # -----------------------------------------------------------------------------
@@ -121,6 +128,11 @@ set_thread_count $setting(threads)
 # Constraints
 # -----------------------------------------------------------------------------
 read_sdc -read_dir $setting(sdc_dir) $setting(sdc)
+
+# The layout estimate leaves the constraints' 5% derate out unless told,
+# and the deepest arithmetic then ends about 45 ps short at 937 ps.
+set_layout_estimate -figures {derate 0.05}
+
 
 # A clock gate whose enable is tied on would be removed as a buffer.
 set clock_gates {}
