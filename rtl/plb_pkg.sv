@@ -6,7 +6,7 @@
 package plb_pkg;
 
   // Partition sizes
-  localparam int FILTER_LANES     = 4;
+  localparam int FILTER_LANES     = 6;
   localparam int CAND_QUEUE_DEPTH = 8;
   localparam int MAX_CHUNK        = CAND_QUEUE_DEPTH / 2;
   localparam int RPL_CREDITS      = 4;
