@@ -17,6 +17,7 @@ VIEWS_SDC     ?= constraints/plb_part.sdc
 VIEWS_LEF     := $(VIEWS_BUILD)/plb_part.lef
 VIEWS_SLOW    := $(VIEWS_BUILD)/plb_part_ss.lib
 VIEWS_FAST    := $(VIEWS_BUILD)/plb_part_ff.lib
+VIEWS_TYPICAL := $(VIEWS_BUILD)/plb_part_tt.lib
 
 # The constraints leave out the port drivers for a view session
 VIEWS_ENV     := FLOW_HOME=$(FLOW_HOME) SDC_PORT_DRIVERS=0 SDC_TIMING_VIEW=1 VIEW_SOURCE=$(VIEWS_SOURCE) \
@@ -41,10 +42,12 @@ $(2) &: $(call views_sig,$(VIEWS_INPUTS))
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(VIEWS_BUILD)/logs/runtimes.txt
 endef
 
-# Slow corner with the abstract, then the fast corner
+# Slow corner with the abstract, then the typical and fast corners
 $(eval $(call views_corner,ss,$(VIEWS_LEF) $(VIEWS_SLOW),VIEW_LIBERTY=$(VIEWS_SLOW) VIEW_LEF=$(VIEWS_LEF)))
 $(eval $(call views_corner,ff,$(VIEWS_FAST),VIEW_LIBERTY=$(VIEWS_FAST)))
+$(eval $(call views_corner,tt,$(VIEWS_TYPICAL),VIEW_LIBERTY=$(VIEWS_TYPICAL)))
 $(VIEWS_FAST): | $(VIEWS_SLOW)
+$(VIEWS_TYPICAL): | $(VIEWS_FAST)
 
 # ============================================================================
 # Tile stages
@@ -98,7 +101,7 @@ $(TILE_BUILD)/placed.png: $(call tile_sig,$(TILE_BUILD)/6_detail.def $(TILE_FLOW
 .PHONY: views tile-floorplan tile-pins tile-power tile-spine tile-global tile-detail tile-picture tile-check \
         views-clean tile-clean
 
-views: $(VIEWS_LEF) $(VIEWS_SLOW) $(VIEWS_FAST)
+views: $(VIEWS_LEF) $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_TYPICAL)
 
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-pins: $(TILE_BUILD)/2_pins.odb

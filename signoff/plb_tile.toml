@@ -147,45 +147,53 @@ reason = "the scan chains are stitched after global placement"
 # Power
 # ============================================================================
 
-# Bumps on a 40 um grid from (20, 20) um, one M9 column for each net in turn
-# starting with VDD, three feed points along the strap under each 16 um pad
+# Bumps 40 um apart in both directions, in six columns at x = 10 to 210 um
+# centred on the tile, alternating VDD and VSS from the west edge, rows from
+# y = 20 um; three feed points along the M9 strap under each 16 um pad.
 [power]
 sources.VDD = [
-    ["M9",  20.0,  14.0], ["M9",  20.0,  20.0], ["M9",  20.0,  26.0],
-    ["M9",  20.0,  54.0], ["M9",  20.0,  60.0], ["M9",  20.0,  66.0],
-    ["M9",  20.0,  94.0], ["M9",  20.0, 100.0], ["M9",  20.0, 106.0],
-    ["M9",  20.0, 134.0], ["M9",  20.0, 140.0], ["M9",  20.0, 146.0],
-    ["M9",  20.0, 174.0], ["M9",  20.0, 180.0], ["M9",  20.0, 186.0],
-    ["M9",  20.0, 214.0], ["M9",  20.0, 220.0], ["M9",  20.0, 226.0],
-    ["M9",  20.0, 254.0], ["M9",  20.0, 260.0],
-    ["M9", 100.0,  14.0], ["M9", 100.0,  20.0], ["M9", 100.0,  26.0],
-    ["M9", 100.0,  54.0], ["M9", 100.0,  60.0], ["M9", 100.0,  66.0],
-    ["M9", 100.0,  94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0],
-    ["M9", 100.0, 134.0], ["M9", 100.0, 140.0], ["M9", 100.0, 146.0],
-    ["M9", 100.0, 174.0], ["M9", 100.0, 180.0], ["M9", 100.0, 186.0],
-    ["M9", 100.0, 214.0], ["M9", 100.0, 220.0], ["M9", 100.0, 226.0],
-    ["M9", 100.0, 254.0], ["M9", 100.0, 260.0],
-    ["M9", 180.0,  14.0], ["M9", 180.0,  20.0], ["M9", 180.0,  26.0],
-    ["M9", 180.0,  54.0], ["M9", 180.0,  60.0], ["M9", 180.0,  66.0],
-    ["M9", 180.0,  94.0], ["M9", 180.0, 100.0], ["M9", 180.0, 106.0],
-    ["M9", 180.0, 134.0], ["M9", 180.0, 140.0], ["M9", 180.0, 146.0],
-    ["M9", 180.0, 174.0], ["M9", 180.0, 180.0], ["M9", 180.0, 186.0],
-    ["M9", 180.0, 214.0], ["M9", 180.0, 220.0], ["M9", 180.0, 226.0],
-    ["M9", 180.0, 254.0], ["M9", 180.0, 260.0],
+    ["M9",   10.0,   14.0], ["M9",   10.0,   20.0], ["M9",   10.0,   26.0],
+    ["M9",   10.0,   54.0], ["M9",   10.0,   60.0], ["M9",   10.0,   66.0],
+    ["M9",   10.0,   94.0], ["M9",   10.0,  100.0], ["M9",   10.0,  106.0],
+    ["M9",   10.0,  134.0], ["M9",   10.0,  140.0], ["M9",   10.0,  146.0],
+    ["M9",   10.0,  174.0], ["M9",   10.0,  180.0], ["M9",   10.0,  186.0],
+    ["M9",   10.0,  214.0], ["M9",   10.0,  220.0], ["M9",   10.0,  226.0],
+    ["M9",   10.0,  254.0], ["M9",   10.0,  260.0],
+    ["M9",   90.0,   14.0], ["M9",   90.0,   20.0], ["M9",   90.0,   26.0],
+    ["M9",   90.0,   54.0], ["M9",   90.0,   60.0], ["M9",   90.0,   66.0],
+    ["M9",   90.0,   94.0], ["M9",   90.0,  100.0], ["M9",   90.0,  106.0],
+    ["M9",   90.0,  134.0], ["M9",   90.0,  140.0], ["M9",   90.0,  146.0],
+    ["M9",   90.0,  174.0], ["M9",   90.0,  180.0], ["M9",   90.0,  186.0],
+    ["M9",   90.0,  214.0], ["M9",   90.0,  220.0], ["M9",   90.0,  226.0],
+    ["M9",   90.0,  254.0], ["M9",   90.0,  260.0],
+    ["M9",  170.0,   14.0], ["M9",  170.0,   20.0], ["M9",  170.0,   26.0],
+    ["M9",  170.0,   54.0], ["M9",  170.0,   60.0], ["M9",  170.0,   66.0],
+    ["M9",  170.0,   94.0], ["M9",  170.0,  100.0], ["M9",  170.0,  106.0],
+    ["M9",  170.0,  134.0], ["M9",  170.0,  140.0], ["M9",  170.0,  146.0],
+    ["M9",  170.0,  174.0], ["M9",  170.0,  180.0], ["M9",  170.0,  186.0],
+    ["M9",  170.0,  214.0], ["M9",  170.0,  220.0], ["M9",  170.0,  226.0],
+    ["M9",  170.0,  254.0], ["M9",  170.0,  260.0],
 ]
 sources.VSS = [
-    ["M9",  60.0,  14.0], ["M9",  60.0,  20.0], ["M9",  60.0,  26.0],
-    ["M9",  60.0,  54.0], ["M9",  60.0,  60.0], ["M9",  60.0,  66.0],
-    ["M9",  60.0,  94.0], ["M9",  60.0, 100.0], ["M9",  60.0, 106.0],
-    ["M9",  60.0, 134.0], ["M9",  60.0, 140.0], ["M9",  60.0, 146.0],
-    ["M9",  60.0, 174.0], ["M9",  60.0, 180.0], ["M9",  60.0, 186.0],
-    ["M9",  60.0, 214.0], ["M9",  60.0, 220.0], ["M9",  60.0, 226.0],
-    ["M9",  60.0, 254.0], ["M9",  60.0, 260.0],
-    ["M9", 140.0,  14.0], ["M9", 140.0,  20.0], ["M9", 140.0,  26.0],
-    ["M9", 140.0,  54.0], ["M9", 140.0,  60.0], ["M9", 140.0,  66.0],
-    ["M9", 140.0,  94.0], ["M9", 140.0, 100.0], ["M9", 140.0, 106.0],
-    ["M9", 140.0, 134.0], ["M9", 140.0, 140.0], ["M9", 140.0, 146.0],
-    ["M9", 140.0, 174.0], ["M9", 140.0, 180.0], ["M9", 140.0, 186.0],
-    ["M9", 140.0, 214.0], ["M9", 140.0, 220.0], ["M9", 140.0, 226.0],
-    ["M9", 140.0, 254.0], ["M9", 140.0, 260.0],
+    ["M9",   50.0,   14.0], ["M9",   50.0,   20.0], ["M9",   50.0,   26.0],
+    ["M9",   50.0,   54.0], ["M9",   50.0,   60.0], ["M9",   50.0,   66.0],
+    ["M9",   50.0,   94.0], ["M9",   50.0,  100.0], ["M9",   50.0,  106.0],
+    ["M9",   50.0,  134.0], ["M9",   50.0,  140.0], ["M9",   50.0,  146.0],
+    ["M9",   50.0,  174.0], ["M9",   50.0,  180.0], ["M9",   50.0,  186.0],
+    ["M9",   50.0,  214.0], ["M9",   50.0,  220.0], ["M9",   50.0,  226.0],
+    ["M9",   50.0,  254.0], ["M9",   50.0,  260.0],
+    ["M9",  130.0,   14.0], ["M9",  130.0,   20.0], ["M9",  130.0,   26.0],
+    ["M9",  130.0,   54.0], ["M9",  130.0,   60.0], ["M9",  130.0,   66.0],
+    ["M9",  130.0,   94.0], ["M9",  130.0,  100.0], ["M9",  130.0,  106.0],
+    ["M9",  130.0,  134.0], ["M9",  130.0,  140.0], ["M9",  130.0,  146.0],
+    ["M9",  130.0,  174.0], ["M9",  130.0,  180.0], ["M9",  130.0,  186.0],
+    ["M9",  130.0,  214.0], ["M9",  130.0,  220.0], ["M9",  130.0,  226.0],
+    ["M9",  130.0,  254.0], ["M9",  130.0,  260.0],
+    ["M9",  210.0,   14.0], ["M9",  210.0,   20.0], ["M9",  210.0,   26.0],
+    ["M9",  210.0,   54.0], ["M9",  210.0,   60.0], ["M9",  210.0,   66.0],
+    ["M9",  210.0,   94.0], ["M9",  210.0,  100.0], ["M9",  210.0,  106.0],
+    ["M9",  210.0,  134.0], ["M9",  210.0,  140.0], ["M9",  210.0,  146.0],
+    ["M9",  210.0,  174.0], ["M9",  210.0,  180.0], ["M9",  210.0,  186.0],
+    ["M9",  210.0,  214.0], ["M9",  210.0,  220.0], ["M9",  210.0,  226.0],
+    ["M9",  210.0,  254.0], ["M9",  210.0,  260.0],
 ]

@@ -21,9 +21,10 @@ proc read_libraries {} {
     foreach flavour $::VT_FLAVOURS {
         foreach family $::LIBERTY_FAMILIES {
             set pattern asap7sc7p5t_${family}_${flavour}VT_${::LIBERTY_CORNER}_nldm_*
-            foreach file [glob -directory $lib_dir $pattern] {
-                read_liberty $file
-            }
+            # The fast RVT family also ships a later reissue: take the
+            # oldest, which is the one the platform and the other corners use.
+            set file [lindex [lsort [glob -directory $lib_dir $pattern]] 0]
+            read_liberty $file
         }
     }
     foreach macro $::MACRO_MASTERS {

@@ -99,7 +99,7 @@ set PDN_M7_OFFSET         2.000
 
 # M8 and M9 mesh
 # The M9 columns lie under the chip's bumps, which are 40 um apart and
-# alternate between the nets starting with VDD at x = 20 um. M8 carries no
+# alternate between the nets starting with VDD at x = 10 um. M8 carries no
 # signals, so its straps are dense to spread the bump current across the
 # tile: at a 40 um pitch the drop estimate was about twice as high.
 set PDN_M8_WIDTH          1.600
@@ -109,7 +109,7 @@ set PDN_M8_OFFSET         1.700
 set PDN_M9_WIDTH          1.600
 set PDN_M9_SPACING        38.400
 set PDN_M9_PITCH          80.000
-set PDN_M9_OFFSET         19.200
+set PDN_M9_OFFSET         9.200
 
 # Via cut pitches
 # The kit's stock vias above M6 break its spacing rules: M6 to M7 cuts need

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Liberty corner of the kit for each view corner
-set VIEW_LIBERTY_CORNERS  {ss SS ff FF}
+set VIEW_LIBERTY_CORNERS  {ss SS tt TT ff FF}
 
 # Pin layers of the abstract
 set VIEW_SIGNAL_LAYERS    {M4 M6}
