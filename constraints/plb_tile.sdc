@@ -156,6 +156,14 @@ set core_scan_inputs [get_ports {
 }]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+
+# Layout times scan_en at the functional period only so that its tree is
+# built and shift paths get hold repair; it switches only while shifting at
+# 10 ns, so layout gives it no outside delay and leaves the wire across the
+# spine the whole period.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 set core_scan_outputs [get_ports {
     scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]
