@@ -1,0 +1,1540 @@
+// ============================================================================
+// plb_tile_tb.sv
+// Self-checking testbench of the mask builder tile
+// ============================================================================
+
+module plb_tile_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import plb_tb_pkg::*;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  localparam int MAX_BEATS       = 16384;
+  localparam int MAX_WORDS       = 1 << 20;
+  localparam int ERROR_LIMIT     = 12;
+  localparam int APB_WAIT_LIMIT  = 3000;
+  localparam int IDLE_WAIT_LIMIT = 20000;
+  localparam int PROGRESS_LIMIT  = 20000;
+  localparam realtime RESET_NS        = 40.0;
+  localparam realtime CLK_DRIVE_NS    = 0.1;
+  localparam realtime PCLK_DRIVE_NS   = 1.0;
+  localparam realtime PCLK_PERIOD_NS  = 10.0;
+
+  // A domain's ports follow its reset pin within four edges
+  localparam int RESET_SETTLE = 6;
+  localparam int RUN_SETTLE   = 8;
+
+  // Longest wait of a beat in a full-rate stream: one partition's full queue
+  // (8 entries of 16 cycles) plus the pipeline, with a factor of two
+  localparam int STALL_BOUND = 300;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         pclk        = 1'b0;
+  logic         presetn     = 1'b0;
+  logic         crd_valid   = 1'b0;
+  logic [511:0] crd_data    = '0;
+  logic         fw_ready    = 1'b0;
+  logic [11:0]  apb_addr    = '0;
+  logic         apb_sel     = 1'b0;
+  logic         apb_enable  = 1'b0;
+  logic         apb_write   = 1'b0;
+  logic [31:0]  apb_wdata   = '0;
+  logic         scan_en     = 1'b0;
+  logic         scan_mode   = 1'b0;
+  logic [8:0]   scan_in     = '0;
+  wire          crd_ready;
+  wire          fw_valid;
+  wire [511:0]  fw_data;
+  wire [15:0]   fw_lanes;
+  wire [31:0]   apb_rdata;
+  wire          apb_ready;
+  wire          apb_slverr;
+  wire [8:0]    scan_out;
+
+  plb_tile dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .crd_valid  (crd_valid),
+    .crd_ready  (crd_ready),
+    .crd_data   (crd_data),
+    .fw_valid   (fw_valid),
+    .fw_ready   (fw_ready),
+    .fw_data    (fw_data),
+    .fw_lanes   (fw_lanes),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string        test_name      = "";
+  string        case_name      = "";
+  int unsigned  seed           = 1;
+  realtime      period_ns      = 0.937;
+  realtime      watchdog_ns    = 4.0e5;
+  tb_random     random_source;
+  tb_scoreboard scoreboard;
+  int           error_count    = 0;
+  bit           finished       = 1'b0;
+  bit           test_ready     = 1'b0;
+  longint       cycle          = 0;
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [527:0] case_beats      [MAX_BEATS];
+  logic [31:0]  case_words      [MAX_WORDS];
+  logic [31:0]  case_beat_words [MAX_BEATS];
+  logic [31:0]  case_info       [8];
+  int           case_word_start [MAX_BEATS];
+  int           case_chunk_of   [MAX_BEATS];
+  int           case_beat_count = 0;
+  int           case_word_count = 0;
+  logic [31:0]  case_list_cutoff = '0;
+  logic [31:0]  case_pair_cutoff = '0;
+  int           chunk_start[$];
+  int           chunk_end[$];
+
+  // ==========================================================================
+  // Reference state of the core
+  // ==========================================================================
+
+  bit           model_open        = 1'b0;
+  int           model_open_beat   = -1;
+  logic [511:0] model_open_data   = '0;
+  logic [31:0]  model_list_cutoff = '0;
+  logic [31:0]  model_pair_cutoff = '0;
+  int unsigned  model_pairs       = 0;
+  int unsigned  model_masks       = 0;
+  int unsigned  model_errors      = 0;
+  int unsigned  model_words       = 0;
+  bit           model_chunk_bit   = 1'b0;
+  bit           model_orphan_bit  = 1'b0;
+  bit           model_cut_bit     = 1'b0;
+  int unsigned  model_cuts        = 0;
+  int unsigned  model_orphans     = 0;
+  int unsigned  model_chunk_errors = 0;
+
+  // Register file as written
+  logic         shadow_enable      = 1'b0;
+  logic [31:0]  shadow_list_cutoff = '0;
+  logic [31:0]  shadow_pair_cutoff = '0;
+
+  // ==========================================================================
+  // Stream driver state
+  // ==========================================================================
+
+  // A send item is a beat number with a last override in bits 25:24
+  // (0 as in the case, 1 last set, 2 last cleared)
+  localparam int ITEM_SET_LAST   = 1 << 24;
+  localparam int ITEM_CLEAR_LAST = 2 << 24;
+
+  int           send_queue[$];
+  bit           honour_idle      = 1'b1;
+  bit           offering         = 1'b0;
+  int           offer_item       = 0;
+  logic [511:0] offer_data       = '0;
+  int           idle_left        = 0;
+  bit           idle_loaded      = 1'b0;
+  bit           close_pending    = 1'b0;
+  bit           expect_closed    = 1'b0;
+  logic         next_crd_valid   = 1'b0;
+  logic [511:0] next_crd_data    = '0;
+  logic         next_fw_ready    = 1'b0;
+  int           fw_ready_percent = 100;
+  bit           fw_hold          = 1'b0;
+  int           fw_burst_left    = 0;
+  int unsigned  beats_accepted   = 0;
+  longint       first_accept     = -1;
+  longint       last_accept      = -1;
+  longint       last_progress    = 0;
+  bit           stall_watch      = 1'b0;
+  int           stall_run        = 0;
+  int           stall_longest    = 0;
+
+  // ==========================================================================
+  // Monitor state
+  // ==========================================================================
+
+  int           core_low_cycles  = 0;
+  int           core_high_cycles = 0;
+  bit           core_reset_done  = 1'b0;
+  int           apb_low_cycles   = 0;
+  int           apb_high_cycles  = 0;
+  bit           apb_reset_done   = 1'b0;
+  int unsigned  apb_reset_pulses = 0;
+  bit           fw_stalled       = 1'b0;
+  logic [15:0]  fw_held_lanes    = '0;
+  logic [511:0] fw_held_data     = '0;
+  int unsigned  packets_seen     = 0;
+  realtime      core_release_time = 0.0;
+  realtime      apb_release_time  = 0.0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    if (finished) return;
+    error_count += 1;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    $display("bench: test %s, case %s, seed %0d: %0d beats accepted, %0d words checked, %0d packets",
+             test_name, case_name, seed, beats_accepted, scoreboard.seen_total, packets_seen);
+    if (error_count == 0) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      finished = 1'b1;
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    string text;
+    realtime high;
+    realtime low;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low = period_ns - high;
+    forever begin
+      #(low);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(2.3);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle += 1;
+  end
+
+  // ==========================================================================
+  // Case loading
+  // ==========================================================================
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit is_iload(logic [511:0] data);
+    return data[KIND_BIT];
+  endfunction
+
+  function automatic bit is_last(logic [511:0] data);
+    return data[LAST_BIT];
+  endfunction
+
+  function automatic logic [31:0] words_of_mask(logic [511:0] i_data, logic [511:0] j_data, logic [63:0] mask, ref logic [31:0] words[$]);
+    words.delete();
+    for (int bit_number = 0; bit_number < 64; bit_number++) begin
+      if (mask[bit_number]) begin
+        words.push_back(pair_word(i_data[INDEX_LSB +: 13], bit_number / 8, j_data[INDEX_LSB +: 13], bit_number % 8));
+      end
+    end
+    return words.size();
+  endfunction
+
+  // Reads the case and checks it against the bench's own reference, so that
+  // the bench can also predict the words of beats delivered out of the
+  // case's order or under other cutoffs
+  task automatic load_case(string name);
+    string folder;
+    int open_beat;
+    int word_total;
+    int unsigned pairs;
+    int unsigned masks;
+    int unsigned errors;
+    int disagreements;
+    logic [31:0] words[$];
+    folder = {"tests/cases/", name, "/"};
+    if (!file_exists({folder, "info.hex"}) || !file_exists({folder, "beats.hex"}) ||
+        !file_exists({folder, "words.hex"}) || !file_exists({folder, "beat_words.hex"})) begin
+      fail($sformatf("case %s is missing or incomplete in tests/cases", name));
+      finish_run();
+    end
+    $readmemh({folder, "info.hex"}, case_info);
+    case_beat_count = int'(case_info[0]);
+    case_word_count = int'(case_info[1]);
+    case_list_cutoff = case_info[2];
+    case_pair_cutoff = case_info[3];
+    if (case_beat_count > MAX_BEATS || case_word_count > MAX_WORDS || case_beat_count == 0) begin
+      fail($sformatf("case %s has %0d beats and %0d words, beyond the bench's arrays", name, case_beat_count, case_word_count));
+      finish_run();
+    end
+    $readmemh({folder, "beats.hex"}, case_beats);
+    $readmemh({folder, "beat_words.hex"}, case_beat_words);
+    if (case_word_count > 0) $readmemh({folder, "words.hex"}, case_words);
+
+    open_beat = -1;
+    word_total = 0;
+    pairs = 0;
+    masks = 0;
+    errors = 0;
+    disagreements = 0;
+    chunk_start.delete();
+    chunk_end.delete();
+    for (int beat = 0; beat < case_beat_count; beat++) begin
+      logic [511:0] data;
+      data = case_beats[beat][511:0];
+      case_word_start[beat] = word_total;
+      word_total += int'(case_beat_words[beat]);
+      case_chunk_of[beat] = open_beat;
+      if (is_iload(data)) begin
+        if (open_beat >= 0) begin
+          errors += 1;
+          void'(chunk_start.pop_back());
+        end
+        open_beat = is_last(data) ? -1 : beat;
+        if (!is_last(data)) chunk_start.push_back(beat);
+        if (case_beat_words[beat] != 0) disagreements += 1;
+      end else if (open_beat < 0) begin
+        errors += 1;
+        if (case_beat_words[beat] != 0) disagreements += 1;
+      end else begin
+        logic [511:0] i_data;
+        i_data = case_beats[open_beat][511:0];
+        if (prefilter_pass(i_data, data, case_list_cutoff)) begin
+          pairs += 1;
+          void'(words_of_mask(i_data, data, pair_mask(i_data, data, case_pair_cutoff), words));
+          if (words.size() > 0) masks += 1;
+          if (words.size() != int'(case_beat_words[beat])) begin
+            disagreements += 1;
+          end else begin
+            foreach (words[index]) begin
+              if (case_word_start[beat] + index >= MAX_WORDS || words[index] != case_words[case_word_start[beat] + index]) disagreements += 1;
+            end
+          end
+        end else if (case_beat_words[beat] != 0) begin
+          disagreements += 1;
+        end
+        if (is_last(data)) begin
+          open_beat = -1;
+          chunk_end.push_back(beat + 1);
+        end
+      end
+      if (disagreements > 0) begin
+        fail($sformatf("case %s disagrees with the interface specification at beat %0d", name, beat));
+        finish_run();
+      end
+    end
+    if (chunk_end.size() < chunk_start.size()) void'(chunk_start.pop_back());
+    if (word_total != case_word_count || pairs != case_info[4] || masks != case_info[5] || errors != case_info[6]) begin
+      fail($sformatf("case %s: info.hex (%0d words, %0d pairs, %0d masks, %0d errors) against the beats (%0d, %0d, %0d, %0d)",
+                     name, case_word_count, case_info[4], case_info[5], case_info[6], word_total, pairs, masks, errors));
+      finish_run();
+    end
+    $display("bench: case %s, %0d beats, %0d words, %0d pairs, %0d chunks, LIST_CUTOFF %0d, PAIR_CUTOFF %0d",
+             name, case_beat_count, case_word_count, pairs, chunk_start.size(), case_list_cutoff, case_pair_cutoff);
+  endtask
+
+  // ==========================================================================
+  // Reference of the core
+  // ==========================================================================
+
+  function automatic void model_error(bit chunk_kind);
+    if (model_errors < ERROR_COUNT_MAX) model_errors += 1;
+    if (chunk_kind) begin
+      model_chunk_bit = 1'b1;
+      model_chunk_errors += 1;
+    end else begin
+      model_orphan_bit = 1'b1;
+      model_orphans += 1;
+    end
+  endfunction
+
+  function automatic void model_accept(int item, logic [511:0] data);
+    int beat;
+    beat = item & 32'h00FF_FFFF;
+    if (is_iload(data)) begin
+      if (model_open) model_error(1'b1);
+      model_open = !is_last(data);
+      model_open_beat = beat;
+      model_open_data = data;
+      return;
+    end
+    if (!model_open) begin
+      model_error(1'b0);
+      return;
+    end
+    if (prefilter_pass(model_open_data, data, model_list_cutoff)) begin
+      logic [31:0] words[$];
+      model_pairs += 1;
+      if (model_list_cutoff == case_list_cutoff && model_pair_cutoff == case_pair_cutoff && case_chunk_of[beat] == model_open_beat) begin
+        for (int index = 0; index < int'(case_beat_words[beat]); index++) begin
+          words.push_back(case_words[case_word_start[beat] + index]);
+        end
+      end else begin
+        void'(words_of_mask(model_open_data, data, pair_mask(model_open_data, data, model_pair_cutoff), words));
+      end
+      if (words.size() > 0) model_masks += 1;
+      scoreboard.add(words);
+    end
+    if (is_last(data)) model_open = 1'b0;
+  endfunction
+
+  // A disable closes an open chunk with an end marker
+  function automatic void model_disable();
+    if (model_open) begin
+      model_open = 1'b0;
+      model_cut_bit = 1'b1;
+      model_cuts += 1;
+    end
+  endfunction
+
+  // Every word of the work accepted so far has been delivered
+  function automatic void close_required(string when);
+    int unsigned missing;
+    missing = scoreboard.missing();
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d expected words never came (first %08h)", when, missing, scoreboard.first_missing()));
+    end
+    scoreboard.clear();
+  endfunction
+
+  // A core reset loses the work in flight and clears the core's counters
+  function automatic void model_core_reset();
+    scoreboard.clear();
+    model_open = 1'b0;
+    model_pairs = 0;
+    model_masks = 0;
+    model_errors = 0;
+    model_words = 0;
+    model_chunk_bit = 1'b0;
+    model_orphan_bit = 1'b0;
+    model_cut_bit = 1'b0;
+    close_pending = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Coordinate stream driver and force-work monitor
+  // ==========================================================================
+
+  function automatic logic [511:0] item_data(int item);
+    logic [511:0] data;
+    int beat;
+    beat = item & 32'h00FF_FFFF;
+    data = case_beats[beat][511:0];
+    if ((item & ITEM_SET_LAST) != 0) data[LAST_BIT] = 1'b1;
+    if ((item & ITEM_CLEAR_LAST) != 0) data[LAST_BIT] = 1'b0;
+    // Reserved bits are ignored by the tile, so they carry noise
+    data[511:480] = random_source.next();
+    data[479:448] = random_source.next();
+    data[447] = random_source.chance(50);
+    return data;
+  endfunction
+
+  function automatic bit lanes_run(logic [7:0] lanes);
+    logic [8:0] above;
+    above = {1'b0, lanes} + 9'd1;
+    return (above[7:0] & lanes) == 8'd0;
+  endfunction
+
+  function automatic void check_packet();
+    logic [7:0] first;
+    logic [7:0] second;
+    first = fw_lanes[7:0];
+    second = fw_lanes[15:8];
+    packets_seen += 1;
+    if ($isunknown(fw_lanes)) begin
+      fail("fw_lanes unknown in a moving packet");
+      return;
+    end
+    if (first == 8'd0) fail($sformatf("packet with fw_lanes %04h: the first beat has no lane", fw_lanes));
+    if (!lanes_run(first) || !lanes_run(second)) fail($sformatf("fw_lanes %04h is not a run of ones from the lowest bit of each half", fw_lanes));
+    for (int lane = 0; lane < 16; lane++) begin
+      if (fw_lanes[lane]) begin
+        logic [31:0] word;
+        word = fw_data[32 * lane +: 32];
+        model_words += 1;
+        if ($isunknown(word)) fail($sformatf("unknown word in valid lane %0d", lane));
+        else if (!scoreboard.seen(word)) fail(scoreboard.fault);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!finished) begin
+
+      // Reset tracking
+      if (rst_n !== 1'b1) begin
+        core_low_cycles += 1;
+        core_high_cycles = 0;
+      end else begin
+        core_high_cycles += 1;
+        core_low_cycles = 0;
+      end
+      if (core_low_cycles >= RESET_SETTLE) begin
+        core_reset_done = 1'b1;
+        if (crd_ready !== 1'b0) fail("crd_ready is not low while the core is in reset");
+        if (fw_valid !== 1'b0) fail("fw_valid is not low while the core is in reset");
+      end
+      if (core_reset_done && core_high_cycles >= RUN_SETTLE && $isunknown({crd_ready, fw_valid, fw_lanes})) begin
+        fail($sformatf("control output unknown: crd_ready %b fw_valid %b fw_lanes %04h", crd_ready, fw_valid, fw_lanes));
+      end
+      if (expect_closed && crd_ready !== 1'b0) fail("crd_ready is high while the tile is disabled or an enable is pending");
+
+      // Coordinate beat
+      if (crd_valid && crd_ready === 1'b1) begin
+        if (close_pending) begin
+          model_disable();
+          close_required("first beat after a pending enable");
+          close_pending = 1'b0;
+        end
+        model_accept(offer_item, offer_data);
+        beats_accepted += 1;
+        if (first_accept < 0) first_accept = cycle;
+        last_accept = cycle;
+        last_progress = cycle;
+        offering = 1'b0;
+      end
+      if (stall_watch) begin
+        if (crd_valid && crd_ready !== 1'b1) begin
+          stall_run += 1;
+          if (stall_run > stall_longest) stall_longest = stall_run;
+        end else begin
+          stall_run = 0;
+        end
+      end
+
+      // Force-work packet, judged once the reset has acted
+      if (core_reset_done && core_high_cycles > 0 && fw_stalled) begin
+        if (fw_valid !== 1'b1 || fw_lanes !== fw_held_lanes) begin
+          fail("force-work packet changed while fw_ready was low");
+        end else begin
+          for (int lane = 0; lane < 16; lane++) begin
+            if (fw_lanes[lane] && fw_data[32 * lane +: 32] !== fw_held_data[32 * lane +: 32]) begin
+              fail($sformatf("word in lane %0d changed while fw_ready was low", lane));
+            end
+          end
+        end
+      end
+      if (core_reset_done && core_high_cycles > 0 && fw_valid === 1'b1 && fw_ready === 1'b1) begin
+        check_packet();
+        last_progress = cycle;
+      end
+      fw_stalled = fw_valid === 1'b1 && fw_ready === 1'b0 && rst_n === 1'b1;
+      fw_held_lanes = fw_lanes;
+      fw_held_data = fw_data;
+
+      // Next beat
+      if (!offering && send_queue.size() > 0) begin
+        if (!idle_loaded) begin
+          idle_left = honour_idle ? int'(case_beats[send_queue[0] & 32'h00FF_FFFF][527:512]) : 0;
+          idle_loaded = 1'b1;
+        end
+        if (idle_left > 0) begin
+          idle_left -= 1;
+        end else begin
+          offer_item = send_queue.pop_front();
+          offer_data = item_data(offer_item);
+          offering = 1'b1;
+          idle_loaded = 1'b0;
+        end
+      end
+      next_crd_valid = offering;
+      if (offering) next_crd_data = offer_data;
+
+      // Back-pressure: a percentage each cycle, with an occasional long
+      // stop when the percentage is below 100
+      if (fw_hold) begin
+        next_fw_ready = 1'b0;
+      end else if (fw_burst_left > 0) begin
+        fw_burst_left -= 1;
+        next_fw_ready = 1'b0;
+      end else if (fw_ready_percent >= 100) begin
+        next_fw_ready = 1'b1;
+      end else begin
+        if (random_source.below(1000) < 2) fw_burst_left = 20 + random_source.below(300);
+        next_fw_ready = random_source.chance(fw_ready_percent);
+      end
+    end
+  end
+
+  // Inputs change just after the rising edge and are sampled on the falling one
+  always @(posedge clk) begin
+    #(CLK_DRIVE_NS);
+    crd_valid = next_crd_valid;
+    crd_data = next_crd_data;
+    fw_ready = next_fw_ready;
+  end
+
+  // ==========================================================================
+  // APB monitor and master
+  // ==========================================================================
+
+  always @(negedge pclk) begin
+    if (!finished) begin
+      if (presetn !== 1'b1) begin
+        apb_low_cycles += 1;
+        apb_high_cycles = 0;
+      end else begin
+        apb_high_cycles += 1;
+        apb_low_cycles = 0;
+      end
+      if (apb_low_cycles >= RESET_SETTLE) begin
+        apb_reset_done = 1'b1;
+        if (apb_ready !== 1'b0) fail("apb_ready is not low while the APB domain is in reset");
+      end
+      if (apb_reset_done && apb_high_cycles >= RUN_SETTLE && $isunknown({apb_ready, apb_slverr})) begin
+        fail($sformatf("control output unknown: apb_ready %b apb_slverr %b", apb_ready, apb_slverr));
+      end
+    end
+  end
+
+  // One APB3 access at a time, run by one process: setup cycle, then
+  // access cycles until apb_ready. With now set the setup cycle starts at
+  // once (the caller is just past a rising pclk edge). Reads are checked
+  // against the access rules here.
+  bit           apb_request       = 1'b0;
+  bit           apb_request_write = 1'b0;
+  bit           apb_request_now   = 1'b0;
+  logic [11:0]  apb_request_addr  = '0;
+  logic [31:0]  apb_request_data  = '0;
+  logic [31:0]  apb_result_data   = '0;
+  logic         apb_result_error  = 1'b0;
+  int           apb_result_waits  = 0;
+
+  function automatic bit mapped(logic [11:0] address);
+    return address[11:2] <= 10'd7;
+  endfunction
+
+  initial begin
+    forever begin
+      int unsigned pulses;
+      bit settled;
+      wait (apb_request);
+      pulses = apb_reset_pulses;
+      settled = apb_high_cycles >= 4;
+      if (!apb_request_now) begin
+        @(posedge pclk);
+        #(PCLK_DRIVE_NS);
+      end
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = apb_request_write;
+      apb_addr = apb_request_addr;
+      apb_wdata = apb_request_write ? apb_request_data : random_source.next();
+      @(posedge pclk);
+      #(PCLK_DRIVE_NS);
+      apb_enable = 1'b1;
+      apb_result_waits = 0;
+      forever begin
+        @(negedge pclk);
+        if (apb_ready === 1'b1) break;
+        apb_result_waits += 1;
+        if (apb_result_waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB access of %03h never completed", apb_request_addr));
+          finish_run();
+        end
+      end
+      apb_result_data = apb_rdata;
+      apb_result_error = apb_slverr;
+      if (!apb_request_write) begin
+        if ($isunknown(apb_result_data)) fail($sformatf("APB read of %03h returned unknown bits %08h", apb_request_addr, apb_result_data));
+        if (apb_result_error !== !mapped(apb_request_addr)) fail($sformatf("APB read of %03h: apb_slverr %b", apb_request_addr, apb_result_error));
+        if (!mapped(apb_request_addr) && apb_result_data !== '0) fail($sformatf("APB read of unmapped %03h returned %08h", apb_request_addr, apb_result_data));
+        if (settled && pulses == apb_reset_pulses && presetn === 1'b1 && apb_result_waits > 1) begin
+          fail($sformatf("APB read of %03h took %0d access cycles", apb_request_addr, apb_result_waits + 1));
+        end
+      end
+      @(posedge pclk);
+      #(PCLK_DRIVE_NS);
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+      apb_addr = random_source.next();
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] read_value, output logic error, output int waits,
+                            input bit now = 1'b0);
+    apb_request_write = write;
+    apb_request_addr = address;
+    apb_request_data = value;
+    apb_request_now = now;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    read_value = apb_result_data;
+    error = apb_result_error;
+    waits = apb_result_waits;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    int waits;
+    apb_access(1'b0, address, '0, value, error, waits);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // Write with the expected apb_slverr; keeps the register shadow
+  task automatic apb_write_checked(input logic [11:0] address, input logic [31:0] value, input bit expect_error, input string what);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    apb_access(1'b1, address, value, unused, error, waits);
+    if (error !== expect_error) fail($sformatf("%s: APB write of %08h to %03h gave apb_slverr %b", what, value, address, error));
+    if (error === 1'b0) note_write(address, value);
+  endtask
+
+  function automatic void note_write(logic [11:0] address, logic [31:0] value);
+    case (address[11:2])
+      10'd0: shadow_enable = value[0];
+      10'd2: shadow_list_cutoff = {14'd0, value[17:0]};
+      10'd3: shadow_pair_cutoff = value;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic read_status(output logic [31:0] value);
+    apb_read(ADDR_STATUS, value);
+    if (value[31:4] != '0) fail($sformatf("STATUS reads %08h, with bits above 3 set", value));
+  endtask
+
+  // Polls STATUS until idle; returns the value read with idle set
+  task automatic wait_idle(output logic [31:0] value, input string what);
+    int polls;
+    polls = 0;
+    forever begin
+      read_status(value);
+      if (value[STATUS_IDLE] === 1'b1) break;
+      polls += 1;
+      if (polls * 4 > IDLE_WAIT_LIMIT) begin
+        fail($sformatf("%s: STATUS.idle never set", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic power_up(input realtime apb_extra = 0.0, input realtime core_extra = 0.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(60.25);
+    fork
+      begin
+        #(apb_extra);
+        presetn = 1'b1;
+        apb_release_time = $realtime;
+      end
+      begin
+        #(core_extra);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+    join
+    model_core_reset();
+    shadow_enable = 1'b0;
+    shadow_list_cutoff = '0;
+    shadow_pair_cutoff = '0;
+  endtask
+
+  task automatic configure(input logic [31:0] list_cutoff, input logic [31:0] pair_cutoff);
+    logic [31:0] status;
+    wait_idle(status, "configuration");
+    apb_write_checked(ADDR_LIST_CUTOFF, list_cutoff, 1'b0, "LIST_CUTOFF at idle");
+    apb_write_checked(ADDR_PAIR_CUTOFF, pair_cutoff, 1'b0, "PAIR_CUTOFF at idle");
+    read_expect(ADDR_LIST_CUTOFF, {14'd0, list_cutoff[17:0]}, "LIST_CUTOFF readback");
+    read_expect(ADDR_PAIR_CUTOFF, pair_cutoff, "PAIR_CUTOFF readback");
+  endtask
+
+  // The core loads the cutoffs of the register file when its enable rises
+  // STATUS.idle reads 0 from the write on, as long as the tile is enabled
+  task automatic enable_tile();
+    logic [31:0] status;
+    apb_write_checked(ADDR_CTRL, 32'h1, 1'b0, "CTRL enable");
+    model_list_cutoff = shadow_list_cutoff;
+    model_pair_cutoff = shadow_pair_cutoff;
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 right after an enable");
+    wait_pclk(12);
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 with the tile enabled");
+  endtask
+
+  task automatic send_range(int first, int last_exclusive);
+    for (int beat = first; beat < last_exclusive && beat < case_beat_count; beat++) send_queue.push_back(beat);
+  endtask
+
+  task automatic wait_accepted(input int unsigned count, input bit mid_chunk, input string what);
+    last_progress = cycle;
+    while (beats_accepted < count || (mid_chunk && !model_open)) begin
+      @(posedge clk);
+      if (send_queue.size() == 0 && !offering) begin
+        fail($sformatf("%s: the stream ended before the point of the test", what));
+        finish_run();
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("%s: the stream made no progress for %0d cycles", what, PROGRESS_LIMIT));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_crd_ready(input string what);
+    int waited;
+    waited = 0;
+    while (crd_ready !== 1'b1) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > PROGRESS_LIMIT) begin
+        fail($sformatf("%s: crd_ready never rose", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input string what);
+    last_progress = cycle;
+    while (send_queue.size() > 0 || offering) begin
+      @(posedge clk);
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("%s: the stream made no progress for %0d cycles (%0d beats still to send)", what, PROGRESS_LIMIT, send_queue.size() + offering));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Checks STATUS (read with idle set) and the counters against the reference
+  task automatic check_registers(input logic [31:0] status, input string what);
+    logic [3:0] expected;
+    expected = {model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b1};
+    if (status[3:0] !== expected) fail($sformatf("%s: STATUS reads %01h, expected %01h", what, status[3:0], expected));
+    read_expect(ADDR_ERROR_COUNT, model_errors, {what, ": ERROR_COUNT"});
+    read_expect(ADDR_PAIR_COUNT, model_pairs, {what, ": PAIR_COUNT"});
+    read_expect(ADDR_MASK_COUNT, model_masks, {what, ": MASK_COUNT"});
+    read_expect(ADDR_WORD_COUNT, model_words, {what, ": WORD_COUNT"});
+  endtask
+
+  // Disable, wait for the drain, then every word must have come
+  task automatic drain(input string what);
+    logic [31:0] status;
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, {what, ": CTRL disable"});
+    wait_idle(status, what);
+    model_disable();
+    close_required(what);
+    if (crd_ready !== 1'b0) fail($sformatf("%s: crd_ready high with the tile idle and disabled", what));
+    check_registers(status, what);
+  endtask
+
+  // Clears sticky bits and waits until the snapshot shows them cleared
+  task automatic clear_status(input logic [3:0] bits, input string what);
+    logic [31:0] status;
+    logic [3:0] expected;
+    apb_write_checked(ADDR_STATUS, {28'd0, bits}, 1'b0, what);
+    if (bits[STATUS_CHUNK]) model_chunk_bit = 1'b0;
+    if (bits[STATUS_ORPHAN]) model_orphan_bit = 1'b0;
+    if (bits[STATUS_CUT]) model_cut_bit = 1'b0;
+    expected = {model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b0};
+    for (int poll = 0; poll < 12; poll++) begin
+      read_status(status);
+      if (status[3:1] === expected[3:1]) break;
+    end
+    if (status[3:1] !== expected[3:1]) fail($sformatf("%s: STATUS bits 3:1 read %03b, expected %03b", what, status[3:1], expected[3:1]));
+  endtask
+
+  task automatic end_test();
+    wait_clk(20);
+    finish_run();
+  endtask
+
+  task automatic start_case(string name);
+    power_up();
+    load_case(name);
+    configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+  endtask
+
+  // Chunk boundaries, clamped to the case
+  function automatic int chunk_first(int index);
+    if (index >= chunk_start.size()) return case_beat_count;
+    return chunk_start[index];
+  endfunction
+
+  function automatic int chunk_stop(int index);
+    if (index >= chunk_end.size()) return case_beat_count;
+    return chunk_end[index];
+  endfunction
+
+  function automatic int chunk_with_candidates(int from, int at_least);
+    for (int index = from; index < chunk_start.size(); index++) begin
+      if (chunk_end[index] - chunk_start[index] - 1 >= at_least) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic core_reset_pulse(input realtime length = RESET_NS);
+    $display("bench: rst_n low at %0.3f ns for %0.1f ns", $realtime, length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    model_core_reset();
+  endtask
+
+  task automatic apb_reset_pulse();
+    $display("bench: presetn low at %0.3f ns for %0.1f ns", $realtime, RESET_NS);
+    presetn = 1'b0;
+    apb_reset_pulses += 1;
+    #(RESET_NS);
+    presetn = 1'b1;
+    apb_release_time = $realtime;
+    shadow_enable = 1'b0;
+    shadow_list_cutoff = '0;
+    shadow_pair_cutoff = '0;
+  endtask
+
+  task automatic both_reset_pulse();
+    $display("bench: rst_n and presetn low at %0.3f ns for %0.1f ns", $realtime, RESET_NS);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_reset_pulses += 1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    core_release_time = $realtime;
+    apb_release_time = $realtime;
+    model_core_reset();
+    shadow_enable = 1'b0;
+    shadow_list_cutoff = '0;
+    shadow_pair_cutoff = '0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // A whole case as one stream
+  task automatic test_stream(input int ready_percent, input bit figure);
+    start_case(case_name);
+    fw_ready_percent = ready_percent;
+    send_range(0, case_beat_count);
+    wait_sent("stream");
+    if (figure) begin
+      // Window: from the rising edge that accepts the first beat to the one
+      // that accepts the last, idle gaps and stalls included. The cluster
+      // pairs are those of every beat in it; at most a queue per partition
+      // is still untested when the window closes.
+      longint window;
+      window = last_accept - first_accept + 1;
+      $display("bench: %0d cluster pairs in a window of %0d cycles", model_pairs, window);
+      $display("FIGURE pairs_per_kcycle %0.1f", 1000.0 * real'(model_pairs) / real'(window));
+    end
+    fw_ready_percent = 100;
+    drain("end of stream");
+  endtask
+
+  // Every chunk ends on a dropped candidate; the tile must go idle with its
+  // credits back and take a full-rate stream again
+  task automatic test_lastdrop();
+    test_stream(100, 1'b0);
+    enable_tile();
+    wait_crd_ready("enable after idle");
+    honour_idle = 1'b0;
+    stall_watch = 1'b1;
+    send_range(0, case_beat_count);
+    wait_sent("full-rate stream after idle");
+    stall_watch = 1'b0;
+    $display("bench: longest stall of the full-rate stream %0d cycles", stall_longest);
+    $display("FIGURE longest_stall_cycles %0d", stall_longest);
+    if (stall_longest > STALL_BOUND) fail($sformatf("a beat waited %0d cycles, more than %0d", stall_longest, STALL_BOUND));
+    drain("after the full-rate stream");
+  endtask
+
+  // Protocol errors, STATUS and its clearing, register access rules, and a
+  // core reset in mid-chunk
+  task automatic test_errors();
+    int chunk;
+    logic [31:0] status;
+    int unsigned errors_before;
+    start_case(case_name);
+    fw_ready_percent = 90;
+    send_range(0, case_beat_count);
+    wait_sent("the case");
+    drain("the errors case");
+    if (model_errors != case_info[6]) fail($sformatf("the errors case made %0d errors, its info says %0d", model_errors, case_info[6]));
+
+    // The same errors made from the chunks of a plain case, whose cutoffs
+    // are the same
+    load_case("workload");
+    if (case_list_cutoff != shadow_list_cutoff || case_pair_cutoff != shadow_pair_cutoff) configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+
+    // Chunk error: an i-load while a chunk is open
+    chunk = chunk_with_candidates(0, 2);
+    if (chunk < 0 || chunk + 9 >= chunk_start.size()) begin
+      fail("the case has no chunk of two candidates followed by eight more chunks");
+      finish_run();
+    end
+    send_queue.push_back(chunk_first(chunk));
+    send_queue.push_back(chunk_first(chunk) + 1);
+    send_range(chunk_first(chunk + 1), chunk_stop(chunk + 1));
+
+    // An i-load with last while a chunk is open: chunk error, empty chunk
+    send_queue.push_back(chunk_first(chunk + 2));
+    send_queue.push_back(chunk_first(chunk + 2) + 1 | ITEM_CLEAR_LAST);
+    send_queue.push_back(chunk_first(chunk + 3) | ITEM_SET_LAST);
+
+    // Orphans: candidates with no chunk open
+    send_range(chunk_first(chunk + 3) + 1, chunk_stop(chunk + 3));
+
+    // An empty chunk alone is no error; its candidates are orphans
+    send_queue.push_back(chunk_first(chunk + 4) | ITEM_SET_LAST);
+    send_range(chunk_first(chunk + 4) + 1, chunk_stop(chunk + 4));
+
+    // A chunk that never closes, cut by the next i-load
+    send_queue.push_back(chunk_first(chunk + 5));
+    for (int beat = chunk_first(chunk + 5) + 1; beat < chunk_stop(chunk + 5); beat++) send_queue.push_back(beat | ITEM_CLEAR_LAST);
+    send_range(chunk_first(chunk + 6), chunk_stop(chunk + 8));
+    wait_sent("protocol errors");
+    drain("protocol errors");
+    if (model_chunk_errors < 3 || model_orphans < 2) fail("the errors test made fewer errors than it meant to");
+
+    // Sticky bits clear one at a time; the count stays
+    errors_before = model_errors;
+    clear_status(4'b0000, "STATUS write of 0");
+    clear_status(4'b0010, "STATUS clear of the chunk bit");
+    clear_status(4'b0101, "STATUS clear of the orphan bit, idle bit written");
+    read_expect(ADDR_ERROR_COUNT, errors_before, "ERROR_COUNT after clearing STATUS");
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b1) fail("STATUS write cleared idle");
+
+    // Access rules
+    apb_write_checked(ADDR_ERROR_COUNT, 32'hFFFF, 1'b0, "write to ERROR_COUNT");
+    apb_write_checked(ADDR_PAIR_COUNT, 32'h0, 1'b0, "write to PAIR_COUNT");
+    read_expect(ADDR_ERROR_COUNT, errors_before, "ERROR_COUNT after a write");
+    read_expect(ADDR_PAIR_COUNT, model_pairs, "PAIR_COUNT after a write");
+    read_expect(12'h020, 32'h0, "unmapped read");
+    read_expect(12'hFFC, 32'h0, "unmapped read");
+    apb_write_checked(12'h020, 32'hFFFF_FFFF, 1'b1, "unmapped write");
+    apb_write_checked(12'h800, 32'hFFFF_FFFF, 1'b1, "unmapped write");
+    apb_write_checked(ADDR_LIST_CUTOFF, 32'hFFFF_FFFF, 1'b0, "LIST_CUTOFF write of every bit");
+    read_expect(ADDR_LIST_CUTOFF, 32'h0003_FFFF, "LIST_CUTOFF holds 18 bits");
+    apb_write_checked(ADDR_LIST_CUTOFF | 12'h003, case_list_cutoff, 1'b0, "LIST_CUTOFF write at a byte address");
+    read_expect(ADDR_LIST_CUTOFF | 12'h001, case_list_cutoff, "LIST_CUTOFF read at a byte address");
+    if (shadow_list_cutoff != case_list_cutoff) apb_write_checked(ADDR_LIST_CUTOFF, case_list_cutoff, 1'b0, "LIST_CUTOFF restored");
+    apb_write_checked(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL write of the unused bits");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL holds one bit");
+
+    // Core reset in mid-chunk, then the rest of that chunk
+    wait_idle(status, "before the core reset");
+    enable_tile();
+    chunk = chunk_with_candidates(chunk + 9, 3);
+    if (chunk < 0) begin
+      fail("the case has no chunk of three candidates after the error chunks");
+      finish_run();
+    end
+    send_range(chunk_first(chunk), chunk_first(chunk) + 2);
+    wait_sent("chunk before the core reset");
+    wait_clk(10);
+    core_reset_pulse();
+    send_range(chunk_first(chunk) + 2, chunk_stop(chunk + 30));
+    wait_sent("after the core reset");
+    drain("after the core reset");
+    if (model_orphans == 0) fail("no orphan after the core reset");
+
+    // ERROR_COUNT saturates: orphans at full rate, past 65,535
+    enable_tile();
+    honour_idle = 1'b0;
+    for (int count = 0; count < ERROR_COUNT_MAX + 8; count++) send_queue.push_back(chunk_first(chunk) + 1);
+    wait_sent("orphans to saturation");
+    drain("ERROR_COUNT saturation");
+    if (model_errors != ERROR_COUNT_MAX) fail("the saturation step made too few errors");
+  endtask
+
+  // Cutoff writes around a disable, a disable in mid-chunk, an enable held
+  // pending while the drain cannot finish
+  task automatic test_disable();
+    int chunk;
+    int next_chunk;
+    logic [31:0] status;
+    logic [31:0] other_list;
+    logic [31:0] other_pair;
+    start_case(case_name);
+
+    // Cutoff writes while enabled are refused
+    apb_write_checked(ADDR_LIST_CUTOFF, case_list_cutoff + 1, 1'b1, "LIST_CUTOFF while enabled");
+    apb_write_checked(ADDR_PAIR_CUTOFF, case_pair_cutoff + 1, 1'b1, "PAIR_CUTOFF while enabled");
+    read_expect(ADDR_LIST_CUTOFF, case_list_cutoff, "LIST_CUTOFF after a refused write");
+    read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF after a refused write");
+
+    // Traffic, then a disable in mid-chunk with the output held
+    chunk = chunk_with_candidates(3, 2);
+    if (chunk < 0) begin
+      fail("the case has no chunk of two candidates");
+      finish_run();
+    end
+    send_range(0, chunk_first(chunk) + 2);
+    wait_sent("before the disable");
+    fw_hold = 1'b1;
+    wait_clk(40);
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable in mid-chunk");
+    wait_pclk(5);
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle set while the output is held");
+    apb_write_checked(ADDR_PAIR_CUTOFF, 32'h1234, 1'b1, "PAIR_CUTOFF after the disable, before idle");
+    apb_write_checked(ADDR_LIST_CUTOFF, 32'h3, 1'b1, "LIST_CUTOFF after the disable, before idle");
+    read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF after a refused write");
+
+    // Enable again while draining: held pending with the old cutoffs
+    apb_write_checked(ADDR_CTRL, 32'h1, 1'b0, "CTRL enable while draining");
+    close_pending = 1'b1;
+    expect_closed = 1'b1;
+    send_range(chunk_first(chunk) + 2, chunk_stop(chunk + 12));
+    wait_clk(400);
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle set with an enable pending");
+    expect_closed = 1'b0;
+    fw_hold = 1'b0;
+    fw_ready_percent = 70;
+    wait_sent("after the pending enable");
+    if (close_pending) fail("no beat was accepted after the pending enable");
+    drain("after the pending enable");
+    if (model_cuts != 1) fail($sformatf("%0d disable cuts, expected 1", model_cuts));
+
+    // At idle the cutoffs can be written; a new pair takes effect at enable
+    other_list = case_list_cutoff + 2;
+    other_pair = case_pair_cutoff / 2;
+    apb_write_checked(ADDR_LIST_CUTOFF, other_list, 1'b0, "LIST_CUTOFF at idle");
+    apb_write_checked(ADDR_PAIR_CUTOFF, other_pair, 1'b0, "PAIR_CUTOFF at idle");
+    read_expect(ADDR_LIST_CUTOFF, {14'd0, other_list[17:0]}, "LIST_CUTOFF readback");
+    read_expect(ADDR_PAIR_CUTOFF, other_pair, "PAIR_CUTOFF readback");
+    enable_tile();
+    next_chunk = chunk + 13;
+    send_range(chunk_first(next_chunk), chunk_stop(next_chunk + 15));
+    wait_sent("with other cutoffs");
+    drain("with other cutoffs");
+
+    // Clearing the cut bit; a disable with no chunk open sets nothing
+    clear_status(4'b1110, "STATUS clear of every sticky bit");
+    configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+    next_chunk += 16;
+    send_range(chunk_first(next_chunk), chunk_stop(next_chunk + 5));
+    wait_sent("whole chunks");
+    drain("disable between chunks");
+
+    // A disable while the stream runs; the rest of the cut chunk are orphans
+    enable_tile();
+    next_chunk += 6;
+    fw_ready_percent = 80;
+    send_range(chunk_first(next_chunk), case_beat_count);
+    wait_clk(300 + random_source.below(300));
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable in traffic");
+    wait_idle(status, "disable in traffic");
+    model_disable();
+    close_required("disable in traffic");
+    check_registers(status, "disable in traffic");
+    enable_tile();
+    wait_sent("after the disable in traffic");
+    drain("end of the disable test");
+  endtask
+
+  // Core reset alone in mid-traffic; APB accesses during and after it
+  task automatic test_reset_core();
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    realtime done_time;
+    start_case(case_name);
+    fw_ready_percent = 85;
+    send_range(0, case_beat_count);
+
+    // First reset in mid-chunk: a read during it, a write in the first
+    // pclk cycle after it
+    wait_accepted(case_beat_count / 4, 1'b1, "first reset point");
+    fork
+      core_reset_pulse();
+      begin
+        #(1.0);
+        read_expect(ADDR_CTRL, 32'h1, "CTRL read during the core reset");
+      end
+    join
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    apb_access(1'b1, ADDR_CTRL, 32'h1, unused, error, waits, 1'b1);
+    if (error !== 1'b0) fail("CTRL write after the core reset refused");
+    if (waits == 0) fail("CTRL write right after the core reset did not wait for the resent configuration");
+
+    // Second reset at a random point, longer than the minimum, with a write
+    // started once the APB side has seen it (four pclk edges)
+    wait_accepted(case_beat_count / 2, 1'b0, "second reset point");
+    wait_clk(random_source.below(200));
+    fork
+      core_reset_pulse(3.0 * RESET_NS);
+      begin
+        #(1.0);
+        read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF read during the core reset");
+        #(RESET_NS - 20.0);
+        apb_access(1'b1, ADDR_CTRL, 32'h1, unused, error, waits);
+        done_time = $realtime;
+        if (error !== 1'b0) fail("CTRL write during the core reset refused");
+      end
+    join
+    if (done_time < core_release_time) fail("an APB write completed while the core was in reset");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL after the core reset");
+    read_expect(ADDR_LIST_CUTOFF, case_list_cutoff, "LIST_CUTOFF after the core reset");
+    read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF after the core reset");
+    wait_sent("after the core resets");
+    drain("end of the core reset test");
+  endtask
+
+  // APB reset alone in mid-traffic: the core drains and keeps its counters
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    logic error;
+    int waits;
+    realtime done_time;
+    start_case(case_name);
+    fw_ready_percent = 85;
+    send_range(0, case_beat_count);
+
+    // First reset in mid-chunk, with an access started during it
+    wait_accepted(case_beat_count / 4, 1'b1, "first reset point");
+    fork
+      apb_reset_pulse();
+      begin
+        #(12.0);
+        apb_access(1'b0, ADDR_CTRL, '0, value, error, waits);
+        done_time = $realtime;
+      end
+    join
+    if (done_time < apb_release_time) fail("an APB access completed while the APB domain was in reset");
+    if (value !== 32'h0 || error !== 1'b0) fail($sformatf("CTRL read across the APB reset gave %08h, apb_slverr %b", value, error));
+    recover_from_apb_reset("first APB reset");
+
+    // Second reset at a random point, with a read in the first cycle after
+    wait_accepted(case_beat_count / 2, 1'b0, "second reset point");
+    wait_clk(random_source.below(200));
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    apb_reset_pulse();
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    apb_access(1'b0, ADDR_LIST_CUTOFF, '0, value, error, waits, 1'b1);
+    if (value !== 32'h0 || error !== 1'b0) fail($sformatf("LIST_CUTOFF read right after the APB reset gave %08h, apb_slverr %b", value, error));
+    recover_from_apb_reset("second APB reset");
+    wait_sent("after the APB resets");
+    drain("end of the APB reset test");
+  endtask
+
+  // After presetn alone: reset values, a normal drain with every word
+  // delivered, counters kept, then the stream goes on
+  task automatic recover_from_apb_reset(input string what);
+    logic [31:0] status;
+    read_expect(ADDR_CTRL, 32'h0, {what, ": CTRL"});
+    read_expect(ADDR_LIST_CUTOFF, 32'h0, {what, ": LIST_CUTOFF"});
+    read_expect(ADDR_PAIR_CUTOFF, 32'h0, {what, ": PAIR_CUTOFF"});
+    wait_idle(status, what);
+    model_disable();
+    close_required(what);
+    check_registers(status, what);
+    configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+  endtask
+
+  // After any reset: the configuration reads back as the register file was
+  // left, and the core works with exactly what was read. A disabled tile is
+  // enabled without touching the cutoffs.
+  task automatic readback_and_enable(input string what);
+    logic [31:0] enable_value;
+    logic [31:0] list_value;
+    logic [31:0] pair_value;
+    logic [31:0] status;
+    apb_read(ADDR_CTRL, enable_value);
+    apb_read(ADDR_LIST_CUTOFF, list_value);
+    apb_read(ADDR_PAIR_CUTOFF, pair_value);
+    if (enable_value !== {31'd0, shadow_enable}) fail($sformatf("%s: CTRL reads %08h, expected %0d", what, enable_value, shadow_enable));
+    if (list_value !== shadow_list_cutoff) fail($sformatf("%s: LIST_CUTOFF reads %08h, expected %08h", what, list_value, shadow_list_cutoff));
+    if (pair_value !== shadow_pair_cutoff) fail($sformatf("%s: PAIR_CUTOFF reads %08h, expected %08h", what, pair_value, shadow_pair_cutoff));
+    if (enable_value[0] !== 1'b1) begin
+      wait_idle(status, what);
+      model_disable();
+      close_required(what);
+      check_registers(status, what);
+      apb_write_checked(ADDR_CTRL, 32'h1, 1'b0, {what, ": CTRL enable"});
+    end
+    model_list_cutoff = list_value;
+    model_pair_cutoff = pair_value;
+  endtask
+
+  // Both resets, alone and together, at random points of the traffic and in
+  // every clk cycle of a configuration transfer
+  task automatic test_reset_both();
+    int chunk;
+    int kind;
+    int steps;
+    logic [31:0] unused;
+    logic error;
+    int waits;
+
+    // Resets released in random order
+    power_up(real'(random_source.below(30)), real'(random_source.below(30)));
+    load_case(case_name);
+    configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+    chunk = 0;
+
+    // Each kind at a random point of the traffic
+    for (kind = 0; kind < 3; kind++) begin
+      fw_ready_percent = 50 + random_source.below(50);
+      send_range(chunk_first(chunk), chunk_stop(chunk + 9));
+      chunk += 10;
+      wait_clk(50 + random_source.below(400));
+      reset_of_kind(kind);
+      readback_and_enable($sformatf("reset kind %0d in traffic", kind));
+      wait_sent("after a reset in traffic");
+      drain($sformatf("reset kind %0d in traffic", kind));
+      configure(case_list_cutoff, case_pair_cutoff);
+      enable_tile();
+    end
+    drain("after the resets in traffic");
+
+    // Sweep: a configuration write, and a reset of each kind starting at
+    // each clk cycle from the rising pclk edge that opens its access phase,
+    // over six pclk cycles, which hold the transfer and its acknowledge. The
+    // write is of PAIR_CUTOFF or, at odd steps, of CTRL.
+    fw_ready_percent = 100;
+    steps = $rtoi(6.0 * PCLK_PERIOD_NS / period_ns);
+    for (int step = 0; step < steps; step++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        logic [11:0] address;
+        logic [31:0] value;
+        if (chunk + 2 >= chunk_start.size()) chunk = 0;
+        address = (step % 2 == 0) ? ADDR_PAIR_CUTOFF : ADDR_CTRL;
+        value = (step % 2 == 0) ? case_pair_cutoff / 2 + 32'(step * 3 + kind) : 32'h1;
+        fork
+          begin
+            apb_access(1'b1, address, value, unused, error, waits);
+            if (error === 1'b0) note_write(address, value);
+          end
+          begin
+            @(posedge pclk);
+            @(posedge pclk);
+            #(real'(step) * period_ns + 0.25);
+            reset_of_kind(kind);
+          end
+        join
+        readback_and_enable($sformatf("sweep step %0d, reset kind %0d", step, kind));
+        send_range(chunk_first(chunk), chunk_stop(chunk + 1));
+        chunk += 2;
+        wait_sent("sweep");
+        drain($sformatf("sweep step %0d, reset kind %0d", step, kind));
+        if (shadow_list_cutoff != case_list_cutoff) configure(case_list_cutoff, shadow_pair_cutoff);
+      end
+    end
+  endtask
+
+  task automatic reset_of_kind(int kind);
+    case (kind)
+      0: core_reset_pulse();
+      1: apb_reset_pulse();
+      default: both_reset_pulse();
+    endcase
+  endtask
+
+  // The case again with scan_mode set and scan_en low: the resets bypass
+  // their synchronizers and the function is unchanged
+  task automatic test_scan_mode();
+    scan_mode = 1'b1;
+    both_reset_pulse();
+    configure(case_list_cutoff, case_pair_cutoff);
+    enable_tile();
+    send_range(0, case_beat_count);
+    wait_sent("stream in scan mode");
+    drain("end of the stream in scan mode");
+    scan_mode = 1'b0;
+  endtask
+
+  // Short stream for the four-state check of the control outputs
+  task automatic test_short();
+    start_case(case_name);
+    fw_ready_percent = 80;
+    send_range(0, chunk_stop(chunk_start.size() > 20 ? 19 : chunk_start.size() - 1));
+    wait_sent("short stream");
+    drain("short stream");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string text;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    // The reset and disable runs cut streams of the plain cases
+    case (test_name)
+      "disable":    case_name = "mixed";
+      "reset_core": case_name = "workload";
+      "reset_apb":  case_name = "lastdrop";
+      "reset_both": case_name = "workload";
+      "xcheck":     case_name = "small";
+      default:      case_name = test_name;
+    endcase
+    if ($value$plusargs("case=%s", text)) case_name = text;
+    random_source = new(seed * 32'd7919 + test_name.len());
+    scoreboard = new();
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+    case (test_name)
+      "workload", "dense", "swap", "mixed", "boundary", "lastdrop", "errors",
+      "disable", "reset_core", "reset_apb", "reset_both", "xcheck": test_ready = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // One process for each kind of test, so that each compiles on its own
+
+  initial begin
+    int ready_percent;
+    wait (test_ready);
+    ready_percent = -1;
+    case (test_name)
+      "workload": ready_percent = 100;
+      "dense":    ready_percent = 60;
+      "swap":     ready_percent = 90;
+      "mixed":    ready_percent = 75;
+      "boundary": ready_percent = 80;
+      default:    ;
+    endcase
+    if (ready_percent >= 0) begin
+      test_stream(ready_percent, test_name == "workload");
+      if (test_name == "boundary") test_scan_mode();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "lastdrop") begin
+      test_lastdrop();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "disable") begin
+      test_disable();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "xcheck") begin
+      test_short();
+      end_test();
+    end
+  end
+
+endmodule
