@@ -554,6 +554,12 @@ by a W1C write and by ``presetn``, and kept through ``rst_n``. ``STATUS.idle``
 is set from a snapshot too, and a read that returns ``idle`` = 1 also returns
 the final counts of the drained work. A disable cut is recorded only in bit 3
 and does not count in ``ERROR_COUNT``.
+A chunk cut by the drain that ``presetn`` starts sets bit 3 only when its end
+marker is sent after the core's half of the status crossing has left reset,
+which happens only when the chunk's partition has no free queue entry for the
+marker for the whole reset. Software must therefore take bit 3 after an APB
+reset as either value; the other bits read 0 and ``idle`` reads 1 once that
+drain has finished.
 
 5.4 Access rules
 ----------------
