@@ -1,0 +1,229 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of the tile with its partitions in place
+# ============================================================================
+
+suppress_msg 1212
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Every missing input is listed, and the run stops with a nonzero exit, so
+# that no report can pass without every level and its parasitics.
+set missing {}
+
+proc input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        lappend ::missing "$name is not set"
+        return ""
+    }
+    return $::env($name)
+}
+
+proc input_file {name} {
+    set path [input $name]
+    if {$path ne "" && ![file exists $path]} {
+        lappend ::missing "no $name $path"
+    }
+    return $path
+}
+
+set mode [input SIGNOFF_MODE]
+set corner [input FLAT_CORNER]
+set tile_netlist [input_file FLAT_TILE_NETLIST]
+set part_netlist [input_file FLAT_PART_NETLIST]
+set tile_spef [input_file FLAT_TILE_SPEF]
+set part_spef [input_file FLAT_PART_SPEF]
+set sdc [input_file FLAT_SDC]
+set report_file [input FLAT_REPORT]
+if {[llength $missing]} {
+    foreach line $missing {
+        puts "flat timing $mode $corner: FAIL: $line"
+    }
+    exit 1
+}
+
+# Clocks stay ideal only for placed data, whose tree is not built yet
+set ideal_clocks 0
+if {[info exists ::env(FLAT_IDEAL_CLOCKS)]} {
+    set ideal_clocks $::env(FLAT_IDEAL_CLOCKS)
+}
+
+# ============================================================================
+# Libraries of the corner
+# ============================================================================
+
+source flow/part/settings.tcl
+set lib_dir $PLATFORM_DIR/lib/NLDM
+foreach flavour $VT_FLAVOURS {
+    foreach family $LIBERTY_FAMILIES {
+        set files [glob -nocomplain -directory $lib_dir asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_*]
+        if {![llength $files]} {
+            puts "flat timing $mode $corner: FAIL: no Liberty for $family $flavour"
+            exit 1
+        }
+        foreach file $files {
+            read_liberty $file
+        }
+    }
+}
+
+# The SRAMs have a typical view only, which the constraints derate
+foreach macro $MACRO_MASTERS {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+read_verilog $tile_netlist
+read_verilog $part_netlist
+link_design plb_tile
+
+source flow/tile/settings.tcl
+set partitions [get_cells -filter "ref_name == $PARTITION_MASTER" *]
+set contexts [lsort [lmap cell $partitions {get_full_name $cell}]]
+if {[llength $contexts] != [llength $PARTITION_PLACES]} {
+    puts "flat timing $mode $corner: FAIL: [llength $contexts] partitions in the tile, not [llength $PARTITION_PLACES]"
+    exit 1
+}
+
+read_spef $tile_spef
+foreach context $contexts {
+    read_spef -path $context $part_spef
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+if {!$ideal_clocks} {
+    set ::clock_tree_built 1
+}
+read_sdc $sdc
+
+# ============================================================================
+# Parasitics check
+# ============================================================================
+
+# A driver without parasitics counts only where its net has a load: unread
+# inputs and open outputs have no wire to extract.
+proc loaded {name} {
+    if {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    }
+    if {![llength $net]} {
+        return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -filter "direction == output" [get_full_name $net]]
+    return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    set words [string trim $line]
+    if {$words eq "" || [string match "Found*" $words]} {
+        continue
+    }
+    set name [lindex $words 0]
+    if {[loaded $name]} {
+        lappend unannotated $name
+    }
+}
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+proc in_ps {time} {
+    return [format %.1f [sta::time_sta_ui $time]]
+}
+
+# Worst slack of the paths that cross a partition's edge, inward through
+# its input pins or outward through its output pins
+proc edge_slack {context min_max direction} {
+    set pins [get_pins -quiet -filter "direction == $direction" $context/*]
+    if {![llength $pins]} {
+        return "none"
+    }
+    set worst ""
+    foreach end [find_timing_paths -path_delay $min_max -through $pins -group_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return "none"
+    }
+    return [format %.1f $worst]
+}
+
+set setup_wns [in_ps [sta::worst_slack_cmd max]]
+set setup_tns [in_ps [sta::total_negative_slack_cmd max]]
+set hold_wns [in_ps [sta::worst_slack_cmd min]]
+set hold_tns [in_ps [sta::total_negative_slack_cmd min]]
+
+set failures {}
+if {$setup_wns < 0} {
+    lappend failures "setup"
+}
+if {$hold_wns < 0} {
+    lappend failures "hold"
+}
+if {[llength $unannotated]} {
+    lappend failures "[llength $unannotated] loaded nets without parasitics"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set clocks [expr {$ideal_clocks ? "ideal" : "propagated"}]
+set report [open $report_file w]
+puts $report [format "%-26s %s" "mode" $mode]
+puts $report [format "%-26s %s" "corner" $corner]
+puts $report [format "%-26s %s" "clocks" $clocks]
+puts $report [format "%-26s %s" "tile netlist" $tile_netlist]
+puts $report [format "%-26s %s" "partition netlist" $part_netlist]
+puts $report [format "%-26s %s" "tile parasitics" $tile_spef]
+puts $report [format "%-26s %s" "partition parasitics" $part_spef]
+puts $report [format "%-26s %s" "constraints" $sdc]
+puts $report ""
+puts $report [format "%-26s %10s %10s" "" "WNS ps" "TNS ps"]
+puts $report [format "%-26s %10s %10s" "setup" $setup_wns $setup_tns]
+puts $report [format "%-26s %10s %10s" "hold" $hold_wns $hold_tns]
+puts $report ""
+puts $report "Worst slack of the paths across each partition's edge (ps):"
+puts $report [format "%-10s %12s %12s %12s %12s" "context" "setup in" "setup out" "hold in" "hold out"]
+foreach context $contexts {
+    puts $report [format "%-10s %12s %12s %12s %12s" $context \
+        [edge_slack $context max input] [edge_slack $context max output] \
+        [edge_slack $context min input] [edge_slack $context min output]]
+}
+puts $report ""
+puts $report [format "%-26s %d" "loaded nets unannotated" [llength $unannotated]]
+foreach name [lrange $unannotated 0 19] {
+    puts $report "  $name"
+}
+puts $report ""
+puts $report "flat timing $mode $corner: $verdict [join $failures {, }]"
+puts $report ""
+close $report
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
+
+puts "flat timing $mode $corner: setup $setup_wns ps ($setup_tns), hold $hold_wns ps ($hold_tns), $clocks clocks: $verdict"
+if {[llength $failures]} {
+    exit 1
+}
