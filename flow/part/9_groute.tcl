@@ -1,0 +1,142 @@
+# ============================================================================
+# 9_groute.tcl
+# Global route, congestion and timing on global routes
+# ============================================================================
+
+source flow/part/settings.tcl
+source flow/common/libraries.tcl
+
+# ============================================================================
+# Views at both corners
+# ============================================================================
+
+define_corners ss ff
+read_lef $PLATFORM_DIR/lef/$TECH_LEF
+foreach flavour $VT_FLAVOURS {
+    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
+}
+foreach macro $MACRO_MASTERS {
+    read_lef $PLATFORM_DIR/lef/$macro.lef
+}
+foreach flavour $VT_FLAVOURS {
+    foreach family $LIBERTY_FAMILIES {
+        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
+            read_liberty -corner ss $slow
+            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
+        }
+    }
+}
+foreach macro $MACRO_MASTERS {
+    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
+    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
+}
+
+read_db $::env(LAYOUT_BUILD)/8_cts.odb
+set ::clock_tree_built 1
+read_timing_setup
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Layer adjustments
+# A first route at the platform's flat 25% used 18% of M2, 31% of M3 and
+# 20 to 25% of M4 to M6, with one track over in the SRAM pin channel. M2
+# holds the way into every cell pin, so half of it is left to the detailed
+# router. M3 carries most of the demand and keeps a little more than the
+# rest. M4 to M6 give the long nets over the SRAMs more room.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$ROUTING_LAYER_MAX 0.20
+
+# The router writes the congestion report only where there is overflow
+set congestion $::env(LAYOUT_BUILD)/9_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+
+# Antennas
+# Only a technology with antenna rules needs a check and a repair. The
+# kit's technology LEF has none.
+set tech [[ord::get_db] getTech]
+set antenna_layers 0
+foreach layer [$tech getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_layers
+    }
+}
+if {$antenna_layers} {
+    set diodes {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] eq "CORE_ANTENNACELL"} {
+                lappend diodes [$master getName]
+            }
+        }
+    }
+    repair_antennas [lindex $diodes 0]
+    check_antennas
+} else {
+    puts "groute: the technology has no antenna rules"
+}
+
+# ============================================================================
+# Timing on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+set before_setup [worst_slack -max -corner ss]
+set before_hold [worst_slack -min -corner ff]
+
+# Repair
+# The same hold margin as after the tree. Wires of changed nets are routed
+# again at the end of the incremental session.
+set HOLD_MARGIN 5
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# Overflow from the congestion report: one entry for each gcell edge over
+# its adjusted capacity, with the tracks it is short. The router itself
+# stops where real tracks run out.
+set edges 0
+set overflow 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr edges
+            incr overflow $tracks
+        }
+    }
+    close $handle
+}
+
+estimate_parasitics -global_routing
+set report $::env(LAYOUT_BUILD)/9_groute.rpt
+set handle [open $report w]
+puts $handle [format "%-34s %8d tracks on %d gcell edges" "overflow" $overflow $edges]
+puts $handle [format "%-34s %8.1f ps" "setup WNS at SS before repair" $before_setup]
+puts $handle [format "%-34s %8.1f ps" "hold WNS at FF before repair" $before_hold]
+puts $handle [format "%-34s %8.1f ps" "setup WNS at SS" [worst_slack -max -corner ss]]
+puts $handle [format "%-34s %8.1f ps" "setup TNS at SS" [total_negative_slack -max -corner ss]]
+puts $handle [format "%-34s %8.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]]
+puts $handle [format "%-34s %8.1f ps" "hold TNS at FF" [total_negative_slack -min -corner ff]]
+close $handle
+
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded \
+    -digits 1 >> $report
+puts [exec head -7 $report]
+
+save_stage 9_groute
