@@ -11,7 +11,9 @@ BUILD_DIR    ?= build
 PYTHON       ?= python3
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
+# The CI steps name the other fragments' variables, so they come last.
+include $(filter-out mk/ci.mk,$(sort $(wildcard mk/*.mk)))
+include mk/ci.mk
 
 # ============================================================================
 # Entry points
