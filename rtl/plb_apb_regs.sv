@@ -9,6 +9,7 @@ module plb_apb_regs (
   input  logic        clk_half_running,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
+  input  logic        apb_enable,
   input  logic        apb_write,
   input  logic [31:0] apb_wdata,
   output logic [31:0] apb_rdata,
@@ -80,9 +81,9 @@ module plb_apb_regs (
   // write also waits for the transfer in flight.
   assign allowed = !apb_write || clk_half_running && !(config_write && cfg_busy);
 
-  // The access is carried out in the first cycle it is allowed, from the
-  // setup phase on, and answered in the next.
-  assign perform = apb_sel && !ready_q && allowed;
+  // The access is carried out in the first access cycle in which it is
+  // allowed, and answered with apb_ready in the next.
+  assign perform = apb_sel && apb_enable && !ready_q && allowed;
   assign error   = !(hit_ctrl || hit_status || hit_list || hit_pair || hit_counter)
                 || apb_write && (hit_list || hit_pair) && !cutoff_open;
 

@@ -69,6 +69,8 @@ module plb_core_ctrl (
   assign part_enable = running_q;
   assign list_cutoff = list_cutoff_q;
   assign pair_cutoff = pair_cutoff_q;
-  assign drained     = !running_q && !draining_q;
+
+  // A landed enable that has not started yet is not drained either
+  assign drained = !running_q && !draining_q && !requested;
 
 endmodule

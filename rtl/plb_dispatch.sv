@@ -29,20 +29,21 @@ module plb_dispatch
   output logic                   chunk_error,
   output logic                   orphan_error,
   output logic                   cut_event,
-  output logic                   dispatch_idle
+  output logic                   credits_home,
+  output logic                   chunk_open
 );
 
   localparam int CREDIT_W = $clog2(CAND_QUEUE_DEPTH + 1);
 
   typedef logic [CREDIT_W-1:0] credit_t;
 
-  credit_t    credits_q [4];
-  logic [1:0] slots_q [4];
-  logic       chunk_open_q;
-  logic [1:0] chunk_part_q;
-  logic [1:0] priority_q;
-  logic [3:0] credit_ok;
-  logic [3:0] slot_ok;
+  credit_t [3:0]   credits_q;
+  logic [3:0][1:0] slots_q;
+  logic            chunk_open_q;
+  logic [1:0]      chunk_part_q;
+  logic [1:0]      priority_q;
+  logic [3:0]      credit_ok;
+  logic [3:0]      slot_ok;
 
   for (genvar part = 0; part < 4; part++) begin : g_ok
     assign credit_ok[part] = credits_q[part] != '0;
@@ -53,8 +54,8 @@ module plb_dispatch
   // Least-loaded choice
   // ==========================================================================
 
-  // Most credits_q means fewest outstanding entries. Scanning from the priority
-  // pointer and replacing only on strictly more credits_q breaks ties in
+  // Most credits means fewest outstanding entries. Scanning from the priority
+  // pointer and replacing only on strictly more credits breaks ties in
   // rotating order.
   logic [1:0] choice;
   logic       choice_found;
@@ -117,7 +118,7 @@ module plb_dispatch
   assign close_chunk = end_before_iload || send_drop_end || send_cut_end || send_cand && stage_last;
 
   // ==========================================================================
-  // Credits, i-slots_q and the open chunk
+  // Credits, i-slots and the open chunk
   // ==========================================================================
 
   for (genvar part = 0; part < 4; part++) begin : g_count
@@ -252,8 +253,8 @@ module plb_dispatch
   // Events and idle
   // ==========================================================================
 
-  logic credits_home;
-
+  // Credits and i-slots are spent at the dispatch edge, so they also cover
+  // entries still in the spine or the partition input register.
   always_comb begin
     credits_home = 1'b1;
     for (int part = 0; part < 4; part++) begin
@@ -263,22 +264,26 @@ module plb_dispatch
     end
   end
 
-  assign chunk_error   = end_before_iload;
-  assign orphan_error  = orphan;
-  assign cut_event     = send_cut_end;
-  // Credits and i-slots are spent at the dispatch edge, so they also cover
-  // entries still in the spine or the partition input register.
-  assign dispatch_idle = credits_home && !chunk_open_q;
+  assign chunk_error  = end_before_iload;
+  assign orphan_error = orphan;
+  assign cut_event    = send_cut_end;
+  assign chunk_open   = chunk_open_q;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
+  // Each check is judged once the reset has been seen high for three cycles.
+  // From a random start the synchronized reset can be high, and from a
+  // four-state start unknown, for the first two cycles, before any register
+  // has been reset.
+
   // A partition never returns more credits or i-slots than it was given
   for (genvar part = 0; part < 4; part++) begin : g_check
     credit_bound : assert property (
       @(posedge clk) disable iff (!reset_n)
-      credits_q[part] <= credit_t'(CAND_QUEUE_DEPTH) && slots_q[part] <= 2'd2
+      {$past(reset_n, 3), $past(reset_n, 2), $past(reset_n)} !== 3'b111
+      || credits_q[part] <= credit_t'(CAND_QUEUE_DEPTH) && slots_q[part] <= 2'd2
     );
   end
 

@@ -106,10 +106,13 @@ module plb_merger
       end
     end
 
-    // The credit loop keeps a full FIFO from being written
+    // The credit loop keeps a full FIFO from being written, even in a cycle
+    // in which it also gives up a beat. The reset qualification is that of
+    // the checks below.
     fifo_bound : assert property (
       @(posedge clk) disable iff (!reset_n)
-      pin_valid_q |-> count != count_t'(RPL_CREDITS)
+      {$past(reset_n, 3), $past(reset_n, 2), $past(reset_n)} !== 3'b111
+      || !pin_valid_q || count < count_t'(RPL_CREDITS)
     );
 
     assign head[part]      = entries[read_pointer];
@@ -254,10 +257,28 @@ module plb_merger
   assign words_sent  = words_sent_q;
   assign merger_idle = pin_valid == '0 && filled == '0 && !fw_valid_q && !skid_valid_q;
 
-  // A refused packet stays on the port unchanged
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Each check is judged once the reset has been seen high for three cycles.
+  // From a random start the synchronized reset can be high, and from a
+  // four-state start unknown, for the first two cycles, before any register
+  // has been reset.
+
+  // A refused packet stays on the port unchanged. Words in lanes that are
+  // not valid are undefined, so only the valid lanes are compared.
+  logic [2*RPL_DATA_W-1:0] valid_words;
+
+  for (genvar lane = 0; lane < 2 * RPL_LANES; lane++) begin : g_valid_word
+    assign valid_words[PAIR_W*lane +: PAIR_W] = {PAIR_W{fw_lanes_q[lane]}};
+  end
+
   fw_hold : assert property (
     @(posedge clk) disable iff (!reset_n)
-    $past(fw_valid_q && !fw_ready) |-> fw_valid_q && fw_data_q == $past(fw_data_q) && fw_lanes_q == $past(fw_lanes_q)
+    {$past(reset_n, 3), $past(reset_n, 2), $past(reset_n)} !== 3'b111
+    || !$past(fw_valid_q && !fw_ready)
+    || fw_valid_q && fw_lanes_q == $past(fw_lanes_q) && (fw_data_q & valid_words) == ($past(fw_data_q) & valid_words)
   );
 
 endmodule

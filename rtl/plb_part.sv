@@ -206,9 +206,13 @@ module plb_part
   // filter operand register at the next edge (edge 5) when the queue is empty
   // ==========================================================================
 
+  // Judged once the reset has been seen high for three cycles. From a random
+  // start the reset register can be high, and from a four-state start
+  // unknown, for the first three cycles, before any register has been reset.
   candidate_bypass : assert property (
     @(posedge clk) disable iff (!reset_n)
-    !$past(input_valid && input_kind == KIND_CAND && queue_empty && filter_free)
+    {$past(reset_n, 3), $past(reset_n, 2), $past(reset_n)} !== 3'b111
+    || !$past(input_valid && input_kind == KIND_CAND && queue_empty && filter_free)
     || (operand_valid && operand_data == $past(input_data))
   );
 

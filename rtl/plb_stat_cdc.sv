@@ -19,6 +19,7 @@ module plb_stat_cdc (
   input  logic        apb_reset_n,
   input  logic        pclk_half_reset_n,
   input  logic        cfg_busy,
+  input  logic        cfg_send,
   output logic        report_valid,
   output logic        report_clean,
   output logic        report_drained,
@@ -143,9 +144,11 @@ module plb_stat_cdc (
   assign quiet  = request_q == acknowledge_sync;
   assign arrive = quiet && started_q;
 
-  // A snapshot is clean when no configuration transfer was pending or in
-  // flight from its request to its arrival. Only a clean one may report the
-  // core as drained, since an older one can predate the last CTRL write.
+  // A snapshot is clean when no configuration transfer was started, pending
+  // or in flight from its request to its arrival. Only a clean one may report
+  // the core as drained, since an older one can predate the last CTRL write.
+  // The start is counted apart because busy rises only in the next cycle, so
+  // a write in the cycle before the arrival would otherwise go unseen.
   always_ff @(posedge pclk) begin
     if (!pclk_half_reset_n) begin
       request_q <= 1'b0;
@@ -154,9 +157,9 @@ module plb_stat_cdc (
     end else if (quiet) begin
       request_q <= !request_q;
       started_q <= 1'b1;
-      clean_q   <= !cfg_busy;
+      clean_q   <= !cfg_busy && !cfg_send;
     end else begin
-      clean_q   <= clean_q && !cfg_busy;
+      clean_q   <= clean_q && !cfg_busy && !cfg_send;
     end
   end
 

@@ -22,10 +22,7 @@ module plb_tile
   output logic [15:0]  fw_lanes,
   input  logic [11:0]  apb_addr,
   input  logic         apb_sel,
-  // The register file acts from the setup phase, so apb_enable is not decoded
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         apb_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         apb_write,
   input  logic [31:0]  apb_wdata,
   output logic [31:0]  apb_rdata,
@@ -117,6 +114,7 @@ module plb_tile
     .clk_half_running    (core_reset_in_pclk_n),
     .apb_addr            (apb_addr),
     .apb_sel             (apb_sel),
+    .apb_enable          (apb_enable),
     .apb_write           (apb_write),
     .apb_wdata           (apb_wdata),
     .apb_rdata           (apb_rdata),
@@ -204,6 +202,7 @@ module plb_tile
     .apb_reset_n         (apb_reset_n),
     .pclk_half_reset_n   (pclk_half_reset_n),
     .cfg_busy            (cfg_busy),
+    .cfg_send            (cfg_send),
     .report_valid        (report_valid),
     .report_clean        (report_clean),
     .report_drained      (report_drained),
@@ -283,7 +282,8 @@ module plb_tile
   logic [1:0]             north_kind;
   logic                   north_last;
   logic [CAND_DATA_W-1:0] north_data;
-  logic                   dispatch_idle;
+  logic                   credits_home;
+  logic                   chunk_open;
 
   plb_dispatch u_dispatch (
     .clk            (clk),
@@ -309,7 +309,8 @@ module plb_tile
     .chunk_error    (chunk_error),
     .orphan_error   (orphan_error),
     .cut_event      (cut_event),
-    .dispatch_idle  (dispatch_idle)
+    .credits_home   (credits_home),
+    .chunk_open     (chunk_open)
   );
 
   // ==========================================================================
@@ -476,29 +477,48 @@ module plb_tile
 
   // Drained: nothing in the spine, every credit and i-slot back, every
   // partition idle and the merger empty
-  assign work_idle = ingress_empty && !stage_valid && dispatch_idle && merger_idle && stat_idle_q == 4'hF;
+  assign work_idle = ingress_empty && !stage_valid && credits_home && !chunk_open && merger_idle && stat_idle_q == 4'hF;
 
   // The pclk chain and the stitched chains exist only after scan insertion
   assign scan_out = '0;
 
   // ==========================================================================
-  // Candidate latency
+  // Checks
   // ==========================================================================
 
-  // A candidate taken at edge 0 that nothing holds is in the input register
-  // after edge 0, the prefilter stage after edge 1, the dispatch stage after
-  // edge 2 and the spine bank after edge 3; the partition input register and
-  // the queue bypass add edges 4 and 5. A register loaded at edge k is
-  // sampled at edge k + 1, so edge 0 is $past(4) when the bank is checked.
-  property candidate_latency;
-    @(posedge clk) disable iff (!core_reset_n)
-    $past(crd_valid && crd_ready && !crd_data[ILOAD_BIT] && !(beat_valid && beat_hold), 4)
-    && $past(!beat_hold, 3)
-    && $past(!stage_hold && !orphan_error && stage_pass, 2)
-    |-> cand_valid[1:0] != '0 && south_kind == KIND_CAND && south_data == $past(crd_data[CAND_DATA_W-1:0], 4)
-     || cand_valid[3:2] != '0 && north_kind == KIND_CAND && north_data == $past(crd_data[CAND_DATA_W-1:0], 4);
-  endproperty
+  // Each check is judged once the reset has been seen high for three cycles.
+  // From a random start the synchronized reset can be high, and from a
+  // four-state start unknown, for the first two cycles, before any register
+  // has been reset.
 
-  candidate_latency_check : assert property (candidate_latency);
+  // Candidate latency. A candidate taken at edge 0 that nothing holds is in
+  // the input register after edge 0, the prefilter stage after edge 1, the
+  // dispatch stage after edge 2 and the spine bank after edge 3; the
+  // partition input register and the queue bypass add edges 4 and 5. A
+  // register loaded at edge k is sampled at edge k + 1, so edge 0 is $past(4)
+  // when the bank is checked.
+  candidate_latency : assert property (
+    @(posedge clk) disable iff (!core_reset_n)
+    {$past(core_reset_n, 3), $past(core_reset_n, 2), $past(core_reset_n)} !== 3'b111
+    || !($past(crd_valid && crd_ready && !crd_data[ILOAD_BIT] && !(beat_valid && beat_hold), 4)
+         && $past(!beat_hold, 3)
+         && $past(!stage_hold && !orphan_error && stage_pass, 2))
+    || cand_valid[1:0] != '0 && south_kind == KIND_CAND && south_data == $past(crd_data[CAND_DATA_W-1:0], 4)
+    || cand_valid[3:2] != '0 && north_kind == KIND_CAND && north_data == $past(crd_data[CAND_DATA_W-1:0], 4)
+  );
+
+  // Every credit and i-slot is back whenever the partitions are idle and no
+  // entry is on its way to them, also with intake open. An entry spends its
+  // credit at the dispatch edge but clears its partition's idle flag at the
+  // tile only four edges later, so the stage before dispatch is checked one
+  // cycle back and the candidate bus two cycles back.
+  credits_returned : assert property (
+    @(posedge clk) disable iff (!core_reset_n)
+    {$past(core_reset_n, 3), $past(core_reset_n, 2), $past(core_reset_n)} !== 3'b111
+    || !(!$past(stage_valid)
+         && cand_valid == '0 && $past(cand_valid) == '0 && $past(cand_valid, 2) == '0
+         && stat_idle_q == 4'hF)
+    || credits_home
+  );
 
 endmodule
