@@ -33,6 +33,9 @@ module plb_tile_tb;
   // (8 entries of 16 cycles) plus the pipeline, with a factor of two
   localparam int STALL_BOUND = 300;
 
+  // Candidates in a chunk longer than the queue
+  localparam int LONG_CHUNK = 24;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -136,6 +139,8 @@ module plb_tile_tb;
   bit           model_chunk_bit   = 1'b0;
   bit           model_orphan_bit  = 1'b0;
   bit           model_cut_bit     = 1'b0;
+  bit           model_cut_either  = 1'b0;
+  bit           model_apb_drain   = 1'b0;
   int unsigned  model_cuts        = 0;
   int unsigned  model_orphans     = 0;
   int unsigned  model_chunk_errors = 0;
@@ -422,13 +427,16 @@ module plb_tile_tb;
     if (is_last(data)) model_open = 1'b0;
   endfunction
 
-  // A disable closes an open chunk with an end marker
+  // A disable closes an open chunk with an end marker. A cut made by the
+  // drain that presetn starts may or may not reach STATUS bit 3.
   function automatic void model_disable();
     if (model_open) begin
       model_open = 1'b0;
-      model_cut_bit = 1'b1;
       model_cuts += 1;
+      if (model_apb_drain) model_cut_either = 1'b1;
+      else model_cut_bit = 1'b1;
     end
+    model_apb_drain = 1'b0;
   endfunction
 
   // Every word of the work accepted so far has been delivered
@@ -441,7 +449,8 @@ module plb_tile_tb;
     scoreboard.clear();
   endfunction
 
-  // A core reset loses the work in flight and clears the core's counters
+  // A core reset loses the work in flight and clears the core's counters;
+  // the sticky STATUS bits live in the register file and stay
   function automatic void model_core_reset();
     scoreboard.clear();
     model_open = 1'b0;
@@ -449,10 +458,26 @@ module plb_tile_tb;
     model_masks = 0;
     model_errors = 0;
     model_words = 0;
+    close_pending = 1'b0;
+  endfunction
+
+  // An APB reset clears the sticky bits; alone, it also starts a drain
+  function automatic void model_apb_reset(input bit alone);
     model_chunk_bit = 1'b0;
     model_orphan_bit = 1'b0;
     model_cut_bit = 1'b0;
-    close_pending = 1'b0;
+    model_cut_either = 1'b0;
+    model_apb_drain = alone;
+  endfunction
+
+  // The sticky bits as the reference has them. Bit 3 of a cut by the drain
+  // of an APB reset is taken as read, and from then on it must hold.
+  function automatic bit sticky_match(logic [31:0] status);
+    if (model_cut_either && !$isunknown(status[STATUS_CUT])) begin
+      model_cut_bit = status[STATUS_CUT];
+      model_cut_either = 1'b0;
+    end
+    return status[3:1] === {model_cut_bit, model_orphan_bit, model_chunk_bit};
   endfunction
 
   // ==========================================================================
@@ -644,8 +669,9 @@ module plb_tile_tb;
   logic         apb_result_error  = 1'b0;
   int           apb_result_waits  = 0;
 
+  // Only the eight word addresses are mapped
   function automatic bit mapped(logic [11:0] address);
-    return address[11:2] <= 10'd7;
+    return address[11:5] == 7'd0 && address[1:0] == 2'd0;
   endfunction
 
   initial begin
@@ -734,6 +760,7 @@ module plb_tile_tb;
   endtask
 
   function automatic void note_write(logic [11:0] address, logic [31:0] value);
+    if (!mapped(address)) return;
     case (address[11:2])
       10'd0: shadow_enable = value[0];
       10'd2: shadow_list_cutoff = {14'd0, value[17:0]};
@@ -791,6 +818,7 @@ module plb_tile_tb;
       end
     join
     model_core_reset();
+    model_apb_reset(1'b0);
     shadow_enable = 1'b0;
     shadow_list_cutoff = '0;
     shadow_pair_cutoff = '0;
@@ -865,8 +893,10 @@ module plb_tile_tb;
   // Checks STATUS (read with idle set) and the counters against the reference
   task automatic check_registers(input logic [31:0] status, input string what);
     logic [3:0] expected;
+    bit sticky_ok;
+    sticky_ok = sticky_match(status);
     expected = {model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b1};
-    if (status[3:0] !== expected) fail($sformatf("%s: STATUS reads %01h, expected %01h", what, status[3:0], expected));
+    if (!sticky_ok || status[STATUS_IDLE] !== 1'b1) fail($sformatf("%s: STATUS reads %01h, expected %01h", what, status[3:0], expected));
     read_expect(ADDR_ERROR_COUNT, model_errors, {what, ": ERROR_COUNT"});
     read_expect(ADDR_PAIR_COUNT, model_pairs, {what, ": PAIR_COUNT"});
     read_expect(ADDR_MASK_COUNT, model_masks, {what, ": MASK_COUNT"});
@@ -891,13 +921,16 @@ module plb_tile_tb;
     apb_write_checked(ADDR_STATUS, {28'd0, bits}, 1'b0, what);
     if (bits[STATUS_CHUNK]) model_chunk_bit = 1'b0;
     if (bits[STATUS_ORPHAN]) model_orphan_bit = 1'b0;
-    if (bits[STATUS_CUT]) model_cut_bit = 1'b0;
+    if (bits[STATUS_CUT]) begin
+      model_cut_bit = 1'b0;
+      model_cut_either = 1'b0;
+    end
     expected = {model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b0};
     for (int poll = 0; poll < 12; poll++) begin
       read_status(status);
-      if (status[3:1] === expected[3:1]) break;
+      if (sticky_match(status)) break;
     end
-    if (status[3:1] !== expected[3:1]) fail($sformatf("%s: STATUS bits 3:1 read %03b, expected %03b", what, status[3:1], expected[3:1]));
+    if (!sticky_match(status)) fail($sformatf("%s: STATUS bits 3:1 read %03b, expected %03b", what, status[3:1], expected[3:1]));
   endtask
 
   task automatic end_test();
@@ -946,6 +979,7 @@ module plb_tile_tb;
     #(RESET_NS);
     presetn = 1'b1;
     apb_release_time = $realtime;
+    model_apb_reset(1'b1);
     shadow_enable = 1'b0;
     shadow_list_cutoff = '0;
     shadow_pair_cutoff = '0;
@@ -962,6 +996,7 @@ module plb_tile_tb;
     core_release_time = $realtime;
     apb_release_time = $realtime;
     model_core_reset();
+    model_apb_reset(1'b0);
     shadow_enable = 1'b0;
     shadow_list_cutoff = '0;
     shadow_pair_cutoff = '0;
@@ -991,6 +1026,54 @@ module plb_tile_tb;
     drain("end of stream");
   endtask
 
+  // Chunks longer than the queue at full rate, one to each partition: its
+  // queue stays full and the candidates behind wait for credits. A last
+  // long chunk is cut by a disable while its candidates wait; its end marker
+  // must follow the last candidate taken, not replace it.
+  task automatic long_chunks();
+    int chunk;
+    int candidates[$];
+    int unsigned cut_point;
+    logic [31:0] status;
+    chunk = -1;
+    for (int index = 0; index < chunk_end.size() && chunk < 0; index++) begin
+      candidates.delete();
+      for (int beat = chunk_start[index] + 1; beat < chunk_end[index]; beat++) begin
+        if (prefilter_pass(case_beats[chunk_start[index]][511:0], case_beats[beat][511:0], case_list_cutoff)) candidates.push_back(beat);
+      end
+      // With seven, the head and the tail of a full queue hold one candidate
+      if (candidates.size() >= 2 && candidates.size() != 7) chunk = index;
+    end
+    if (chunk < 0) begin
+      fail("the case has no chunk with two candidates that pass the prefilter");
+      finish_run();
+    end
+    enable_tile();
+    honour_idle = 1'b0;
+    fw_ready_percent = 100;
+    for (int long_chunk = 0; long_chunk < 5; long_chunk++) begin
+      send_queue.push_back(chunk_start[chunk]);
+      for (int index = 0; index < LONG_CHUNK; index++) begin
+        send_queue.push_back(candidates[index % candidates.size()] | (index == LONG_CHUNK - 1 ? ITEM_SET_LAST : ITEM_CLEAR_LAST));
+      end
+    end
+    cut_point = beats_accepted + 4 * (LONG_CHUNK + 1) + LONG_CHUNK / 2;
+    wait_accepted(cut_point, 1'b1, "long chunks");
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable in a long chunk");
+    send_queue.delete();
+    wait_idle(status, "long chunk cut");
+    model_disable();
+    close_required("long chunk cut");
+    check_registers(status, "long chunk cut");
+    if (!model_cut_bit) fail("the long chunk was closed before the disable");
+    clear_status(4'b1000, "clear of the long chunk cut");
+
+    // The beat still offered is an orphan
+    enable_tile();
+    wait_sent("after the long chunks");
+    drain("after the long chunks");
+  endtask
+
   // Every chunk ends on a dropped candidate; the tile must go idle with its
   // credits back and take a full-rate stream again
   task automatic test_lastdrop();
@@ -1006,6 +1089,45 @@ module plb_tile_tb;
     $display("FIGURE longest_stall_cycles %0d", stall_longest);
     if (stall_longest > STALL_BOUND) fail($sformatf("a beat waited %0d cycles, more than %0d", stall_longest, STALL_BOUND));
     drain("after the full-rate stream");
+    long_chunks();
+  endtask
+
+  // One protocol error or disable cut at a time, each on its own between
+  // two snapshots, and each seen in STATUS before it is cleared
+  task automatic single_events(input int from_chunk);
+    int chunk;
+    logic [3:0] bits;
+    logic [31:0] status;
+    chunk = chunk_with_candidates(from_chunk, 2);
+    if (chunk < 0 || chunk + 1 >= chunk_start.size()) begin
+      fail("the case has no chunk of two candidates for the single events");
+      finish_run();
+    end
+    for (int event_number = 0; event_number < 6; event_number++) begin
+      wait_idle(status, "before a single event");
+      enable_tile();
+      case (event_number % 3)
+        0: begin
+          send_queue.push_back(chunk_first(chunk) + 1);
+          bits = 4'b0100;
+        end
+        1: begin
+          send_queue.push_back(chunk_first(chunk));
+          send_range(chunk_first(chunk + 1), chunk_stop(chunk + 1));
+          bits = 4'b0010;
+        end
+        default: begin
+          send_queue.push_back(chunk_first(chunk));
+          send_queue.push_back(chunk_first(chunk) + 1 | ITEM_CLEAR_LAST);
+          bits = 4'b1000;
+        end
+      endcase
+      wait_sent("a single event");
+      wait_clk(30);
+      drain($sformatf("single event %0d", event_number));
+      if ({model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b0} != bits) fail($sformatf("single event %0d made other events", event_number));
+      clear_status(bits, "clear of a single event");
+    end
   endtask
 
   // Protocol errors, STATUS and its clearing, register access rules, and a
@@ -1057,6 +1179,11 @@ module plb_tile_tb;
     drain("protocol errors");
     if (model_chunk_errors < 3 || model_orphans < 2) fail("the errors test made fewer errors than it meant to");
 
+    // A STATUS write at a byte address clears nothing
+    apb_write_checked(ADDR_STATUS | 12'h002, 32'hF, 1'b1, "STATUS write at a byte address");
+    read_status(status);
+    if (!sticky_match(status)) fail($sformatf("STATUS write at a byte address: STATUS reads %01h", status[3:0]));
+
     // Sticky bits clear one at a time; the count stays
     errors_before = model_errors;
     clear_status(4'b0000, "STATUS write of 0");
@@ -1077,11 +1204,30 @@ module plb_tile_tb;
     apb_write_checked(12'h800, 32'hFFFF_FFFF, 1'b1, "unmapped write");
     apb_write_checked(ADDR_LIST_CUTOFF, 32'hFFFF_FFFF, 1'b0, "LIST_CUTOFF write of every bit");
     read_expect(ADDR_LIST_CUTOFF, 32'h0003_FFFF, "LIST_CUTOFF holds 18 bits");
-    apb_write_checked(ADDR_LIST_CUTOFF | 12'h003, case_list_cutoff, 1'b0, "LIST_CUTOFF write at a byte address");
-    read_expect(ADDR_LIST_CUTOFF | 12'h001, case_list_cutoff, "LIST_CUTOFF read at a byte address");
-    if (shadow_list_cutoff != case_list_cutoff) apb_write_checked(ADDR_LIST_CUTOFF, case_list_cutoff, 1'b0, "LIST_CUTOFF restored");
+
+    // Byte addresses are unmapped: reads give 0 and writes change nothing
+    for (int register_number = 0; register_number < 8; register_number++) begin
+      read_expect(12'(4 * register_number + 1 + register_number % 3), 32'h0, "read at a byte address");
+    end
+    apb_write_checked(ADDR_LIST_CUTOFF | 12'h003, case_list_cutoff, 1'b1, "LIST_CUTOFF write at a byte address");
+    apb_write_checked(ADDR_PAIR_CUTOFF | 12'h002, ~case_pair_cutoff, 1'b1, "PAIR_CUTOFF write at a byte address");
+    apb_write_checked(ADDR_CTRL | 12'h001, 32'h1, 1'b1, "CTRL write at a byte address");
+    read_expect(ADDR_LIST_CUTOFF, 32'h0003_FFFF, "LIST_CUTOFF after a write at a byte address");
+    read_expect(ADDR_PAIR_CUTOFF, shadow_pair_cutoff, "PAIR_CUTOFF after a write at a byte address");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL after a write at a byte address");
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b1) fail("STATUS.idle cleared by a CTRL write at a byte address");
+    if (crd_ready !== 1'b0) fail("crd_ready rose after a CTRL write at a byte address");
+    apb_write_checked(ADDR_LIST_CUTOFF, case_list_cutoff, 1'b0, "LIST_CUTOFF restored");
+
+    // A CTRL write clears STATUS.idle also when the value is unchanged
     apb_write_checked(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL write of the unused bits");
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 right after a CTRL write of 0");
     read_expect(ADDR_CTRL, 32'h0, "CTRL holds one bit");
+
+    // Single events, each recorded in its sticky bit on its own
+    single_events(chunk + 9);
 
     // Core reset in mid-chunk, then the rest of that chunk
     wait_idle(status, "before the core reset");
@@ -1256,8 +1402,10 @@ module plb_tile_tb;
     fw_ready_percent = 85;
     send_range(0, case_beat_count);
 
-    // First reset in mid-chunk, with an access started during it
+    // First reset in mid-chunk, with an access started during it. The
+    // output is held, so that the drain cannot finish.
     wait_accepted(case_beat_count / 4, 1'b1, "first reset point");
+    fw_hold = 1'b1;
     fork
       apb_reset_pulse();
       begin
@@ -1268,6 +1416,17 @@ module plb_tile_tb;
     join
     if (done_time < apb_release_time) fail("an APB access completed while the APB domain was in reset");
     if (value !== 32'h0 || error !== 1'b0) fail($sformatf("CTRL read across the APB reset gave %08h, apb_slverr %b", value, error));
+
+    // Reset values while the drain waits on the output
+    read_status(value);
+    if (value[2:1] !== 2'b00) fail($sformatf("STATUS reads %01h right after the APB reset, with error bits set", value[3:0]));
+    if (fw_valid === 1'b1) begin
+      if (value[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 after the APB reset while the output is held");
+      apb_write_checked(ADDR_PAIR_CUTOFF, case_pair_cutoff, 1'b1, "PAIR_CUTOFF before the drain after the APB reset");
+    end else begin
+      $display("bench: no packet waits on the held output after the APB reset; its idle and refusal checks are skipped");
+    end
+    fw_hold = 1'b0;
     recover_from_apb_reset("first APB reset");
 
     // Second reset at a random point, with a read in the first cycle after
