@@ -32,9 +32,11 @@ ci:
 ci-model: model-test cases-check
 
 ci-function:
-	$(SIGNOFF) run signoff/plb_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile-function
+	$(SIGNOFF) run signoff/plb_tile.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/tile-function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants run from the first landing whose bench passes.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_JOBS            ?= 8
 
 ci-part-flow: synth-part part-detail
 
