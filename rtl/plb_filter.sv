@@ -44,7 +44,6 @@ module plb_filter
   // Operand register and step control
   // ==========================================================================
 
-  logic       operand_end;
   logic       operand_last;
   logic       operand_clk;
   step_t      step;
@@ -53,34 +52,51 @@ module plb_filter
   logic       start_ok;
   logic       issue;
   logic       finish;
+  logic       load;
+  logic       end_ok;
+  logic       end_take;
   logic       self_pair;
   logic [1:0] in_flight;
   logic       mask_done;
 
   plb_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_end  <= entry_end;
-    operand_last <= entry_last;
     operand_data <= entry_data;
   end
 
+  // An end marker sets the flag of its chunk's candidate
+  always_ff @(posedge clk) begin
+    if (take) begin
+      operand_last <= entry_last || entry_end;
+    end
+  end
+
   // A new pair starts only when the pair list has room for it and every pair in flight
-  assign start_ok     = in_flight == 2'd0 ? room_one : room_two;
-  assign step_first   = step == '0;
-  assign step_final   = step == step_t'(STEPS - 1);
-  assign issue        = operand_valid && !operand_end && (!step_first || start_ok);
-  assign finish       = operand_valid && (operand_end || (issue && step_final));
-  assign filter_free  = !operand_valid || finish;
-  assign take         = entry_valid && filter_free;
-  assign slot_release = finish && (operand_end || operand_last);
-  assign self_pair    = operand_data[CAND_DATA_W-1 -: CIDX_W] == slot_data[CAND_DATA_W-1 -: CIDX_W];
-  assign filter_idle  = !operand_valid && in_flight == 2'd0;
+  assign start_ok    = in_flight == 2'd0 ? room_one : room_two;
+  assign step_first  = step == '0;
+  assign step_final  = step == step_t'(STEPS - 1);
+  assign issue       = operand_valid && (!step_first || start_ok);
+  assign finish      = issue && step_final;
+  assign filter_free = !operand_valid || finish;
+  assign load        = entry_valid && !entry_end && filter_free;
+  assign self_pair   = operand_data[CAND_DATA_W-1 -: CIDX_W] == slot_data[CAND_DATA_W-1 -: CIDX_W];
+  assign filter_idle = !operand_valid && in_flight == 2'd0;
+
+  // An end marker never enters the operand register. It leaves the queue at
+  // once while the candidate there is not its chunk's last, so the candidate
+  // behind it is loaded at the final step and the marker costs no filter
+  // cycle. After a last candidate it belongs to the next chunk and waits for
+  // the register to empty, because a step releases one i-slot at most.
+  assign end_ok       = !operand_valid || !operand_last;
+  assign end_take     = entry_valid && entry_end && end_ok;
+  assign take         = load || end_take;
+  assign slot_release = operand_valid ? finish && (operand_last || end_take) : end_take;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -88,7 +104,7 @@ module plb_filter
       step          <= '0;
       in_flight     <= 2'd0;
     end else begin
-      operand_valid <= take || (operand_valid && !finish);
+      operand_valid <= load || (operand_valid && !finish);
       if (issue) begin
         step <= step_final ? '0 : step + 1'b1;
       end
