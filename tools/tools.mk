@@ -42,8 +42,10 @@ PART_LIB      ?=
 # =============================================================================
 
 PNR           = laypnr
-# Each rule keeps the log from standard output.
-PNR_RUN       = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_OPTIONS   = tools/layout_options.tcl
+# Each rule keeps the log from standard output. The layout stages read the
+# router's own options from the file that LAYOUT_TOOL_OPTIONS names.
+PNR_RUN       = LAYOUT_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # =============================================================================
 # Simulation
