@@ -12,7 +12,7 @@ PART_LIMITS  := signoff/plb_part.limits.toml
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
-PART_COMMON  := $(PART_FLOW)/settings.tcl flow/common/libraries.tcl
+PART_COMMON  := $(PART_FLOW)/settings.tcl flow/common/libraries.tcl $(PNR_OPTIONS)
 PART_ENV     := FLOW_HOME=$(FLOW_HOME) LAYOUT_BUILD=$(PART_BUILD) LAYOUT_NETLIST=$(PART_NETLIST) LAYOUT_SDC=$(PART_SDC)
 
 # ============================================================================

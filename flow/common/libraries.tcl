@@ -3,12 +3,28 @@
 # Kit views and stage database procedures
 # ============================================================================
 
+# Router options beyond OpenROAD's
+# The make rules name the file that turns each into its option list.
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+    source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
 # Views
 # The settings of the level name the kit, the threshold flavours and the
 # macros; everything is read from the installed platform at run time.
-proc read_libraries {} {
+# Without corners the settings' one Liberty corner is read. Corners come as
+# pairs of a timing corner and the kit's corner, such as {ss SS ff FF}, and
+# each gets its own Liberty. The SRAMs have a typical view only, which
+# serves every corner.
+proc read_libraries {{corners {}}} {
     set lef_dir $::PLATFORM_DIR/lef
     set lib_dir $::PLATFORM_DIR/lib/NLDM
+
+    if {[llength $corners]} {
+        define_corners {*}[dict keys $corners]
+    } else {
+        set corners [list {} $::LIBERTY_CORNER]
+    }
 
     read_lef $lef_dir/$::TECH_LEF
     foreach flavour $::VT_FLAVOURS {
@@ -18,23 +34,26 @@ proc read_libraries {} {
         read_lef $lef_dir/$macro.lef
     }
 
-    foreach flavour $::VT_FLAVOURS {
-        foreach family $::LIBERTY_FAMILIES {
-            set pattern asap7sc7p5t_${family}_${flavour}VT_${::LIBERTY_CORNER}_nldm_*
-            # The fast RVT family also ships a later reissue: take the
-            # oldest, which is the one the platform and the other corners use.
-            set file [lindex [lsort [glob -directory $lib_dir $pattern]] 0]
-            read_liberty $file
+    foreach {corner kit_corner} $corners {
+        set target [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        foreach flavour $::VT_FLAVOURS {
+            foreach family $::LIBERTY_FAMILIES {
+                set pattern asap7sc7p5t_${family}_${flavour}VT_${kit_corner}_nldm_*
+                # The fast RVT family also ships a later reissue: take the
+                # oldest, which is the one the platform and the other corners use.
+                set file [lindex [lsort [glob -directory $lib_dir $pattern]] 0]
+                read_liberty {*}$target $file
+            }
         }
-    }
-    foreach macro $::MACRO_MASTERS {
-        read_liberty $lib_dir/$macro.lib
+        foreach macro $::MACRO_MASTERS {
+            read_liberty {*}$target $lib_dir/$macro.lib
+        }
     }
 }
 
 # Stage databases
-proc open_stage {stage} {
-    read_libraries
+proc open_stage {stage {corners {}}} {
+    read_libraries $corners
     read_db $::env(LAYOUT_BUILD)/$stage.odb
 }
 

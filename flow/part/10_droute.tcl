@@ -6,106 +6,26 @@
 source flow/part/settings.tcl
 source flow/common/libraries.tcl
 
-# ============================================================================
-# Views at both corners
-# ============================================================================
-
-define_corners ss ff
-read_lef $PLATFORM_DIR/lef/$TECH_LEF
-foreach flavour $VT_FLAVOURS {
-    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
-}
-foreach macro $MACRO_MASTERS {
-    read_lef $PLATFORM_DIR/lef/$macro.lef
-}
-foreach flavour $VT_FLAVOURS {
-    foreach family $LIBERTY_FAMILIES {
-        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
-            read_liberty -corner ss $slow
-            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
-        }
-    }
-}
-foreach macro $MACRO_MASTERS {
-    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
-    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/9_groute.odb
+# Setup is timed at SS and hold at FF
+open_stage 9_groute $TIMING_CORNERS
 set ::clock_tree_built 1
 read_timing_setup
-
-set block [ord::get_db_block]
-
-# ============================================================================
-# Keepouts at the grid's V1 cuts
-# ============================================================================
-
-# The kit's deck asks 30 nm corner to corner between V1 cuts without an M2
-# end cap (V1.S.3), a rule that the LEF leaves out, and the router set
-# signal cuts 27 nm from the cut arrays that join the M1 rails to the
-# straps. Each array gets a V1 blockage 12 nm wider all round, so that the
-# LEF's 18 nm of cut spacing keeps signal cuts 30 nm away. The blockages
-# stay through the ECO and go in the final stage.
-set KEEPOUT 0.012
-
-set tech [[ord::get_db] getTech]
-set cut_layer [$tech findLayer V1]
-set grow [expr {round($KEEPOUT * [$tech getDbUnitsPerMicron])}]
-set keepouts 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} {
-                continue
-            }
-            set via [$sbox getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$sbox getTechVia]
-            }
-            set cuts {}
-            foreach box [$via getBoxes] {
-                if {[[$box getTechLayer] getName] eq [$cut_layer getName]} {
-                    lappend cuts [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                }
-            }
-            if {![llength $cuts]} {
-                continue
-            }
-            lassign [$sbox getViaXY] x y
-            set left [tcl::mathfunc::min {*}[lmap {x1 y1 x2 y2} $cuts {set x1}]]
-            set bottom [tcl::mathfunc::min {*}[lmap {x1 y1 x2 y2} $cuts {set y1}]]
-            set right [tcl::mathfunc::max {*}[lmap {x1 y1 x2 y2} $cuts {set x2}]]
-            set top [tcl::mathfunc::max {*}[lmap {x1 y1 x2 y2} $cuts {set y2}]]
-            odb::dbObstruction_create $block $cut_layer \
-                [expr {$x + $left - $grow}] [expr {$y + $bottom - $grow}] \
-                [expr {$x + $right + $grow}] [expr {$y + $top + $grow}]
-            incr keepouts
-        }
-    }
-}
-puts "droute: $keepouts V1 keepouts at the grid's cut arrays"
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-# A route that does not converge is stopped at the time limit with its
-# violations left. A converging one takes under a minute here. Violations
-# are reported here and judged by the sign-off check of the routing, which
-# allows none.
-set DROUTE_TIME_LIMIT 1200
-
+# A route that does not converge is stopped at the time limit of the
+# settings with its violations left. A converging one takes under a minute
+# here. Violations are reported here and judged by the sign-off check of
+# the routing, which allows none.
 set violations_file $::env(LAYOUT_BUILD)/10_droute_drc.rpt
 file delete $violations_file
 detailed_route \
     -output_drc $violations_file \
     -bottom_routing_layer $ROUTING_LAYER_MIN \
     -top_routing_layer $ROUTING_LAYER_MAX \
-    -droute_time_limit $DROUTE_TIME_LIMIT \
+    {*}[route_limit_options $DROUTE_TIME_LIMIT] \
     -verbose 1
 
 set markers ""

@@ -6,32 +6,8 @@
 source flow/part/settings.tcl
 source flow/common/libraries.tcl
 
-# ============================================================================
-# Views at both corners
-# ============================================================================
-
-define_corners ss ff
-read_lef $PLATFORM_DIR/lef/$TECH_LEF
-foreach flavour $VT_FLAVOURS {
-    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
-}
-foreach macro $MACRO_MASTERS {
-    read_lef $PLATFORM_DIR/lef/$macro.lef
-}
-foreach flavour $VT_FLAVOURS {
-    foreach family $LIBERTY_FAMILIES {
-        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
-            read_liberty -corner ss $slow
-            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
-        }
-    }
-}
-foreach macro $MACRO_MASTERS {
-    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
-    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/10_droute.odb
+# Setup is timed at SS and hold at FF
+open_stage 10_droute $TIMING_CORNERS
 set ::clock_tree_built 1
 read_timing_setup
 
@@ -77,10 +53,7 @@ read_extraction $build/11_eco.spef
 set before [summary]
 
 # What fails
-# Hold is held to the margin of the earlier stages, which covers about what
-# flat timing of the tile reads worse than the partition alone.
-set HOLD_MARGIN 5
-
+# Hold is held to the same margin as in the earlier stages.
 set misses [dict create \
     setup [expr {[worst_slack -max -corner ss] < 0}] \
     hold [expr {[worst_slack -min -corner ff] < $HOLD_MARGIN}] \
@@ -112,7 +85,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
         repair_timing -setup
     }
     if {[dict get $misses hold]} {
-        repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
+        repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
     }
 
     # Only new, resized and moved cells move in legalization
@@ -148,16 +121,13 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     puts "eco: $changed_nets nets changed, wires of $touched_nets more destroyed"
     global_route -end_incremental
 
-    # The same time limit as the first detailed route
-    set DROUTE_TIME_LIMIT 1200
-
     set violations_file $build/11_eco_drc.rpt
     file delete $violations_file
     detailed_route \
         -output_drc $violations_file \
         -bottom_routing_layer $ROUTING_LAYER_MIN \
         -top_routing_layer $ROUTING_LAYER_MAX \
-        -droute_time_limit $DROUTE_TIME_LIMIT \
+        {*}[route_limit_options $DROUTE_TIME_LIMIT] \
         -verbose 1
     set violations 0
     if {[file exists $violations_file]} {

@@ -6,32 +6,8 @@
 source flow/part/settings.tcl
 source flow/common/libraries.tcl
 
-# ============================================================================
-# Views at both corners
-# ============================================================================
-
-define_corners ss ff
-read_lef $PLATFORM_DIR/lef/$TECH_LEF
-foreach flavour $VT_FLAVOURS {
-    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
-}
-foreach macro $MACRO_MASTERS {
-    read_lef $PLATFORM_DIR/lef/$macro.lef
-}
-foreach flavour $VT_FLAVOURS {
-    foreach family $LIBERTY_FAMILIES {
-        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
-            read_liberty -corner ss $slow
-            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
-        }
-    }
-}
-foreach macro $MACRO_MASTERS {
-    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
-    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/11_eco.odb
+# Setup is timed at SS and hold at FF
+open_stage 11_eco $TIMING_CORNERS
 set ::clock_tree_built 1
 read_timing_setup
 
@@ -41,14 +17,6 @@ set build $::env(LAYOUT_BUILD)
 # ============================================================================
 # Fill and supplies
 # ============================================================================
-
-# The V1 keepouts of the routing stages go, since they served only the
-# router and overlap the grid's own cuts
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
 
 # Plain fillers in every gap of the rows, because decap cells would add
 # metal next to routed wires. Each threshold flavour has its own, so that a

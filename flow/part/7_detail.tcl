@@ -11,7 +11,55 @@ read_timing_setup
 
 set block [ord::get_db_block]
 
-# Electrical repair
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer of its own, so the tile sees one
+# known pin behind each port. The scan outputs are driven only since the
+# chains were stitched, so this comes after the stitching, and the buffers
+# start at their pins until legalization.
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+
+# Ports whose logic is not reached through buffers alone: the loads of an
+# input, the driver of an output
+proc unbuffered_ports {} {
+    set ports {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set bterm [sta::sta_to_db_port $port]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set input [$iterm isInputSignal]
+            if {($input == ([$bterm getIoType] eq "INPUT"))
+                    && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $port
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+buffer_ports -buffer_cell $PORT_BUFFER
+
+# The buffer command leaves some ports out, such as those under case
+# analysis. Each of these gets a buffer after the driver of its net.
+foreach port [unbuffered_ports] {
+    insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [[[sta::sta_to_db_port $port] getNet] getName]] \
+        -buffer_name port_buffer -net_name port_net
+    puts "detail: [get_full_name $port] buffered by hand"
+}
+if {[llength [unbuffered_ports]]} {
+    error "ports without a buffer: [lmap port [unbuffered_ports] {get_full_name $port}]"
+}
+
+# ============================================================================
+# Electrical repair and legalization
+# ============================================================================
+
 # The scan enable and the candidate bus reach thousands of pins, so they get
 # their buffer trees before legalization.
 estimate_parasitics -placement

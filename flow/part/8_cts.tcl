@@ -6,34 +6,9 @@
 source flow/part/settings.tcl
 source flow/common/libraries.tcl
 
-# ============================================================================
-# Views at both corners
-# ============================================================================
-
 # Setup is repaired at SS and hold at FF, so each cell library is read for
-# both corners. The SRAMs have a typical view only, which serves both.
-define_corners ss ff
-read_lef $PLATFORM_DIR/lef/$TECH_LEF
-foreach flavour $VT_FLAVOURS {
-    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
-}
-foreach macro $MACRO_MASTERS {
-    read_lef $PLATFORM_DIR/lef/$macro.lef
-}
-foreach flavour $VT_FLAVOURS {
-    foreach family $LIBERTY_FAMILIES {
-        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
-            read_liberty -corner ss $slow
-            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
-        }
-    }
-}
-foreach macro $MACRO_MASTERS {
-    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
-    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/7_detail.odb
+# both corners.
+open_stage 7_detail $TIMING_CORNERS
 read_timing_setup
 
 set block [ord::get_db_block]
@@ -50,12 +25,15 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 
 # The tree builder gives macros a tree of their own, which can clock an
 # SRAM far ahead of its registers. The SRAMs' clock pins leave the clock
-# net now and join the register tree once it is built.
+# net now and join the register tree once it is built. Each is kept as its
+# timing pin too, for the buffer and the uncertainty that it gets later.
 set sram_clocks {}
+set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend sram_clocks $iterm
+        lappend sram_clock_pins $pin
         $iterm disconnect
     }
 }
@@ -72,18 +50,10 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock net"
 set CTS_BUFFERS     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 
-# Skew and slew bounds
-# The bound on skew holds the builder to the specification's 30 ps, with
-# 5 ps left for routing detours. Sign-off holds clock pin slew to 60 ps at
-# the typical corner, which is about 80 ps at SS.
-set CTS_MAX_SKEW    25
-set CTS_MAX_SLEW    75
-
 clock_tree_synthesis \
     -buf_list $CTS_BUFFERS \
     -root_buf $CTS_ROOT_BUFFER \
-    -max_skew $CTS_MAX_SKEW \
-    -max_slew $CTS_MAX_SLEW
+    {*}[tree_bound_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
 
 # ============================================================================
 # SRAM clock pins onto the register tree
@@ -134,7 +104,7 @@ proc centre {box} {
 }
 
 set leaves [leaf_buffers]
-foreach iterm $sram_clocks {
+foreach iterm $sram_clocks pin $sram_clock_pins {
     lassign [centre [$iterm getBBox]] pin_x pin_y
     set nearest ""
     set best Inf
@@ -149,7 +119,7 @@ foreach iterm $sram_clocks {
     set feed [[$nearest findITerm A] getNet]
     $iterm connect $feed
     set sram [[$iterm getInst] getName]
-    insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [list [sta::db_to_sta_pin $iterm]] \
+    insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [list $pin] \
         -buffer_name sram_clock -net_name sram_clock
     puts [format "cts: %s under %s, beside leaf %s %.1f um away" $sram [$feed getName] \
         [$nearest getName] [to_microns $best]]
@@ -166,19 +136,14 @@ read_timing_setup
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 estimate_parasitics -placement
 
-# Hold margins
-# The general margin covers about what flat timing of the tile reads worse
-# than the partition alone. Each picosecond more costs about 500 hold
-# buffers, since 1,500 endpoints end within 5 ps of hold and 3,000 within
-# 8 ps. At 8 ps repair ran into its cap of buffers. The SRAM inputs get
-# more, because their pins hang on the tree by hand and their view is
-# typical only. A pin's uncertainty replaces the clock's, so the SRAM clock
-# pins get the SDC's hold uncertainty, measured at one of their inputs, plus
-# the margin.
-set HOLD_MARGIN      5
+# SRAM hold margin
+# The SRAM inputs get more than the general margin, because their pins hang
+# on the tree by hand and their view is typical only. A pin's uncertainty
+# replaces the clock's, so the SRAM clock pins get the SDC's hold
+# uncertainty, measured at one of their inputs, plus the margin.
 set SRAM_HOLD_MARGIN 20
 
-set clock_pin [sta::db_to_sta_pin [lindex $sram_clocks 0]]
+set clock_pin [lindex $sram_clock_pins 0]
 foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
     if {![get_property [get_property $pin liberty_port] is_register_clock]} {
         set probe $pin
@@ -191,14 +156,14 @@ set sdc_hold_uncertainty [expr {[get_property $probe slack_min] - $with_sdc}]
 if {!($sdc_hold_uncertainty >= 0 && $sdc_hold_uncertainty < 1000)} {
     error "no hold uncertainty could be read at [get_full_name $probe]"
 }
-foreach iterm $sram_clocks {
-    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $SRAM_HOLD_MARGIN}] [sta::db_to_sta_pin $iterm]
+foreach pin $sram_clock_pins {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $SRAM_HOLD_MARGIN}] $pin
 }
 puts [format "cts: SDC hold uncertainty %.1f ps, SRAM pins repaired to %.1f ps" \
     $sdc_hold_uncertainty [expr {$sdc_hold_uncertainty + $SRAM_HOLD_MARGIN}]]
 
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
 
 detailed_placement
 check_placement -verbose
@@ -247,8 +212,8 @@ puts $handle [format "%-34s %8.1f %%" "utilization" [expr {100.0 * $cell_area / 
 puts $handle [format "%-34s %8.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 close $handle
 
-report_clock_latency -corner ss >> $report
-report_clock_skew -corner ss >> $report
+report_clock_latency -scenes ss >> $report
+report_clock_skew -scenes ss >> $report
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \

@@ -6,32 +6,8 @@
 source flow/part/settings.tcl
 source flow/common/libraries.tcl
 
-# ============================================================================
-# Views at both corners
-# ============================================================================
-
-define_corners ss ff
-read_lef $PLATFORM_DIR/lef/$TECH_LEF
-foreach flavour $VT_FLAVOURS {
-    read_lef $PLATFORM_DIR/lef/[format $CELL_LEF_PATTERN $flavour]
-}
-foreach macro $MACRO_MASTERS {
-    read_lef $PLATFORM_DIR/lef/$macro.lef
-}
-foreach flavour $VT_FLAVOURS {
-    foreach family $LIBERTY_FAMILIES {
-        foreach slow [glob -directory $PLATFORM_DIR/lib/NLDM asap7sc7p5t_${family}_${flavour}VT_SS_nldm_*] {
-            read_liberty -corner ss $slow
-            read_liberty -corner ff [string map {_SS_ _FF_} $slow]
-        }
-    }
-}
-foreach macro $MACRO_MASTERS {
-    read_liberty -corner ss $PLATFORM_DIR/lib/NLDM/$macro.lib
-    read_liberty -corner ff $PLATFORM_DIR/lib/NLDM/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/8_cts.odb
+# Setup is timed at SS and hold at FF
+open_stage 8_cts $TIMING_CORNERS
 set ::clock_tree_built 1
 read_timing_setup
 
@@ -88,13 +64,11 @@ set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 
 # Repair
-# The same hold margin as after the tree. Wires of changed nets are routed
-# again at the end of the incremental session.
-set HOLD_MARGIN 5
-
+# Wires of changed nets are routed again at the end of the incremental
+# session.
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

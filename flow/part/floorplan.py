@@ -17,8 +17,8 @@ def snap_up(value, step, origin=0.0):
     return origin + math.ceil(round((value - origin) / step, 6)) * step
 
 
-def snap_down(value, step, origin=0.0):
-    return origin + math.floor(round((value - origin) / step, 6)) * step
+def snap_nearest(value, step, origin=0.0):
+    return origin + round((value - origin) / step) * step
 
 
 def facing(master_side, wanted_side):
@@ -40,7 +40,8 @@ def plan_block(settings, inventory, core):
     site = inventory["site_width"]
     halo_x = settings.number("MACRO_HALO_X")
     halo_y = settings.number("MACRO_HALO_Y")
-    stack = max(sum(m["height"] for m in outer), sum(m["height"] for m in inner))
+    gap = settings.number("MACRO_STACK_GAP")
+    stack = max(sum(m["height"] for m in column) + gap * (len(column) - 1) for column in (outer, inner))
     core_lx, core_ly, core_ux, core_uy = core
 
     # Columns from the outer edge: outer macros, channel, inner macros
@@ -51,7 +52,7 @@ def plan_block(settings, inventory, core):
 
     # Centred in height, on a step that keeps the macro pins on the M4 tracks
     # and the halo edges on row boundaries
-    bottom = snap_down(core_ly + (core_uy - core_ly - stack) / 2, settings.number("MACRO_Y_STEP"))
+    bottom = snap_nearest(core_ly + (core_uy - core_ly - stack) / 2, settings.number("MACRO_Y_STEP"))
 
     placements = []
     for column, x, wanted in ((outer, outer_x, "east"), (inner, inner_x, "west")):
@@ -60,7 +61,7 @@ def plan_block(settings, inventory, core):
             placements.append({"name": macro["name"], "x": round(x, 4), "y": round(y, 4),
                                "orient": facing(macro["pin_side"], wanted),
                                "width": macro["width"], "height": macro["height"]})
-            y += macro["height"]
+            y += macro["height"] + gap
 
     # Areas left without rows: the outer column's halo lies outside the core
     keepout = (outer_width + halo_x) * (stack + 2 * halo_y)

@@ -26,7 +26,10 @@ set DONT_USE              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # scan netlist with taps plus the growth that the tree and repair will add.
 set UTILIZATION_TARGET    56
 set UTILIZATION_TOLERANCE 2
-set GROWTH_RESERVE        0.12
+# At six lanes the routed partition grew 10.5% over the scan netlist with
+# taps before port buffers and the 8 ps hold margin, and 14.8% after them;
+# the smaller reserve keeps the outline 1.5 points above the target's centre.
+set GROWTH_RESERVE        0.105
 set ASPECT_RATIO          1.7
 set DIE_WIDTH_STEP        0.432
 set CORE_MARGIN_X         0.216
@@ -41,6 +44,12 @@ set MACRO_CHANNEL         14.0
 set MACRO_HALO_X          1.08
 set MACRO_HALO_Y          1.08
 set MACRO_Y_STEP          2.16
+
+# Gap between stacked macros
+# The upper macro's lowest M4 pin needs 72 nm to the obstruction of the one
+# below, and lies 48 nm above its own edge. Five M4 tracks keep the upper
+# macro's pins on the tracks and make each stack a whole number of rows.
+set MACRO_STACK_GAP       0.24
 
 # Taps
 set TAP_MASTER            TAPCELL_ASAP7_75t_R
@@ -65,7 +74,7 @@ set PIN_MIDDLE_PITCH      0.384
 
 set POWER_NET             VDD
 set GROUND_NET            VSS
-set PDN_RAIL_LAYER        M1
+set PDN_RAIL_LAYERS       {M1 M2}
 set PDN_RAIL_WIDTH        0.018
 set PDN_M5_WIDTH          0.120
 set PDN_M5_SPACING        0.072
@@ -104,3 +113,28 @@ set PLACE_DENSITY         0.62
 set ROUTING_LAYER_MIN     M2
 set ROUTING_LAYER_MAX     M6
 set CLOCK_LAYER_MIN       M4
+
+# ============================================================================
+# 8 to 12 Clock tree, routing and repair
+# ============================================================================
+
+# Setup is timed at SS and hold at FF
+set TIMING_CORNERS        {ss SS ff FF}
+
+# Clock tree bounds
+# The bound on skew holds the builder to the specification's 30 ps, with
+# 5 ps left for routing detours. Sign-off holds clock pin slew to 60 ps at
+# the typical corner, which is about 80 ps at SS.
+set CTS_MAX_SKEW          25
+set CTS_MAX_SLEW          75
+
+# Hold margin of every repair
+# It covers about what flat timing of the tile reads worse than the
+# partition alone. Most near misses are scan shift paths, one in each flop,
+# so each picosecond costs hundreds of buffers: the repairs added about
+# 2,800 at 5 ps, 4,400 at 8 ps and 5,100 at 10 ps, which left the routed
+# partition at 55.8, 57.3 and 57.9% utilization.
+set HOLD_MARGIN           8
+
+# A detailed route that does not converge stops here with its violations
+set DROUTE_TIME_LIMIT     1200
