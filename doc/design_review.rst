@@ -18,8 +18,11 @@ review of the fixed plan followed. Every fix below is part of the
 specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
-Nothing that covers a row exists yet, so every entry in the last column is
-planned. The bench runs are those of the specification, section 13.
+The last column names what covers each row. The bench runs and RTL assertions
+are those of the specification, section 13. All twelve runs pass at commit
+ab8436e, and every assertion is active in each of them. Rows R10 and S2 are not
+yet covered by a run that passes, and row S1 only in part, as the column
+says.
 
 2 Findings
 ==========
@@ -44,8 +47,8 @@ that covers them.
      - high
      - The 32-bit word of each entry holds the i cluster index itself, beside
        the j index and the flags. The table is removed.
-     - ``swap`` (planned), with more than 256 short chunks to one partition and
-       every word checked.
+     - ``swap``, with 2,400 chunks of one candidate, so that both buffers of
+       every partition fill to 256 and swap, and every word checked.
    * - R2
      - A buffer closed on a short idle gap while the other was still in
        replay (about 1,500 cycles for a full buffer). The filter then waited
@@ -54,7 +57,9 @@ that covers them.
      - high
      - A buffer closes on idle only when the other buffer has finished its
        replay. The flush after a disable always closes it.
-     - The ``workload`` figure (planned), with idle gaps at chunk boundaries.
+     - ``mixed``, with idle gaps long enough for a buffer to close on idle
+       and every word checked. The workload has no idle gaps, so the loss of
+       filter time is not measured.
    * - R3
      - ``rpl_ready`` was registered in the top and again in the partition. A
        partition learned of a refusal two edges late and its next beats
@@ -63,8 +68,8 @@ that covers them.
      - high
      - The replay stream runs on credits, with a FIFO of ``RPL_CREDITS`` beats
        for each stream at the merger, counted in the top's size.
-     - ``dense`` (planned), with random ``fw_ready`` back-pressure, every word
-       checked and an assertion that no merger FIFO overflows.
+     - ``dense`` with two seeds, ``fw_ready`` high in 60% of the cycles and
+       every word checked, and the assertions ``fifo_bound`` and ``fw_hold``.
    * - R4
      - With chunks of up to eight and a queue of eight, a full chunk fitted
        only a partition with a free i-slot and an empty queue. The stream
@@ -73,8 +78,9 @@ that covers them.
      - medium
      - Chunks hold at most half the queue depth (``MAX_CHUNK`` = 4). A
        partition with a free i-slot then has credit for a whole chunk.
-     - The ``workload`` figure with chunk sizes from 1 to 4, and ``mixed``
-       with longer chunks checked word by word (both planned).
+     - The ``workload`` figure with chunks of 1 to 4 (342.5 at 6 lanes and
+       242.1 at 4 lanes), and ``lastdrop`` with chunks of 24 candidates
+       checked word by word.
    * - R5
      - Cutoff writes were accepted as soon as the APB copy of ``enable`` was
        0, while queued candidates were still being tested. One i-cluster's list
@@ -86,8 +92,9 @@ that covers them.
        need ``enable`` = 0 and ``idle`` = 1 and are refused with
        ``apb_slverr`` otherwise. A disable closes an open chunk and records
        the cut.
-     - ``disable`` (planned), with cutoff writes at each point of a drain and
-       disables in mid-chunk, checked against the model.
+     - ``disable``, with cutoff writes while enabled and during a drain, a
+       disable in mid-chunk with the output held and new cutoffs at idle,
+       checked against the model.
    * - R6
      - With two copies of the configuration, ``rst_n`` alone left the core
        disabled while the register file read ``enable`` = 1, and
@@ -98,8 +105,9 @@ that covers them.
        ``clk`` half leaves reset, with ``crd_ready`` low until it lands. The
        ``clk`` copy of ``presetn`` clears the core's ``enable``. APB writes
        wait while the ``clk`` half is in reset.
-     - ``resets`` (planned), with each reset alone at 40 ns in each cycle of a
-       configuration transfer and register readback compared with the tile's
+     - ``reset_core``, ``reset_apb`` and ``reset_both``, with each reset
+       alone and both together at 40 ns, in each ``clk`` cycle of a
+       configuration transfer, and register readback compared with the tile's
        behaviour.
    * - R7
      - End markers passed through the queue but returned no credit. With
@@ -108,8 +116,8 @@ that covers them.
      - high
      - Every queue entry costs one credit, and ``cand_done`` pulses for each
        entry that leaves the queue.
-     - ``lastdrop`` (planned), with every chunk's last candidate dropped and an
-       assertion that all credits are back when the tile has drained.
+     - ``lastdrop``, with every chunk's last candidate dropped, and the
+       assertions ``credits_returned`` and ``credit_bound``.
    * - R8
      - A missing ``last``, a bare i-load or a candidate after a core reset in
        mid-chunk had no recovery. i-slots were never freed and the tile hung,
@@ -120,8 +128,8 @@ that covers them.
        open chunk with an end marker at the next i-load, drops a candidate
        with no chunk open, skips empty chunks and records each error in a
        sticky bit and a counter.
-     - ``errors`` (planned), one case for each error, including a core reset
-       in mid-chunk followed by the rest of the chunk.
+     - ``errors``, with each error and a core reset in mid-chunk followed by
+       the rest of the chunk.
    * - R9
      - The partition's flops were understated. Its named registers alone came
        to over 5,000 against 4,400 planned, which put the 74 x 126 um outline
@@ -132,8 +140,10 @@ that covers them.
        are recounted at the first synthesis, the queue depth is set to the
        smallest that meets the workload figure and the outline is sized from
        the count.
-     - The first synthesis count and the placed utilization in the run
-       records (planned).
+     - The first synthesis count (6,467 flops at 6 lanes) and the routed
+       partition's 57.5% utilization at commit 443e9be, in the specification,
+       sections 4.1 and 5.1. The queue depth stays at 8, and no run with a smaller depth is
+       recorded.
    * - R10
      - About 700 ports of each partition are register-to-register hops across
        its edge, with 11 to 16 ps of hold margin at the fast corner. A
@@ -143,8 +153,9 @@ that covers them.
      - The partition's budgets have minimum delays of 0 ps, so the master
        carries the hold buffers for all four contexts. The top's near-pin
        registers hang on the branch that feeds that partition's clock pin.
-     - Flat timing (planned) with extracted parasitics, hold at the fast
-       corner in both modes, with the partition in all four contexts.
+     - Not yet covered. The partition's budgets have minimum delays of 0 ps,
+       but flat timing has not yet run with the routed partition in its four
+       contexts.
    * - R11
      - The pipeline table allowed an optional extra spine stage for the north
        pair, which made the farthest candidate latency 7 against a limit of 6.
@@ -152,8 +163,8 @@ that covers them.
      - The option is removed, because the 150 um hop fits in edge 3 with about
        500 ps to spare. The counting of the latency is defined, and it is 5
        for every partition.
-     - The ``latency`` assertion (planned) in the RTL, active in every bench
-       run.
+     - The assertions ``candidate_latency`` and ``candidate_bypass``, active
+       in every bench run.
    * - S1
      - After ``presetn`` alone the core drains the old work. When the drain
        cannot finish (``fw_ready`` held low), an enable written meanwhile would
@@ -163,9 +174,11 @@ that covers them.
      - A new enable that arrives during an unfinished drain is held pending,
        with ``crd_ready`` low and the old cutoffs kept, until the drain has
        finished. The cutoffs are loaded then.
-     - ``resets`` (planned), with ``presetn`` alone while ``fw_ready`` is low
-       and an enable written during the drain, and ``disable`` (planned) for
-       the same case without a reset.
+     - In part. ``disable`` writes a new enable during a drain that cannot
+       finish because the output is held, and checks that ``crd_ready`` stays
+       low until the drain has finished. The cutoffs are the same before and
+       after there, and no run writes an enable during the drain after
+       ``presetn`` alone.
    * - S2
      - The tile's static IR-drop check, with its 2% share, loaded the grid
        only with the top's own cells. A grid that fails under the current of
@@ -175,7 +188,10 @@ that covers them.
        power of the partition's own sign-off run, SRAMs included, which is the
        sign-off default for a hardened block. The specification, section 8,
        states this.
-     - The static IR-drop check of the tile's sign-off (planned).
+     - The specification, section 8, which fixes the load. The partition's
+       sign-off gives it 27.5 mW on the workload, while the tile's placement
+       estimate still counts each partition at 20 mW. The tile's sign-off
+       IR-drop check has not yet run.
    * - S3
      - The rounded-up box maximum of a cluster above 65,280 is 256, which
        overflows 8 bits and wraps to 0. The prefilter then sees a wrong box
@@ -183,4 +199,5 @@ that covers them.
      - high
      - The maximum saturates at 255. This is conservative, because no
        rounded-down minimum exceeds 255.
-     - ``boundary`` (planned), with coordinates and box bounds at the top step.
+     - ``boundary``, whose top-step clusters have coordinates from 65,281 to
+       65,535.

@@ -18,9 +18,12 @@ force pipelines. The tile is a hardened block in ASAP7 and contains four copies
 of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
 
-The planned outline is about 229 x 272 um (width by height). It is an estimate
-until the first synthesis, and it becomes a goal at RTL freeze. The figures
-below are estimates of the same kind.
+The outline as built is 233.712 x 279.990 um (width by height), from the
+tile's floorplan. It becomes a goal at RTL freeze. The main figures are listed
+below. The cell counts come from synthesis (commits ab8436e for the partition
+and 0e15751 for the tile's own logic) and from the final stage of each level's
+layout, with taps and fill excluded. The power figures are estimates, because
+the SRAM models are typical only, and the tile's own logic is not yet in them.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +33,23 @@ below are estimates of the same kind.
      - One tile
      - 24 tiles
    * - Area
-     - 62,300 um2
-     - 1.50 mm2
-   * - Cells as placed
-     - about 114,000
-     - about 2.7 million
+     - 65,437 um2
+     - 1.57 mm2
+   * - Cells after synthesis
+     - 109,510
+     - 2.63 million
+   * - Cells as routed
+     - about 150,800
+     - about 3.62 million
    * - SRAM macros
      - 16
      - 384
-   * - SRAM power at the slow corner
+   * - SRAM power at the slow corner (estimate)
      - 32.8 mW
      - 787 mW
+   * - Power of the four partitions on the workload (estimate)
+     - 110 mW
+     - 2.64 W
 
 2 Placement
 ===========
@@ -77,9 +86,12 @@ east edge, and the other groups stay in the middle of their edges.
      - west
      - at the same channel
 
-The pin order and the pin layers come with the tile's LEF, which does not
-exist yet. The port budgets at the tile pins are those of the specification,
-section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+The tile's layout places its pins on M5 and M7 on the south and north edges
+and on M4 and M6 on the west edge, and writes the pin order with each pin's
+layer and place. The tile's LEF, which will carry them for the chip team, is
+not yet written. The port budgets at the tile pins are those of the
+specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
+5 fF load.
 
 4 Clocks
 ========
@@ -88,7 +100,7 @@ section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 The coordinate stream is synchronous to it, so no crossing is needed at the
 south edge. ``pclk`` is the 100 MHz APB clock and may have any phase against
 ``clk``. In the scan shift mode both clocks run at 100 MHz. The tile's clock
-insertion delay comes with its timing views, which do not exist yet. Each
+insertion delay will come with its timing views, which do not exist yet. Each
 tile's ``clk`` pin should be balanced with the memory fabric and force-pipeline
 registers that it talks to.
 
@@ -111,9 +123,10 @@ and ``scan_out[7:0]`` and one in the ``pclk`` domain on ``scan_in[8]`` and
 ``scan_out[8]``. Shift runs at 100 MHz with ``scan_mode`` = 1 and
 ``scan_en`` = 1. ``scan_mode`` also bypasses the reset synchronizers, so both
 resets are controlled from their pins during test. The scan ports have a budget
-of 2 ns in shift. The chains are estimated at about 4,200 flops each for the
-``clk`` chains and 300 for the ``pclk`` chain. Their order and exact lengths
-come from the stitched netlist, which does not exist yet.
+of 2 ns in shift. In the tile's layout the ``clk`` chains hold about 4,405
+flops each and the ``pclk`` chain 214. Every chain inverts once per flop. The
+exact order comes with the tile's stitched netlist, which is not yet handed
+over.
 
 7 Power
 =======
@@ -122,45 +135,61 @@ The tile's grid ends in an M8 and M9 mesh over the whole tile, fed at the
 chip's bump sites. The supply nets are ``VDD`` and ``VSS``. The static IR-drop
 limit of 3% of the supply (18.9 mV at 0.63 V) is counted from those feed
 points, and is shared as 1% inside each partition and 2% in the tile. The drop
-outside the tile, up to the bumps, is not part of that budget. The power figures
-come from the tile's sign-off run on the testbench's sustained workload, which
-has not run yet. Only the SRAM estimates of section 1 are known now.
+outside the tile, up to the bumps, is not part of that budget. The tile
+expects bumps in six columns at x = 10 to 210 um, 40 um apart, alternating
+between VDD and VSS from its west edge, and in rows every 40 um from y = 20 um
+(in R0). The specification, section 8, gives the feed points.
+The partition's sign-off gives 27.5 mW for one partition on the testbench's
+sustained workload, an estimate that rests on the SRAM power estimates. The
+tile's own power will come from its sign-off run, which has not run yet.
 
 8 Views handed over
 ===================
 
-The views for the chip team are listed below. None of them exists yet, because
-the first synthesis has not run. The SRAM timing views are typical only, so
-every SRAM timing figure in them is an estimate.
+The views for the chip team are listed below with their state. The partition
+views are written from the routed partition of commit 443e9be, whose sign-off
+passes, with extracted parasitics. The SRAM timing models are typical only, so
+every SRAM timing figure in the Liberty views is an estimate, with a 10%
+derate in place of the missing corners.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 25 40
 
    * - View
-     - Levels
+     - Level
      - State
    * - GDS
-     - partition, tile
+     - partition
+     - built by the partition's layout, with the cells and SRAMs merged
+   * - GDS
+     - tile
      - not yet available
    * - LEF with pin order
-     - partition, tile
+     - partition
+     - built, 79.92 x 135.81 um, 717 signal pins on M4 and M6 and the
+       supply pins on M6
+   * - LEF with pin order
+     - tile
+     - not yet available. The pin order exists from the tile's layout.
+   * - Liberty timing views, SS, TT and FF
+     - partition
+     - built
+   * - Liberty timing views
+     - tile
      - not yet available
-   * - Liberty timing views, slow and fast corners
-     - partition, tile
-     - not yet available
-   * - Netlist with scan chains
-     - partition, tile
-     - not yet available
-   * - SPEF
-     - partition, tile
+   * - Netlist with scan chains, SPEF
+     - partition
+     - built by the partition's layout
+   * - Netlist with scan chains, SPEF
+     - tile
      - not yet available
    * - SDC for ``func`` and ``shift``
      - partition, tile
-     - not yet available
+     - in the repository's constraints, one file for each level
    * - Port budgets
      - partition, tile
-     - planned in the specification, section 9
+     - in the specification, section 9, and the constraints
    * - Flat timing reports, both corners, all four partition contexts
      - tile
      - not yet available

@@ -47,7 +47,7 @@ active high except the two resets. The constants below are set in the package
      - Value
      - Meaning
    * - ``FILTER_LANES``
-     - 4
+     - 6
      - exact-filter lanes in each partition (2 to 6 accepted)
    * - ``CAND_QUEUE_DEPTH``
      - 8
@@ -321,7 +321,8 @@ partitions with a free i-slot, the one with the fewest outstanding queue
 entries (``CAND_QUEUE_DEPTH`` minus its credits). Ties go by rotating priority,
 with the pointer moving past the winner. The stream stalls while an i-load
 finds no partition with a free i-slot, or while a candidate or end marker finds
-its partition without credit.
+its partition without credit. A candidate waits for that credit also when it
+is then dropped. An i-load that carries ``last`` needs no i-slot.
 
 The producer keeps a chunk to ``MAX_CHUNK`` candidates for full throughput.
 Longer chunks are processed correctly but can stall the stream.
@@ -336,7 +337,9 @@ was high is processed in full, also when the core is disabled just after.
   landed.
 * The core's ``enable`` is 0. This covers a disabled tile, a drain and an
   enable that is held pending (section 6).
-* The dispatcher stalls for a free i-slot or a credit.
+* The skid buffer behind the input register holds a beat. It takes the beat
+  that arrives while the beat ahead of it waits for the dispatcher, which
+  stalls for a free i-slot or a credit, and empties when that beat moves on.
 
 4 Force-work stream
 ===================
@@ -406,11 +409,15 @@ candidates reached that partition. The order across partitions is free.
 
 The APB port follows APB3 with wait states. An access starts with a setup
 cycle (``apb_sel`` = 1, ``apb_enable`` = 0) and continues with access cycles
-(``apb_sel`` = 1, ``apb_enable`` = 1) until ``apb_ready`` is high. In that
-cycle ``apb_rdata`` (for a read) and ``apb_slverr`` are valid. A register is
-selected by the whole of ``apb_addr``, and an address with ``apb_addr[1:0]``
-other than 0 is unmapped. An access that section 5.4 does not make wait
-completes in the first or second access cycle.
+(``apb_sel`` = 1, ``apb_enable`` = 1) until ``apb_ready`` is high. The register
+file performs the access at the rising ``pclk`` edge that ends the first access
+cycle in which section 5.4 allows it. A write changes the register at that
+edge, and a read takes the register's value at that edge. ``apb_ready`` comes
+from a flop and is high for one cycle, the cycle after that edge, with
+``apb_rdata`` (for a read) and ``apb_slverr``. An access therefore takes at
+least two access cycles, with one wait state, and every access cycle in which
+it is not allowed adds one more. A register is selected by the whole of
+``apb_addr``, and an address with ``apb_addr[1:0]`` other than 0 is unmapped.
 
 5.2 Register map
 ----------------
@@ -566,8 +573,9 @@ drain has finished.
 
 A write to ``CTRL``, and a write to a cutoff that is accepted, reaches the
 core by a configuration transfer, which carries ``enable`` and both cutoffs.
-Such a write completes as its transfer starts. The outcome of each access is
-given below.
+Such a write is performed as its transfer starts and completes in the next
+cycle. A condition below is taken at the edge at which the access is
+performed. The outcome of each access is given below.
 
 .. list-table::
    :header-rows: 1
@@ -580,18 +588,20 @@ given below.
      - the ``pclk`` domain is in reset
      - waits with ``apb_ready`` low
    * - any write
-     - the ``clk`` domain is in reset
-     - waits with ``apb_ready`` low until it has left reset
+     - the ``pclk`` copy of ``rst_n`` is low (it follows the pin within three
+       ``pclk`` edges)
+     - waits with ``apb_ready`` low until that copy is high
    * - write to ``CTRL``, or an accepted write to a cutoff
      - a configuration transfer is pending or in flight, the resend after a
        reset included
-     - waits with ``apb_ready`` low until that transfer has landed, then starts
-       its own. Writes reach the core in the order in which they complete.
+     - waits with ``apb_ready`` low until that transfer's acknowledge has
+       returned to ``pclk``, then starts its own. Writes reach the core in the
+       order in which they complete.
    * - write to ``CTRL``
      - none
      - written, and ``STATUS.idle`` is cleared, also when the value is unchanged
    * - write to ``LIST_CUTOFF`` or ``PAIR_CUTOFF``
-     - ``CTRL.enable`` = 0 and ``STATUS.idle`` = 1 when the write completes
+     - ``CTRL.enable`` = 0 and ``STATUS.idle`` = 1
      - written
    * - write to ``LIST_CUTOFF`` or ``PAIR_CUTOFF``
      - ``CTRL.enable`` = 1 or ``STATUS.idle`` = 0
@@ -651,10 +661,11 @@ dropped.
 
 ``STATUS.idle`` is 0 after ``presetn`` and is cleared by every ``CTRL`` write.
 It is set only by a snapshot that reports the core as drained and during whose
-round trip no configuration transfer was pending or in flight. A snapshot that
-overlaps the transfer of a ``CTRL`` write therefore cannot set it, and a
-``CTRL`` write in the same ``pclk`` cycle as a drained snapshot leaves it 0. While ``fw_ready`` is held low a
-drain cannot finish, ``STATUS.idle`` stays 0 and cutoff writes are refused.
+round trip no configuration transfer was started, pending or in flight. A
+snapshot that overlaps the transfer of a ``CTRL`` write therefore cannot set
+it, and a ``CTRL`` write performed in the same ``pclk`` cycle as a drained
+snapshot arrives leaves it 0. While ``fw_ready`` is held low a drain cannot
+finish, ``STATUS.idle`` stays 0 and cutoff writes are refused.
 
 7 Resets at the ports
 =====================
@@ -689,11 +700,15 @@ alone is listed below.
      - completes with the register value
      - completes with the register value
    * - APB write
-     - waits
-     - completes under the rules of section 5.4. A write to ``CTRL`` or an
-       accepted cutoff write first waits for the resent configuration.
+     - waits, once the ``pclk`` copy of ``rst_n`` is low. A write performed
+       at one of the first two ``pclk`` edges after ``rst_n`` falls
+       completes.
+     - completes under the rules of section 5.4, once the ``pclk`` copy of
+       ``rst_n`` is high. A write to ``CTRL`` or an accepted cutoff write
+       first waits for the resent configuration.
    * - partition ports
-     - ``cand_valid`` and ``rpl_ready`` low, partition outputs 0
+     - ``cand_valid`` and ``rpl_ready`` low, partition outputs 0 except
+       ``rpl_data`` (section 8)
      - credits at ``CAND_QUEUE_DEPTH`` and ``RPL_CREDITS``, two free i-slots
        in each partition
 
@@ -829,8 +844,10 @@ from a register.
      - 256
      - lane k in bits 32k+31 to 32k, one atom-pair word each
 
-While its ``rst_n`` input is low, all outputs of the partition are 0.
-``cfg_pair_cutoff`` changes only while the partition holds no work.
+The partition registers its ``rst_n`` input, so its reset acts one edge after
+the input. From the second edge at which ``rst_n`` is sampled low, every output
+is 0 except ``rpl_data``, whose lanes hold undefined words while ``rpl_valid``
+is low. ``cfg_pair_cutoff`` changes only while the partition holds no work.
 
 9 Candidate bus
 ===============
@@ -901,16 +918,21 @@ therefore never refuses an entry, and its queue holds at most
 An i-load goes straight into the next i-slot, taken in turn, and uses no
 queue entry. ``cand_done`` pulses for one cycle whenever an entry, candidate or
 end marker, leaves the queue, at most once a cycle. ``slot_free`` pulses for
-one cycle when the filter has finished the last entry of the slot's chunk (a
-candidate with ``cand_last`` or an end marker). Once the tile has drained,
-all credits and i-slots are back at the dispatcher.
+one cycle when the filter has finished the slot's chunk. That is the last step
+of the candidate with ``cand_last``, or of the candidate that was being tested
+when the filter took the chunk's end marker. Otherwise it is the cycle in which
+the filter takes the end marker. Once the tile has drained, all credits and
+i-slots are back at the dispatcher.
 
 9.3 Filter results
 ------------------
 
 The filter takes entries from the queue in order and tests each candidate
-against the i-cluster of the current i-slot. Mask bit p = 8 ia + ja holds the
-pair of i atom ia and j atom ja (each 0 to 7). The bit is set when the pair is
+against the i-cluster of the current i-slot. An end marker behind a candidate
+of its own chunk leaves the queue while that candidate is tested. An end
+marker of a chunk with no candidate waits until the filter holds no candidate,
+because the filter releases at most one i-slot in a cycle. Mask bit
+p = 8 ia + ja holds the pair of i atom ia and j atom ja (each 0 to 7). The bit is set when the pair is
 within ``cfg_pair_cutoff`` by the rule of section 4.2. In a self pair only the
 bits with ja > ia are kept. A mask with no bit set is dropped.
 
@@ -963,6 +985,15 @@ with the outcome or the statement that the order is free.
    * - a merger FIFO
      - a beat arrives and a beat leaves in one cycle
      - Both take place.
+   * - the filter
+     - an end marker arrives while a candidate of its chunk is tested
+     - The marker leaves the queue at once, and the i-slot is released at
+       that candidate's last step.
+   * - the filter
+     - an end marker of a chunk with no candidate arrives while the filter
+       holds the previous chunk's last candidate
+     - The marker waits until that candidate's last step is done, so that
+       each chunk releases its own i-slot.
    * - the choice of partition
      - several partitions with a free i-slot and equal outstanding entries
      - rotating priority, the pointer moving past the winner

@@ -81,7 +81,7 @@ index, a quantized bounding box of six 8-bit bounds and a ``last`` flag. The
 producer sends each i-cluster's candidate list in chunks. A chunk is opened by
 its i-load and closed by ``last`` on its final candidate. A chunk holds at most
 ``MAX_CHUNK`` candidates, which is half the candidate queue depth (four at the
-planned depth of 8). A partition with a free i-slot then always has credit for
+depth of 8). A partition with a free i-slot then always has credit for
 a whole chunk, and no chunk holds up the stream while other partitions run dry.
 Longer chunks are processed correctly at lower throughput.
 
@@ -103,7 +103,9 @@ the one with the fewest outstanding queue entries. Ties go by rotating
 priority. The dispatcher keeps a credit counter for each partition. Every queue
 entry, candidate or end marker, costs one credit, and the partition returns one
 with ``cand_done`` when the entry leaves its queue. The stream stalls when the
-chosen partition has no credit or no partition has a free i-slot.
+chunk's partition has no credit or, at an i-load, no partition has a free
+i-slot. A candidate waits for its credit also when it is then dropped, which
+keeps the prefilter result out of the stall path.
 
 The dispatcher also tracks whether a chunk is open. It closes a chunk that the
 producer left open with an end marker, drops a candidate that arrives with no
@@ -148,26 +150,38 @@ every partition, with the stages listed below.
 There is one spine bank for the south pair (``u_part0``, ``u_part1``) and one
 for the north pair (``u_part2``, ``u_part3``). No extra stage is allowed for the
 north pair. The 150 um hop to the north bank fits in edge 3 with about 500 ps
-to spare. A concurrent assertion in the RTL checks the count of 5 for each
-partition.
+to spare. Two concurrent assertions in the RTL check the count in every bench
+run. ``candidate_latency`` in the tile checks edges 0 to 4 (a candidate taken
+at edge 0 is on the candidate bus of its pair after edge 3), and
+``candidate_bypass`` in the partition checks edge 5.
 
 2.4 Exact filter
 ----------------
 
-Each partition holds a candidate queue of ``CAND_QUEUE_DEPTH`` entries (planned
-8) and two i-slots, so that the next i-cluster is loaded while the current one
-is tested. The queue depth is set to the smallest depth at which the workload
-figure of section 3 holds, because the queue is the largest register group in
-the partition (about 3,200 flops at depth 8).
+Each partition holds a candidate queue of ``CAND_QUEUE_DEPTH`` entries (8) and
+two i-slots, so that the next i-cluster is loaded while the current one is
+tested. The queue is the largest register group in the partition, with 3,192
+flops in its entries and 794 in the i-slots (section 4.1).
 
-The filter has ``FILTER_LANES`` lanes (planned 4). A lane forms the three signed
-17-bit coordinate differences of one atom pair, squares them, adds the squares
-into a 34-bit sum and compares the sum with the pair cutoff. The lane is
-pipelined for the 937 ps period. A cluster pair takes ceil(64 /
-``FILTER_LANES``) cycles, which is 16 cycles at 4 lanes. In a self pair (j index
-equal to i index) only the bits with the j atom above the i atom are kept. An
-end marker is not tested. It only closes its chunk and releases the i-slot,
-and costs at most one filter cycle.
+The filter has ``FILTER_LANES`` lanes, which is 6 (section 4). A lane forms the
+three signed 17-bit coordinate differences of one atom pair, squares them, adds
+the squares into a 34-bit sum and compares the sum with the pair cutoff. The
+lane has three register stages for the 937 ps period (difference, square and
+sum), and the compare result is registered into the mask. A cluster pair takes
+ceil(64 / ``FILTER_LANES``) cycles, which is 11 cycles at 6 lanes. In step c,
+lane L tests mask bit 6c + L, and the last step uses four lanes. In a self pair
+(j index equal to i index) only the bits with the j atom above the i atom are
+kept.
+
+An end marker is not tested. It only closes its chunk and releases the i-slot,
+and it never enters the operand register. An end marker behind a candidate of
+its own chunk leaves the queue while that candidate is tested and marks it as
+the chunk's last, so it costs no filter cycle. Any other end marker belongs to
+a chunk none of whose candidates passed the prefilter. It waits until the
+operand register is empty, because one step releases at most one i-slot, and
+it delays the next candidate by up to two cycles. Half of the chunks of the
+workload end in an end marker, and this rule took the workload figure at four
+lanes from 239.2 to 242.1 (commit ab8436e).
 
 2.5 Pair list
 -------------
@@ -227,9 +241,9 @@ follows the pair list, then the mask row, then the j atom.
 3 Throughput
 ============
 
-At 4 lanes a partition tests one cluster pair in 16 cycles, so the tile peaks
-at 250 cluster pairs per 1,000 cycles. The peak scales with the lane count, as
-the table below shows.
+At 6 lanes a partition tests one cluster pair in 11 cycles, so the tile peaks
+at 4,000 / 11 = 363.6 cluster pairs per 1,000 cycles. The peak scales with the
+lane count, as the table below shows.
 
 .. list-table::
    :header-rows: 1
@@ -240,110 +254,178 @@ the table below shows.
      - Peak cluster pairs per 1,000 cycles
    * - 2
      - 32
-     - 125
+     - 125.0
+   * - 3
+     - 22
+     - 181.8
    * - 4 (planned)
      - 16
-     - 250
-   * - 6
+     - 250.0
+   * - 5
+     - 13
+     - 307.7
+   * - 6 (built)
      - 11
-     - 363
+     - 363.6
 
-The stream delivers one beat per cycle, while four partitions at 4 lanes take
-one passing candidate every 4 cycles. The stream is not the limit. The
-merger emits up to 16 atom pairs per cycle, which equals the output of the four
-expanders at full masks.
+The stream delivers one beat per cycle, while four partitions at 6 lanes take
+one passing candidate every 2.75 cycles, so the stream is not the limit. The
+merger emits up to 16 atom pairs per cycle. Four partitions with full masks
+make 4 x 64 / 11 = 23.3 words per cycle at 6 lanes, so dense masks are held by
+the merger to 250 cluster pairs per 1,000 cycles.
 
-A partition produces at most 64 words in 16 cycles, one beat every two cycles
-on average. The replay credit loop, from a beat leaving the partition to its
-credit arriving back, is about five cycles with the port registers on both
-sides. Four credits therefore allow four beats in five cycles, which limits
-only the bursts of a single row-dense entry.
+Each expander emits at most one mask row, eight words, per cycle. The replay
+credit loop, from a beat leaving the expander's output register to its credit
+being usable again, is six cycles: the merger's pin register, the FIFO write,
+the FIFO read with its ``rpl_ready`` register, the partition's credit register
+and the credit count. Four credits therefore allow four beats in six cycles. A
+partition at full masks makes eight beats in 11 cycles, so a long run of dense
+entries in one partition is held by the credit loop, while four busy
+partitions are held first by the merger.
 
 The testbench's sustained workload runs i-lists of 8 to 48 candidates in chunks
-of at most four, with realistic prefilter pass rates and mask densities and
-idle gaps at chunk boundaries. It prints the figure ``pairs_per_kcycle``, which
-must reach 240 (96% of the peak) at 4 lanes. The same run gives the activity
-for the power figures.
+of at most four, without idle cycles, with about half of the candidates passing
+the prefilter and 13 mask bits set on average. The run ``mixed`` adds idle gaps
+at chunk boundaries. The workload run prints the figure ``pairs_per_kcycle``,
+whose
+goal is 240, set as 96% of the peak at the planned 4 lanes. The goal holds at
+both lane counts, as listed below. The bound is the reference model's, from the
+slowest of the stream, the filters, the expanders and the merger with perfect
+balance across the partitions.
 
-4 Size estimates
-================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
 
-Every size in this section is a planning estimate. The cell counts of the
-first synthesis replace them, and ``FILTER_LANES`` (planned 4, accepted 2 to 6)
-is then set to bring the partition nearest 24,000 cells. The outlines are
-resized from the measured counts.
+   * - Design
+     - Source
+     - Measured
+     - Bound
+     - Peak
+   * - 6 lanes, as built
+     - commit ab8436e
+     - 342.5
+     - 361.4
+     - 363.6
+   * - 4 lanes, a copy with ``FILTER_LANES`` = 4
+     - commit ab8436e
+     - 242.1
+     - 248.9
+     - 250.0
+
+The same run gives the activity for the power figures. The partition's
+sign-off takes 27.5 mW from it (section 8).
+
+4 Sizes
+=======
+
+The sizes below are synthesized counts, which replace the planning estimates.
+Both levels are synthesized at 937 ps at the slow corner, to RVT and LVT, with
+registers kept and the 5% derate counted in the timing estimate.
+``FILTER_LANES`` was set from the first synthesis of the partition at 2 to 6
+lanes (the run record "First synthesis and the lane count", section 1). A lane
+costs about 2,030 cells and 177 flops, and six lanes, the largest accepted
+value, come nearest the planned 24,000 cells (commit 0479e74).
 
 4.1 Partition
 -------------
 
-The partition estimate is shown below, with the flops counted apart because
-they dominate the area.
+The partition counts are given below, from synthesis of the RTL of commit
+ab8436e.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 60 40
 
    * - Item
-     - Estimate
-     - Area
-   * - Scan flops, 0.36 um2 each
-     - 6,000
-     - 2,160 um2
-   * - Other cells, 0.093 um2 on average
-     - 18,000
-     - 1,674 um2
-   * - Cells in total
-     - 24,000
-     - 3,834 um2
+     - Count
+   * - Cells in total, SRAMs included
+     - 21,828
+   * - Flops
+     - 6,467
+   * - Clock gates
+     - 20
+   * - Inverters and buffers
+     - 3,725 and 124
+   * - RVT, LVT and SLVT cells
+     - 16,174, 5,650 and 0
+   * - Standard-cell area
+     - 3,629.0 um2
    * - SRAMs, two 256x64 (16.72 x 42 um) and two 256x32 (8.36 x 42 um)
-     - 4
-     - 2,107 um2
+     - 4, 2,106.7 um2 by outline
 
-The partition's flops are recounted at the first synthesis. The candidate queue
-and the two i-slots alone hold about 4,000 of them at depth 8, which leaves
-about 2,000 for the input register, the filter lanes and the expander. The
-count is therefore more likely to come out above 6,000 than below.
-
-4.2 Top
--------
-
-The requirements give about 14,000 cells for the top. The registers that this
-plan places in the spine are counted in the table below, and come to about
-9,700 flops, most of them in the merger FIFOs. The top is therefore expected
-nearer 18,000 cells, and the tile near 114,000 cells as placed, against the
-110,000 cells of the requirements. The first synthesis decides.
+The flops are divided among the register groups as shown below.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Register group
-     - Flops (estimate)
-   * - Input register and skid buffer, 448 bits each
-     - 900
-   * - Prefilter stages at edges 1 and 2
-     - 880
-   * - Two spine banks
-     - 810
-   * - Near-pin registers for the other partition ports, four partitions
-     - 1,220
-   * - Merger FIFOs, 4 streams x 4 beats x 264 bits
-     - 4,220
-   * - Force-work output register and skid buffer
-     - 1,060
-   * - Dispatcher, counters, APB registers, crossings
-     - 600
-   * - Total
+     - Flops
+   * - Candidate queue entries, 8 x 399 bits
+     - 3,192
+   * - i-slots, 2 x 397 bits
+     - 794
+   * - Filter lanes, 6 x 178
+     - 1,068
+   * - Filter operand register, stage tags and mask
+     - 515
+   * - Partition input registers
+     - 433
+   * - Expander
+     - 420
+   * - Queue pointers, pair-list control, output and control registers
+     - 45
+
+The partition is 2,172 cells under the planned 24,000. Layout adds the clock
+tree and repair buffers, mostly hold buffers (section 5.1), so the routed
+partition holds 29,073 cells without taps and fill.
+
+4.2 Top
+-------
+
+The tile's own logic synthesizes to 22,198 cells, 9,589 of them flops, with the
+four partitions as boxes (synthesis of the RTL of commit 0e15751). This is
+8,198 cells over the 14,000 of the requirements, for the reasons given in the
+run record "First synthesis and the lane count", section 3. The merger alone
+holds 6,381 flops: the four credit FIFOs 4,224, the replay port registers 1,064
+and the force-work output with its skid buffer 1,058. The 6,455 inverters
+follow from the flops, because every flop keeps its polarity and the kit's
+flops and scan flops have only an inverted output. The flop count is close to
+the 9,700 that this plan had counted for the spine, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Planned
+     - Synthesized
+   * - Flops
      - about 9,700
+     - 9,589
+   * - Cells
+     - about 18,000
+     - 22,198
+   * - Standard-cell area
+     - about 4,300 um2
+     - 3,885.6 um2
+
+After synthesis the tile holds 4 x 21,828 + 22,198 = 109,510 cells, against the
+110,000 cells as placed of the requirements. As routed, with 29,073 cells in
+each partition and 34,521 in the tile's own logic (taps and fill excluded, from
+the final stage of each level's layout, the partition's at commit 443e9be), the
+tile holds about 150,800 cells,
+37% more than the requirements' figure.
 
 4.3 Cell mix
 ------------
 
 SLVT cells may be at most 32% of the cells. Synthesis maps to RVT and LVT, and
-SLVT is used only by timing repair. Registers are kept as written from the
-first synthesis on, because synthesis otherwise removes registers that are
-constant or equal from reset, which the equivalence and RTL checks cannot
-follow.
+SLVT is used only by timing repair. The routed partition has 6.3% SLVT cells
+and the routed tile's own logic 2.3%. Registers are kept as written, because
+synthesis otherwise removes registers that are constant or equal from reset,
+which the equivalence and RTL checks cannot follow.
 
 5 Floorplan
 ===========
@@ -351,10 +433,13 @@ follow.
 5.1 Partition outline
 ---------------------
 
-The partition outline is sized from the cell area for 56% utilization.
+The partition outline is sized for 56% utilization of the finished layout.
 Utilization is the standard-cell area (taps included, fill and decap excluded)
-over the core area less the macros and their halos. The derivation from the
-estimates of section 4.1 is shown below.
+over the core area less the macros and their halos. The outline is derived
+from the synthesized area with a reserve for the clock tree and repair, which
+the first routed partition at six lanes measured as 10.5%. The derivation is
+shown below, from the floorplan report of the partition's layout at commit
+443e9be.
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +447,29 @@ estimates of section 4.1 is shown below.
 
    * - Step
      - Area
-   * - Cell area
-     - 3,834 um2
-   * - With 12% growth after the clock tree and repair
-     - 4,294 um2
-   * - Placeable area at 56% utilization
-     - 7,668 um2
-   * - SRAMs with halos
-     - about 2,500 um2
-   * - Core area
-     - about 10,170 um2
+   * - Synthesized standard cells
+     - 3,629.0 um2
+   * - Scan flops in place of the 6,467 plain flops
+     - 471.4 um2 more
+   * - Taps (1,987)
+     - 57.9 um2 more
+   * - Scan netlist with taps
+     - 4,158.3 um2
+   * - With the 10.5% reserve for the clock tree and repair
+     - 4,595 um2
+   * - Rows, the core less the SRAMs and their 1.08 um halos
+     - 8,302.9 um2
+   * - Utilization of the scan netlist, and with the reserve
+     - 50.1% and 55.3%
    * - Outline at 1 to 1.7
-     - 77.3 x 131.5 um, planned 78 x 132 um
+     - 79.920 x 135.810 um (10,854 um2)
+
+After routing, the utilization is 57.5%, within the 56 +- 2% of the layout
+targets. Most of the growth is hold buffers. The repair keeps a hold margin of
+8 ps, which covers about what flat timing of the tile reads worse than the
+partition alone, and adds 4,421 buffers, mostly on scan shift paths. The run
+record "Partition layout sign-off, first two runs" gives the figures of the
+first routed partitions.
 
 The long edge faces the spine and carries every port. One master serves both
 sides. It is placed R0 on the west side and MY on the east side, so the pin
@@ -382,21 +478,22 @@ order along the edge runs south to north in all four places.
 5.2 Partition interior
 ----------------------
 
-The SRAMs form a block at the outer edge, centred in height. The two 256x64
-macros are stacked against the outer edge with their pins facing inward. The
-two 256x32 macros are stacked beside them and face the first column across a
-shared channel of about 14 um. The channel holds the SRAM interface registers
-and the hold buffers that the macro pins need. The block is 39 um wide and
-84 um high.
+The SRAMs form a block at the outer edge (west in R0), centred in height. The
+two 256x64 macros are placed MY at x = 0.216 um with their pins facing inward.
+The two 256x32 macros are placed R0 at x = 30.942 um and face the first column
+across a channel of 14.0 um. The channel holds the SRAM interface registers and
+the hold buffers that the macro pins need. Each column is a stack of two
+macros 0.24 um apart, which keeps the upper macro's lowest M4 pins on their
+tracks. The block is 39.1 um wide and 84.2 um high (y = 25.92 to 110.16 um).
 
 The candidate queue and the filter lanes fill the lower half, next to the
 candidate pins. The expander and the replay registers fill the upper half, next
 to the replay pins. The macros block M1 to M4, and signals cross them on M5 and
 M6.
 
-The port groups take the spine-facing edge as listed below, from south to
-north. The 717 pins on 132 um average one pin per 184 nm, about every fourth
-M4 track.
+The port groups take the spine-facing edge (east in R0) as listed below, from
+south to north. The 717 pins on 135.8 um average one pin per 189 nm, on M4 and
+M6.
 
 .. list-table::
    :header-rows: 1
@@ -425,24 +522,80 @@ M4 track.
 ----------------
 
 The tile is near square, with a height-to-width ratio between 1.0 and 1.2. Two
-partitions are stacked on each side of the spine with a plain channel of 8 um
-between them, within the 10 um limit of the requirements, section Targets. With
-78 x 132 um partitions the tile is 272 um high. A ratio of at most 1.2 then
-needs a width of at least 227 um, which fixes the spine at about 73 um and the
-tile at about 229 x 272 um (62,300 um2).
+partitions are stacked on each side of the spine with a plain channel of
+8.19 um between them, within the 10 um limit of the requirements, section
+Targets. With partitions of 79.920 x 135.810 um the tile is 279.99 um high,
+rounded up to whole rows. A
+ratio of at most 1.2 then needs a width of at least 233.3 um, which the width
+step of 0.432 um makes 233.712 um. The spine is 73.872 um wide, and the tile is
+65,437 um2 (ratio 1.198). The places are listed below, from the floorplan
+report of the tile's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Instance
+     - Place
+     - Orientation
+     - Origin (um)
+   * - ``u_part0``
+     - south-west
+     - R0
+     - 0.000, 0.000
+   * - ``u_part1``
+     - south-east
+     - MY
+     - 153.792, 0.000
+   * - ``u_part2``
+     - north-west
+     - R0
+     - 0.000, 144.000
+   * - ``u_part3``
+     - north-east
+     - MY
+     - 153.792, 144.000
+
+The spine runs from x = 79.920 to 153.792 um and the two channels from
+y = 135.810 to 144.000 um. The north partitions stand on a 0.192 um step, so
+that their pins stay on the tile's M4 and M6 tracks.
 
 The spine's routing need is about 1,000 vertical wires across its middle,
 mostly the candidate bus to the north bank and the two south replay streams to
 the merger. At half the tracks of M3, M5 and M7 these fit in about 30 um, so
-about 43 um of spine width (about a fifth of the tile area) is spent on the
-near-square rule. The top's cells, about 4,300 um2 for 18,000 cells of which
-9,700 are flops, fill a fifth of the spine.
+about 44 um of spine width (about a fifth of the tile area) is spent on the
+near-square rule. The top's synthesized cells fill 19.3% of the spine's rows,
+and 28.1% as routed.
 
-The ingress, prefilter and dispatcher sit at the south end of the spine, next
-to the coordinate pins. The merger sits at the north end, next to the force-work
-pins. The APB register file and the crossings sit at mid-height beside the west
-channel. The APB and test pins reach the spine through that channel, which
-holds only repeaters. The tile outline becomes a goal at RTL freeze.
+The spine units are placed in regions that follow the data flow. The regions
+guide the first placement and are then removed, so that later buffers can go
+anywhere. They are listed below as shares of the tile height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Units
+     - Height
+     - Width
+   * - Ingress, prefilter, dispatcher
+     - 0 to 22%
+     - whole spine
+   * - Replay pin registers of ``u_part0`` and ``u_part1``
+     - 27 to 41%
+     - west and east half
+   * - APB register file, crossings, core control, reset synchronizers
+     - 41 to 50%
+     - west half, beside the west channel
+   * - North spine bank
+     - 50 to 62%
+     - whole spine
+   * - Merger
+     - 72 to 100%
+     - whole spine
+
+The APB and test pins reach the spine through the west channel, which holds
+only repeaters. The tile outline becomes a goal at RTL freeze.
 
 6 Clocks and resets
 ===================
@@ -582,9 +735,14 @@ The two modes are listed below.
 --------
 
 Scan is full. No lock-up latch is needed, because each chain stays within one
-clock domain. The partition has four chains on ``scan_in[3:0]`` and
-``scan_out[3:0]``. The tile has nine, as listed below. The chains are stitched
-in layout. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0.
+clock domain. Layout swaps every flop for its scan twin after the floorplan and
+stitches the chains by location after a first global placement. The RTL leaves
+``scan_in`` unconnected and ties ``scan_out`` to 0. Every chain inverts once
+per flop, because the scan flops feed ``SI`` from ``QN``.
+
+The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, of
+1,616 to 1,617 flops in the routed partition. The tile has nine, as listed
+below. Its top segments hold 1,171 to 1,174 flops each in the tile's layout.
 
 .. list-table::
    :header-rows: 1
@@ -592,34 +750,72 @@ in layout. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0.
 
    * - Tile chain
      - Path
-     - Length (estimate)
+     - Length (flops)
    * - 0 to 3
      - a top segment, then one chain of ``u_part0`` and one of ``u_part2``
-     - about 4,200 flops
+     - about 4,405
    * - 4 to 7
      - a top segment, then one chain of ``u_part1`` and one of ``u_part3``
-     - about 4,200 flops
+     - about 4,405
    * - 8
      - the ``pclk`` registers of the top
-     - about 300 flops
+     - 214
 
-A load of the longest chain takes about 42 us at 100 MHz.
+A load of the longest chain takes about 44 us at 100 MHz.
 
 7.3 Clock gating
 ----------------
 
 Register groups that load on an enable, such as queue entries, i-slots, FIFO
-entries and skid buffers, are clock gated. The clock gates are
-``ICGx1_ASAP7_75t_R`` cells behind the ``plb_clock_gate`` wrapper. Their test
-enable is driven by ``scan_en``, which opens the gates during shift.
+entries and skid buffers, are clock gated, with 20 gates in the partition and
+33 in the tile's own logic. The clock gates are ``ICGx1_ASAP7_75t_R`` cells
+behind the ``plb_clock_gate`` wrapper. Their test enable is driven by
+``scan_en``, which opens the gates during shift.
 
 8 Power grid and IR drop
 ========================
 
-The partition grid uses M1 rails, M5 straps that also reach the SRAMs' M4
-supply pins, and M6 straps that are its supply pins. The top adds M5 and M6
-straps in the spine, M7 straps over the whole tile that land on the partitions'
-M6 straps, and an M8 and M9 mesh fed at the chip's bump sites.
+The grid of each level is listed below as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Level
+     - Layer
+     - Grid
+   * - Partition
+     - M1, M2
+     - rails on the cell rows, 18 nm wide
+   * - Partition
+     - M5
+     - straps 0.120 um wide at a 5.4 um pitch, which also reach the SRAMs' M4
+       supply pins
+   * - Partition
+     - M6
+     - straps 0.288 um wide at a 5.4 um pitch, which are the supply pins
+   * - Tile
+     - M1, M5, M6
+     - M1 rails and M5 and M6 straps in the spine, with the partition's widths
+       and pitches
+   * - Tile
+     - M7
+     - straps 0.544 um wide at a 10.8 um pitch over the whole tile, landing on
+       the partitions' M6 supply pins with 175 to 200 vias for each net
+   * - Tile
+     - M8
+     - straps 1.6 um wide at a 10 um pitch, dense to spread the bump current
+   * - Tile
+     - M9
+     - six straps 1.6 um wide under the bump columns
+
+The tile is fed at the chip's bump sites, which the tile's sign-off
+configuration lists as feed points. The bumps stand in six columns at x = 10 to
+210 um, 40 um apart, alternating between VDD and VSS from the west edge. VDD is fed at x = 10, 90 and 170 um and VSS at x = 50, 130
+and 210 um, on the M9 strap of each column. The rows stand every 40 um from
+y = 20 to 260 um. Under each 16 um pad there are three feed points along the
+strap, 6 um apart, except under the top row, which has two (y = 254 and
+260 um).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares at the slow corner are given below.
@@ -643,14 +839,24 @@ their drops add. The shares at the slow corner are given below.
      - 18.9 mV
 
 The SRAM power is taken as 2.5 mW for each 256x64 macro and 1.6 mW for each
-256x32 macro, which gives 8.2 mW (13 mA) for each partition. These figures
-are estimates.
+256x32 macro, which gives 8.2 mW (13 mA) for each partition. The SRAM models
+are typical only, so these figures and every drop figure that uses them are
+estimates.
 
 The tile's check must carry the partitions' current. Each of the four
 partition instances counts as a load on the tile grid with the power of the
 partition's own sign-off run, SRAMs included. This is the sign-off default for
 a hardened block, and the tile's power settings must not replace it with a
 smaller figure.
+
+The partition's sign-off at commit 443e9be passes its IR-drop check with a
+drop of 0.41% against its 1% share, and gives the partition 27.5 mW on the
+workload. Both figures rest on the SRAM estimates. The tile's detailed
+placement estimates the drop from the bump feeds with each partition counted
+at 20 mW (its SRAMs' 8.2 mW and an allowance for its logic), less than the
+partition's 27.5 mW. That estimate is 12.8 mV (2.03%) on VDD and 12.1 mV
+(1.92%) on VSS, so VDD is already 0.2 mV over the tile's share. The tile's
+sign-off IR-drop check has not yet run.
 
 9 Port budgets
 ==============
@@ -701,9 +907,13 @@ tile after the setup uncertainty.
      - 2 ns
      - 7.97 ns
 
-Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The reset
-inputs are asynchronous and reach only their synchronizers in ``func``. They
-carry no budget, and the constraints give that reason. The inputs meet little logic before their first register,
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. In
+``shift`` the coordinate, force-work and APB ports keep their ``func`` budgets.
+In ``func`` the scan ports stay timed with 40% of their clock's period
+outside, as the partition ports. The reset inputs are asynchronous and reach
+only their synchronizers in ``func``. They carry no budget. Their wires are
+bounded to one core period, and hold is not checked on them, because they have
+no reference clock. The inputs meet little logic before their first register,
 and ``crd_ready`` and the force-work outputs come straight from flops.
 
 9.2 Partition
@@ -774,7 +984,9 @@ The use of each metal layer is listed below.
      - cell pins, supply rails
    * - M2 to M4
      - horizontal, vertical, horizontal
-     - signals. The SRAMs block M1 to M4 and have their pins on M4.
+     - signals, and the partition's second supply rails on M2. The SRAMs
+       block M1 to M4 and have their pins on M4. Partition pins are on M4
+       and M6.
    * - M5
      - vertical
      - signals, partition and spine straps
@@ -795,20 +1007,30 @@ The core clock enters at the south edge and runs up the spine. The top's tree
 is balanced against the partitions' insertion delay from their timing views,
 and each partition's near-pin registers hang on the branch that feeds that
 partition's clock pin. ``pclk`` serves only the APB register file and the
-``pclk`` halves of the crossings. The targets are listed below.
+``pclk`` halves of the crossings. The tree builder is bounded to 25 ps of
+skew, which leaves 5 ps for routing detours. The targets are listed below with
+the figures of each level's final stage at SS, without derates, the
+partition's at commit 443e9be.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Target
      - Value
+     - Routed
    * - Skew inside a partition
      - at most 30 ps
-   * - Skew of the top's tree, partition pins included
+     - 16.6 ps
+   * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
+     - 23.8 ps
+   * - Skew of the ``pclk`` tree
+     - at most 30 ps
+     - 7.6 ps
    * - Insertion delay inside a partition
      - at most 220 ps
+     - 219.5 ps
 
 12 Hazards
 ==========
@@ -859,8 +1081,11 @@ The known hazards are listed below with the response of this plan.
 A reference model and the testbench are written from this specification and
 the interface specification. The testbench is self-checking. It compares every
 atom-pair word with the model as a multiset, and checks the order within each
-cluster pair and within each partition's stream, but not across partitions. The
-planned runs are listed below. None of them exists yet.
+cluster pair and within each partition's stream, but not across partitions. It
+also checks the lanes of each packet and the status and counters at every
+drain. The runs are listed below. All twelve pass at commit ab8436e, both in
+Verilator and in the four-state simulator, which starts every register
+unknown.
 
 .. list-table::
    :header-rows: 1
@@ -869,32 +1094,84 @@ planned runs are listed below. None of them exists yet.
    * - Run
      - Content
    * - ``workload``
-     - sustained workload of section 3, prints ``pairs_per_kcycle``, gives the
-       activity for power
+     - sustained workload of section 3 with ``fw_ready`` always high, prints
+       ``pairs_per_kcycle``
    * - ``dense``
-     - dense masks with random ``fw_ready`` back-pressure, every word checked
+     - nearly full masks with ``fw_ready`` high in 60% of the cycles, every
+       word checked, run with two seeds
    * - ``swap``
-     - more than 256 short chunks to one partition, so that both buffers fill
-       to 256 and swap
+     - 2,400 chunks of one candidate with sparse masks, so that both buffers
+       of each partition fill to 256 and swap
    * - ``mixed``
-     - chunk sizes from 1 to beyond ``MAX_CHUNK``, empty chunks and self pairs
+     - chunks of 1 to 4 candidates with idle gaps long enough for a buffer to
+       close on idle
    * - ``lastdrop``
-     - every chunk's last candidate fails the prefilter
+     - every chunk's last candidate fails the prefilter, then the stream again
+       at full rate with a bound on the longest stall, then chunks of 24
+       candidates, one cut by a disable while its candidates wait for credit
    * - ``errors``
-     - each protocol error, and a core reset in mid-chunk followed by the rest
-       of the chunk
+     - each protocol error, the ``STATUS`` bits and their clearing, the access
+       rules and unmapped addresses, a core reset in mid-chunk followed by the
+       rest of the chunk, and ``ERROR_COUNT`` saturation
    * - ``disable``
-     - disables in mid-chunk, cutoff writes at each point of a drain, a new
-       enable during an unfinished drain
-   * - ``resets``
-     - each reset alone and both together at 40 ns, from a random start state,
-       in mid-traffic and in each cycle of a configuration transfer, with an
-       access in the first cycle after each reset ends
+     - cutoff writes while enabled and during a drain, a disable in mid-chunk
+       with the output held, a new enable during that drain, new cutoffs at
+       idle and a disable in traffic
+   * - ``reset_core``
+     - ``rst_n`` alone at 40 ns in mid-chunk and longer at a random point, with
+       APB accesses during it and in the first ``pclk`` cycle after it
+   * - ``reset_apb``
+     - ``presetn`` alone at 40 ns in mid-chunk with the output held, with an
+       access during it, then at a random point with a read in the first
+       ``pclk`` cycle after it
+   * - ``reset_both``
+     - release of both resets in random order, each reset alone and both
+       together at 40 ns at random points of the traffic, and each kind at
+       each ``clk`` cycle of a configuration transfer and its acknowledge
    * - ``boundary``
-     - coordinates at 0 and 65,535, box bounds at 0 and 255, cutoffs at 0 and
-       their maximum
+     - coordinates at 0 and 65,535, box bounds at 0 and 255 with top-step
+       clusters, box gaps at the list cutoff and one above, atom pairs at the
+       pair cutoff and one above, then the case again in ``scan_mode``
 
-Every run carries assertions on the candidate latency of section 2.3, on the
-merger FIFOs and on the return of all credits when the tile is idle. Two short
-scripts add a scan shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset.
+Six concurrent assertions in the RTL are active in every run. They are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Assertion
+     - Module
+     - Property
+   * - ``candidate_latency``
+     - ``plb_tile``
+     - a candidate taken at edge 0 that nothing holds is on its pair's
+       candidate bus after edge 3
+   * - ``candidate_bypass``
+     - ``plb_part``
+     - with the queue empty, a candidate in the input register is in the
+       operand register after the next edge
+   * - ``credit_bound``
+     - ``plb_dispatch``
+     - no partition holds more than ``CAND_QUEUE_DEPTH`` credits or two free
+       i-slots
+   * - ``credits_returned``
+     - ``plb_tile``
+     - every credit and i-slot is back when the partitions are idle and no
+       entry is on its way
+   * - ``fifo_bound``
+     - ``plb_merger``
+     - no beat is written into a full merger FIFO
+   * - ``fw_hold``
+     - ``plb_merger``
+     - a refused packet stays on the port with its valid lanes unchanged
+
+At commit c3ec3eb the sign-off bench caught 30 of 30 mutants and 19 of 20
+control mutants, and covered every line and branch. The partition's whole
+sign-off, bench, mutants and coverage included, gives SIGNOFF PASS at commit
+443e9be. The tile's has not yet run. The project's own scripts
+add the following. A four-state run of a short stream, in which no control
+output may be unknown after reset, passes at commit ab8436e. The scan shift
+simulation passes through all four chains of the routed partition. It has not
+yet run on the tile, and flat timing across both levels has not yet run with
+the routed partition in its four contexts.

@@ -408,10 +408,25 @@ def words_by_pair(words):
 
 def throughput_bound(beats, result, lanes=FILTER_LANES):
     # Cluster pairs per 1000 cycles, from the slowest of the stream, the
-    # filters (an end marker costs one cycle), the expanders (one mask row a
-    # cycle) and the merger (16 words a cycle), with perfect balance.
+    # filters, the expanders (one mask row a cycle) and the merger (16 words
+    # a cycle), with perfect balance.
     stream_cycles = sum(1 + beat.idle for beat in beats)
-    filter_cycles_total = result.pairs * filter_cycles(lanes) + result.end_markers
+
+    # An end marker behind a candidate of its own chunk leaves the queue while
+    # that candidate is tested. Any other end marker holds the filter for at
+    # least one cycle.
+    end_cycles = 0
+    candidate_sent = False
+    for outcome in result.outcomes:
+        for kind, _ in outcome.entries:
+            if kind == KIND_ILOAD:
+                candidate_sent = False
+            elif kind == KIND_CAND:
+                candidate_sent = True
+            elif not candidate_sent:
+                end_cycles += 1
+
+    filter_cycles_total = result.pairs * filter_cycles(lanes) + end_cycles
     rows = sum(sum(1 for row in mask_rows(outcome.mask) if row) for outcome in result.outcomes)
     words = sum(len(outcome.words) for outcome in result.outcomes)
     cycles = max(stream_cycles, filter_cycles_total / PARTITIONS, rows / PARTITIONS, words / MERGE_LANES)
