@@ -164,3 +164,81 @@ set SUPPLY_VOLTAGE        0.63
 # extraction rules' values.
 set M8_RESISTANCE         8.4e-3
 set M9_RESISTANCE         8.9e-3
+
+# ============================================================================
+# 7 Scan swap and stitching
+# ============================================================================
+
+# Plain flop to scan twin, by drive strength
+set SCAN_TWINS            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_CLOCK_PIN        CLK
+set SCAN_OUTPUT_PIN       QN
+set SCAN_ENABLE_PIN       SE
+set SCAN_INPUT_PIN        SI
+set SCAN_ENABLE_PORT      scan_en
+set SCAN_IN_PORT          scan_in
+set SCAN_OUT_PORT         scan_out
+
+# Chains 0 to 3 run through a top segment, then u_part0 and u_part2; chains
+# 4 to 7 through a top segment, then u_part1 and u_part3. Chain 8 holds the
+# pclk flops. Only the top segments and the ends are stitched here, since
+# the netlist already joins the partitions of a side.
+set SCAN_CORE_CLOCK       clk
+set SCAN_CORE_CHAINS      8
+set SCAN_PARTITION_CHAINS 4
+set SCAN_WEST_ENTRY       u_part0
+set SCAN_WEST_EXIT        u_part2
+set SCAN_EAST_ENTRY       u_part1
+set SCAN_EAST_EXIT        u_part3
+set SCAN_APB_CLOCK        pclk
+set SCAN_APB_CHAIN        8
+set SCAN_BALANCE          0.02
+set SCAN_COLUMN_WIDTH     4.32
+
+# A synchronizer's second stage follows its first in the chain, so the
+# first stage feeds no other flop and never ends a chain.
+set SCAN_SYNC_FIRST       first_stage
+set SCAN_SYNC_SECOND      second_stage
+
+# ============================================================================
+# 8 to 12 Clock trees, routing and repair
+# ============================================================================
+
+# Setup is timed at SS and hold at FF
+set TIMING_CORNERS        {ss SS ff FF}
+
+set PARTITION_CLOCK_PIN   clk
+set CLOCK_GATE_INPUT_PIN  CLK
+set CLOCK_WIRE_LAYER      M5
+
+# Branch cells over the partition clock pins, and their offset into the
+# spine from the pin; the two root cells beside the clock port
+set CLOCK_BRANCH_BUFFER   BUFx12f_ASAP7_75t_L
+set CLOCK_BRANCH_OFFSET   2.0
+set CLOCK_SPLIT_BUFFER    BUFx16f_ASAP7_75t_L
+set CLOCK_SPLIT_OFFSET    3.0
+
+# Largest span of a leaf cluster of the tree. Without it the routed tree
+# came out about 8 ps more skewed.
+set CTS_CLUSTER_DIAMETER  30
+
+# Clock tree bounds
+# The bound on skew holds the builder to the specification's 30 ps, with
+# 5 ps left for routing detours, as in the partition.
+set CTS_MAX_SKEW          25
+set CTS_MAX_SLEW          75
+
+# Hold margin of every repair, as in the partition
+set HOLD_MARGIN           5
+set SLVT_SHARE_LIMIT      0.32
+
+# Share of each layer's tracks kept from the global router, as in the
+# partition. The tile then uses 23% of M2, 29% of M3, 19 to 22% of M4 to M6
+# and 7% of M7. What overflows lies on M2 in the merger's densest corner,
+# against the kept share only, and the detailed route clears it.
+set GROUTE_M2_ADJUSTMENT    0.50
+set GROUTE_M3_ADJUSTMENT    0.30
+set GROUTE_UPPER_ADJUSTMENT 0.20
+
+# A detailed route that does not converge stops here with its violations
+set DROUTE_TIME_LIMIT     1200

@@ -1,0 +1,339 @@
+# ============================================================================
+# 8_cts.tcl
+# Clock trees with partition branches and timing repair
+# ============================================================================
+
+source flow/tile/settings.tcl
+source flow/common/libraries.tcl
+source flow/tile/helpers.tcl
+
+# Setup is timed at SS and hold at FF, with the partition's view of each
+# corner
+read_libraries $TIMING_CORNERS
+read_lef $::env(LAYOUT_PART_LEF)
+foreach {corner view} $::env(LAYOUT_PART_CORNER_LIBS) {
+    read_liberty -corner $corner $view
+}
+read_db $::env(LAYOUT_BUILD)/7_scan.odb
+read_timing_setup
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $SCAN_CORE_CLOCK] getNet]
+
+# Clock wires
+# The platform prices clock wire at 51 ohm/um. Routed, the tile's clock
+# wire lies 45% on M2 and M3 and the rest on M4 to M7, about 27 ohm/um on
+# average. Leaf wires are priced on M5 (19 ohm/um) as in the partition, and
+# the builder prices trunks by their own layers.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+# ============================================================================
+# Partition branches
+# ============================================================================
+
+# Top registers that exchange data with partition pins, scan pins aside,
+# and the partitions that each one serves
+set serves {}
+foreach inst [partition_insts] {
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
+                || $pin eq $PARTITION_CLOCK_PIN || [string match scan_* $pin]} {
+            continue
+        }
+        lappend pins [sta::db_to_sta_pin $iterm]
+    }
+    set inputs [get_pins -quiet $pins -filter "direction == input"]
+    set outputs [get_pins -quiet $pins -filter "direction == output"]
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                         [get_fanout -from $outputs -endpoints_only -only_cells]] {
+        set register [sta::sta_to_db_inst $cell]
+        if {$register ne "NULL" && ![[$register getMaster] isBlock]} {
+            dict set serves $register $name 1
+        }
+    }
+}
+
+# Each register hangs on the clock net by its own clock pin or by the clock
+# gate in front of it. That element joins the branch of the partitions that
+# its registers serve: one partition's, or the branch over both partitions
+# of a row. Registers that serve partitions of both rows, such as the
+# configuration, stay on the spine's tree.
+set elements {}
+set deeper 0
+dict for {register partitions} $serves {
+    set pin [$register findITerm $SCAN_CLOCK_PIN]
+    set net [$pin getNet]
+    if {$net ne $clock_net} {
+        set gate [$net getFirstOutput]
+        if {$gate eq "NULL" || [[[$gate getInst] findITerm $CLOCK_GATE_INPUT_PIN] getNet] ne $clock_net} {
+            incr deeper
+            continue
+        }
+        set pin [[$gate getInst] findITerm $CLOCK_GATE_INPUT_PIN]
+    }
+    foreach partition [dict keys $partitions] {
+        dict set elements $pin $partition 1
+    }
+}
+
+set rows {}
+foreach place $PARTITION_PLACES {
+    lassign $place name row
+    dict lappend rows $row $name
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Branch cells
+# The row branch stands in the spine between its two partition clock pins,
+# and each partition branch in the spine right at its partition's clock pin.
+# A register that a partition branch clocks by its own clock pin moves there
+# too: placement put these few control registers beside the logic that
+# reads them, up to 100 um away, and their long leaf wires came out of
+# routing 20 ps early against the tree.
+set dbu [$block getDbUnitsPerMicron]
+set branch_table {}
+set branch_cells {}
+set row_cells {}
+set moved 0
+dict for {row partitions} $rows {
+    set row_loads {}
+    set partition_loads {}
+    dict for {pin served} $elements {
+        set served [lsort [dict keys $served]]
+        if {$served eq [lsort $partitions]} {
+            lappend row_loads $pin
+        } elseif {[llength $served] == 1 && $served in $partitions} {
+            dict lappend partition_loads $served $pin
+        }
+    }
+    set row_elements [llength $row_loads]
+    set places {}
+    foreach partition $partitions {
+        set clock_pin [[$block findInst $partition] findITerm $PARTITION_CLOCK_PIN]
+        lappend places [pin_centre $clock_pin]
+        if {![dict exists $partition_loads $partition]} {
+            dict set partition_loads $partition {}
+        }
+        dict lappend partition_loads $partition $clock_pin
+        lappend row_loads {*}[dict get $partition_loads $partition]
+    }
+    lassign $places west east
+    set row_place [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] \
+                        [expr {([lindex $west 1] + [lindex $east 1]) / 2}]]
+    set row_cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER -location $row_place \
+        -load_pins [lmap pin $row_loads {sta::db_to_sta_pin $pin}] \
+        -buffer_name clock_branch_$row -net_name clock_branch_$row]
+    lappend branch_cells $row_cell
+    lappend row_cells $row_cell
+    lappend branch_table [list row $row $row_elements]
+
+    foreach partition $partitions place $places {
+        lassign $place x y
+        if {[lindex [lsearch -index 0 -inline $PARTITION_PLACES $partition] 2] eq "west"} {
+            set x [expr {$x + $CLOCK_BRANCH_OFFSET}]
+        } else {
+            set x [expr {$x - $CLOCK_BRANCH_OFFSET}]
+        }
+        set loads [dict get $partition_loads $partition]
+        foreach load $loads {
+            set inst [$load getInst]
+            if {[[$inst getMaster] isSequential] && [$inst findITerm $SCAN_OUTPUT_PIN] ne "NULL"} {
+                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                incr moved
+            }
+        }
+        set cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER -location [list $x $y] \
+            -load_pins [lmap pin $loads {sta::db_to_sta_pin $pin}] \
+            -buffer_name clock_branch_$partition -net_name clock_branch_$partition]
+        lappend branch_cells $cell
+        lappend branch_table [list partition $partition [expr {[llength $loads] - 1}]]
+    }
+}
+
+# Root split
+# The row branches and the rest of the spine leave the clock port by a cell
+# each, so the builder joins two subtrees at the root and delays the faster.
+# With the rows hung at a leaf of the spine's tree instead, the routed tree
+# came out 4 ps more skewed (26.6 against 22.6 ps) and repair added 1,000
+# cells more.
+lassign [pin_centre [$block findBTerm $SCAN_CORE_CLOCK]] port_x port_y
+set row_inputs [lmap cell $row_cells {$cell findITerm A}]
+set split_partitions [insert_buffer -buffer_cell $CLOCK_SPLIT_BUFFER \
+    -location [list [expr {$port_x - $CLOCK_SPLIT_OFFSET}] [expr {$port_y + $CLOCK_SPLIT_OFFSET}]] \
+    -load_pins [lmap pin $row_inputs {sta::db_to_sta_pin $pin}] \
+    -buffer_name clock_split_partitions -net_name clock_split_partitions]
+set spine_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $split_partitions} {
+        lappend spine_loads [sta::db_to_sta_pin $iterm]
+    }
+}
+set split_spine [insert_buffer -buffer_cell $CLOCK_SPLIT_BUFFER \
+    -location [list [expr {$port_x + $CLOCK_SPLIT_OFFSET}] [expr {$port_y + $CLOCK_SPLIT_OFFSET}]] \
+    -load_pins $spine_loads -buffer_name clock_split_spine -net_name clock_split_spine]
+lappend branch_cells $split_partitions $split_spine
+lappend branch_table [list root partitions [llength $row_cells]] [list root spine [llength $spine_loads]]
+
+detailed_placement
+puts "cts: [dict size $elements] clock elements near partition pins, $moved registers moved to their branch,\
+    $deeper registers behind deeper clock logic"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Tree cells
+# LVT buffers, as in the partition: SLVT is kept for timing repair.
+set CTS_BUFFERS     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+
+# The builder balances every register against the partitions' registers,
+# whose insertion delay the partition view gives at its clock pin. A copy
+# of a branch cell would split the branch that its loads share, so the
+# branch cells are kept as they are.
+set_dont_touch [lmap cell $branch_cells {$cell getName}]
+
+clock_tree_synthesis \
+    -buf_list $CTS_BUFFERS \
+    -root_buf $CTS_ROOT_BUFFER \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    {*}[tree_bound_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
+
+# ============================================================================
+# Timing repair with the port budgets of the tree
+# ============================================================================
+
+# The SDC measures port budgets from the mean clock arrival, which exists
+# only now, so it is read again
+set ::clock_tree_built 1
+read_timing_setup
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+estimate_parasitics -placement
+
+set before_setup [worst_slack -max -corner ss]
+set before_hold [worst_slack -min -corner ff]
+set before_cells [llength [$block getInsts]]
+
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# Threshold mix and utilization of the rows
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [cell_area $inst]}]
+    if {[$master getName] eq $TAP_MASTER} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [to_microns [$box dx]] * [to_microns [$box dy]]}]
+}
+
+estimate_parasitics -placement
+set report $::env(LAYOUT_BUILD)/8_cts.rpt
+set handle [open $report w]
+puts $handle [format "%-34s %8.1f ps" "setup WNS at SS before repair" $before_setup]
+puts $handle [format "%-34s %8.1f ps" "hold WNS at FF before repair" $before_hold]
+puts $handle [format "%-34s %8d" "cells added by repair" [expr {[llength [$block getInsts]] - $before_cells}]]
+puts $handle [format "%-34s %8.1f ps" "setup WNS at SS" [worst_slack -max -corner ss]]
+puts $handle [format "%-34s %8.1f ps" "setup TNS at SS" [total_negative_slack -max -corner ss]]
+puts $handle [format "%-34s %8.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]]
+puts $handle [format "%-34s %8.1f ps" "hold TNS at FF" [total_negative_slack -min -corner ff]]
+puts $handle [format "%-34s %8.1f ps" "hold WNS at SS" [worst_slack -min -corner ss]]
+puts $handle [format "%-34s %8d" "cells without taps" $cells]
+puts $handle [format "%-34s %8.1f %%" "utilization of the rows" [expr {100.0 * $cell_area / $row_area}]]
+puts $handle [format "%-34s %8.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
+puts $handle ""
+
+# Buffers that drive a clock pin, up to the clock port or the first cell
+# of another kind
+proc clock_drivers {iterm} {
+    set drivers {}
+    while {1} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return $drivers
+        }
+        set inst [[$net getFirstOutput] getInst]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return $drivers
+        }
+        lappend drivers [$inst getName]
+    }
+}
+
+# Branches: each with its loads besides the tree below it, and the arrival
+# at SS of its input and of the partition clock pin below it. Every
+# partition pin must still hang below its own branch, its row's branch and
+# the partitions' root cell.
+puts $handle [format "%-10s %-12s %8s %12s %12s" branch of loads "input (ps)" "pin (ps)"]
+set broken {}
+foreach entry $branch_table cell $branch_cells {
+    lassign $entry kind name count
+    set input [get_property [sta::db_to_sta_pin [$cell findITerm A]] arrival_max_rise]
+    set pin_arrival ""
+    if {$kind eq "row"} {
+        set row_cell [$cell getName]
+    } elseif {$kind eq "partition"} {
+        set clock_pin [[$block findInst $name] findITerm $PARTITION_CLOCK_PIN]
+        set pin_arrival [format %.1f [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]]
+        set drivers [clock_drivers $clock_pin]
+        set own [lsearch -exact $drivers [$cell getName]]
+        set above [lsearch -exact $drivers $row_cell]
+        set root [lsearch -exact $drivers [$split_partitions getName]]
+        if {$own < 0 || $above < $own || $root < $above} {
+            lappend broken $name
+        }
+    }
+    puts $handle [format "%-10s %-12s %8d %12.1f %12s" $kind $name $count $input $pin_arrival]
+}
+puts $handle ""
+close $handle
+
+report_clock_latency -corner ss -include_internal_latency >> $report
+report_clock_skew -corner ss -include_internal_latency >> $report
+report_clock_skew -corner ff -hold -include_internal_latency >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded \
+    -digits 1 >> $report
+puts [exec head -24 $report]
+
+if {[llength $broken]} {
+    error "partition clock pins off their branches: $broken"
+}
+if {$slvt > $SLVT_SHARE_LIMIT * $cells} {
+    error "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]] % of the cells"
+}
+
+save_stage 8_cts

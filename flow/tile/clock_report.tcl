@@ -1,0 +1,227 @@
+# ============================================================================
+# clock_report.tcl
+# Tile clock skew and insertion delay at SS
+# ============================================================================
+
+source flow/tile/settings.tcl
+source flow/common/libraries.tcl
+source flow/tile/helpers.tcl
+
+set stage $::env(CLOCK_STAGE)
+open_tile_stage $stage
+set ::clock_tree_built 1
+read_timing_setup
+
+set block [ord::get_db_block]
+
+# Parasitics
+# A routed stage is extracted. A placed one is estimated, with clock wire
+# priced as the tree was built.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set spef $::env(LAYOUT_BUILD)/clock_$stage.spef
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} else {
+    set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Insertion delay inside the partitions
+# ============================================================================
+
+# The partition view gives the delay from its clock pin to its registers as
+# a table over the pin's slew. The latest and earliest are read at the
+# slew that the tile's tree gives the pin.
+proc view_tables {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set indexes {}
+    foreach {-> name index} [regexp -all -inline \
+            {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+        dict set indexes $name [split $index ,]
+    }
+    set start [string first "pin(\"$::PARTITION_CLOCK_PIN\")" $text]
+    set tables {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+            error "no ${kind}_clock_tree_path at the clock pin in $path"
+        }
+        if {$template eq "scalar"} {
+            dict set tables $kind [list {0} $values]
+        } else {
+            dict set tables $kind [list [dict get $indexes $template] [split $values ,]]
+        }
+    }
+    return $tables
+}
+
+proc interpolate {table x} {
+    lassign $table index values
+    if {[llength $index] == 1 || $x <= [lindex $index 0]} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        if {$x <= [lindex $index $i] || $i == [llength $index] - 1} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set x1 [lindex $index $i]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+set insertion [view_tables $::env(LAYOUT_PART_LIB)]
+
+# ============================================================================
+# Arrivals at the register clock pins
+# ============================================================================
+
+# Targets of the specification, section on the clock tree
+set SKEW_TARGET 30.0
+
+# Late rising arrival at each register clock pin of a clock, {registers
+# partitions}. Each partition counts with the arrival at its pin and its
+# insertion delay, latest and earliest.
+proc arrivals {clock} {
+    global insertion
+    set registers {}
+    set partitions {}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $clock]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            set slew [get_property $pin slew_max_rise]
+            lappend partitions [list [get_full_name $pin] $arrival \
+                [expr {$arrival + [interpolate [dict get $insertion max] $slew]}] \
+                [expr {$arrival + [interpolate [dict get $insertion min] $slew]}]]
+        } else {
+            lappend registers [list [get_full_name $pin] $arrival]
+        }
+    }
+    return [list $registers $partitions]
+}
+
+proc mean {arrivals} {
+    return [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
+}
+
+proc verdict {value target} {
+    return [expr {$value <= $target ? "met" : "missed"}]
+}
+
+# The targets are tree figures, so they are read without the SDC's 5% OCV
+# derates. The latest derated arrival is listed beside them.
+set derated_latest {}
+foreach clock [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK] {
+    lassign [arrivals $clock] registers
+    dict set derated_latest $clock [lindex [lsort -real -index 1 $registers] end 1]
+}
+unset_timing_derate
+
+# Port registers
+# Sign-off holds the registers on port paths near the mean arrival. The scan
+# enable reaches every register and is left out.
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] $SCAN_ENABLE_PORT]
+set port_cells [concat \
+    [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+
+set report $::env(LAYOUT_BUILD)/clock_$stage.rpt
+set handle [open $report w]
+puts $handle "Clock trees of $stage at SS, rising arrivals without derates (ps)"
+
+foreach clock [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK] {
+    lassign [arrivals $clock] registers partitions
+    set by_arrival [lsort -real -index 1 $registers]
+    lassign [lindex $by_arrival 0] earliest_pin earliest
+    lassign [lindex $by_arrival end] latest_pin latest
+    set mean [mean $registers]
+
+    # Skew of the top's tree
+    # A partition pin counts as a sink with the insertion delay that the
+    # tree was balanced against, the latest of the view. The spread of the
+    # partition's own registers below it belongs to the partition's budget.
+    set tree_latest $latest
+    set tree_earliest $earliest
+    foreach partition $partitions {
+        lassign $partition name pin_arrival late early
+        set tree_latest [expr {max($tree_latest, $late)}]
+        set tree_earliest [expr {min($tree_earliest, $late)}]
+    }
+    set skew [expr {$latest - $earliest}]
+    set tree_skew [expr {$tree_latest - $tree_earliest}]
+
+    set of_clock {}
+    foreach register $registers {
+        dict set of_clock [lindex $register 0] 1
+    }
+    set port_offset 0.0
+    set port_pin ""
+    foreach cell $port_cells {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+            if {![dict exists $of_clock [get_full_name $pin]]} {
+                continue
+            }
+            set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            if {$offset > $port_offset} {
+                set port_offset $offset
+                set port_pin [get_full_name $pin]
+            }
+        }
+    }
+
+    puts $handle ""
+    puts $handle "Clock $clock"
+    puts $handle [format "%-34s %8d" "register clock pins" [llength $registers]]
+    puts $handle [format "%-34s %8.1f" "latest register" $latest]
+    puts $handle [format "%-34s %8.1f" "latest with 5% late derate" [dict get $derated_latest $clock]]
+    puts $handle [format "%-34s %8.1f" "mean arrival" $mean]
+    puts $handle [format "%-34s %8.1f" "earliest register" $earliest]
+    puts $handle [format "%-34s %8.1f" "skew of the top's registers" $skew]
+    if {[llength $partitions]} {
+        puts $handle [format "%-34s %8.1f   target %5.1f  %s" "skew with the partition pins" \
+            $tree_skew $SKEW_TARGET [verdict $tree_skew $SKEW_TARGET]]
+    } else {
+        puts $handle [format "%-34s %8.1f   target %5.1f  %s" "skew" $skew $SKEW_TARGET \
+            [verdict $skew $SKEW_TARGET]]
+    }
+    puts $handle [format "%-34s %8.1f   %s" "port register off the mean" $port_offset $port_pin]
+    puts $handle [format "%-34s %s" "latest register pin" $latest_pin]
+    puts $handle [format "%-34s %s" "earliest register pin" $earliest_pin]
+    foreach partition [lsort -index 0 $partitions] {
+        lassign $partition name pin_arrival late early
+        puts $handle [format "%-34s %8.1f   with insertion %.1f, %+.1f from the mean, earliest of the view %.1f" \
+            "partition clock pin" $pin_arrival $late [expr {$late - $mean}] $early]
+        puts $handle [format "%-34s %s" "" $name]
+    }
+
+    # Spread of the arrivals in 10 ps bins
+    set bins {}
+    foreach register $registers {
+        dict incr bins [expr {int(floor([lindex $register 1] / 10.0)) * 10}]
+    }
+    puts $handle ""
+    puts $handle "arrival (ps)   registers"
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $handle [format "%4d - %4d   %6d" $bin [expr {$bin + 10}] [dict get $bins $bin]]
+    }
+}
+puts $handle ""
+close $handle
+
+# The timer's own views, with the partitions' insertion delay
+report_clock_skew -include_internal_latency >> $report
+report_clock_latency -include_internal_latency >> $report
+puts [exec cat $report]
