@@ -21,3 +21,8 @@ proc hold_repair_options {} {
 proc route_limit_options {seconds} {
     return [list -droute_time_limit $seconds]
 }
+
+# Timing pin of a database instance pin
+proc timing_pin {iterm} {
+    return [sta::db_to_sta_pin $iterm]
+}
