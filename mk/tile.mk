@@ -12,7 +12,7 @@ OPENROAD      ?= openroad
 
 VIEWS_BUILD   := build/views
 VIEWS_FLOW    := flow/views
-VIEWS_SOURCE  ?= build/part/7_detail.odb
+VIEWS_SOURCE  ?= build/part/final.odb
 VIEWS_SDC     ?= constraints/plb_part.sdc
 VIEWS_LEF     := $(VIEWS_BUILD)/plb_part.lef
 VIEWS_SLOW    := $(VIEWS_BUILD)/plb_part_ss.lib

@@ -8,19 +8,6 @@ TILE_CLOCK_STAGE  ?= 12_final
 PART_FINAL_GDS    ?= build/part/final.gds
 
 # ============================================================================
-# Routed partition views
-# ============================================================================
-
-# A view of the routed partition must time its clock through the tree, so
-# its session reads the partition constraints with the tree built:
-#   make views VIEWS_SOURCE=build/part/final.odb VIEWS_SDC=$(VIEWS_ROUTED_SDC)
-VIEWS_ROUTED_SDC  := $(VIEWS_BUILD)/plb_part_routed.sdc
-
-$(VIEWS_ROUTED_SDC): constraints/plb_part.sdc
-	@mkdir -p $(@D)
-	printf 'set ::clock_tree_built 1\nsource %s\n' $< > $@
-
-# ============================================================================
 # Stages
 # ============================================================================
 

@@ -30,7 +30,9 @@ set_voltage_domain -name CORE -power $POWER_NET -ground $GROUND_NET
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # Spine and channels
-add_pdn_stripe -grid core -layer $PDN_RAIL_LAYER -width $PDN_RAIL_WIDTH -followpins
+foreach layer $PDN_RAIL_LAYERS {
+    add_pdn_stripe -grid core -layer $layer -width $PDN_RAIL_WIDTH -followpins
+}
 add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING \
     -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
 add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -spacing $PDN_M6_SPACING \
@@ -44,7 +46,8 @@ add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing $PDN_M8_SPACIN
 add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -spacing $PDN_M9_SPACING \
     -pitch $PDN_M9_PITCH -offset $PDN_M9_OFFSET -starts_with POWER
 
-add_pdn_connect -grid core -layers [list $PDN_RAIL_LAYER M5]
+add_pdn_connect -grid core -layers $PDN_RAIL_LAYERS
+add_pdn_connect -grid core -layers [list [lindex $PDN_RAIL_LAYERS end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
 add_pdn_connect -grid core -layers {M7 M8}

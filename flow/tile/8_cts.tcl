@@ -43,7 +43,7 @@ foreach inst [partition_insts] {
                 || $pin eq $PARTITION_CLOCK_PIN || [string match scan_* $pin]} {
             continue
         }
-        lappend pins [sta::db_to_sta_pin $iterm]
+        lappend pins [timing_pin $iterm]
     }
     set inputs [get_pins -quiet $pins -filter "direction == input"]
     set outputs [get_pins -quiet $pins -filter "direction == output"]
@@ -129,7 +129,7 @@ dict for {row partitions} $rows {
     set row_place [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] \
                         [expr {([lindex $west 1] + [lindex $east 1]) / 2}]]
     set row_cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER -location $row_place \
-        -load_pins [lmap pin $row_loads {sta::db_to_sta_pin $pin}] \
+        -load_pins [lmap pin $row_loads {timing_pin $pin}] \
         -buffer_name clock_branch_$row -net_name clock_branch_$row]
     lappend branch_cells $row_cell
     lappend row_cells $row_cell
@@ -151,7 +151,7 @@ dict for {row partitions} $rows {
             }
         }
         set cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER -location [list $x $y] \
-            -load_pins [lmap pin $loads {sta::db_to_sta_pin $pin}] \
+            -load_pins [lmap pin $loads {timing_pin $pin}] \
             -buffer_name clock_branch_$partition -net_name clock_branch_$partition]
         lappend branch_cells $cell
         lappend branch_table [list partition $partition [expr {[llength $loads] - 1}]]
@@ -168,12 +168,12 @@ lassign [pin_centre [$block findBTerm $SCAN_CORE_CLOCK]] port_x port_y
 set row_inputs [lmap cell $row_cells {$cell findITerm A}]
 set split_partitions [insert_buffer -buffer_cell $CLOCK_SPLIT_BUFFER \
     -location [list [expr {$port_x - $CLOCK_SPLIT_OFFSET}] [expr {$port_y + $CLOCK_SPLIT_OFFSET}]] \
-    -load_pins [lmap pin $row_inputs {sta::db_to_sta_pin $pin}] \
+    -load_pins [lmap pin $row_inputs {timing_pin $pin}] \
     -buffer_name clock_split_partitions -net_name clock_split_partitions]
 set spine_loads {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $split_partitions} {
-        lappend spine_loads [sta::db_to_sta_pin $iterm]
+        lappend spine_loads [timing_pin $iterm]
     }
 }
 set split_spine [insert_buffer -buffer_cell $CLOCK_SPLIT_BUFFER \
@@ -298,13 +298,13 @@ puts $handle [format "%-10s %-12s %8s %12s %12s" branch of loads "input (ps)" "p
 set broken {}
 foreach entry $branch_table cell $branch_cells {
     lassign $entry kind name count
-    set input [get_property [sta::db_to_sta_pin [$cell findITerm A]] arrival_max_rise]
+    set input [get_property [timing_pin [$cell findITerm A]] arrival_max_rise]
     set pin_arrival ""
     if {$kind eq "row"} {
         set row_cell [$cell getName]
     } elseif {$kind eq "partition"} {
         set clock_pin [[$block findInst $name] findITerm $PARTITION_CLOCK_PIN]
-        set pin_arrival [format %.1f [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]]
+        set pin_arrival [format %.1f [get_property [timing_pin $clock_pin] arrival_max_rise]]
         set drivers [clock_drivers $clock_pin]
         set own [lsearch -exact $drivers [$cell getName]]
         set above [lsearch -exact $drivers $row_cell]

@@ -80,7 +80,10 @@ set POWER_NET             VDD
 set GROUND_NET            VSS
 
 # Spine rails and straps, as in the partition
-set PDN_RAIL_LAYER        M1
+# Rails on M1 and M2 joined along their length, as the partition has: M1
+# to M5 via stacks under the straps broke V1 corner spacing against cuts
+# inside the scan flops.
+set PDN_RAIL_LAYERS       {M1 M2}
 set PDN_RAIL_WIDTH        0.018
 set PDN_M5_WIDTH          0.120
 set PDN_M5_SPACING        0.072

@@ -52,6 +52,17 @@ if {[llength $wrong]} {
 # Constraints and parasitics
 # ============================================================================
 
+# A routed partition carries its clock tree, so its constraints time the
+# clock through the tree; a placed one keeps ideal clocks.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built $routed
+
 # The make rule sets the constraints' switch that leaves out the port
 # drivers; a driver still present would enter every arc of the view.
 read_sdc $::env(VIEW_SDC)
@@ -62,16 +73,11 @@ if {![catch {exec grep -c set_driving_cell $written}]} {
 }
 source $PLATFORM_DIR/setRC.tcl
 
-# Routed nets are extracted, placed ones estimated
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+    set parasitics $::env(VIEW_BUILD)/plb_part_$corner.spef
+    write_spef $parasitics
+    read_spef $parasitics
 } else {
     estimate_parasitics -placement
 }
