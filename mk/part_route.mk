@@ -45,3 +45,11 @@ part-eco: $(PART_BUILD)/11_eco.odb
 part-final: $(PART_BUILD)/12_final.odb
 part-gds: $(PART_BUILD)/final.gds
 part-clock: $(PART_BUILD)/clock_$(CLOCK_STAGE).rpt
+
+# Picture of the routed partition, as the README shows it
+$(PART_BUILD)/final.png: $(PART_BUILD)/final.def $(PART_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_BUILD=$(PART_BUILD) PICTURE_STAGE=final PICTURE_RESOLUTION=0.2 $(OPENROAD) -exit -no_splash \
+	  $(PART_FLOW)/picture.tcl > $(PART_BUILD)/logs/final_picture.log 2>&1
+
+.PHONY: part-final-picture
+part-final-picture: $(PART_BUILD)/final.png

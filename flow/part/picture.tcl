@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Picture of the placed partition from its DEF
+# Picture of the partition from the DEF of a stage
 # ============================================================================
 
 source flow/part/settings.tcl
@@ -12,10 +12,18 @@ foreach flavour $VT_FLAVOURS {
 foreach macro $MACRO_MASTERS {
     read_lef $PLATFORM_DIR/lef/$macro.lef
 }
-read_def $::env(LAYOUT_BUILD)/7_detail.def
+set stage 7_detail
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
+read_def $::env(LAYOUT_BUILD)/$stage.def
 
 # Cells, macros and pins, without the supply straps over them
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(LAYOUT_BUILD)/placed.png
+    $::env(LAYOUT_BUILD)/[expr {$stage eq "7_detail" ? "placed" : $stage}].png
