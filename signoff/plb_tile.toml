@@ -138,10 +138,10 @@ reason = "bits 511 to 447 of the coordinate beat are reserved and ignored by the
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan chains are stitched after global placement"
+reason = "the scan chains are stitched after global placement; each partition's scan inputs, which the tile's chain segments now drive, are read only while scan_en is 1"
 
 # ============================================================================
 # Power
