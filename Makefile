@@ -28,3 +28,10 @@ help:
 	@echo "make cases     regenerate the bench's cases from the reference model"
 
 test: ci
+
+# Every level to GDS, then the sign-off command one level at a time and the
+# project's own checks; a failing step stops the run.
+signoff: part-gds views tile-gds
+	$(SIGNOFF) run signoff/plb_part.toml -j 6
+	$(SIGNOFF) run signoff/plb_tile.toml -j 4
+	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-targets

@@ -1,0 +1,78 @@
+..
+   ===========================================================================
+   README.rst
+   Table of layout and sign-off runs
+   ===========================================================================
+
+====
+Runs
+====
+
+Each run that reached a layout stage or a sign-off verdict is listed below, by
+the commit whose scripts and RTL it used. Slack is in picoseconds, setup at SS
+and hold at FF; overflow is global-route overflow in tracks; DRC counts router
+markers and, where run, the kit deck's markers. Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - partition, four lanes
+     - 23601c1
+     - detailed placement
+     - -20.0
+     - -90.2
+     - not timed
+     - not run
+     - not run
+     - 75.168 x 127.710
+   * - partition, six lanes
+     - 58627a2
+     - final, GDS
+     - +32.6
+     - 0
+     - +3.5
+     - 2
+     - 2 router, 21 deck (sampled)
+     - 80.352 x 136.620
+   * - partition, fixes
+     - 443e9be
+     - sign-off, SIGNOFF PASS
+     - +42.2
+     - 0
+     - +6.3
+     - 1
+     - 0
+     - 79.920 x 135.810
+   * - tile, placed partition views
+     - 51e0d7b
+     - detailed placement
+     - -22.5
+     - -39.8
+     - not timed
+     - not run
+     - not run
+     - 219.888 x 263.520
+   * - tile, routed partition views
+     - b35cd5a
+     - whole sign-off, SIGNOFF FAIL
+     - +36.4
+     - 0
+     - +1.4
+     - 34 (M2)
+     - 0 router
+     - 233.712 x 279.990
+
+The records beside this table give the cause and fix of the runs that decided
+something: "First synthesis and the lane count", "Partition layout sign-off,
+first two runs" and "Tile sign-off, first run". The excerpts folder holds the
+verdict lines of the whole sign-off runs, and the recorded figures of the
+partition stand in the record file of the sign-off command.
