@@ -151,6 +151,9 @@ reason = "the scan chains are stitched after global placement; each partition's 
 # centred on the tile, alternating VDD and VSS from the west edge, rows from
 # y = 20 um; three feed points along the M9 strap under each 16 um pad.
 [power]
+# Each partition loads the tile grid with its own sign-off power at SS on the
+# workload, SRAMs included (27.5 mW, partition run of commit 443e9be).
+macro_mw.plb_part = 27.5
 sources.VDD = [
     ["M9",   10.0,   14.0], ["M9",   10.0,   20.0], ["M9",   10.0,   26.0],
     ["M9",   10.0,   54.0], ["M9",   10.0,   60.0], ["M9",   10.0,   66.0],
