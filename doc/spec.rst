@@ -636,7 +636,10 @@ has a synchronous reset or none, because the kit's scan flops have no
 asynchronous reset. Each reset pin also feeds a synchronizer in the other
 domain, where it clears only that domain's half of the crossing logic. In
 ``scan_mode`` the synchronizers are bypassed, so that the resets are controlled
-from the pins.
+from the pins. The bypass multiplexer is built from kit cells (an inverter and
+an ``AO22x1_ASAP7_75t_R``) inside ``plb_reset_sync``, because synthesis mapped
+a plain multiplexer with a consensus term that passed the raw reset to the
+logic while ``scan_mode`` was 0.
 
 The internal reset asserts within three edges of the domain's clock after the
 pin falls and releases within three edges after the pin rises. The partitions

@@ -15,7 +15,8 @@ TB_PERIOD   := +period_ns=0.937
 tb_field     = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))')
 TB_RTL      := $(call tb_field,design["files"])
 TB_BENCH    := $(call tb_field,design["bench"]["files"])
-TB_MODELS   := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+TB_MODELS   := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+               tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 TB_SOURCES  := $(TB_RTL) $(TB_MODELS) $(TB_BENCH)
 TB_CASES    := $(wildcard tests/cases/*/*.hex)
 
@@ -24,7 +25,7 @@ TB_SIM_ARGS := -f $(TB_DIR)/files.f --top $(TB_TOP) --timescale 1ns/1ps
 
 .PHONY: bench bench-poppy xcheck
 
-$(TB_DIR)/files.f: $(TB_DESIGN)
+$(TB_DIR)/files.f: $(TB_DESIGN) mk/sim.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TB_SOURCES) > $@
 

@@ -20,6 +20,22 @@ module plb_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+  // Bypass multiplexer from kit cells
+  // Synthesis maps a plain multiplexer with a consensus term, which carries
+  // the raw reset past the synchronizer while scan_mode is held at 0.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_out_n)
+  );
 
 endmodule
