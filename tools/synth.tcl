@@ -107,9 +107,10 @@ foreach module $setting(blackbox) {
 }
 read_rtl {*}$read_options {*}$sources
 
-# The reset bypass multiplexer is built alone: merged into the logic around
-# it, it gained a consensus term that carries the raw reset past the
-# synchronizer in functional mode.
+# The reset synchronizer stays a module of its own. Its bypass multiplexer
+# is instantiated from kit cells in the RTL, because a mapped multiplexer,
+# even in a module of its own, gained a consensus term that carries the raw
+# reset past the synchronizer in functional mode.
 if {$top eq "plb_tile"} {
   set_keep_hierarchy -ports plb_reset_sync
 }
