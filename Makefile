@@ -34,4 +34,4 @@ test: ci
 signoff: part-gds views tile-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6
 	$(SIGNOFF) run signoff/plb_tile.toml -j 4
-	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-targets
+	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-bumps check-targets

@@ -807,18 +807,24 @@ The grid of each level is listed below as built.
        the partitions' M6 supply pins with 175 to 200 vias for each net
    * - Tile
      - M8
-     - straps 1.6 um wide at a 10 um pitch, dense to spread the bump current
+     - straps 1.8 um wide and 1.0 um apart, alternating between the nets, so
+       each net has a strap every 5.6 um
    * - Tile
      - M9
-     - six straps 1.6 um wide under the bump columns
+     - five straps 1.8 um wide at a 2.8 um pitch under each bump column
+
+M8 and M9 carry no signals. Their straps stay at 1.8 um because the kit allows
+at most 2 um, and the M8 straps are as dense as the 1 um spacing of wide metal
+allows, because at 0.4 ohm a square the bump current spreads across the tile
+mostly on M8.
 
 The tile is fed at the chip's bump sites, which the tile's sign-off
-configuration lists as feed points. The bumps stand in six columns at x = 10 to
-210 um, 40 um apart, alternating between VDD and VSS from the west edge. VDD is fed at x = 10, 90 and 170 um and VSS at x = 50, 130
-and 210 um, on the M9 strap of each column. The rows stand every 40 um from
-y = 20 to 260 um. Under each 16 um pad there are three feed points along the
-strap, 6 um apart, except under the top row, which has two (y = 254 and
-260 um).
+configuration lists as feed points. The bumps are 16 um pads, 36 um apart
+across and 40 um apart up the tile. They stand in seven columns centred on the
+tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating between
+the nets from VDD at the west edge, so that VDD takes both edge columns. The
+rows stand every 40 um from y = 20 to 260 um. Under each pad there are three
+feed points along each of the five M9 straps, 6 um apart.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares at the slow corner are given below.

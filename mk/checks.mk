@@ -12,7 +12,7 @@ CHECKS_THREADS := 4
 PART_VIEW_LEF  ?= build/views/plb_part.lef
 PART_VIEW_LIB  ?= build/views/plb_part_ss.lib
 
-.PHONY: scan-shift-part scan-shift-tile flat-timing flat-timing-placed check-targets checks-force
+.PHONY: scan-shift-part scan-shift-tile flat-timing flat-timing-placed check-bumps check-targets checks-force
 
 checks-force:
 
@@ -126,6 +126,10 @@ $(CLOCK_BUILD)/plb_tile.rpt: checks-force
 	  CLOCK_SPEF=$(TARGETS_TILE_SPEF) CLOCK_SDC=constraints/plb_tile.sdc CLOCK_REPORT=$@ \
 	  CLOCK_LEFS=$(PART_VIEW_LEF) CLOCK_LIBS=$(PART_VIEW_LIB) CLOCK_BLOCKS=plb_part \
 	  $(PNR_RUN) scripts/clock_report.tcl > $(basename $@).log 2>&1 || echo "clock report: tile failed, see $(basename $@).log"
+
+# Feed points in the tile's sign-off configuration against the bump plan
+check-bumps: build/tile/1_floorplan.odb
+	$(PYTHON) scripts/bump_sources.py flow/tile/settings.tcl build/tile/1_floorplan_plan.json signoff/plb_tile.toml
 
 check-targets: $(CLOCK_BUILD)/plb_part.rpt $(CLOCK_BUILD)/plb_tile.rpt
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_targets.py \

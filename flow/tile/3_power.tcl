@@ -43,8 +43,27 @@ add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACIN
     -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET
 add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing $PDN_M8_SPACING \
     -pitch $PDN_M8_PITCH -offset $PDN_M8_OFFSET -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -spacing $PDN_M9_SPACING \
-    -pitch $PDN_M9_PITCH -offset $PDN_M9_OFFSET -starts_with POWER
+
+# M9 columns under the bumps, centred on the tile
+# Each net's columns repeat at twice the bump pitch, so one strap per finger
+# and net covers all of that net's columns.
+set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set first_column [expr {($die_width - ($BUMP_COLUMNS - 1) * $BUMP_PITCH_X) / 2.0}]
+set column_report [open $::env(LAYOUT_BUILD)/3_power_columns.rpt w]
+for {set column 0} {$column < $BUMP_COLUMNS} {incr column} {
+    set centre [expr {$first_column + $column * $BUMP_PITCH_X}]
+    set net [expr {$column % 2 ? $GROUND_NET : $POWER_NET}]
+    puts $column_report [format "%-4s %8.3f" $net $centre]
+    if {$column > 1} {
+        continue
+    }
+    for {set finger 0} {$finger < $PDN_M9_FINGERS} {incr finger} {
+        set middle [expr {$centre + ($finger - ($PDN_M9_FINGERS - 1) / 2.0) * $PDN_M9_FINGER_PITCH}]
+        add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -nets $net \
+            -pitch [expr {2 * $BUMP_PITCH_X}] -offset [expr {$middle - $PDN_M9_WIDTH / 2.0}]
+    }
+}
+close $column_report
 
 add_pdn_connect -grid core -layers $PDN_RAIL_LAYERS
 add_pdn_connect -grid core -layers [list [lindex $PDN_RAIL_LAYERS end] M5]

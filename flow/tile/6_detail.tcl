@@ -81,8 +81,8 @@ foreach region $regions {
 close $handle
 
 # Static drop estimate from the bump feeds
-set_layer_rc -layer M8 -resistance $M8_RESISTANCE
-set_layer_rc -layer M9 -resistance $M9_RESISTANCE
+set_layer_rc -layer M8 -resistance $TOP_LAYER_RESISTANCE
+set_layer_rc -layer M9 -resistance $TOP_LAYER_RESISTANCE
 foreach inst [partition_insts] {
     set_pdnsim_inst_power -inst [$inst getName] -power $PARTITION_POWER
 }
@@ -99,7 +99,7 @@ foreach net [list $POWER_NET $GROUND_NET] volts [list $SUPPLY_VOLTAGE 0.0] {
     set feeds $::env(LAYOUT_BUILD)/6_detail_$net.vsrc
     set handle [open $feeds w]
     foreach x [lsort -unique -real $columns] {
-        for {set y $BUMP_OFFSET_Y} {$y < $die_height} {set y [expr {$y + $BUMP_PITCH_Y}]} {
+        for {set y $BUMP_OFFSET_Y} {$y + $BUMP_PAD / 2.0 <= $die_height} {set y [expr {$y + $BUMP_PITCH_Y}]} {
             foreach offset $BUMP_FEEDS {
                 puts $handle [format "%.3f, %.3f, %.3f, %.2f" $x [expr {$y + $offset}] $PDN_M9_WIDTH $volts]
             }

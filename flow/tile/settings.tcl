@@ -101,18 +101,23 @@ set PDN_M7_PITCH          10.800
 set PDN_M7_OFFSET         2.000
 
 # M8 and M9 mesh
-# The M9 columns lie under the chip's bumps, which are 40 um apart and
-# alternate between the nets starting with VDD at x = 10 um. M8 carries no
-# signals, so its straps are dense to spread the bump current across the
-# tile: at a 40 um pitch the drop estimate was about twice as high.
-set PDN_M8_WIDTH          1.600
-set PDN_M8_SPACING        3.400
-set PDN_M8_PITCH          10.000
-set PDN_M8_OFFSET         1.700
-set PDN_M9_WIDTH          1.600
-set PDN_M9_SPACING        38.400
-set PDN_M9_PITCH          80.000
-set PDN_M9_OFFSET         9.200
+# The chip's bumps stand in seven columns 36 um apart, centred on the tile
+# and alternating between the nets from VDD, so that VDD takes both edge
+# columns and no cell is more than 36 um across from a column of its net.
+# Under each 16 um pad the M9 column is five straps of 1.8 um, which is
+# below the layer's 2 um width limit. M8 carries no signals and is covered
+# at the wide-metal spacing, because at 0.4 ohm a square the current spreads
+# sideways mostly on M8. The first M8 strap stands 1.1 um above the south
+# edge, so that the M7 straps that it joins end clear of the M7 input pins.
+set BUMP_COLUMNS          7
+set BUMP_PITCH_X          36.0
+set PDN_M8_WIDTH          1.800
+set PDN_M8_SPACING        1.000
+set PDN_M8_PITCH          5.600
+set PDN_M8_OFFSET         2.000
+set PDN_M9_WIDTH          1.800
+set PDN_M9_FINGERS        5
+set PDN_M9_FINGER_PITCH   2.800
 
 # Via cut pitches
 # The kit's stock vias above M6 break its spacing rules: M6 to M7 cuts need
@@ -155,18 +160,19 @@ set CLOCK_LAYER_MIN       M4
 
 # Drop estimate
 # Feeds on the M9 straps under bumps every 40 um in height, three points
-# along the strap under each 16 um pad. Each partition counts with its
-# SRAMs' 8.2 mW and an allowance for its logic until its own power is known.
+# along each strap under a 16 um pad. Each partition counts with the power
+# of its own sign-off run, SRAMs included.
 set BUMP_PITCH_Y          40.0
 set BUMP_OFFSET_Y         20.0
+set BUMP_PAD              16.0
 set BUMP_FEEDS            {-6.0 0.0 6.0}
-set PARTITION_POWER       0.020
+set PARTITION_POWER       0.0275
 set SUPPLY_VOLTAGE        0.63
 
-# M8 and M9 have no resistance in the platform; drop analysis takes the
-# extraction rules' values.
-set M8_RESISTANCE         8.4e-3
-set M9_RESISTANCE         8.9e-3
+# The platform gives M8 and M9 no resistance. The estimate gives them M7's
+# sheet resistance of 0.40 ohm a square, which is the platform's M7 value
+# in kilohm per um scaled from M7's 32 nm width to their 40 nm.
+set TOP_LAYER_RESISTANCE  1.0025e-2
 
 # ============================================================================
 # 7 Scan swap and stitching
@@ -231,8 +237,11 @@ set CTS_CLUSTER_DIAMETER  30
 set CTS_MAX_SKEW          25
 set CTS_MAX_SLEW          75
 
-# Hold margin of every repair, as in the partition
-set HOLD_MARGIN           5
+# Hold margin of every repair
+# Flat timing read hold about 4 ps worse on the tile's own paths than the
+# tile's timing with the partitions' views, so the tile keeps a wider margin
+# than the partition.
+set HOLD_MARGIN           10
 set SLVT_SHARE_LIMIT      0.32
 
 # Share of each layer's tracks kept from the global router, as in the
