@@ -811,7 +811,7 @@ The grid of each level is listed below as built.
        each net has a strap every 5.6 um
    * - Tile
      - M9
-     - five straps 1.8 um wide at a 2.8 um pitch under each bump column
+     - three straps 1.8 um wide at a 5.6 um pitch under each bump column
 
 M8 and M9 carry no signals. Their straps stay at 1.8 um because the kit allows
 at most 2 um, and the M8 straps are as dense as the 1 um spacing of wide metal
@@ -824,7 +824,7 @@ across and 40 um apart up the tile. They stand in seven columns centred on the
 tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating between
 the nets from VDD at the west edge, so that VDD takes both edge columns. The
 rows stand every 40 um from y = 20 to 260 um. Under each pad there are three
-feed points along each of the five M9 straps, 6 um apart.
+feed points along each of the three M9 straps, 6 um apart.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares at the slow corner are given below.

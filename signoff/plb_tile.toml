@@ -150,160 +150,102 @@ reason = "the scan chains are stitched after global placement; each partition's 
 # Bumps 36 um apart across and 40 um up, in seven columns centred on the
 # tile (x = 8.856 to 224.856 um) that alternate from VDD at the west edge, in
 # rows from y = 20 to 260 um. Under each 16 um pad there are three feed
-# points along each of the five M9 straps. The points are written by
+# points along each of the three M9 straps. The points are written by
 # scripts/bump_sources.py from the layout settings (make check-bumps).
 [power]
 # Each partition loads the tile grid with its own sign-off power at SS on the
 # workload, SRAMs included (27.5 mW, partition run of commit 443e9be).
 macro_mw.plb_part = 27.5
 sources.VDD = [
-    ["M9",   3.256,   14.0], ["M9",   3.256,   20.0], ["M9",   3.256,   26.0], ["M9",   6.056,   14.0], ["M9",   6.056,   20.0],
-    ["M9",   6.056,   26.0], ["M9",   8.856,   14.0], ["M9",   8.856,   20.0], ["M9",   8.856,   26.0], ["M9",  11.656,   14.0],
-    ["M9",  11.656,   20.0], ["M9",  11.656,   26.0], ["M9",  14.456,   14.0], ["M9",  14.456,   20.0], ["M9",  14.456,   26.0],
-    ["M9",   3.256,   54.0], ["M9",   3.256,   60.0], ["M9",   3.256,   66.0], ["M9",   6.056,   54.0], ["M9",   6.056,   60.0],
-    ["M9",   6.056,   66.0], ["M9",   8.856,   54.0], ["M9",   8.856,   60.0], ["M9",   8.856,   66.0], ["M9",  11.656,   54.0],
-    ["M9",  11.656,   60.0], ["M9",  11.656,   66.0], ["M9",  14.456,   54.0], ["M9",  14.456,   60.0], ["M9",  14.456,   66.0],
-    ["M9",   3.256,   94.0], ["M9",   3.256,  100.0], ["M9",   3.256,  106.0], ["M9",   6.056,   94.0], ["M9",   6.056,  100.0],
-    ["M9",   6.056,  106.0], ["M9",   8.856,   94.0], ["M9",   8.856,  100.0], ["M9",   8.856,  106.0], ["M9",  11.656,   94.0],
-    ["M9",  11.656,  100.0], ["M9",  11.656,  106.0], ["M9",  14.456,   94.0], ["M9",  14.456,  100.0], ["M9",  14.456,  106.0],
-    ["M9",   3.256,  134.0], ["M9",   3.256,  140.0], ["M9",   3.256,  146.0], ["M9",   6.056,  134.0], ["M9",   6.056,  140.0],
-    ["M9",   6.056,  146.0], ["M9",   8.856,  134.0], ["M9",   8.856,  140.0], ["M9",   8.856,  146.0], ["M9",  11.656,  134.0],
-    ["M9",  11.656,  140.0], ["M9",  11.656,  146.0], ["M9",  14.456,  134.0], ["M9",  14.456,  140.0], ["M9",  14.456,  146.0],
-    ["M9",   3.256,  174.0], ["M9",   3.256,  180.0], ["M9",   3.256,  186.0], ["M9",   6.056,  174.0], ["M9",   6.056,  180.0],
-    ["M9",   6.056,  186.0], ["M9",   8.856,  174.0], ["M9",   8.856,  180.0], ["M9",   8.856,  186.0], ["M9",  11.656,  174.0],
-    ["M9",  11.656,  180.0], ["M9",  11.656,  186.0], ["M9",  14.456,  174.0], ["M9",  14.456,  180.0], ["M9",  14.456,  186.0],
-    ["M9",   3.256,  214.0], ["M9",   3.256,  220.0], ["M9",   3.256,  226.0], ["M9",   6.056,  214.0], ["M9",   6.056,  220.0],
-    ["M9",   6.056,  226.0], ["M9",   8.856,  214.0], ["M9",   8.856,  220.0], ["M9",   8.856,  226.0], ["M9",  11.656,  214.0],
-    ["M9",  11.656,  220.0], ["M9",  11.656,  226.0], ["M9",  14.456,  214.0], ["M9",  14.456,  220.0], ["M9",  14.456,  226.0],
-    ["M9",   3.256,  254.0], ["M9",   3.256,  260.0], ["M9",   3.256,  266.0], ["M9",   6.056,  254.0], ["M9",   6.056,  260.0],
-    ["M9",   6.056,  266.0], ["M9",   8.856,  254.0], ["M9",   8.856,  260.0], ["M9",   8.856,  266.0], ["M9",  11.656,  254.0],
-    ["M9",  11.656,  260.0], ["M9",  11.656,  266.0], ["M9",  14.456,  254.0], ["M9",  14.456,  260.0], ["M9",  14.456,  266.0],
-    ["M9",  75.256,   14.0], ["M9",  75.256,   20.0], ["M9",  75.256,   26.0], ["M9",  78.056,   14.0], ["M9",  78.056,   20.0],
-    ["M9",  78.056,   26.0], ["M9",  80.856,   14.0], ["M9",  80.856,   20.0], ["M9",  80.856,   26.0], ["M9",  83.656,   14.0],
-    ["M9",  83.656,   20.0], ["M9",  83.656,   26.0], ["M9",  86.456,   14.0], ["M9",  86.456,   20.0], ["M9",  86.456,   26.0],
-    ["M9",  75.256,   54.0], ["M9",  75.256,   60.0], ["M9",  75.256,   66.0], ["M9",  78.056,   54.0], ["M9",  78.056,   60.0],
-    ["M9",  78.056,   66.0], ["M9",  80.856,   54.0], ["M9",  80.856,   60.0], ["M9",  80.856,   66.0], ["M9",  83.656,   54.0],
-    ["M9",  83.656,   60.0], ["M9",  83.656,   66.0], ["M9",  86.456,   54.0], ["M9",  86.456,   60.0], ["M9",  86.456,   66.0],
-    ["M9",  75.256,   94.0], ["M9",  75.256,  100.0], ["M9",  75.256,  106.0], ["M9",  78.056,   94.0], ["M9",  78.056,  100.0],
-    ["M9",  78.056,  106.0], ["M9",  80.856,   94.0], ["M9",  80.856,  100.0], ["M9",  80.856,  106.0], ["M9",  83.656,   94.0],
-    ["M9",  83.656,  100.0], ["M9",  83.656,  106.0], ["M9",  86.456,   94.0], ["M9",  86.456,  100.0], ["M9",  86.456,  106.0],
-    ["M9",  75.256,  134.0], ["M9",  75.256,  140.0], ["M9",  75.256,  146.0], ["M9",  78.056,  134.0], ["M9",  78.056,  140.0],
-    ["M9",  78.056,  146.0], ["M9",  80.856,  134.0], ["M9",  80.856,  140.0], ["M9",  80.856,  146.0], ["M9",  83.656,  134.0],
-    ["M9",  83.656,  140.0], ["M9",  83.656,  146.0], ["M9",  86.456,  134.0], ["M9",  86.456,  140.0], ["M9",  86.456,  146.0],
-    ["M9",  75.256,  174.0], ["M9",  75.256,  180.0], ["M9",  75.256,  186.0], ["M9",  78.056,  174.0], ["M9",  78.056,  180.0],
-    ["M9",  78.056,  186.0], ["M9",  80.856,  174.0], ["M9",  80.856,  180.0], ["M9",  80.856,  186.0], ["M9",  83.656,  174.0],
-    ["M9",  83.656,  180.0], ["M9",  83.656,  186.0], ["M9",  86.456,  174.0], ["M9",  86.456,  180.0], ["M9",  86.456,  186.0],
-    ["M9",  75.256,  214.0], ["M9",  75.256,  220.0], ["M9",  75.256,  226.0], ["M9",  78.056,  214.0], ["M9",  78.056,  220.0],
-    ["M9",  78.056,  226.0], ["M9",  80.856,  214.0], ["M9",  80.856,  220.0], ["M9",  80.856,  226.0], ["M9",  83.656,  214.0],
-    ["M9",  83.656,  220.0], ["M9",  83.656,  226.0], ["M9",  86.456,  214.0], ["M9",  86.456,  220.0], ["M9",  86.456,  226.0],
-    ["M9",  75.256,  254.0], ["M9",  75.256,  260.0], ["M9",  75.256,  266.0], ["M9",  78.056,  254.0], ["M9",  78.056,  260.0],
-    ["M9",  78.056,  266.0], ["M9",  80.856,  254.0], ["M9",  80.856,  260.0], ["M9",  80.856,  266.0], ["M9",  83.656,  254.0],
-    ["M9",  83.656,  260.0], ["M9",  83.656,  266.0], ["M9",  86.456,  254.0], ["M9",  86.456,  260.0], ["M9",  86.456,  266.0],
-    ["M9", 147.256,   14.0], ["M9", 147.256,   20.0], ["M9", 147.256,   26.0], ["M9", 150.056,   14.0], ["M9", 150.056,   20.0],
-    ["M9", 150.056,   26.0], ["M9", 152.856,   14.0], ["M9", 152.856,   20.0], ["M9", 152.856,   26.0], ["M9", 155.656,   14.0],
-    ["M9", 155.656,   20.0], ["M9", 155.656,   26.0], ["M9", 158.456,   14.0], ["M9", 158.456,   20.0], ["M9", 158.456,   26.0],
-    ["M9", 147.256,   54.0], ["M9", 147.256,   60.0], ["M9", 147.256,   66.0], ["M9", 150.056,   54.0], ["M9", 150.056,   60.0],
-    ["M9", 150.056,   66.0], ["M9", 152.856,   54.0], ["M9", 152.856,   60.0], ["M9", 152.856,   66.0], ["M9", 155.656,   54.0],
-    ["M9", 155.656,   60.0], ["M9", 155.656,   66.0], ["M9", 158.456,   54.0], ["M9", 158.456,   60.0], ["M9", 158.456,   66.0],
-    ["M9", 147.256,   94.0], ["M9", 147.256,  100.0], ["M9", 147.256,  106.0], ["M9", 150.056,   94.0], ["M9", 150.056,  100.0],
-    ["M9", 150.056,  106.0], ["M9", 152.856,   94.0], ["M9", 152.856,  100.0], ["M9", 152.856,  106.0], ["M9", 155.656,   94.0],
-    ["M9", 155.656,  100.0], ["M9", 155.656,  106.0], ["M9", 158.456,   94.0], ["M9", 158.456,  100.0], ["M9", 158.456,  106.0],
-    ["M9", 147.256,  134.0], ["M9", 147.256,  140.0], ["M9", 147.256,  146.0], ["M9", 150.056,  134.0], ["M9", 150.056,  140.0],
-    ["M9", 150.056,  146.0], ["M9", 152.856,  134.0], ["M9", 152.856,  140.0], ["M9", 152.856,  146.0], ["M9", 155.656,  134.0],
-    ["M9", 155.656,  140.0], ["M9", 155.656,  146.0], ["M9", 158.456,  134.0], ["M9", 158.456,  140.0], ["M9", 158.456,  146.0],
-    ["M9", 147.256,  174.0], ["M9", 147.256,  180.0], ["M9", 147.256,  186.0], ["M9", 150.056,  174.0], ["M9", 150.056,  180.0],
-    ["M9", 150.056,  186.0], ["M9", 152.856,  174.0], ["M9", 152.856,  180.0], ["M9", 152.856,  186.0], ["M9", 155.656,  174.0],
-    ["M9", 155.656,  180.0], ["M9", 155.656,  186.0], ["M9", 158.456,  174.0], ["M9", 158.456,  180.0], ["M9", 158.456,  186.0],
-    ["M9", 147.256,  214.0], ["M9", 147.256,  220.0], ["M9", 147.256,  226.0], ["M9", 150.056,  214.0], ["M9", 150.056,  220.0],
-    ["M9", 150.056,  226.0], ["M9", 152.856,  214.0], ["M9", 152.856,  220.0], ["M9", 152.856,  226.0], ["M9", 155.656,  214.0],
-    ["M9", 155.656,  220.0], ["M9", 155.656,  226.0], ["M9", 158.456,  214.0], ["M9", 158.456,  220.0], ["M9", 158.456,  226.0],
-    ["M9", 147.256,  254.0], ["M9", 147.256,  260.0], ["M9", 147.256,  266.0], ["M9", 150.056,  254.0], ["M9", 150.056,  260.0],
-    ["M9", 150.056,  266.0], ["M9", 152.856,  254.0], ["M9", 152.856,  260.0], ["M9", 152.856,  266.0], ["M9", 155.656,  254.0],
-    ["M9", 155.656,  260.0], ["M9", 155.656,  266.0], ["M9", 158.456,  254.0], ["M9", 158.456,  260.0], ["M9", 158.456,  266.0],
-    ["M9", 219.256,   14.0], ["M9", 219.256,   20.0], ["M9", 219.256,   26.0], ["M9", 222.056,   14.0], ["M9", 222.056,   20.0],
-    ["M9", 222.056,   26.0], ["M9", 224.856,   14.0], ["M9", 224.856,   20.0], ["M9", 224.856,   26.0], ["M9", 227.656,   14.0],
-    ["M9", 227.656,   20.0], ["M9", 227.656,   26.0], ["M9", 230.456,   14.0], ["M9", 230.456,   20.0], ["M9", 230.456,   26.0],
-    ["M9", 219.256,   54.0], ["M9", 219.256,   60.0], ["M9", 219.256,   66.0], ["M9", 222.056,   54.0], ["M9", 222.056,   60.0],
-    ["M9", 222.056,   66.0], ["M9", 224.856,   54.0], ["M9", 224.856,   60.0], ["M9", 224.856,   66.0], ["M9", 227.656,   54.0],
-    ["M9", 227.656,   60.0], ["M9", 227.656,   66.0], ["M9", 230.456,   54.0], ["M9", 230.456,   60.0], ["M9", 230.456,   66.0],
-    ["M9", 219.256,   94.0], ["M9", 219.256,  100.0], ["M9", 219.256,  106.0], ["M9", 222.056,   94.0], ["M9", 222.056,  100.0],
-    ["M9", 222.056,  106.0], ["M9", 224.856,   94.0], ["M9", 224.856,  100.0], ["M9", 224.856,  106.0], ["M9", 227.656,   94.0],
-    ["M9", 227.656,  100.0], ["M9", 227.656,  106.0], ["M9", 230.456,   94.0], ["M9", 230.456,  100.0], ["M9", 230.456,  106.0],
-    ["M9", 219.256,  134.0], ["M9", 219.256,  140.0], ["M9", 219.256,  146.0], ["M9", 222.056,  134.0], ["M9", 222.056,  140.0],
-    ["M9", 222.056,  146.0], ["M9", 224.856,  134.0], ["M9", 224.856,  140.0], ["M9", 224.856,  146.0], ["M9", 227.656,  134.0],
-    ["M9", 227.656,  140.0], ["M9", 227.656,  146.0], ["M9", 230.456,  134.0], ["M9", 230.456,  140.0], ["M9", 230.456,  146.0],
-    ["M9", 219.256,  174.0], ["M9", 219.256,  180.0], ["M9", 219.256,  186.0], ["M9", 222.056,  174.0], ["M9", 222.056,  180.0],
-    ["M9", 222.056,  186.0], ["M9", 224.856,  174.0], ["M9", 224.856,  180.0], ["M9", 224.856,  186.0], ["M9", 227.656,  174.0],
-    ["M9", 227.656,  180.0], ["M9", 227.656,  186.0], ["M9", 230.456,  174.0], ["M9", 230.456,  180.0], ["M9", 230.456,  186.0],
-    ["M9", 219.256,  214.0], ["M9", 219.256,  220.0], ["M9", 219.256,  226.0], ["M9", 222.056,  214.0], ["M9", 222.056,  220.0],
-    ["M9", 222.056,  226.0], ["M9", 224.856,  214.0], ["M9", 224.856,  220.0], ["M9", 224.856,  226.0], ["M9", 227.656,  214.0],
-    ["M9", 227.656,  220.0], ["M9", 227.656,  226.0], ["M9", 230.456,  214.0], ["M9", 230.456,  220.0], ["M9", 230.456,  226.0],
-    ["M9", 219.256,  254.0], ["M9", 219.256,  260.0], ["M9", 219.256,  266.0], ["M9", 222.056,  254.0], ["M9", 222.056,  260.0],
-    ["M9", 222.056,  266.0], ["M9", 224.856,  254.0], ["M9", 224.856,  260.0], ["M9", 224.856,  266.0], ["M9", 227.656,  254.0],
-    ["M9", 227.656,  260.0], ["M9", 227.656,  266.0], ["M9", 230.456,  254.0], ["M9", 230.456,  260.0], ["M9", 230.456,  266.0],
+    ["M9",   3.256,   14.0], ["M9",   3.256,   20.0], ["M9",   3.256,   26.0], ["M9",   8.856,   14.0], ["M9",   8.856,   20.0],
+    ["M9",   8.856,   26.0], ["M9",  14.456,   14.0], ["M9",  14.456,   20.0], ["M9",  14.456,   26.0], ["M9",   3.256,   54.0],
+    ["M9",   3.256,   60.0], ["M9",   3.256,   66.0], ["M9",   8.856,   54.0], ["M9",   8.856,   60.0], ["M9",   8.856,   66.0],
+    ["M9",  14.456,   54.0], ["M9",  14.456,   60.0], ["M9",  14.456,   66.0], ["M9",   3.256,   94.0], ["M9",   3.256,  100.0],
+    ["M9",   3.256,  106.0], ["M9",   8.856,   94.0], ["M9",   8.856,  100.0], ["M9",   8.856,  106.0], ["M9",  14.456,   94.0],
+    ["M9",  14.456,  100.0], ["M9",  14.456,  106.0], ["M9",   3.256,  134.0], ["M9",   3.256,  140.0], ["M9",   3.256,  146.0],
+    ["M9",   8.856,  134.0], ["M9",   8.856,  140.0], ["M9",   8.856,  146.0], ["M9",  14.456,  134.0], ["M9",  14.456,  140.0],
+    ["M9",  14.456,  146.0], ["M9",   3.256,  174.0], ["M9",   3.256,  180.0], ["M9",   3.256,  186.0], ["M9",   8.856,  174.0],
+    ["M9",   8.856,  180.0], ["M9",   8.856,  186.0], ["M9",  14.456,  174.0], ["M9",  14.456,  180.0], ["M9",  14.456,  186.0],
+    ["M9",   3.256,  214.0], ["M9",   3.256,  220.0], ["M9",   3.256,  226.0], ["M9",   8.856,  214.0], ["M9",   8.856,  220.0],
+    ["M9",   8.856,  226.0], ["M9",  14.456,  214.0], ["M9",  14.456,  220.0], ["M9",  14.456,  226.0], ["M9",   3.256,  254.0],
+    ["M9",   3.256,  260.0], ["M9",   3.256,  266.0], ["M9",   8.856,  254.0], ["M9",   8.856,  260.0], ["M9",   8.856,  266.0],
+    ["M9",  14.456,  254.0], ["M9",  14.456,  260.0], ["M9",  14.456,  266.0], ["M9",  75.256,   14.0], ["M9",  75.256,   20.0],
+    ["M9",  75.256,   26.0], ["M9",  80.856,   14.0], ["M9",  80.856,   20.0], ["M9",  80.856,   26.0], ["M9",  86.456,   14.0],
+    ["M9",  86.456,   20.0], ["M9",  86.456,   26.0], ["M9",  75.256,   54.0], ["M9",  75.256,   60.0], ["M9",  75.256,   66.0],
+    ["M9",  80.856,   54.0], ["M9",  80.856,   60.0], ["M9",  80.856,   66.0], ["M9",  86.456,   54.0], ["M9",  86.456,   60.0],
+    ["M9",  86.456,   66.0], ["M9",  75.256,   94.0], ["M9",  75.256,  100.0], ["M9",  75.256,  106.0], ["M9",  80.856,   94.0],
+    ["M9",  80.856,  100.0], ["M9",  80.856,  106.0], ["M9",  86.456,   94.0], ["M9",  86.456,  100.0], ["M9",  86.456,  106.0],
+    ["M9",  75.256,  134.0], ["M9",  75.256,  140.0], ["M9",  75.256,  146.0], ["M9",  80.856,  134.0], ["M9",  80.856,  140.0],
+    ["M9",  80.856,  146.0], ["M9",  86.456,  134.0], ["M9",  86.456,  140.0], ["M9",  86.456,  146.0], ["M9",  75.256,  174.0],
+    ["M9",  75.256,  180.0], ["M9",  75.256,  186.0], ["M9",  80.856,  174.0], ["M9",  80.856,  180.0], ["M9",  80.856,  186.0],
+    ["M9",  86.456,  174.0], ["M9",  86.456,  180.0], ["M9",  86.456,  186.0], ["M9",  75.256,  214.0], ["M9",  75.256,  220.0],
+    ["M9",  75.256,  226.0], ["M9",  80.856,  214.0], ["M9",  80.856,  220.0], ["M9",  80.856,  226.0], ["M9",  86.456,  214.0],
+    ["M9",  86.456,  220.0], ["M9",  86.456,  226.0], ["M9",  75.256,  254.0], ["M9",  75.256,  260.0], ["M9",  75.256,  266.0],
+    ["M9",  80.856,  254.0], ["M9",  80.856,  260.0], ["M9",  80.856,  266.0], ["M9",  86.456,  254.0], ["M9",  86.456,  260.0],
+    ["M9",  86.456,  266.0], ["M9", 147.256,   14.0], ["M9", 147.256,   20.0], ["M9", 147.256,   26.0], ["M9", 152.856,   14.0],
+    ["M9", 152.856,   20.0], ["M9", 152.856,   26.0], ["M9", 158.456,   14.0], ["M9", 158.456,   20.0], ["M9", 158.456,   26.0],
+    ["M9", 147.256,   54.0], ["M9", 147.256,   60.0], ["M9", 147.256,   66.0], ["M9", 152.856,   54.0], ["M9", 152.856,   60.0],
+    ["M9", 152.856,   66.0], ["M9", 158.456,   54.0], ["M9", 158.456,   60.0], ["M9", 158.456,   66.0], ["M9", 147.256,   94.0],
+    ["M9", 147.256,  100.0], ["M9", 147.256,  106.0], ["M9", 152.856,   94.0], ["M9", 152.856,  100.0], ["M9", 152.856,  106.0],
+    ["M9", 158.456,   94.0], ["M9", 158.456,  100.0], ["M9", 158.456,  106.0], ["M9", 147.256,  134.0], ["M9", 147.256,  140.0],
+    ["M9", 147.256,  146.0], ["M9", 152.856,  134.0], ["M9", 152.856,  140.0], ["M9", 152.856,  146.0], ["M9", 158.456,  134.0],
+    ["M9", 158.456,  140.0], ["M9", 158.456,  146.0], ["M9", 147.256,  174.0], ["M9", 147.256,  180.0], ["M9", 147.256,  186.0],
+    ["M9", 152.856,  174.0], ["M9", 152.856,  180.0], ["M9", 152.856,  186.0], ["M9", 158.456,  174.0], ["M9", 158.456,  180.0],
+    ["M9", 158.456,  186.0], ["M9", 147.256,  214.0], ["M9", 147.256,  220.0], ["M9", 147.256,  226.0], ["M9", 152.856,  214.0],
+    ["M9", 152.856,  220.0], ["M9", 152.856,  226.0], ["M9", 158.456,  214.0], ["M9", 158.456,  220.0], ["M9", 158.456,  226.0],
+    ["M9", 147.256,  254.0], ["M9", 147.256,  260.0], ["M9", 147.256,  266.0], ["M9", 152.856,  254.0], ["M9", 152.856,  260.0],
+    ["M9", 152.856,  266.0], ["M9", 158.456,  254.0], ["M9", 158.456,  260.0], ["M9", 158.456,  266.0], ["M9", 219.256,   14.0],
+    ["M9", 219.256,   20.0], ["M9", 219.256,   26.0], ["M9", 224.856,   14.0], ["M9", 224.856,   20.0], ["M9", 224.856,   26.0],
+    ["M9", 230.456,   14.0], ["M9", 230.456,   20.0], ["M9", 230.456,   26.0], ["M9", 219.256,   54.0], ["M9", 219.256,   60.0],
+    ["M9", 219.256,   66.0], ["M9", 224.856,   54.0], ["M9", 224.856,   60.0], ["M9", 224.856,   66.0], ["M9", 230.456,   54.0],
+    ["M9", 230.456,   60.0], ["M9", 230.456,   66.0], ["M9", 219.256,   94.0], ["M9", 219.256,  100.0], ["M9", 219.256,  106.0],
+    ["M9", 224.856,   94.0], ["M9", 224.856,  100.0], ["M9", 224.856,  106.0], ["M9", 230.456,   94.0], ["M9", 230.456,  100.0],
+    ["M9", 230.456,  106.0], ["M9", 219.256,  134.0], ["M9", 219.256,  140.0], ["M9", 219.256,  146.0], ["M9", 224.856,  134.0],
+    ["M9", 224.856,  140.0], ["M9", 224.856,  146.0], ["M9", 230.456,  134.0], ["M9", 230.456,  140.0], ["M9", 230.456,  146.0],
+    ["M9", 219.256,  174.0], ["M9", 219.256,  180.0], ["M9", 219.256,  186.0], ["M9", 224.856,  174.0], ["M9", 224.856,  180.0],
+    ["M9", 224.856,  186.0], ["M9", 230.456,  174.0], ["M9", 230.456,  180.0], ["M9", 230.456,  186.0], ["M9", 219.256,  214.0],
+    ["M9", 219.256,  220.0], ["M9", 219.256,  226.0], ["M9", 224.856,  214.0], ["M9", 224.856,  220.0], ["M9", 224.856,  226.0],
+    ["M9", 230.456,  214.0], ["M9", 230.456,  220.0], ["M9", 230.456,  226.0], ["M9", 219.256,  254.0], ["M9", 219.256,  260.0],
+    ["M9", 219.256,  266.0], ["M9", 224.856,  254.0], ["M9", 224.856,  260.0], ["M9", 224.856,  266.0], ["M9", 230.456,  254.0],
+    ["M9", 230.456,  260.0], ["M9", 230.456,  266.0],
 ]
 sources.VSS = [
-    ["M9",  39.256,   14.0], ["M9",  39.256,   20.0], ["M9",  39.256,   26.0], ["M9",  42.056,   14.0], ["M9",  42.056,   20.0],
-    ["M9",  42.056,   26.0], ["M9",  44.856,   14.0], ["M9",  44.856,   20.0], ["M9",  44.856,   26.0], ["M9",  47.656,   14.0],
-    ["M9",  47.656,   20.0], ["M9",  47.656,   26.0], ["M9",  50.456,   14.0], ["M9",  50.456,   20.0], ["M9",  50.456,   26.0],
-    ["M9",  39.256,   54.0], ["M9",  39.256,   60.0], ["M9",  39.256,   66.0], ["M9",  42.056,   54.0], ["M9",  42.056,   60.0],
-    ["M9",  42.056,   66.0], ["M9",  44.856,   54.0], ["M9",  44.856,   60.0], ["M9",  44.856,   66.0], ["M9",  47.656,   54.0],
-    ["M9",  47.656,   60.0], ["M9",  47.656,   66.0], ["M9",  50.456,   54.0], ["M9",  50.456,   60.0], ["M9",  50.456,   66.0],
-    ["M9",  39.256,   94.0], ["M9",  39.256,  100.0], ["M9",  39.256,  106.0], ["M9",  42.056,   94.0], ["M9",  42.056,  100.0],
-    ["M9",  42.056,  106.0], ["M9",  44.856,   94.0], ["M9",  44.856,  100.0], ["M9",  44.856,  106.0], ["M9",  47.656,   94.0],
-    ["M9",  47.656,  100.0], ["M9",  47.656,  106.0], ["M9",  50.456,   94.0], ["M9",  50.456,  100.0], ["M9",  50.456,  106.0],
-    ["M9",  39.256,  134.0], ["M9",  39.256,  140.0], ["M9",  39.256,  146.0], ["M9",  42.056,  134.0], ["M9",  42.056,  140.0],
-    ["M9",  42.056,  146.0], ["M9",  44.856,  134.0], ["M9",  44.856,  140.0], ["M9",  44.856,  146.0], ["M9",  47.656,  134.0],
-    ["M9",  47.656,  140.0], ["M9",  47.656,  146.0], ["M9",  50.456,  134.0], ["M9",  50.456,  140.0], ["M9",  50.456,  146.0],
-    ["M9",  39.256,  174.0], ["M9",  39.256,  180.0], ["M9",  39.256,  186.0], ["M9",  42.056,  174.0], ["M9",  42.056,  180.0],
-    ["M9",  42.056,  186.0], ["M9",  44.856,  174.0], ["M9",  44.856,  180.0], ["M9",  44.856,  186.0], ["M9",  47.656,  174.0],
-    ["M9",  47.656,  180.0], ["M9",  47.656,  186.0], ["M9",  50.456,  174.0], ["M9",  50.456,  180.0], ["M9",  50.456,  186.0],
-    ["M9",  39.256,  214.0], ["M9",  39.256,  220.0], ["M9",  39.256,  226.0], ["M9",  42.056,  214.0], ["M9",  42.056,  220.0],
-    ["M9",  42.056,  226.0], ["M9",  44.856,  214.0], ["M9",  44.856,  220.0], ["M9",  44.856,  226.0], ["M9",  47.656,  214.0],
-    ["M9",  47.656,  220.0], ["M9",  47.656,  226.0], ["M9",  50.456,  214.0], ["M9",  50.456,  220.0], ["M9",  50.456,  226.0],
-    ["M9",  39.256,  254.0], ["M9",  39.256,  260.0], ["M9",  39.256,  266.0], ["M9",  42.056,  254.0], ["M9",  42.056,  260.0],
-    ["M9",  42.056,  266.0], ["M9",  44.856,  254.0], ["M9",  44.856,  260.0], ["M9",  44.856,  266.0], ["M9",  47.656,  254.0],
-    ["M9",  47.656,  260.0], ["M9",  47.656,  266.0], ["M9",  50.456,  254.0], ["M9",  50.456,  260.0], ["M9",  50.456,  266.0],
-    ["M9", 111.256,   14.0], ["M9", 111.256,   20.0], ["M9", 111.256,   26.0], ["M9", 114.056,   14.0], ["M9", 114.056,   20.0],
-    ["M9", 114.056,   26.0], ["M9", 116.856,   14.0], ["M9", 116.856,   20.0], ["M9", 116.856,   26.0], ["M9", 119.656,   14.0],
-    ["M9", 119.656,   20.0], ["M9", 119.656,   26.0], ["M9", 122.456,   14.0], ["M9", 122.456,   20.0], ["M9", 122.456,   26.0],
-    ["M9", 111.256,   54.0], ["M9", 111.256,   60.0], ["M9", 111.256,   66.0], ["M9", 114.056,   54.0], ["M9", 114.056,   60.0],
-    ["M9", 114.056,   66.0], ["M9", 116.856,   54.0], ["M9", 116.856,   60.0], ["M9", 116.856,   66.0], ["M9", 119.656,   54.0],
-    ["M9", 119.656,   60.0], ["M9", 119.656,   66.0], ["M9", 122.456,   54.0], ["M9", 122.456,   60.0], ["M9", 122.456,   66.0],
-    ["M9", 111.256,   94.0], ["M9", 111.256,  100.0], ["M9", 111.256,  106.0], ["M9", 114.056,   94.0], ["M9", 114.056,  100.0],
-    ["M9", 114.056,  106.0], ["M9", 116.856,   94.0], ["M9", 116.856,  100.0], ["M9", 116.856,  106.0], ["M9", 119.656,   94.0],
-    ["M9", 119.656,  100.0], ["M9", 119.656,  106.0], ["M9", 122.456,   94.0], ["M9", 122.456,  100.0], ["M9", 122.456,  106.0],
-    ["M9", 111.256,  134.0], ["M9", 111.256,  140.0], ["M9", 111.256,  146.0], ["M9", 114.056,  134.0], ["M9", 114.056,  140.0],
-    ["M9", 114.056,  146.0], ["M9", 116.856,  134.0], ["M9", 116.856,  140.0], ["M9", 116.856,  146.0], ["M9", 119.656,  134.0],
-    ["M9", 119.656,  140.0], ["M9", 119.656,  146.0], ["M9", 122.456,  134.0], ["M9", 122.456,  140.0], ["M9", 122.456,  146.0],
-    ["M9", 111.256,  174.0], ["M9", 111.256,  180.0], ["M9", 111.256,  186.0], ["M9", 114.056,  174.0], ["M9", 114.056,  180.0],
-    ["M9", 114.056,  186.0], ["M9", 116.856,  174.0], ["M9", 116.856,  180.0], ["M9", 116.856,  186.0], ["M9", 119.656,  174.0],
-    ["M9", 119.656,  180.0], ["M9", 119.656,  186.0], ["M9", 122.456,  174.0], ["M9", 122.456,  180.0], ["M9", 122.456,  186.0],
-    ["M9", 111.256,  214.0], ["M9", 111.256,  220.0], ["M9", 111.256,  226.0], ["M9", 114.056,  214.0], ["M9", 114.056,  220.0],
-    ["M9", 114.056,  226.0], ["M9", 116.856,  214.0], ["M9", 116.856,  220.0], ["M9", 116.856,  226.0], ["M9", 119.656,  214.0],
-    ["M9", 119.656,  220.0], ["M9", 119.656,  226.0], ["M9", 122.456,  214.0], ["M9", 122.456,  220.0], ["M9", 122.456,  226.0],
-    ["M9", 111.256,  254.0], ["M9", 111.256,  260.0], ["M9", 111.256,  266.0], ["M9", 114.056,  254.0], ["M9", 114.056,  260.0],
-    ["M9", 114.056,  266.0], ["M9", 116.856,  254.0], ["M9", 116.856,  260.0], ["M9", 116.856,  266.0], ["M9", 119.656,  254.0],
-    ["M9", 119.656,  260.0], ["M9", 119.656,  266.0], ["M9", 122.456,  254.0], ["M9", 122.456,  260.0], ["M9", 122.456,  266.0],
-    ["M9", 183.256,   14.0], ["M9", 183.256,   20.0], ["M9", 183.256,   26.0], ["M9", 186.056,   14.0], ["M9", 186.056,   20.0],
-    ["M9", 186.056,   26.0], ["M9", 188.856,   14.0], ["M9", 188.856,   20.0], ["M9", 188.856,   26.0], ["M9", 191.656,   14.0],
-    ["M9", 191.656,   20.0], ["M9", 191.656,   26.0], ["M9", 194.456,   14.0], ["M9", 194.456,   20.0], ["M9", 194.456,   26.0],
-    ["M9", 183.256,   54.0], ["M9", 183.256,   60.0], ["M9", 183.256,   66.0], ["M9", 186.056,   54.0], ["M9", 186.056,   60.0],
-    ["M9", 186.056,   66.0], ["M9", 188.856,   54.0], ["M9", 188.856,   60.0], ["M9", 188.856,   66.0], ["M9", 191.656,   54.0],
-    ["M9", 191.656,   60.0], ["M9", 191.656,   66.0], ["M9", 194.456,   54.0], ["M9", 194.456,   60.0], ["M9", 194.456,   66.0],
-    ["M9", 183.256,   94.0], ["M9", 183.256,  100.0], ["M9", 183.256,  106.0], ["M9", 186.056,   94.0], ["M9", 186.056,  100.0],
-    ["M9", 186.056,  106.0], ["M9", 188.856,   94.0], ["M9", 188.856,  100.0], ["M9", 188.856,  106.0], ["M9", 191.656,   94.0],
-    ["M9", 191.656,  100.0], ["M9", 191.656,  106.0], ["M9", 194.456,   94.0], ["M9", 194.456,  100.0], ["M9", 194.456,  106.0],
-    ["M9", 183.256,  134.0], ["M9", 183.256,  140.0], ["M9", 183.256,  146.0], ["M9", 186.056,  134.0], ["M9", 186.056,  140.0],
-    ["M9", 186.056,  146.0], ["M9", 188.856,  134.0], ["M9", 188.856,  140.0], ["M9", 188.856,  146.0], ["M9", 191.656,  134.0],
-    ["M9", 191.656,  140.0], ["M9", 191.656,  146.0], ["M9", 194.456,  134.0], ["M9", 194.456,  140.0], ["M9", 194.456,  146.0],
-    ["M9", 183.256,  174.0], ["M9", 183.256,  180.0], ["M9", 183.256,  186.0], ["M9", 186.056,  174.0], ["M9", 186.056,  180.0],
-    ["M9", 186.056,  186.0], ["M9", 188.856,  174.0], ["M9", 188.856,  180.0], ["M9", 188.856,  186.0], ["M9", 191.656,  174.0],
-    ["M9", 191.656,  180.0], ["M9", 191.656,  186.0], ["M9", 194.456,  174.0], ["M9", 194.456,  180.0], ["M9", 194.456,  186.0],
-    ["M9", 183.256,  214.0], ["M9", 183.256,  220.0], ["M9", 183.256,  226.0], ["M9", 186.056,  214.0], ["M9", 186.056,  220.0],
-    ["M9", 186.056,  226.0], ["M9", 188.856,  214.0], ["M9", 188.856,  220.0], ["M9", 188.856,  226.0], ["M9", 191.656,  214.0],
-    ["M9", 191.656,  220.0], ["M9", 191.656,  226.0], ["M9", 194.456,  214.0], ["M9", 194.456,  220.0], ["M9", 194.456,  226.0],
-    ["M9", 183.256,  254.0], ["M9", 183.256,  260.0], ["M9", 183.256,  266.0], ["M9", 186.056,  254.0], ["M9", 186.056,  260.0],
-    ["M9", 186.056,  266.0], ["M9", 188.856,  254.0], ["M9", 188.856,  260.0], ["M9", 188.856,  266.0], ["M9", 191.656,  254.0],
-    ["M9", 191.656,  260.0], ["M9", 191.656,  266.0], ["M9", 194.456,  254.0], ["M9", 194.456,  260.0], ["M9", 194.456,  266.0],
+    ["M9",  39.256,   14.0], ["M9",  39.256,   20.0], ["M9",  39.256,   26.0], ["M9",  44.856,   14.0], ["M9",  44.856,   20.0],
+    ["M9",  44.856,   26.0], ["M9",  50.456,   14.0], ["M9",  50.456,   20.0], ["M9",  50.456,   26.0], ["M9",  39.256,   54.0],
+    ["M9",  39.256,   60.0], ["M9",  39.256,   66.0], ["M9",  44.856,   54.0], ["M9",  44.856,   60.0], ["M9",  44.856,   66.0],
+    ["M9",  50.456,   54.0], ["M9",  50.456,   60.0], ["M9",  50.456,   66.0], ["M9",  39.256,   94.0], ["M9",  39.256,  100.0],
+    ["M9",  39.256,  106.0], ["M9",  44.856,   94.0], ["M9",  44.856,  100.0], ["M9",  44.856,  106.0], ["M9",  50.456,   94.0],
+    ["M9",  50.456,  100.0], ["M9",  50.456,  106.0], ["M9",  39.256,  134.0], ["M9",  39.256,  140.0], ["M9",  39.256,  146.0],
+    ["M9",  44.856,  134.0], ["M9",  44.856,  140.0], ["M9",  44.856,  146.0], ["M9",  50.456,  134.0], ["M9",  50.456,  140.0],
+    ["M9",  50.456,  146.0], ["M9",  39.256,  174.0], ["M9",  39.256,  180.0], ["M9",  39.256,  186.0], ["M9",  44.856,  174.0],
+    ["M9",  44.856,  180.0], ["M9",  44.856,  186.0], ["M9",  50.456,  174.0], ["M9",  50.456,  180.0], ["M9",  50.456,  186.0],
+    ["M9",  39.256,  214.0], ["M9",  39.256,  220.0], ["M9",  39.256,  226.0], ["M9",  44.856,  214.0], ["M9",  44.856,  220.0],
+    ["M9",  44.856,  226.0], ["M9",  50.456,  214.0], ["M9",  50.456,  220.0], ["M9",  50.456,  226.0], ["M9",  39.256,  254.0],
+    ["M9",  39.256,  260.0], ["M9",  39.256,  266.0], ["M9",  44.856,  254.0], ["M9",  44.856,  260.0], ["M9",  44.856,  266.0],
+    ["M9",  50.456,  254.0], ["M9",  50.456,  260.0], ["M9",  50.456,  266.0], ["M9", 111.256,   14.0], ["M9", 111.256,   20.0],
+    ["M9", 111.256,   26.0], ["M9", 116.856,   14.0], ["M9", 116.856,   20.0], ["M9", 116.856,   26.0], ["M9", 122.456,   14.0],
+    ["M9", 122.456,   20.0], ["M9", 122.456,   26.0], ["M9", 111.256,   54.0], ["M9", 111.256,   60.0], ["M9", 111.256,   66.0],
+    ["M9", 116.856,   54.0], ["M9", 116.856,   60.0], ["M9", 116.856,   66.0], ["M9", 122.456,   54.0], ["M9", 122.456,   60.0],
+    ["M9", 122.456,   66.0], ["M9", 111.256,   94.0], ["M9", 111.256,  100.0], ["M9", 111.256,  106.0], ["M9", 116.856,   94.0],
+    ["M9", 116.856,  100.0], ["M9", 116.856,  106.0], ["M9", 122.456,   94.0], ["M9", 122.456,  100.0], ["M9", 122.456,  106.0],
+    ["M9", 111.256,  134.0], ["M9", 111.256,  140.0], ["M9", 111.256,  146.0], ["M9", 116.856,  134.0], ["M9", 116.856,  140.0],
+    ["M9", 116.856,  146.0], ["M9", 122.456,  134.0], ["M9", 122.456,  140.0], ["M9", 122.456,  146.0], ["M9", 111.256,  174.0],
+    ["M9", 111.256,  180.0], ["M9", 111.256,  186.0], ["M9", 116.856,  174.0], ["M9", 116.856,  180.0], ["M9", 116.856,  186.0],
+    ["M9", 122.456,  174.0], ["M9", 122.456,  180.0], ["M9", 122.456,  186.0], ["M9", 111.256,  214.0], ["M9", 111.256,  220.0],
+    ["M9", 111.256,  226.0], ["M9", 116.856,  214.0], ["M9", 116.856,  220.0], ["M9", 116.856,  226.0], ["M9", 122.456,  214.0],
+    ["M9", 122.456,  220.0], ["M9", 122.456,  226.0], ["M9", 111.256,  254.0], ["M9", 111.256,  260.0], ["M9", 111.256,  266.0],
+    ["M9", 116.856,  254.0], ["M9", 116.856,  260.0], ["M9", 116.856,  266.0], ["M9", 122.456,  254.0], ["M9", 122.456,  260.0],
+    ["M9", 122.456,  266.0], ["M9", 183.256,   14.0], ["M9", 183.256,   20.0], ["M9", 183.256,   26.0], ["M9", 188.856,   14.0],
+    ["M9", 188.856,   20.0], ["M9", 188.856,   26.0], ["M9", 194.456,   14.0], ["M9", 194.456,   20.0], ["M9", 194.456,   26.0],
+    ["M9", 183.256,   54.0], ["M9", 183.256,   60.0], ["M9", 183.256,   66.0], ["M9", 188.856,   54.0], ["M9", 188.856,   60.0],
+    ["M9", 188.856,   66.0], ["M9", 194.456,   54.0], ["M9", 194.456,   60.0], ["M9", 194.456,   66.0], ["M9", 183.256,   94.0],
+    ["M9", 183.256,  100.0], ["M9", 183.256,  106.0], ["M9", 188.856,   94.0], ["M9", 188.856,  100.0], ["M9", 188.856,  106.0],
+    ["M9", 194.456,   94.0], ["M9", 194.456,  100.0], ["M9", 194.456,  106.0], ["M9", 183.256,  134.0], ["M9", 183.256,  140.0],
+    ["M9", 183.256,  146.0], ["M9", 188.856,  134.0], ["M9", 188.856,  140.0], ["M9", 188.856,  146.0], ["M9", 194.456,  134.0],
+    ["M9", 194.456,  140.0], ["M9", 194.456,  146.0], ["M9", 183.256,  174.0], ["M9", 183.256,  180.0], ["M9", 183.256,  186.0],
+    ["M9", 188.856,  174.0], ["M9", 188.856,  180.0], ["M9", 188.856,  186.0], ["M9", 194.456,  174.0], ["M9", 194.456,  180.0],
+    ["M9", 194.456,  186.0], ["M9", 183.256,  214.0], ["M9", 183.256,  220.0], ["M9", 183.256,  226.0], ["M9", 188.856,  214.0],
+    ["M9", 188.856,  220.0], ["M9", 188.856,  226.0], ["M9", 194.456,  214.0], ["M9", 194.456,  220.0], ["M9", 194.456,  226.0],
+    ["M9", 183.256,  254.0], ["M9", 183.256,  260.0], ["M9", 183.256,  266.0], ["M9", 188.856,  254.0], ["M9", 188.856,  260.0],
+    ["M9", 188.856,  266.0], ["M9", 194.456,  254.0], ["M9", 194.456,  260.0], ["M9", 194.456,  266.0],
 ]

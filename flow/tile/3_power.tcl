@@ -46,7 +46,8 @@ add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing $PDN_M8_SPACIN
 
 # M9 columns under the bumps, centred on the tile
 # Each net's columns repeat at twice the bump pitch, so one strap per finger
-# and net covers all of that net's columns.
+# and net covers all of that net's columns. The offset places a strap's
+# centre line.
 set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 set first_column [expr {($die_width - ($BUMP_COLUMNS - 1) * $BUMP_PITCH_X) / 2.0}]
 set column_report [open $::env(LAYOUT_BUILD)/3_power_columns.rpt w]
@@ -60,7 +61,7 @@ for {set column 0} {$column < $BUMP_COLUMNS} {incr column} {
     for {set finger 0} {$finger < $PDN_M9_FINGERS} {incr finger} {
         set middle [expr {$centre + ($finger - ($PDN_M9_FINGERS - 1) / 2.0) * $PDN_M9_FINGER_PITCH}]
         add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -nets $net \
-            -pitch [expr {2 * $BUMP_PITCH_X}] -offset [expr {$middle - $PDN_M9_WIDTH / 2.0}]
+            -pitch [expr {2 * $BUMP_PITCH_X}] -offset $middle
     }
 }
 close $column_report

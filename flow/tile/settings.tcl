@@ -104,8 +104,9 @@ set PDN_M7_OFFSET         2.000
 # The chip's bumps stand in seven columns 36 um apart, centred on the tile
 # and alternating between the nets from VDD, so that VDD takes both edge
 # columns and no cell is more than 36 um across from a column of its net.
-# Under each 16 um pad the M9 column is five straps of 1.8 um, which is
-# below the layer's 2 um width limit. M8 carries no signals and is covered
+# Under each 16 um pad the M9 column is three straps of 1.8 um, which is
+# below the layer's 2 um width limit; the grid generator dropped the inner
+# straps of a 2.8 um pitch without a message. M8 carries no signals and is covered
 # at the wide-metal spacing, because at 0.4 ohm a square the current spreads
 # sideways mostly on M8. The first M8 strap stands 1.1 um above the south
 # edge, so that the M7 straps that it joins end clear of the M7 input pins.
@@ -116,8 +117,8 @@ set PDN_M8_SPACING        1.000
 set PDN_M8_PITCH          5.600
 set PDN_M8_OFFSET         2.000
 set PDN_M9_WIDTH          1.800
-set PDN_M9_FINGERS        5
-set PDN_M9_FINGER_PITCH   2.800
+set PDN_M9_FINGERS        3
+set PDN_M9_FINGER_PITCH   5.600
 
 # Via cut pitches
 # The kit's stock vias above M6 break its spacing rules: M6 to M7 cuts need
