@@ -24,7 +24,8 @@ include mk/ci.mk
 help:
 	@echo "make test      checks of every landing (the CI run)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
-	@echo "make views     hand-off views of the partition and the tile"
+	@echo "make views     the partition's abstract and timing views for the tile"
+	@echo "make handoff   hand-off set of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make cases     regenerate the bench's cases from the reference model"
 
 test: ci
@@ -34,4 +35,4 @@ test: ci
 signoff: part-gds views tile-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6
 	$(SIGNOFF) run signoff/plb_tile.toml -j 4
-	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-bumps check-targets
+	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-bumps check-targets handoff
