@@ -595,7 +595,40 @@ anywhere. They are listed below as shares of the tile height.
      - whole spine
 
 The APB and test pins reach the spine through the west channel, which holds
-only repeaters. The tile outline becomes a goal at RTL freeze.
+only repeaters.
+
+5.4 Frozen outlines and pin order
+---------------------------------
+
+The outlines, the pin order and the port budgets of section 9 are frozen
+with the RTL. The layout settings of each level give its outline as a fixed
+value. The partition's sizing is still computed and reported beside it, and
+the tile's floorplan stops if the outline that it derives from the partition
+moves. The pin order of each level is kept in the layout flow, and the pin
+stage stops if its plan differs from it. The frozen figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Width
+     - Height
+     - Die area
+     - Ports
+   * - Partition
+     - 79.920 um
+     - 135.810 um
+     - 10,854 um2
+     - 717, on the east edge
+   * - Tile
+     - 233.712 um
+     - 279.990 um
+     - 65,437 um2
+     - 1,149
+
+A later change to the RTL, the outlines, the pin order or the port budgets
+needs a reason from a report, a review or a failing test.
 
 6 Clocks and resets
 ===================

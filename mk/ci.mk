@@ -34,8 +34,9 @@ ci-model: model-test cases-check
 ci-function:
 	$(SIGNOFF) run signoff/plb_tile.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/tile-function
 
-# Mutants run from the first landing whose bench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants run from the first landing whose bench passes, and coverage from
+# the RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS            ?= 8
 
 ci-part-flow: synth-part part-detail

@@ -74,7 +74,7 @@ part-picture: $(PART_BUILD)/placed.png
 
 part-check: $(PART_BUILD)/7_detail.def
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/7_detail.def \
-	  --settings $(PART_FLOW)/settings.tcl --limits $(PART_LIMITS)
+	  --settings $(PART_FLOW)/settings.tcl --limits $(PART_LIMITS) --pin-order $(PART_FLOW)/pin_order.csv
 
 part-clean:
 	rm -rf $(PART_BUILD)

@@ -317,7 +317,7 @@ def check_pins(checker, settings, design, order_path):
     # The frozen order, where it is given
     if order_path:
         with open(order_path) as handle:
-            order = [row["port"] for row in csv.DictReader(handle)]
+            order = [row["port"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
         placed = sorted(signals, key=lambda n: signals[n]["y"] if signals[n]["y"] is not None else -1)
         checker.judge("pin order", placed == order and len(order) == len(signals),
                       "%d pins against %d in the order file" % (len(signals), len(order)))

@@ -111,6 +111,17 @@ def main():
             break
         width += step
 
+    # Frozen outline: the sizing above is kept in the plan, so that a netlist
+    # that no longer fits the frozen outline shows in its estimate.
+    sized = {"die": [round(width, 3), round(height, 3)], "utilization_estimate": round(100 * utilization, 2)}
+    if "FROZEN_DIE" in settings.values:
+        width, height = (float(word) for word in settings.words("FROZEN_DIE"))
+        core = (margin_x, margin_y, width - margin_x, height - margin_y)
+        placements, keepout, channel, stack = plan_block(settings, inventory, core)
+        row_area = (core[2] - core[0]) * (core[3] - core[1]) - keepout
+        tap_area = estimate_taps(settings, inventory, core, stack)
+        utilization = (scan_area + tap_area) * (1 + reserve) / row_area
+
     with open(tcl_path, "w") as handle:
         handle.write("initialize_floorplan -site %s -die_area {0 0 %.3f %.3f} -core_area {%.3f %.3f %.3f %.3f}\n"
                      % (settings.text("SITE"), width, height, *core))
@@ -121,10 +132,12 @@ def main():
     plan = {"die": [round(width, 3), round(height, 3)], "core": [round(v, 3) for v in core],
             "row_area_estimate": round(row_area, 1), "tap_area_estimate": round(tap_area, 1),
             "utilization_estimate": round(100 * utilization, 2), "channel_rows_width": round(channel, 3),
-            "macros": placements}
+            "macros": placements, "sized": sized}
     with open(json_path, "w") as handle:
         json.dump(plan, handle, indent=2)
     print("floorplan: die %.3f x %.3f um, estimated utilization %.1f %%" % (width, height, 100 * utilization))
+    if "FROZEN_DIE" in settings.values:
+        print("floorplan: frozen outline; sized for this netlist %.3f x %.3f um" % tuple(sized["die"]))
 
 
 if __name__ == "__main__":

@@ -150,6 +150,7 @@ def main():
         raise SystemExit("pins: snapping to tracks broke the pin order")
 
     with open(csv_path, "w", newline="") as handle:
+        handle.write("# pin_order.csv, written by flow/part/pins.py\n")
         writer = csv.writer(handle)
         writer.writerow(["order", "port", "direction", "layer", "x_um", "y_um"])
         for row in rows:

@@ -36,6 +36,11 @@ set CORE_MARGIN_X         0.216
 set CORE_MARGIN_Y         0.270
 set SITE                  asap7sc7p5t
 
+# Frozen outline
+# The outline is fixed from the RTL freeze on, and the sizing above is only
+# reported beside it.
+set FROZEN_DIE            {79.920 135.810}
+
 # Macro block
 set MACRO_EDGE            west
 set MACRO_OUTER_MASTER    fakeram_256x64

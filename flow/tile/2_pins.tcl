@@ -74,6 +74,11 @@ close $edge
 
 exec python3 flow/tile/pins.py flow/tile/settings.tcl $build/2_edge.json \
     $build/pin_order.csv $build/2_pins_plan.tcl
+
+# The pin order is frozen with the RTL, so the plan must repeat it
+if {[catch {exec cmp flow/tile/pin_order.csv $build/pin_order.csv} message]} {
+    error "the pin order differs from the frozen flow/tile/pin_order.csv: $message"
+}
 source $build/2_pins_plan.tcl
 
 # Every port placed

@@ -57,6 +57,13 @@ def main():
         placements.append({"name": name, "row": row, "side": side, "orient": orient,
                            "box": [round(x, 4), round(y, 4), round(x + width, 4), round(y + height, 4)]})
 
+    # The outline follows from the partition's, and is frozen with it
+    if "FROZEN_DIE" in settings.values:
+        frozen = [float(word) for word in settings.words("FROZEN_DIE")]
+        if [round(die_width, 3), round(die_height, 3)] != frozen:
+            raise SystemExit("floorplan: die %.3f x %.3f um differs from the frozen %.3f x %.3f um"
+                             % (die_width, die_height, *frozen))
+
     with open(tcl_path, "w") as handle:
         handle.write("initialize_floorplan -site %s -die_area {0 0 %.3f %.3f} -core_area {0 0 %.3f %.3f}\n"
                      % (settings.text("SITE"), die_width, die_height, die_width, die_height))

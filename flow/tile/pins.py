@@ -130,6 +130,7 @@ def main():
         plans.append(("west", port, layer, die[0], y))
 
     with open(csv_path, "w", newline="") as handle:
+        handle.write("# pin_order.csv, written by flow/tile/pins.py\n")
         writer = csv.writer(handle)
         writer.writerow(["edge", "port", "direction", "layer", "x_um", "y_um"])
         for edge_name, port, layer, x, y in plans:

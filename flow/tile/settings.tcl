@@ -40,6 +40,11 @@ set CHANNEL_LIMIT         10.0
 set DIE_WIDTH_STEP        0.432
 set SITE                  asap7sc7p5t
 
+# Frozen outline
+# The outline is fixed from the RTL freeze on. It follows from the
+# partition's outline, so the floorplan stops if that derivation moves.
+set FROZEN_DIE            {233.712 279.990}
+
 # The partition pins lie on M4 and M6 tracks, so a north partition moves in
 # steps of both pitches (0.048 and 0.064 um) to keep its pins on the tile's
 # tracks.

@@ -21,6 +21,16 @@ check had not finished when these figures were taken. With the partitions'
 power on the tile grid, the tile misses its IR-drop share. The project's flat timing of
 both levels misses hold at FF by 2.8 ps. The RTL is not frozen yet.
 
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section. The RTL, the
+outlines (partition 79.920 x 135.810 um, tile 233.712 x 279.990 um), the pin
+order of both levels (`flow/part/pin_order.csv`, `flow/tile/pin_order.csv`)
+and the port budgets in `constraints/` are fixed from then on. The layout
+stops if a pin plan or the tile's derived outline departs from them. A later
+change to any of them needs a reason from a report, a review or a failing
+test, given in its commit.
+
 ## Targets and results
 
 The targets are the specification's; each measured figure names the run that
