@@ -36,4 +36,4 @@ test: ci
 signoff: part-gds views tile-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/plb_tile.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift-part scan-shift-tile flat-timing check-bumps check-targets handoff
+	$(MAKE) scan-shift-part scan-shift-tile xcheck flat-timing check-bumps check-targets handoff

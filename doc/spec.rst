@@ -894,11 +894,12 @@ smaller figure.
 The partition's sign-off at commit 443e9be passes its IR-drop check with a
 drop of 0.41% against its 1% share, and gives the partition 27.5 mW on the
 workload. Both figures rest on the SRAM estimates. The tile's detailed
-placement estimates the drop from the bump feeds with each partition counted
-at 20 mW (its SRAMs' 8.2 mW and an allowance for its logic), less than the
-partition's 27.5 mW. That estimate is 12.8 mV (2.03%) on VDD and 12.1 mV
-(1.92%) on VSS, so VDD is already 0.2 mV over the tile's share. The tile's
-sign-off IR-drop check has not yet run.
+placement estimates the drop from the bump feeds with each partition at the
+same 27.5 mW, and M8 and M9 at M7's sheet resistance. On the tile layout of
+commit 4250ba9 that estimate is 0.70% on VDD and 0.91% on VSS, and the tile's
+sign-off IR-drop check reads 1.62% on VDD (10.2 mV) and 1.26% on VSS (7.9 mV),
+within the tile's 2% share. The sum with the partition's drop is at most
+2.03%, within the 3% limit.
 
 9 Port budgets
 ==============
