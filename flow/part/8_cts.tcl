@@ -63,8 +63,11 @@ clock_tree_synthesis \
 # buffer nearest its clock pin, so it is clocked about with the registers
 # around it. Its 25 fF pin, hung straight on a tree net, slowed that whole
 # branch by 60 ps. Leaves behind a clock gate are passed over, since the
-# SRAM clock must never stop.
-set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_L
+# SRAM clock must never stop. A BUFx8 put the first buffer's SRAMs 2 ps
+# behind the latest register, at 220.5 ps in the project's clock report of
+# the signed-off partition, over the 220 ps insertion target; a BUFx12f
+# clocks them 4 to 11 ps ahead of the mean.
+set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
 
 proc leaf_buffers {} {
     set buffers {}
