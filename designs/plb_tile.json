@@ -72,7 +72,9 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=boundary",
-      "+test=dense +seed=2"
+      "+test=dense +seed=2",
+      "+test=rate",
+      "+test=held"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1126,9 +1126,8 @@ the interface specification. The testbench is self-checking. It compares every
 atom-pair word with the model as a multiset, and checks the order within each
 cluster pair and within each partition's stream, but not across partitions. It
 also checks the lanes of each packet and the status and counters at every
-drain. The runs are listed below. All twelve pass at commit ab8436e, both in
-Verilator and in the four-state simulator, which starts every register
-unknown.
+drain. The fourteen runs are listed below. Each is run both in Verilator and
+in the four-state simulator, which starts every register unknown.
 
 .. list-table::
    :header-rows: 1
@@ -1175,6 +1174,16 @@ unknown.
      - coordinates at 0 and 65,535, box bounds at 0 and 255 with top-step
        clusters, box gaps at the list cutoff and one above, atom pairs at the
        pair cutoff and one above, then the case again in ``scan_mode``
+   * - ``rate``
+     - the ``swap`` case with ``fw_ready`` always high, in which every
+       candidate passes and the masks are sparse, so that only the filters
+       limit the rate; it must reach 96% of the peak of one cluster pair per
+       ceil(64/``FILTER_LANES``) cycles in each partition
+   * - ``held``
+     - ``fw_ready`` held low: a disable that cuts a long chunk must not reach
+       idle while words wait, and a cutoff write then fails; then the
+       ``swap`` case until no beat moves, when ``MASK_COUNT`` must have grown
+       by exactly both buffers of all four partitions (2,048 masks)
 
 Six concurrent assertions in the RTL are active in every run. They are listed
 below.

@@ -36,6 +36,16 @@ module plb_tile_tb;
   // Candidates in a chunk longer than the queue
   localparam int LONG_CHUNK = 24;
 
+  // Cycles of one cluster pair in a filter, and the tile's peak rate
+  localparam int  PAIR_CYCLES = (64 + plb_pkg::FILTER_LANES - 1) / plb_pkg::FILTER_LANES;
+  localparam real PEAK_RATE   = 4000.0 / real'(PAIR_CYCLES);
+
+  // Share of the peak that the throughput goal asks for
+  localparam real GOAL_SHARE = 0.96;
+
+  // Entries in both pair-list buffers of the four partitions
+  localparam int HELD_MASKS = 4 * 2 * plb_pkg::LIST_DEPTH;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -1559,6 +1569,90 @@ module plb_tile_tb;
     endcase
   endtask
 
+  // Passing candidates with sparse masks at full rate, so that neither the
+  // stream nor the replay limits: each filter tests a cluster pair every
+  // PAIR_CYCLES cycles
+  task automatic test_rate();
+    longint window;
+    real rate;
+    start_case(case_name);
+    fw_ready_percent = 100;
+    send_range(0, case_beat_count);
+    wait_sent("full-rate stream");
+    window = last_accept - first_accept + 1;
+    rate = 1000.0 * real'(model_pairs) / real'(window);
+    $display("bench: %0d cluster pairs in a window of %0d cycles, %0.1f per 1,000 cycles against a peak of %0.1f",
+             model_pairs, window, rate, PEAK_RATE);
+    if (rate < GOAL_SHARE * PEAK_RATE) fail($sformatf("%0.1f cluster pairs per 1,000 cycles, below %0.0f%% of the peak", rate, 100.0 * GOAL_SHARE));
+    drain("end of the full-rate stream");
+  endtask
+
+  // fw_ready held low. A drain cannot finish while words wait, also when
+  // only one partition still filters, into a first buffer that has never
+  // closed. Then every partition fills both buffers before its filter
+  // stalls, so the stream stops at exactly HELD_MASKS masks.
+  task automatic test_held();
+    int candidate;
+    int unsigned accepted;
+    int unsigned masks_before;
+    logic [31:0] status;
+    logic [31:0] masks;
+    start_case(case_name);
+    candidate = chunk_first(0) + 1;
+    if (chunk_stop(0) != candidate + 1 || case_beat_words[candidate] == 0) begin
+      fail("the case does not open with a chunk of one candidate with a non-empty mask");
+      finish_run();
+    end
+
+    // One long chunk to one partition, cut while its queue is full
+    fw_hold = 1'b1;
+    honour_idle = 1'b0;
+    send_queue.push_back(chunk_first(0));
+    for (int index = 0; index < LONG_CHUNK; index++) begin
+      send_queue.push_back(candidate | (index == LONG_CHUNK - 1 ? ITEM_SET_LAST : ITEM_CLEAR_LAST));
+    end
+    wait_accepted(beats_accepted + 4, 1'b1, "long chunk with the output held");
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable with the output held");
+    send_queue.delete();
+
+    // Long enough to filter the whole chunk; its words still wait
+    wait_clk(2 * LONG_CHUNK * PAIR_CYCLES);
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle set while fw_ready is held low and words wait");
+    apb_write_checked(ADDR_PAIR_CUTOFF, case_pair_cutoff + 1, 1'b1, "PAIR_CUTOFF while the drain waits on the output");
+    fw_hold = 1'b0;
+    wait_idle(status, "drain after the held output");
+    model_disable();
+    close_required("drain after the held output");
+    check_registers(status, "drain after the held output");
+    if (!model_cut_bit) fail("the long chunk was closed before the disable");
+    clear_status(4'b1000, "clear of the cut");
+
+    // The whole case with the output held; the beat still offered is an
+    // orphan. No beat moves for 256 cycles once every filter has stalled.
+    masks_before = model_masks;
+    enable_tile();
+    fw_hold = 1'b1;
+    send_range(0, case_beat_count);
+    accepted = 0;
+    while (beats_accepted != accepted) begin
+      accepted = beats_accepted;
+      wait_clk(256);
+      if (send_queue.size() == 0) begin
+        fail("the stream ended before the held output stopped it");
+        finish_run();
+      end
+    end
+    wait_pclk(12);
+    apb_read(ADDR_MASK_COUNT, masks);
+    $display("bench: the held output stopped the stream after %0d masks", masks - masks_before);
+    if (masks != masks_before + HELD_MASKS) fail($sformatf("the held output stopped the stream at %0d masks, expected %0d",
+                                                           masks - masks_before, HELD_MASKS));
+    fw_hold = 1'b0;
+    wait_sent("after the held output");
+    drain("end of the held output test");
+  endtask
+
   // The case again with scan_mode set and scan_en low: the resets bypass
   // their synchronizers and the function is unchanged
   task automatic test_scan_mode();
@@ -1597,6 +1691,8 @@ module plb_tile_tb;
       "reset_apb":  case_name = "lastdrop";
       "reset_both": case_name = "workload";
       "xcheck":     case_name = "small";
+      "rate":       case_name = "swap";
+      "held":       case_name = "swap";
       default:      case_name = test_name;
     endcase
     if ($value$plusargs("case=%s", text)) case_name = text;
@@ -1611,7 +1707,7 @@ module plb_tile_tb;
     join_none
     case (test_name)
       "workload", "dense", "swap", "mixed", "boundary", "lastdrop", "errors",
-      "disable", "reset_core", "reset_apb", "reset_both", "xcheck": test_ready = 1'b1;
+      "disable", "reset_core", "reset_apb", "reset_both", "xcheck", "rate", "held": test_ready = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1684,6 +1780,22 @@ module plb_tile_tb;
     wait (test_ready);
     if (test_name == "reset_both") begin
       test_reset_both();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "rate") begin
+      test_rate();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "held") begin
+      test_held();
       end_test();
     end
   end
