@@ -61,9 +61,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=boundary",
-      "+test=dense +seed=2",
-      "+test=rate",
-      "+test=held"
+      "+test=dense +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

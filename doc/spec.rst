@@ -1126,7 +1126,7 @@ the interface specification. The testbench is self-checking. It compares every
 atom-pair word with the model as a multiset, and checks the order within each
 cluster pair and within each partition's stream, but not across partitions. It
 also checks the lanes of each packet and the status and counters at every
-drain. The fourteen runs are listed below. Each is run both in Verilator and
+drain. The twelve runs are listed below. Each is run both in Verilator and
 in the four-state simulator, which starts every register unknown.
 
 .. list-table::
@@ -1142,8 +1142,14 @@ in the four-state simulator, which starts every register unknown.
      - nearly full masks with ``fw_ready`` high in 60% of the cycles, every
        word checked, run with two seeds
    * - ``swap``
-     - 2,400 chunks of one candidate with sparse masks, so that both buffers
-       of each partition fill to 256 and swap
+     - first from reset with ``fw_ready`` held low: a disable that cuts a long
+       chunk must not reach idle while words wait, and a cutoff write then
+       fails; then the case until no beat moves, when ``MASK_COUNT`` must have
+       grown by exactly both buffers of all four partitions (2,048 masks).
+       Then the case at full output rate, which must reach 96% of the peak of
+       one cluster pair per ceil(64/``FILTER_LANES``) cycles in each
+       partition. Last, 2,400 chunks of one candidate with sparse masks, so
+       that both buffers of each partition fill to 256 and swap
    * - ``mixed``
      - chunks of 1 to 4 candidates with idle gaps long enough for a buffer to
        close on idle
@@ -1174,16 +1180,6 @@ in the four-state simulator, which starts every register unknown.
      - coordinates at 0 and 65,535, box bounds at 0 and 255 with top-step
        clusters, box gaps at the list cutoff and one above, atom pairs at the
        pair cutoff and one above, then the case again in ``scan_mode``
-   * - ``rate``
-     - the ``swap`` case with ``fw_ready`` always high, in which every
-       candidate passes and the masks are sparse, so that only the filters
-       limit the rate; it must reach 96% of the peak of one cluster pair per
-       ceil(64/``FILTER_LANES``) cycles in each partition
-   * - ``held``
-     - ``fw_ready`` held low: a disable that cuts a long chunk must not reach
-       idle while words wait, and a cutoff write then fails; then the
-       ``swap`` case until no beat moves, when ``MASK_COUNT`` must have grown
-       by exactly both buffers of all four partitions (2,048 masks)
 
 Six concurrent assertions in the RTL are active in every run. They are listed
 below.

@@ -1577,6 +1577,7 @@ module plb_tile_tb;
     real rate;
     start_case(case_name);
     fw_ready_percent = 100;
+    first_accept = -1;
     send_range(0, case_beat_count);
     wait_sent("full-rate stream");
     window = last_accept - first_accept + 1;
@@ -1691,8 +1692,6 @@ module plb_tile_tb;
       "reset_apb":  case_name = "lastdrop";
       "reset_both": case_name = "workload";
       "xcheck":     case_name = "small";
-      "rate":       case_name = "swap";
-      "held":       case_name = "swap";
       default:      case_name = test_name;
     endcase
     if ($value$plusargs("case=%s", text)) case_name = text;
@@ -1707,7 +1706,7 @@ module plb_tile_tb;
     join_none
     case (test_name)
       "workload", "dense", "swap", "mixed", "boundary", "lastdrop", "errors",
-      "disable", "reset_core", "reset_apb", "reset_both", "xcheck", "rate", "held": test_ready = 1'b1;
+      "disable", "reset_core", "reset_apb", "reset_both", "xcheck": test_ready = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1730,6 +1729,12 @@ module plb_tile_tb;
       default:    ;
     endcase
     if (ready_percent >= 0) begin
+      // The held output needs buffers that have never closed, so it comes
+      // first after reset
+      if (test_name == "swap") begin
+        test_held();
+        test_rate();
+      end
       test_stream(ready_percent, test_name == "workload");
       if (test_name == "boundary") test_scan_mode();
       end_test();
@@ -1780,22 +1785,6 @@ module plb_tile_tb;
     wait (test_ready);
     if (test_name == "reset_both") begin
       test_reset_both();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "rate") begin
-      test_rate();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "held") begin
-      test_held();
       end_test();
     end
   end
