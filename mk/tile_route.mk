@@ -70,3 +70,11 @@ tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-final: $(TILE_BUILD)/12_final.odb
 tile-gds: $(TILE_BUILD)/final.gds
 tile-clock: $(TILE_BUILD)/clock_$(TILE_CLOCK_STAGE).rpt
+
+# Picture of the routed tile, as the README shows it
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def $(TILE_FLOW)/picture.tcl $(VIEWS_LEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_BUILD=$(TILE_BUILD) LAYOUT_PART_LEF=$(VIEWS_LEF) PICTURE_STAGE=final PICTURE_RESOLUTION=0.3 \
+	  $(OPENROAD) -exit -no_splash $(TILE_FLOW)/picture.tcl > $(TILE_BUILD)/logs/final_picture.log 2>&1
+
+.PHONY: tile-final-picture
+tile-final-picture: $(TILE_BUILD)/final.png

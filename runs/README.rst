@@ -70,9 +70,56 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 34 (M2)
      - 0 router
      - 233.712 x 279.990
+   * - tile, new grid and reset bypass, ``--only`` all but mutants and drc
+     - ff862fc
+     - sign-off, crossings, equiv and rtl pass; IR refused the feed points
+     - +45.8
+     - 0
+     - +8.9
+     - not kept
+     - 0 router
+     - 233.712 x 279.990
+   * - tile, centred M9 straps, ``--only power,ir``
+     - 4250ba9
+     - IR 1.62% VDD, 1.26% VSS
+     - not timed
+     - not timed
+     - not timed
+     - 1
+     - 0 router
+     - 233.712 x 279.990
+   * - both levels, clean checkout, ``make signoff``
+     - b1182a1
+     - SIGNOFF PASS at both levels; partition insertion 220.5 ps in the target check
+     - +42.2 / +24.2
+     - 0
+     - +6.3 / +8.4
+     - not kept
+     - 0
+     - partition and tile as frozen
+   * - both levels, clean checkout, ``make signoff``
+     - de65505
+     - partition FAIL: design, 14 bench runs
+     - +32.2 (partition)
+     - 0
+     - +6.7 (partition)
+     - 0
+     - 0
+     - partition and tile as frozen
+   * - both levels, clean checkout, ``make signoff``
+     - 8129726
+     - SIGNOFF PASS at both levels, every own check passes
+     - +32.2 / +56.1
+     - 0
+     - +6.7 / +7.6
+     - 0 / 2
+     - 0
+     - partition and tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
-first two runs" and "Tile sign-off, first run". The excerpts folder holds the
+first two runs", "Tile sign-off, first run" and "Tile closure". Where two
+figures stand in one cell, the first is the partition's and the second the
+tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
 partition stand in the record file of the sign-off command.
