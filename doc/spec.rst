@@ -384,12 +384,12 @@ partition holds 29,073 cells without taps and fill.
 4.2 Top
 -------
 
-The tile's own logic synthesizes to 22,198 cells, 9,589 of them flops, with the
-four partitions as boxes (synthesis of the RTL of commit 0e15751). This is
-8,198 cells over the 14,000 of the requirements, for the reasons given in the
+The tile's own logic synthesizes to 22,312 cells, 9,589 of them flops, with the
+four partitions as boxes (synthesis of the frozen RTL, commit 8129726). This
+is 8,312 cells over the 14,000 of the requirements, for the reasons given in the
 run record "First synthesis and the lane count", section 3. The merger alone
 holds 6,381 flops: the four credit FIFOs 4,224, the replay port registers 1,064
-and the force-work output with its skid buffer 1,058. The 6,455 inverters
+and the force-work output with its skid buffer 1,058. The 6,457 inverters
 follow from the flops, because every flop keeps its polarity and the kit's
 flops and scan flops have only an inverted output. The flop count is close to
 the 9,700 that this plan had counted for the spine, as the table below shows.
@@ -406,24 +406,23 @@ the 9,700 that this plan had counted for the spine, as the table below shows.
      - 9,589
    * - Cells
      - about 18,000
-     - 22,198
+     - 22,312
    * - Standard-cell area
      - about 4,300 um2
-     - 3,885.6 um2
+     - 3,889.8 um2
 
-After synthesis the tile holds 4 x 21,828 + 22,198 = 109,510 cells, against the
-110,000 cells as placed of the requirements. As routed, with 29,073 cells in
-each partition and 34,521 in the tile's own logic (taps and fill excluded, from
-the final stage of each level's layout, the partition's at commit 443e9be), the
-tile holds about 150,800 cells,
-37% more than the requirements' figure.
+After synthesis the tile holds 4 x 21,828 + 22,312 = 109,624 cells, SRAMs
+included, against the 110,000 cells as placed of the requirements. As routed, with 28,880 cells
+in each partition and 36,239 in the tile's own logic (taps and fill excluded,
+from the final stage of each level's layout at commit 8129726), the tile
+holds 151,759 cells, 38% more than the requirements' figure.
 
 4.3 Cell mix
 ------------
 
 SLVT cells may be at most 32% of the cells. Synthesis maps to RVT and LVT, and
-SLVT is used only by timing repair. The routed partition has 6.3% SLVT cells
-and the routed tile's own logic 2.3%. Registers are kept as written, because
+SLVT is used only by timing repair. The routed partition has 5.8% SLVT cells,
+the routed tile's own logic 1.7% and the whole tile 4.9% (commit 8129726). Registers are kept as written, because
 synthesis otherwise removes registers that are constant or equal from reset,
 which the equivalence and RTL checks cannot follow.
 
@@ -464,8 +463,8 @@ shown below, from the floorplan report of the partition's layout at commit
    * - Outline at 1 to 1.7
      - 79.920 x 135.810 um (10,854 um2)
 
-After routing, the utilization is 57.5%, within the 56 +- 2% of the layout
-targets. Most of the growth is hold buffers. The repair keeps a hold margin of
+After routing, the utilization is 57.2% (commit 8129726), within the
+56 +- 2% of the layout targets. Most of the growth is hold buffers. The repair keeps a hold margin of
 8 ps, which covers about what flat timing of the tile reads worse than the
 partition alone, and adds 4,421 buffers, mostly on scan shift paths. The run
 record "Partition layout sign-off, first two runs" gives the figures of the
@@ -891,15 +890,36 @@ partition's own sign-off run, SRAMs included. This is the sign-off default for
 a hardened block, and the tile's power settings must not replace it with a
 smaller figure.
 
-The partition's sign-off at commit 443e9be passes its IR-drop check with a
-drop of 0.41% against its 1% share, and gives the partition 27.5 mW on the
-workload. Both figures rest on the SRAM estimates. The tile's detailed
-placement estimates the drop from the bump feeds with each partition at the
-same 27.5 mW, and M8 and M9 at M7's sheet resistance. On the tile layout of
-commit 4250ba9 that estimate is 0.70% on VDD and 0.91% on VSS, and the tile's
-sign-off IR-drop check reads 1.62% on VDD (10.2 mV) and 1.26% on VSS (7.9 mV),
-within the tile's 2% share. The sum with the partition's drop is at most
-2.03%, within the 3% limit.
+The sign-off of both levels from a clean checkout of commit 8129726 gives the
+figures below. The partition passes its IR-drop check with 0.53% against its
+1% share, and draws 27.4 mW on the workload. The tile's detailed placement
+estimates the drop from the bump feeds with each partition at 27.5 mW and M8
+and M9 at M7's sheet resistance. Every figure rests on the SRAM estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - VDD
+     - VSS
+     - Share
+   * - Partition, sign-off
+     - 0.53%
+     - 0.39%
+     - 1%
+   * - Tile, placement estimate
+     - 0.70%
+     - 0.91%
+     - 2%
+   * - Tile, sign-off (10.2 mV and 7.9 mV)
+     - 1.63%
+     - 1.26%
+     - 2%
+   * - Sum of the levels
+     - 2.16%
+     - 1.65%
+     - 3%
 
 9 Port budgets
 ==============
@@ -1051,9 +1071,12 @@ is balanced against the partitions' insertion delay from their timing views,
 and each partition's near-pin registers hang on the branch that feeds that
 partition's clock pin. ``pclk`` serves only the APB register file and the
 ``pclk`` halves of the crossings. The tree builder is bounded to 25 ps of
-skew, which leaves 5 ps for routing detours. The targets are listed below with
-the figures of each level's final stage at SS, without derates, the
-partition's at commit 443e9be.
+skew, which leaves 5 ps for routing detours. Each SRAM clock pin hangs on
+the register tree behind a BUFx12f of its own, which clocks the SRAMs up to
+15 ps ahead of the latest register; a BUFx8 put them 2 ps behind it, over the
+insertion target. The targets are listed below with the figures of the
+project's clock report at SS with the sign-off parasitics, without derates,
+from the run of commit 8129726.
 
 .. list-table::
    :header-rows: 1
@@ -1064,16 +1087,16 @@ partition's at commit 443e9be.
      - Routed
    * - Skew inside a partition
      - at most 30 ps
-     - 16.6 ps
+     - 14.5 ps
    * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
-     - 23.8 ps
+     - 20.1 ps
    * - Skew of the ``pclk`` tree
      - at most 30 ps
-     - 7.6 ps
+     - 8.2 ps
    * - Insertion delay inside a partition
      - at most 220 ps
-     - 219.5 ps
+     - 218.1 ps
 
 12 Hazards
 ==========
@@ -1214,12 +1237,16 @@ below.
      - ``plb_merger``
      - a refused packet stays on the port with its valid lanes unchanged
 
-At commit c3ec3eb the sign-off bench caught 30 of 30 mutants and 19 of 20
-control mutants, and covered every line and branch. The partition's whole
-sign-off, bench, mutants and coverage included, gives SIGNOFF PASS at commit
-443e9be. The tile's has not yet run. The project's own scripts
-add the following. A four-state run of a short stream, in which no control
-output may be unknown after reset, passes at commit ab8436e. The scan shift
-simulation passes through all four chains of the routed partition. It has not
-yet run on the tile, and flat timing across both levels has not yet run with
-the routed partition in its four contexts.
+The whole sign-off of both levels from a clean checkout of commit 8129726
+gives SIGNOFF PASS. Its bench caught 29 of 30 mutants and 19 of 20 control
+mutants in the partition, and 30 of 30 and 19 of 20 in the tile, and covered
+every line and branch of both levels. The two partition survivors cannot be
+seen at the ports: one takes the reset off the pair list's buffer select,
+after which the buffers only swap roles, and the other holds the partition's
+enable at 1, which moves the close of a buffer during a drain by a cycle. The
+project's own scripts add the following in the same run. The four-state run
+of a short stream, in which no control output may be unknown after reset,
+passes. The scan shift simulation passes through every chain of the routed
+partition and the routed tile. Flat timing of both levels, with each
+partition's parasitics on its four instances, passes in ``func`` and
+``shift`` with setup +32.3 ps at SS and hold +4.8 ps at FF.
