@@ -20,9 +20,8 @@ specification and the interface specification.
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
 The last column names what covers each row. The bench runs and RTL assertions
 are those of the specification, section 13. All twelve runs pass at commit
-ab8436e, and every assertion is active in each of them. Rows R10 and S2 are not
-yet covered by a run that passes, and row S1 only in part, as the column
-says.
+8129726, and every assertion is active in each of them. Row S1 is covered
+only in part, as the column says.
 
 2 Findings
 ==========
@@ -153,9 +152,10 @@ that covers them.
      - The partition's budgets have minimum delays of 0 ps, so the master
        carries the hold buffers for all four contexts. The top's near-pin
        registers hang on the branch that feeds that partition's clock pin.
-     - Not yet covered. The partition's budgets have minimum delays of 0 ps,
-       but flat timing has not yet run with the routed partition in its four
-       contexts.
+     - Flat timing of both levels, with the routed partition's parasitics
+       on each of its four instances, at SS and FF in both modes (clean
+       checkout of commit 8129726): hold +4.8 ps at FF, and +10.5 ps on the
+       worst hold path across a partition's edge in ``func``.
    * - R11
      - The pipeline table allowed an optional extra spine stage for the north
        pair, which made the farthest candidate latency 7 against a limit of 6.
@@ -188,10 +188,10 @@ that covers them.
        power of the partition's own sign-off run, SRAMs included, which is the
        sign-off default for a hardened block. The specification, section 8,
        states this.
-     - The specification, section 8, which fixes the load. The partition's
-       sign-off gives it 27.5 mW on the workload, while the tile's placement
-       estimate still counts each partition at 20 mW. The tile's sign-off
-       IR-drop check has not yet run.
+     - The tile's sign-off IR-drop check with each partition at 27.5 mW:
+       1.63% on VDD and 1.26% on VSS (commit 8129726). The first grid failed
+       it with 3.88%, and the bump plan and M8 and M9 were redrawn (run record
+       "Tile closure", section 2).
    * - S3
      - The rounded-up box maximum of a cluster above 65,280 is 256, which
        overflows 8 bits and wraps to 0. The prefilter then sees a wrong box

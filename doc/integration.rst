@@ -18,12 +18,12 @@ force pipelines. The tile is a hardened block in ASAP7 and contains four copies
 of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
 
-The outline as built is 233.712 x 279.990 um (width by height), from the
-tile's floorplan. It becomes a goal at RTL freeze. The main figures are listed
-below. The cell counts come from synthesis (commits ab8436e for the partition
-and 0e15751 for the tile's own logic) and from the final stage of each level's
-layout, with taps and fill excluded. The power figures are estimates, because
-the SRAM models are typical only, and the tile's own logic is not yet in them.
+The outline is 233.712 x 279.990 um (width by height), frozen with the RTL
+(specification, section 5.4). The main figures are listed
+below, from the signed-off run of commit 8129726. The cell counts come from
+synthesis and from the final stage of each level's layout, with taps and fill
+excluded. The power figures are estimates, because the SRAM models are
+typical only.
 
 .. list-table::
    :header-rows: 1
@@ -36,20 +36,20 @@ the SRAM models are typical only, and the tile's own logic is not yet in them.
      - 65,437 um2
      - 1.57 mm2
    * - Cells after synthesis
-     - 109,510
+     - 109,624
      - 2.63 million
    * - Cells as routed
-     - about 150,800
-     - about 3.62 million
+     - 151,759
+     - 3.64 million
    * - SRAM macros
      - 16
      - 384
    * - SRAM power at the slow corner (estimate)
      - 32.8 mW
      - 787 mW
-   * - Power of the four partitions on the workload (estimate)
-     - 110 mW
-     - 2.64 W
+   * - Power on the workload at SS, four partitions included (estimate)
+     - 117.7 mW
+     - 2.83 W
 
 2 Placement
 ===========
@@ -88,8 +88,8 @@ east edge, and the other groups stay in the middle of their edges.
 
 The tile's layout places its pins on M5 and M7 on the south and north edges
 and on M4 and M6 on the west edge, and writes the pin order with each pin's
-layer and place. The tile's LEF, which will carry them for the chip team, is
-not yet written. The port budgets at the tile pins are those of the
+layer and place. The pin order is frozen with the RTL, and the tile's LEF in
+the hand-off set carries every pin. The port budgets at the tile pins are those of the
 specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
 5 fF load.
 
@@ -99,9 +99,11 @@ specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
 ``clk`` is the CK of the chip's LPDDR5X-8533 interface at 1.067 GHz (937 ps).
 The coordinate stream is synchronous to it, so no crossing is needed at the
 south edge. ``pclk`` is the 100 MHz APB clock and may have any phase against
-``clk``. In the scan shift mode both clocks run at 100 MHz. The tile's clock
-insertion delay will come with its timing views, which do not exist yet. Each
-tile's ``clk`` pin should be balanced with the memory fabric and force-pipeline
+``clk``. In the scan shift mode both clocks run at 100 MHz. The tile's ``clk``
+tree reaches its registers 396 to 416 ps after the pin at SS, and the
+``pclk`` tree 161 to 169 ps, from the project's clock report of commit
+8129726; the tile's timing views carry these delays. Each tile's ``clk`` pin
+should be balanced with the memory fabric and force-pipeline
 registers that it talks to.
 
 5 Resets
@@ -125,8 +127,7 @@ and ``scan_out[7:0]`` and one in the ``pclk`` domain on ``scan_in[8]`` and
 resets are controlled from their pins during test. The scan ports have a budget
 of 2 ns in shift. In the tile's layout the ``clk`` chains hold about 4,405
 flops each and the ``pclk`` chain 214. Every chain inverts once per flop. The
-exact order comes with the tile's stitched netlist, which is not yet handed
-over.
+exact order is that of the stitched netlist in the hand-off set.
 
 7 Power
 =======
@@ -136,21 +137,26 @@ chip's bump sites. The supply nets are ``VDD`` and ``VSS``. The static IR-drop
 limit of 3% of the supply (18.9 mV at 0.63 V) is counted from those feed
 points, and is shared as 1% inside each partition and 2% in the tile. The drop
 outside the tile, up to the bumps, is not part of that budget. The tile
-expects bumps in six columns at x = 10 to 210 um, 40 um apart, alternating
-between VDD and VSS from its west edge, and in rows every 40 um from y = 20 um
-(in R0). The specification, section 8, gives the feed points.
+expects 16 um bumps in seven columns 36 um apart, at x = 8.856 to 224.856 um,
+alternating between the nets from VDD at its west edge, and in rows every
+40 um from y = 20 to 260 um (in R0). VDD takes both edge columns. The
+specification, section 8, gives the feed points.
 The partition's sign-off gives 27.5 mW for one partition on the testbench's
 sustained workload, an estimate that rests on the SRAM power estimates. The
-tile's own power will come from its sign-off run, which has not run yet.
+tile's sign-off gives 117.7 mW for the whole tile on the same workload, and
+its IR-drop check with each partition at 27.5 mW reads 1.63% on VDD and 1.26%
+on VSS (commit 8129726).
 
 8 Views handed over
 ===================
 
-The views for the chip team are listed below with their state. The partition
-views are written from the routed partition of commit 443e9be, whose sign-off
-passes, with extracted parasitics. The SRAM timing models are typical only, so
-every SRAM timing figure in the Liberty views is an estimate, with a 10%
-derate in place of the missing corners.
+``make handoff`` gathers the views for the chip team in ``build/handoff/``,
+with a manifest of their checksums. ``make signoff`` ends with it. The views
+are written from the routed levels with extracted parasitics, each timing
+view in a session of its own corner, from constraints without port drivers.
+The SRAM timing models are typical only, so every SRAM timing figure in the
+Liberty views is an estimate, with a 10% derate in place of the missing
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -158,38 +164,33 @@ derate in place of the missing corners.
 
    * - View
      - Level
-     - State
+     - Content
    * - GDS
+     - partition, tile
+     - the routed layout with cells and partitions merged; the SRAMs are
+       black boxes, since the kit ships no drawing for them
+   * - LEF
      - partition
-     - built by the partition's layout, with the cells and SRAMs merged
-   * - GDS
+     - 79.92 x 135.81 um, 717 signal pins on M4 and M6, supply pins on M6
+   * - LEF
      - tile
-     - not yet available
-   * - LEF with pin order
-     - partition
-     - built, 79.92 x 135.81 um, 717 signal pins on M4 and M6 and the
-       supply pins on M6
-   * - LEF with pin order
-     - tile
-     - not yet available. The pin order exists from the tile's layout.
+     - 233.712 x 279.99 um, 1,149 signal pins on M4 to M7, supply pins on
+       M9 (and where the M6 and M8 straps meet the edges)
    * - Liberty timing views, SS, TT and FF
-     - partition
-     - built
-   * - Liberty timing views
-     - tile
-     - not yet available
+     - partition, tile
+     - the tile's views leave out its clock-crossing ``set_max_delay``
+       exceptions, which the view writer does not carry
    * - Netlist with scan chains, SPEF
-     - partition
-     - built by the partition's layout
-   * - Netlist with scan chains, SPEF
-     - tile
-     - not yet available
+     - partition, tile
+     - from the final stage of each level
    * - SDC for ``func`` and ``shift``
      - partition, tile
-     - in the repository's constraints, one file for each level
+     - one file for each level; both source the sign-off command's helper
+       for ``at_mean_arrival``
    * - Port budgets
      - partition, tile
      - in the specification, section 9, and the constraints
    * - Flat timing reports, both corners, all four partition contexts
      - tile
-     - not yet available
+     - written by ``make flat-timing``; the summary and worst paths of the
+       signed-off run stand in the runs folder
