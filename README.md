@@ -21,7 +21,8 @@ project's own: scan shift of both levels, the four-state run, flat timing of
 both levels in both modes at SS and FF, the bump feed points and the targets
 that the command does not measure. It took 90 minutes on 15 cores. Every
 figure below comes from that run unless its row says otherwise. CI (`make
-test`) passes at the same commit in 10 minutes. The one open item is the
+test`) passes at that commit and at 1f70d8e, which adds only records and
+documents, in 9 to 10 minutes from a clean clone. The one open item is the
 size of the tile's own logic (below).
 
 ## RTL freeze
