@@ -196,10 +196,10 @@ module plb_dispatch
   logic [3:0]             cand_valid_q;
   logic [1:0]             south_kind_q;
   logic                   south_last_q;
-  logic [CAND_DATA_W-1:0] south_data_q;
+  logic [CAND_DATA_W-1:0] south_data_n_q;
   logic [1:0]             north_kind_q;
   logic                   north_last_q;
-  logic [CAND_DATA_W-1:0] north_data_q;
+  logic [CAND_DATA_W-1:0] north_data_n_q;
   logic                   south_clk;
   logic                   north_clk;
 
@@ -221,10 +221,13 @@ module plb_dispatch
     .gated_clk   (south_clk)
   );
 
+  // The banks hold the payload inverted, as the stage registers before
+  // them alternate, so that each bit passes from one flop's inverted output
+  // to the next with no inverter between them.
   always_ff @(posedge south_clk) begin
-    south_kind_q <= kind_q;
-    south_last_q <= last_q;
-    south_data_q <= payload_q;
+    south_kind_q   <= kind_q;
+    south_last_q   <= last_q;
+    south_data_n_q <= ~payload_q;
   end
 
   // North pair (u_part2, u_part3)
@@ -236,18 +239,18 @@ module plb_dispatch
   );
 
   always_ff @(posedge north_clk) begin
-    north_kind_q <= kind_q;
-    north_last_q <= last_q;
-    north_data_q <= payload_q;
+    north_kind_q   <= kind_q;
+    north_last_q   <= last_q;
+    north_data_n_q <= ~payload_q;
   end
 
   assign cand_valid = cand_valid_q;
   assign south_kind = south_kind_q;
   assign south_last = south_last_q;
-  assign south_data = south_data_q;
+  assign south_data = ~south_data_n_q;
   assign north_kind = north_kind_q;
   assign north_last = north_last_q;
-  assign north_data = north_data_q;
+  assign north_data = ~north_data_n_q;
 
   // ==========================================================================
   // Events and idle

@@ -71,9 +71,12 @@ module plb_merger
     end
 
     // Entry banks
+    // An entry holds its beat inverted, so that it loads from the port
+    // register's inverted output and drives the read multiplexer from its
+    // own, with no inverter on either side.
     for (genvar index = 0; index < RPL_CREDITS; index++) begin : g_entry
       logic               entry_clk;
-      logic [ENTRY_W-1:0] entry_q;
+      logic [ENTRY_W-1:0] entry_n_q;
 
       plb_clock_gate u_gate (
         .clk         (clk),
@@ -83,10 +86,10 @@ module plb_merger
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= pin_beat_q;
+        entry_n_q <= ~pin_beat_q;
       end
 
-      assign entries[index] = entry_q;
+      assign entries[index] = ~entry_n_q;
     end
 
     // Pointers
@@ -185,7 +188,7 @@ module plb_merger
 
   logic                    fw_valid_q;
   logic                    skid_valid_q;
-  logic [2*RPL_DATA_W-1:0] fw_data_q;
+  logic [2*RPL_DATA_W-1:0] fw_data_n_q;
   logic [2*RPL_LANES-1:0]  fw_lanes_q;
   logic [2*RPL_DATA_W-1:0] skid_data_q;
   logic [2*RPL_LANES-1:0]  skid_lanes_q;
@@ -235,8 +238,9 @@ module plb_merger
     .gated_clk   (output_clk)
   );
 
+  // Held inverted for the inverted-output flops, as the FIFO entries
   always_ff @(posedge output_clk) begin
-    fw_data_q <= skid_valid_q ? skid_data_q : packet_data;
+    fw_data_n_q <= ~(skid_valid_q ? skid_data_q : packet_data);
   end
 
   plb_clock_gate u_skid_gate (
@@ -252,7 +256,7 @@ module plb_merger
   end
 
   assign fw_valid    = fw_valid_q;
-  assign fw_data     = fw_data_q;
+  assign fw_data     = ~fw_data_n_q;
   assign fw_lanes    = fw_lanes_q;
   assign words_sent  = words_sent_q;
   assign merger_idle = pin_valid == '0 && filled == '0 && !fw_valid_q && !skid_valid_q;
@@ -278,7 +282,7 @@ module plb_merger
     @(posedge clk) disable iff (!reset_n)
     {$past(reset_n, 3), $past(reset_n, 2), $past(reset_n)} !== 3'b111
     || !$past(fw_valid_q && !fw_ready)
-    || fw_valid_q && fw_lanes_q == $past(fw_lanes_q) && (fw_data_q & valid_words) == ($past(fw_data_q) & valid_words)
+    || fw_valid_q && fw_lanes_q == $past(fw_lanes_q) && (fw_data & valid_words) == ($past(fw_data) & valid_words)
   );
 
 endmodule

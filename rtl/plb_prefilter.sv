@@ -90,7 +90,7 @@ module plb_prefilter
   // ==========================================================================
 
   logic [SQUARE_W-1:0]    square_q [3];
-  logic [CAND_DATA_W-1:0] payload_q;
+  logic [CAND_DATA_W-1:0] payload_n_q;
   logic                   iload_q;
   logic                   last_q;
 
@@ -109,11 +109,13 @@ module plb_prefilter
     .gated_clk   (stage_clk)
   );
 
+  // The payload is held inverted: the kit's flops have only an inverted
+  // output, and the dispatcher's register takes it from there directly.
   always_ff @(posedge stage_clk) begin
-    square_q  <= square;
-    payload_q <= beat_payload;
-    iload_q   <= beat_iload;
-    last_q    <= beat_last;
+    square_q    <= square;
+    payload_n_q <= ~beat_payload;
+    iload_q     <= beat_iload;
+    last_q      <= beat_last;
   end
 
   // ==========================================================================
@@ -125,7 +127,7 @@ module plb_prefilter
   assign sum = SUM_W'(square_q[0]) + SUM_W'(square_q[1]) + SUM_W'(square_q[2]);
 
   assign stage_valid   = stage_valid_q;
-  assign stage_payload = payload_q;
+  assign stage_payload = ~payload_n_q;
   assign stage_iload   = iload_q;
   assign stage_last    = last_q;
   assign stage_pass    = sum <= list_cutoff;
