@@ -20,7 +20,7 @@ specification and the interface specification.
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
 The last column names what covers each row. The bench runs and RTL assertions
 are those of the specification, section 13. All twelve runs pass at commit
-8129726, and every assertion is active in each of them. Row S1 is covered
+9ce5f45, and every assertion is active in each of them. Row S1 is covered
 only in part, as the column says.
 
 2 Findings
@@ -154,7 +154,7 @@ that covers them.
        registers hang on the branch that feeds that partition's clock pin.
      - Flat timing of both levels, with the routed partition's parasitics
        on each of its four instances, at SS and FF in both modes (clean
-       checkout of commit 8129726): hold +4.8 ps at FF, and +10.5 ps on the
+       checkout of commit 9ce5f45): hold +6.7 ps at FF, and +13.4 ps on the
        worst hold path across a partition's edge in ``func``.
    * - R11
      - The pipeline table allowed an optional extra spine stage for the north
@@ -189,7 +189,7 @@ that covers them.
        sign-off default for a hardened block. The specification, section 8,
        states this.
      - The tile's sign-off IR-drop check with each partition at 27.5 mW:
-       1.63% on VDD and 1.26% on VSS (commit 8129726). The first grid failed
+       1.63% on VDD and 1.26% on VSS (commit 9ce5f45). The first grid failed
        it with 3.88%, and the bump plan and M8 and M9 were redrawn (run record
        "Tile closure", section 2).
    * - S3

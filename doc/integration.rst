@@ -20,7 +20,7 @@ ports, protocols and registers.
 
 The outline is 233.712 x 279.990 um (width by height), frozen with the RTL
 (specification, section 5.4). The main figures are listed
-below, from the signed-off run of commit 8129726. The cell counts come from
+below, from the signed-off run of commit 9ce5f45. The cell counts come from
 synthesis and from the final stage of each level's layout, with taps and fill
 excluded. The power figures are estimates, because the SRAM models are
 typical only.
@@ -36,11 +36,11 @@ typical only.
      - 65,437 um2
      - 1.57 mm2
    * - Cells after synthesis
-     - 109,624
-     - 2.63 million
+     - 105,387
+     - 2.53 million
    * - Cells as routed
-     - 151,759
-     - 3.64 million
+     - 149,021
+     - 3.58 million
    * - SRAM macros
      - 16
      - 384
@@ -48,7 +48,7 @@ typical only.
      - 32.8 mW
      - 787 mW
    * - Power on the workload at SS, four partitions included (estimate)
-     - 117.7 mW
+     - 118.0 mW
      - 2.83 W
 
 2 Placement
@@ -100,9 +100,9 @@ specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
 The coordinate stream is synchronous to it, so no crossing is needed at the
 south edge. ``pclk`` is the 100 MHz APB clock and may have any phase against
 ``clk``. In the scan shift mode both clocks run at 100 MHz. The tile's ``clk``
-tree reaches its registers 396 to 416 ps after the pin at SS, and the
-``pclk`` tree 161 to 169 ps, from the project's clock report of commit
-8129726; the tile's timing views carry these delays. Each tile's ``clk`` pin
+tree reaches its registers 382 to 407 ps after the pin at SS, and the
+``pclk`` tree 211 to 216 ps, from the project's clock report of commit
+9ce5f45; the tile's timing views carry these delays. Each tile's ``clk`` pin
 should be balanced with the memory fabric and force-pipeline
 registers that it talks to.
 
@@ -143,9 +143,9 @@ alternating between the nets from VDD at its west edge, and in rows every
 specification, section 8, gives the feed points.
 The partition's sign-off gives 27.5 mW for one partition on the testbench's
 sustained workload, an estimate that rests on the SRAM power estimates. The
-tile's sign-off gives 117.7 mW for the whole tile on the same workload, and
+tile's sign-off gives 118.0 mW for the whole tile on the same workload, and
 its IR-drop check with each partition at 27.5 mW reads 1.63% on VDD and 1.26%
-on VSS (commit 8129726).
+on VSS (commit 9ce5f45).
 
 8 Views handed over
 ===================

@@ -384,15 +384,17 @@ partition holds 29,073 cells without taps and fill.
 4.2 Top
 -------
 
-The tile's own logic synthesizes to 22,312 cells, 9,589 of them flops, with the
-four partitions as boxes (synthesis of the frozen RTL, commit 8129726). This
-is 8,312 cells over the 14,000 of the requirements, for the reasons given in the
-run record "First synthesis and the lane count", section 3. The merger alone
-holds 6,381 flops: the four credit FIFOs 4,224, the replay port registers 1,064
-and the force-work output with its skid buffer 1,058. The 6,457 inverters
-follow from the flops, because every flop keeps its polarity and the kit's
-flops and scan flops have only an inverted output. The flop count is close to
-the 9,700 that this plan had counted for the spine, as the table below shows.
+The tile's own logic synthesizes to 18,075 cells, 9,589 of them flops, with the
+four partitions as boxes (commit 9ce5f45). This is 4,075 cells over the 14,000
+of the requirements. The merger alone holds 6,381 flops: the four credit FIFOs
+4,224, the replay port registers 1,064 and the force-work output with its skid
+buffer 1,058. The kit's flops and scan flops have only an inverted output, so
+the prefilter payload, the spine banks, the FIFO entries and the force-work
+data register hold the complement of their data. Each bit then passes from one
+flop's inverted output to the next without an inverter. That saved 4,237
+cells against commit 8129726, in which each of them held its data true. The flop count
+is close to the 9,700 that this plan had counted for the spine, as the table
+below shows. The run record "Tile size" gives the attempts at the figure.
 
 .. list-table::
    :header-rows: 1
@@ -406,23 +408,24 @@ the 9,700 that this plan had counted for the spine, as the table below shows.
      - 9,589
    * - Cells
      - about 18,000
-     - 22,312
+     - 18,075
    * - Standard-cell area
      - about 4,300 um2
-     - 3,889.8 um2
+     - 3,722.9 um2
 
-After synthesis the tile holds 4 x 21,828 + 22,312 = 109,624 cells, SRAMs
-included, against the 110,000 cells as placed of the requirements. As routed, with 28,880 cells
-in each partition and 36,239 in the tile's own logic (taps and fill excluded,
-from the final stage of each level's layout at commit 8129726), the tile
-holds 151,759 cells, 38% more than the requirements' figure.
+After synthesis the tile holds 4 x 21,828 + 18,075 = 105,387 cells, SRAMs
+included, against the 110,000 cells as placed of the requirements. As routed,
+with 28,880 cells in each partition and 33,501 in the tile's own logic (taps
+and fill excluded, from the final stage of each level's layout at commit
+9ce5f45), the tile holds 149,021 cells, 35% more than the requirements'
+figure.
 
 4.3 Cell mix
 ------------
 
 SLVT cells may be at most 32% of the cells. Synthesis maps to RVT and LVT, and
 SLVT is used only by timing repair. The routed partition has 5.8% SLVT cells,
-the routed tile's own logic 1.7% and the whole tile 4.9% (commit 8129726). Registers are kept as written, because
+the routed tile's own logic 1.5% and the whole tile 4.9% (commit 9ce5f45). Registers are kept as written, because
 synthesis otherwise removes registers that are constant or equal from reset,
 which the equivalence and RTL checks cannot follow.
 
@@ -463,7 +466,7 @@ shown below, from the floorplan report of the partition's layout at commit
    * - Outline at 1 to 1.7
      - 79.920 x 135.810 um (10,854 um2)
 
-After routing, the utilization is 57.2% (commit 8129726), within the
+After routing, the utilization is 57.2% (commit 9ce5f45), within the
 56 +- 2% of the layout targets. Most of the growth is hold buffers. The repair keeps a hold margin of
 8 ps, which covers about what flat timing of the tile reads worse than the
 partition alone, and adds 4,421 buffers, mostly on scan shift paths. The run
@@ -890,7 +893,7 @@ partition's own sign-off run, SRAMs included. This is the sign-off default for
 a hardened block, and the tile's power settings must not replace it with a
 smaller figure.
 
-The sign-off of both levels from a clean checkout of commit 8129726 gives the
+The sign-off of both levels from a clean checkout of commit 9ce5f45 gives the
 figures below. The partition passes its IR-drop check with 0.53% against its
 1% share, and draws 27.4 mW on the workload. The tile's detailed placement
 estimates the drop from the bump feeds with each partition at 27.5 mW and M8
@@ -909,8 +912,8 @@ and M9 at M7's sheet resistance. Every figure rests on the SRAM estimates.
      - 0.39%
      - 1%
    * - Tile, placement estimate
-     - 0.70%
-     - 0.91%
+     - 1.02%
+     - 0.93%
      - 2%
    * - Tile, sign-off (10.2 mV and 7.9 mV)
      - 1.63%
@@ -1076,7 +1079,7 @@ the register tree behind a BUFx12f of its own, which clocks the SRAMs up to
 15 ps ahead of the latest register; a BUFx8 put them 2 ps behind it, over the
 insertion target. The targets are listed below with the figures of the
 project's clock report at SS with the sign-off parasitics, without derates,
-from the run of commit 8129726.
+from the run of commit 9ce5f45.
 
 .. list-table::
    :header-rows: 1
@@ -1090,10 +1093,10 @@ from the run of commit 8129726.
      - 14.5 ps
    * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
-     - 20.1 ps
+     - 24.2 ps
    * - Skew of the ``pclk`` tree
      - at most 30 ps
-     - 8.2 ps
+     - 5.7 ps
    * - Insertion delay inside a partition
      - at most 220 ps
      - 218.1 ps
@@ -1237,7 +1240,7 @@ below.
      - ``plb_merger``
      - a refused packet stays on the port with its valid lanes unchanged
 
-The whole sign-off of both levels from a clean checkout of commit 8129726
+The whole sign-off of both levels from a clean checkout of commit 9ce5f45
 gives SIGNOFF PASS. Its bench caught 29 of 30 mutants and 19 of 20 control
 mutants in the partition, and 30 of 30 and 19 of 20 in the tile, and covered
 every line and branch of both levels. The two partition survivors cannot be
@@ -1249,4 +1252,4 @@ of a short stream, in which no control output may be unknown after reset,
 passes. The scan shift simulation passes through every chain of the routed
 partition and the routed tile. Flat timing of both levels, with each
 partition's parasitics on its four instances, passes in ``func`` and
-``shift`` with setup +32.3 ps at SS and hold +4.8 ps at FF.
+``shift`` with setup +32.3 ps at SS and hold +6.7 ps at FF.

@@ -115,10 +115,29 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / 2
      - 0
      - partition and tile as frozen
+   * - tile, inverted pass-through registers, eight checks (``--only``)
+     - 9ce5f45
+     - PARTIAL: size, structure, equiv, crossings, rtl, electrical, slack, clocks pass
+     - +43.2
+     - 0
+     - +7.1
+     - 37
+     - 0
+     - tile as frozen
+   * - both levels, clean checkout, ``make signoff``
+     - 9ce5f45
+     - SIGNOFF PASS at both levels, every own check passes
+     - +32.2 / +43.2
+     - 0
+     - +6.7 / +7.1
+     - 0 / 37
+     - 0
+     - partition and tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
-first two runs", "Tile sign-off, first run" and "Tile closure". Where two
+first two runs", "Tile sign-off, first run", "Tile closure" and "Tile
+size". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the

@@ -8,23 +8,23 @@ plb_part,excepted_endpoints,0
 plb_part,exceptions,2
 plb_part,hold_slack_ns,0.006651
 plb_part,period_ns,0.937
-plb_part,power_mw,27.4402
+plb_part,power_mw,27.4399
 plb_part,setup_slack_ns,0.032182
 plb_part,synth_cells,21824
 plb_part,timed_endpoints,26864
 plb_part,wire_length_um,169537
 plb_tile,bench_longest_stall_cycles,16
 plb_tile,bench_pairs_per_kcycle,342.5
-plb_tile,cell_area_um2,5775.15
+plb_tile,cell_area_um2,5790.45
 plb_tile,core_area_um2,20562.5
 plb_tile,die_area_um2,65437
 plb_tile,excepted_endpoints,1780
 plb_tile,exceptions,12
-plb_tile,hold_slack_ns,0.00764
+plb_tile,hold_slack_ns,0.007066
 plb_tile,max_delays_ns,10.937
 plb_tile,period_ns,0.937
-plb_tile,power_mw,117.715
-plb_tile,setup_slack_ns,0.056086
-plb_tile,synth_cells,22312
+plb_tile,power_mw,118.037
+plb_tile,setup_slack_ns,0.043237
+plb_tile,synth_cells,18075
 plb_tile,timed_endpoints,43086
-plb_tile,wire_length_um,397279
+plb_tile,wire_length_um,439767

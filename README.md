@@ -14,15 +14,15 @@ file. The chip carries 24 of these tiles.
 ![Routed tile plb_tile, 233.7 x 280.0 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
 **Status: signed off.** `make signoff`, run from a clean checkout of commit
-8129726 with an empty build folder, rebuilt both levels from the RTL to
+9ce5f45 with an empty build folder, rebuilt both levels from the RTL to
 merged GDS and gave **SIGNOFF PASS** for the partition `plb_part` and for the
 tile `plb_tile` (whole runs, DRC included), then passed every check of the
 project's own: scan shift of both levels, the four-state run, flat timing of
 both levels in both modes at SS and FF, the bump feed points and the targets
-that the command does not measure. It took 90 minutes on 15 cores. Every
+that the command does not measure. It took 105 minutes on 15 cores. Every
 figure below comes from that run unless its row says otherwise. CI (`make
-test`) passes at that commit and at 1f70d8e, which adds only records and
-documents, in 9 to 10 minutes from a clean clone. The one open item is the
+test`) passes at that commit, in 11 minutes from a clean clone; the commits
+after it add only records and documents. The one open item is the
 size of the tile's own logic (below).
 
 ## RTL freeze
@@ -33,8 +33,10 @@ pin order of both levels (`flow/part/pin_order.csv`, `flow/tile/pin_order.csv`)
 and the port budgets in `constraints/` are fixed from then on. The layout
 stops if a pin plan or the tile's derived outline departs from them. A later
 change to any of them needs a reason from a report, a review or a failing
-test, given in its commit. Since the freeze, the RTL has not changed; the
-partition's SRAM clock buffer and the bench have, each for a reason given in
+test, given in its commit. Since the freeze, the RTL has changed once: commit
+9ce5f45 holds the tile's pass-through data registers inverted, for the tile
+size that `signoff/pending` lists (run record "Tile size"). The partition's
+SRAM clock buffer and the bench have changed too, each for a reason given in
 its commit.
 
 ## Targets and results
@@ -45,32 +47,35 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +32.2 ps, tile +56.1 ps | sign-off of each level |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition +6.7 ps, tile +7.6 ps | sign-off of each level |
-| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | setup +32.3 ps (SS), hold +4.8 ps (FF), both modes | `make flat-timing` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +32.2 ps, tile +43.2 ps | sign-off of each level |
+| Hold at FF, 10 ps uncertainty | >= 0 | partition +6.7 ps, tile +7.1 ps | sign-off of each level |
+| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | setup +32.3 ps (SS), hold +6.7 ps (FF), both modes | `make flat-timing` |
 | Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns) | as specified | met | sign-off `sdc`, `slack`, tile |
 | Partition port budgets | 40% of the period outside, 0 ps minimum | met | sign-off `sdc`, `slack`, partition |
 | Partition utilization | 56% | 57.2% | targets |
 | Channels between partitions | <= 10 um | 8.19 um | targets |
-| SLVT share | <= 32% of cells | partition 5.8%, tile's own cells 1.7%, whole tile 4.9% | targets |
+| SLVT share | <= 32% of cells | partition 5.8%, tile's own cells 1.5%, whole tile 4.9% | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 14.5 ps / 218.1 ps | targets |
-| Clock skew, tile (partition pins included) | 30 ps | `clk` 20.1 ps, `pclk` 8.2 ps | targets |
+| Clock skew, tile (partition pins included) | 30 ps | `clk` 24.2 ps, `pclk` 5.7 ps | targets |
 | Static IR drop | 1% partition + 2% tile = 3% | partition 0.53%; tile 1.63% VDD, 1.26% VSS, with each partition's 27.5 mW; sum 2.16% | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.5 at six lanes (242.1 at four lanes, commit ab8436e) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
 | Partition size (estimate) | about 24,000 cells | 21,824 synthesized, `FILTER_LANES` = 6 | synthesis |
-| Top size (estimate) | about 14,000 cells | 22,312 synthesized (open) | synthesis |
+| Top size (estimate) | about 14,000 cells | 18,075 synthesized (open) | synthesis |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 100% and 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.4 mW, tile 117.7 mW | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.4 mW, tile 118.0 mW | sign-off |
 
 ## Open items
 
 `signoff/pending` lists what is open:
 
-- The tile's own logic synthesizes to 22,312 cells against the
-  specification's estimate of about 14,000 (merger FIFOs, replay port
-  registers and output skid). The locked planned sizes (48,000 for the
+- The tile's own logic synthesizes to 18,075 cells against the
+  specification's estimate of about 14,000. Three attempts are recorded in
+  the run record "Tile size": inverted pass-through registers took it from
+  22,312 to 18,075, an inverted skid register would have added 707 cells, and
+  synthesis for area changed nothing. Its 9,589 flops, the registers that the
+  plan sets for the spine, and the merger's multiplexers limit it. The locked planned sizes (48,000 for the
   partition, 28,000 for the top) are twice the specification's, so the
   command's size check is looser than the specification.
 
@@ -83,7 +88,10 @@ Known weaknesses, none of which fails a check:
   specification can see either.
 - The SRAM models are typical only, so every SRAM timing and power figure is
   an estimate, and so are both IR-drop figures.
-- The flat hold margin is 4.8 ps, on the tile's stream input `crd_valid`.
+- The flat hold margin is 6.7 ps, inside a partition's candidate queue.
+- Since the tile's registers hold inverted data (commit 9ce5f45), its wires
+  are 11% longer and global routing overflows by 37 tracks at the merger,
+  which detailed routing clears. The cause has not been looked into.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
   exceptions, which the view writer does not carry.
 
