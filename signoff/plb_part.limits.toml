@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline fixed at RTL freeze: 79.920 x 135.810 um
+[[goal]]
+figure = "die_area_um2"
+max = 10854.0

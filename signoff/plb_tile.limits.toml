@@ -63,3 +63,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_pairs_per_kcycle"
 min = 240
+
+# Outline fixed at RTL freeze: 233.712 x 279.990 um
+[[goal]]
+figure = "die_area_um2"
+max = 65437.5
