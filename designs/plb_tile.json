@@ -72,7 +72,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=boundary",
-      "+test=dense +seed=2"
+      "+test=dense +seed=2",
+      "+test=apb_pending"
     ]
   },
   "spec": "doc/spec.rst",

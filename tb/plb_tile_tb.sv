@@ -207,6 +207,8 @@ module plb_tile_tb;
   logic [15:0]  fw_held_lanes    = '0;
   logic [511:0] fw_held_data     = '0;
   int unsigned  packets_seen     = 0;
+  bit           intake_watch     = 1'b0;
+  longint       intake_cycle     = -1;
   realtime      core_release_time = 0.0;
   realtime      apb_release_time  = 0.0;
 
@@ -224,6 +226,9 @@ module plb_tile_tb;
 
   task automatic finish_run();
     if (finished) return;
+`ifdef FILTER_FIGURE
+    report_filter_time();
+`endif
     $display("bench: test %s, case %s, seed %0d: %0d beats accepted, %0d words checked, %0d packets",
              test_name, case_name, seed, beats_accepted, scoreboard.seen_total, packets_seen);
     if (error_count == 0) begin
@@ -235,6 +240,54 @@ module plb_tile_tb;
     end
     $finish;
   endtask
+
+`ifdef FILTER_FIGURE
+  // ==========================================================================
+  // Filter time lost to buffers closed on idle
+  // ==========================================================================
+
+  // A stall is a cycle in which a candidate waits at its first step for room
+  // in the pair list. It counts as lost to an idle close when a closed buffer
+  // holds fewer than LIST_DEPTH entries.
+  logic [3:0] filter_issue;
+  logic [3:0] filter_stall;
+  logic [3:0] filter_short;
+  logic [3:0] filter_idle_close;
+  longint     filter_busy_cycles  = 0;
+  longint     filter_stall_cycles = 0;
+  longint     filter_lost_cycles  = 0;
+  longint     filter_idle_closes  = 0;
+
+`define FILTER_WATCH(number) \
+  assign filter_issue[number] = dut.u_part``number``.u_filter.issue; \
+  assign filter_stall[number] = dut.u_part``number``.u_filter.operand_valid && dut.u_part``number``.u_filter.step_first \
+                                && !dut.u_part``number``.u_filter.start_ok; \
+  assign filter_short[number] = dut.u_part``number``.u_pair_list.closed[0] && dut.u_part``number``.u_pair_list.count[0] != 9'(plb_pkg::LIST_DEPTH) \
+                                || dut.u_part``number``.u_pair_list.closed[1] && dut.u_part``number``.u_pair_list.count[1] != 9'(plb_pkg::LIST_DEPTH); \
+  assign filter_idle_close[number] = dut.u_part``number``.u_pair_list.close_fill && dut.u_part``number``.u_pair_list.enable \
+                                     && dut.u_part``number``.u_pair_list.fill_count != 9'(plb_pkg::LIST_DEPTH);
+
+  `FILTER_WATCH(0)
+  `FILTER_WATCH(1)
+  `FILTER_WATCH(2)
+  `FILTER_WATCH(3)
+  `undef FILTER_WATCH
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && core_reset_done) begin
+      filter_busy_cycles  += $countones(filter_issue);
+      filter_stall_cycles += $countones(filter_stall);
+      filter_lost_cycles  += $countones(filter_stall & filter_short);
+      filter_idle_closes  += $countones(filter_idle_close);
+    end
+  end
+
+  function automatic void report_filter_time();
+    $display("bench: filter busy %0d partition-cycles, stalled for room %0d, of which %0d behind a buffer closed on idle (%0d idle closes)",
+             filter_busy_cycles, filter_stall_cycles, filter_lost_cycles, filter_idle_closes);
+    $display("FIGURE filter_lost_percent %0.2f", filter_busy_cycles == 0 ? 0.0 : 100.0 * real'(filter_lost_cycles) / real'(filter_busy_cycles));
+  endfunction
+`endif
 
   // ==========================================================================
   // Clocks
@@ -557,6 +610,14 @@ module plb_tile_tb;
         fail($sformatf("control output unknown: crd_ready %b fw_valid %b fw_lanes %04h", crd_ready, fw_valid, fw_lanes));
       end
       if (expect_closed && crd_ready !== 1'b0) fail("crd_ready is high while the tile is disabled or an enable is pending");
+
+      // First intake after a pending enable: the drain must be over
+      if (intake_watch && crd_ready === 1'b1) begin
+        intake_watch = 1'b0;
+        intake_cycle = cycle;
+        if (scoreboard.missing() != 0) fail($sformatf("crd_ready rose with %0d words of the drained work undelivered", scoreboard.missing()));
+        if (fw_valid !== 1'b0) fail("crd_ready rose with a force-work packet still on the port");
+      end
 
       // Coordinate beat
       if (crd_valid && crd_ready === 1'b1) begin
@@ -1654,6 +1715,86 @@ module plb_tile_tb;
     drain("end of the held output test");
   endtask
 
+  // presetn alone while every filter is stalled behind the held output,
+  // then an enable during that drain. The queued work must keep the old
+  // cutoffs, and the reset values are loaded only once the drain is over.
+  task automatic test_apb_pending();
+    int unsigned accepted;
+    logic [31:0] pairs_held;
+    logic [31:0] pairs;
+    logic [31:0] value;
+    logic [31:0] other_list;
+    logic [31:0] other_pair;
+    longint release_cycle;
+    start_case(case_name);
+    if (case_list_cutoff == '0 || case_pair_cutoff == '0) begin
+      fail("the case has a cutoff at its reset value");
+      finish_run();
+    end
+
+    // Output held until the stream stops
+    fw_hold = 1'b1;
+    honour_idle = 1'b0;
+    send_range(0, case_beat_count);
+    do begin
+      accepted = beats_accepted;
+      wait_clk(256);
+      if (send_queue.size() == 0) begin
+        fail("the stream ended before the held output stopped it");
+        finish_run();
+      end
+    end while (beats_accepted != accepted);
+    wait_pclk(12);
+    apb_read(ADDR_PAIR_COUNT, pairs_held);
+    $display("bench: %0d cluster pairs accepted, %0d tested when the output stopped the stream", model_pairs, pairs_held);
+    if (pairs_held >= model_pairs) fail("no accepted candidate waits untested behind the held output");
+
+    // APB reset alone; the drain cannot finish
+    expect_closed = 1'b1;
+    apb_reset_pulse();
+    read_expect(ADDR_CTRL, 32'h0, "CTRL after the APB reset");
+    read_expect(ADDR_LIST_CUTOFF, 32'h0, "LIST_CUTOFF after the APB reset");
+    read_expect(ADDR_PAIR_CUTOFF, 32'h0, "PAIR_CUTOFF after the APB reset");
+    read_status(value);
+    if (value[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 while the drain waits on the output");
+    if (value[2:1] !== 2'b00) fail($sformatf("STATUS reads %01h after the APB reset, with error bits set", value[3:0]));
+    apb_write_checked(ADDR_LIST_CUTOFF, case_list_cutoff, 1'b1, "LIST_CUTOFF during the drain after the APB reset");
+    apb_write_checked(ADDR_PAIR_CUTOFF, case_pair_cutoff, 1'b1, "PAIR_CUTOFF during the drain after the APB reset");
+
+    // Enable during the drain: held pending, to load the reset values
+    apb_write_checked(ADDR_CTRL, 32'h1, 1'b0, "CTRL enable during the drain after the APB reset");
+    close_pending = 1'b1;
+    model_list_cutoff = shadow_list_cutoff;
+    model_pair_cutoff = shadow_pair_cutoff;
+    wait_clk(2000);
+    read_status(value);
+    if (value[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 with an enable pending");
+    if (fw_valid !== 1'b1) fail("no packet waits on the held output, so the drain was not held");
+    apb_read(ADDR_PAIR_COUNT, pairs);
+    if (pairs != pairs_held) fail($sformatf("%0d cluster pairs tested while the output was held", pairs - pairs_held));
+
+    // Output released: old words under the old cutoffs, then intake
+    expect_closed = 1'b0;
+    intake_watch = 1'b1;
+    release_cycle = cycle;
+    fw_hold = 1'b0;
+    fw_ready_percent = 100;
+    wait_crd_ready("enable pending after the APB reset");
+    $display("bench: crd_ready rose %0d cycles after the output was released", intake_cycle - release_cycle);
+    wait_sent("after the pending enable");
+    if (close_pending) fail("no beat was accepted after the pending enable");
+    drain("after the pending enable");
+
+    // New cutoffs at idle, as after any drain
+    other_list = case_list_cutoff + 2;
+    other_pair = case_pair_cutoff / 2;
+    configure(other_list, other_pair);
+    enable_tile();
+    send_range(0, chunk_stop(300));
+    wait_sent("with new cutoffs");
+    drain("end of the pending enable test");
+  endtask
+
   // The case again with scan_mode set and scan_en low: the resets bypass
   // their synchronizers and the function is unchanged
   task automatic test_scan_mode();
@@ -1687,12 +1828,13 @@ module plb_tile_tb;
     end
     // The reset and disable runs cut streams of the plain cases
     case (test_name)
-      "disable":    case_name = "mixed";
-      "reset_core": case_name = "workload";
-      "reset_apb":  case_name = "lastdrop";
-      "reset_both": case_name = "workload";
-      "xcheck":     case_name = "small";
-      default:      case_name = test_name;
+      "disable":     case_name = "mixed";
+      "reset_core":  case_name = "workload";
+      "reset_apb":   case_name = "lastdrop";
+      "apb_pending": case_name = "swap";
+      "reset_both":  case_name = "workload";
+      "xcheck":      case_name = "small";
+      default:       case_name = test_name;
     endcase
     if ($value$plusargs("case=%s", text)) case_name = text;
     random_source = new(seed * 32'd7919 + test_name.len());
@@ -1706,7 +1848,7 @@ module plb_tile_tb;
     join_none
     case (test_name)
       "workload", "dense", "swap", "mixed", "boundary", "lastdrop", "errors",
-      "disable", "reset_core", "reset_apb", "reset_both", "xcheck": test_ready = 1'b1;
+      "disable", "reset_core", "reset_apb", "reset_both", "apb_pending", "xcheck": test_ready = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1777,6 +1919,14 @@ module plb_tile_tb;
     wait (test_ready);
     if (test_name == "reset_apb") begin
       test_reset_apb();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "apb_pending") begin
+      test_apb_pending();
       end_test();
     end
   end
