@@ -23,7 +23,7 @@ TB_CASES    := $(wildcard tests/cases/*/*.hex)
 # Options that Verilator and the four-state simulator share
 TB_SIM_ARGS := -f $(TB_DIR)/files.f --top $(TB_TOP) --timescale 1ns/1ps
 
-.PHONY: bench bench-poppy xcheck
+.PHONY: bench bench-4state xcheck
 
 $(TB_DIR)/files.f: $(TB_DESIGN) mk/sim.mk
 	@mkdir -p $(@D)
@@ -62,7 +62,7 @@ bench: $(TB_DIR)/obj/bench $(TB_DIR)/runs.txt $(TB_CASES)
 # ============================================================================
 
 # One run at a time, since each already takes the simulator's threads
-bench-poppy: $(TB_DIR)/files.f $(TB_DIR)/runs.txt $(TB_SOURCES) $(TB_CASES)
+bench-4state: $(TB_DIR)/files.f $(TB_DIR)/runs.txt $(TB_SOURCES) $(TB_CASES)
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(TB_DIR)/four-state
 	@tr '\n' '\0' < $(TB_DIR)/runs.txt | xargs -0 -P 1 -I RUN sh -c \

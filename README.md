@@ -109,7 +109,7 @@ Python 3.11 with its standard library).
 |---|---|
 | `make test` | the CI checks: lock, design, bench, coverage and mutants of the tile; the model's tests and cases; synthesis and layout of the partition through detailed placement with its gates; equivalence of the placed netlist with the RTL; the early sign-off of both levels; the floorplan check |
 | `make cases` | regenerate the bench's cases from the reference model |
-| `make bench` | all twelve bench runs in Verilator (`make bench-poppy` in the four-state simulator) |
+| `make bench` | all twelve bench runs in Verilator (`make bench-4state` in the four-state simulator) |
 | `make part-gds part-clock` | the partition from RTL to a routed, merged GDS, and its clock report |
 | `make views` | the partition's abstract LEF and SS, TT and FF timing views |
 | `make tile-gds` | the tile to a routed, merged GDS |
