@@ -87,7 +87,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set flop [list $name \
         [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [[[$inst findITerm $SCAN_CLOCK_PIN] getNet] getName]]
     if {[string match *$SCAN_SYNC_SECOND* $name]} {
         dict set seconds $name $flop
     } elseif {$domain($name) eq $SCAN_CORE_CLOCK} {
@@ -125,6 +126,42 @@ proc serpentine {flops westward column_width} {
     return $ordered
 }
 
+# Chain order by clock net
+# Each clock gate gets its own subtree, and a chain that stepped between
+# the FIFO entries' gates at almost every flop met up to 30 ps of skew at FF
+# on its QN to SI hops, which hold repair paid for with about 3,300 buffers.
+# So the flops of one clock net follow each other, in a serpentine of their
+# own, and the nets follow each other by their mean position along the
+# segment. The columns keep their width, so the longer hops run up and down
+# on the vertical layers: columns widened to the nets' thinner spread had
+# sent them across the merger, whose horizontal tracks are its tightest.
+proc serpentine_by_clock {flops westward column_width} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set places {}
+    dict for {net members} $groups {
+        set sum 0.0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 1]}]
+        }
+        lappend places [list $net [expr {$sum / [llength $members]}]]
+    }
+    set places [lsort -real -index 1 $places]
+    if {$westward} {
+        set places [lreverse $places]
+    }
+    # The nets run back and forth, so the last one ends on the segment's side
+    set ordered {}
+    set toward [expr {[llength $places] % 2 ? $westward : !$westward}]
+    foreach place $places {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $place 0]] $toward $column_width]
+        set toward [expr {!$toward}]
+    }
+    return $ordered
+}
+
 # Each first stage of a synchronizer takes its second stage behind it
 proc pair_synchronizers {flops} {
     global seconds
@@ -158,10 +195,10 @@ for {set band 0} {$band < $bands} {incr band} {
     set last [expr {($band + 1) * $count / $bands - 1}]
     set by_width [lsort -real -index 1 [lrange $by_height $first $last]]
     set half [expr {[llength $by_width] / 2}]
-    dict set segments $band [serpentine [lrange $by_width 0 [expr {$half - 1}]] 1 $SCAN_COLUMN_WIDTH]
-    dict set segments [expr {$band + $bands}] [serpentine [lrange $by_width $half end] 0 $SCAN_COLUMN_WIDTH]
+    dict set segments $band [serpentine_by_clock [lrange $by_width 0 [expr {$half - 1}]] 1 $SCAN_COLUMN_WIDTH]
+    dict set segments [expr {$band + $bands}] [serpentine_by_clock [lrange $by_width $half end] 0 $SCAN_COLUMN_WIDTH]
 }
-set apb_chain [serpentine $apb_flops 1 $SCAN_COLUMN_WIDTH]
+set apb_chain [serpentine_by_clock $apb_flops 1 $SCAN_COLUMN_WIDTH]
 
 dict for {chain segment} $segments {
     dict set segments $chain [pair_synchronizers $segment]

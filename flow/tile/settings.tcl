@@ -159,7 +159,12 @@ set SPINE_GUIDE_DENSITY   0.60
 # 5 Global placement and 6 detailed placement
 # ============================================================================
 
-set PLACE_DENSITY         0.60
+# The merger's FIFO entries fan out to every lane of the output, so their
+# wires cross the merger, and the repairs after placement added a quarter
+# to its cells: at 0.60 the merger went from 60% to 75-85% of its rows and
+# global routing overflowed its horizontal tracks. At 0.45 the merger grows
+# down the spine's empty middle instead, and nothing overflows.
+set PLACE_DENSITY         0.45
 set ROUTING_LAYER_MIN     M2
 set ROUTING_LAYER_MAX     M7
 set CLOCK_LAYER_MIN       M4
@@ -251,9 +256,7 @@ set HOLD_MARGIN           10
 set SLVT_SHARE_LIMIT      0.32
 
 # Share of each layer's tracks kept from the global router, as in the
-# partition. The tile then uses 23% of M2, 29% of M3, 19 to 22% of M4 to M6
-# and 7% of M7. What overflows lies on M2 in the merger's densest corner,
-# against the kept share only, and the detailed route clears it.
+# partition
 set GROUTE_M2_ADJUSTMENT    0.50
 set GROUTE_M3_ADJUSTMENT    0.30
 set GROUTE_UPPER_ADJUSTMENT 0.20
