@@ -349,6 +349,25 @@ buffer_ports -inputs
 # than their flops and are legalized last.
 estimate_parasitics -placement
 repair_design
+
+# Setup repair after the tree takes out buffers on short paths, and took
+# those of crd_valid and fw_ready, so each input's own buffer is kept.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"
+            || [$bterm getName] in [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch $port_buffers
+
 detailed_placement
 check_placement -verbose
 
