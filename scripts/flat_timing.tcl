@@ -185,6 +185,163 @@ if {[llength $unannotated]} {
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 
 # ============================================================================
+# Outside delays of the partition ports
+# ============================================================================
+
+# The partition's budgets count from the mean clock arrival at its own
+# registers, so each context gets that mean from its flat clock tree. Macros
+# and clock gates are no sinks of the tree and are left out, as the budget
+# helper of the constraints does.
+proc mean_clock_arrival {context} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+        set name [get_full_name $pin]
+        if {![string match $context/* $name]} {
+            continue
+        }
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$early eq "NULL" || $late eq "NULL"} {
+            continue
+        }
+        set total [expr {$total + [sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2.0}]]}]
+        incr count
+    }
+    if {!$count} {
+        return ""
+    }
+    return [expr {$total / $count}]
+}
+
+# Clock of a path, from its tag
+proc path_clock {path} {
+    return [lindex [$path tag] 3]
+}
+
+# Setup and hold uncertainty of clk, from its worst register check
+proc clock_uncertainty {min_max} {
+    set end ""
+    foreach candidate [find_timing_paths -from [get_clocks clk] -to [get_clocks clk] -path_delay $min_max \
+        -group_path_count 50] {
+        if {[$candidate is_check] && ![$candidate is_output_delay]} {
+            set end $candidate
+            break
+        }
+    }
+    if {$end eq ""} {
+        return ""
+    }
+    set required [$end data_required_time]
+    set margin [$end margin]
+    set crpr [$end check_crpr]
+    if {$min_max eq "max"} {
+        set seconds [expr {[$end target_clk_arrival] + $crpr - $margin - $required}]
+    } else {
+        set seconds [expr {$required - [$end target_clk_arrival] + $crpr - $margin}]
+    }
+    return [sta::time_sta_ui $seconds]
+}
+
+# The wire that crosses the edge counts as outside: an input is measured at
+# its loads inside the partition and an output at its driver inside. Both
+# are found from the tile's side of the pin through the timing graph.
+proc boundary_vertices {pin direction context} {
+    set vertices {}
+    foreach net [get_nets -quiet -of_objects $pin] {
+        set outer [expr {$direction eq "input" ? "output" : "input"}]
+        foreach leaf [get_pins -quiet -of_objects $net -filter "direction == $outer"] {
+            if {[get_property $leaf is_hierarchical]} {
+                continue
+            }
+            set vertex [lindex [$leaf vertices] 0]
+            set edges [expr {$direction eq "input" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                set other [expr {$direction eq "input" ? [$edge to_pin] : [$edge from_pin]}]
+                if {[string match $context/* [get_full_name $other]]} {
+                    lappend vertices [lindex [$other vertices] 0]
+                }
+            }
+            $edges finish
+        }
+    }
+    return [lsort -unique $vertices]
+}
+
+# Worst outside delay of one port group for setup (max) or hold (min),
+# in the terms of the partition's set_input_delay and set_output_delay
+proc outside_delay {pins direction context reference period uncertainty min_max} {
+    set worst ""
+    foreach pin $pins {
+        foreach vertex [boundary_vertices $pin $direction $context] {
+            if {$direction eq "input"} {
+                set path [sta::vertex_worst_arrival_path $vertex $min_max]
+                if {$path eq "NULL" || [path_clock $path] ne "clk"} {
+                    continue
+                }
+                set delay [expr {[sta::time_sta_ui [$path arrival]] - $reference}]
+            } else {
+                set path [sta::vertex_worst_slack_path $vertex $min_max]
+                if {$path eq "NULL" || [path_clock $path] ne "clk" || abs([$path required]) > 1e-3} {
+                    continue
+                }
+                set required [sta::time_sta_ui [$path required]]
+                if {$min_max eq "max"} {
+                    set delay [expr {$period + $reference - $uncertainty - $required}]
+                } else {
+                    set delay [expr {$reference + $uncertainty - $required}]
+                }
+            }
+            if {$worst eq "" || ($min_max eq "max" && $delay > $worst) || ($min_max eq "min" && $delay < $worst)} {
+                set worst $delay
+            }
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+set clock_period [sta::time_sta_ui [[get_clocks clk] period]]
+set setup_uncertainty [clock_uncertainty max]
+set hold_uncertainty [clock_uncertainty min]
+foreach name {setup_uncertainty hold_uncertainty} {
+    if {[set $name] ne ""} {
+        set $name [format %.1f [set $name]]
+    }
+}
+set outside_lines {}
+foreach context $contexts {
+    set reference [mean_clock_arrival $context]
+    if {$reference eq "" || $setup_uncertainty eq "" || $hold_uncertainty eq ""} {
+        lappend outside_lines [format "%-10s %s" $context "no mean clock arrival or uncertainty"]
+        continue
+    }
+    set groups {}
+    foreach pin [get_pins $context/*] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        set group [regsub {\[[0-9]+\]$} $port ""]
+        set direction [get_property $pin direction]
+        if {$group eq $PARTITION_CLOCK_PIN || $direction ni {input output}} {
+            continue
+        }
+        dict lappend groups [list $group $direction] $pin
+    }
+    foreach key [lsort -index 0 [dict keys $groups]] {
+        lassign $key group direction
+        set pins [dict get $groups $key]
+        lappend outside_lines [format "%-10s %-18s %-7s %5d %10.1f %10s %10s" $context $group $direction \
+            [llength $pins] $reference \
+            [outside_delay $pins $direction $context $reference $clock_period $setup_uncertainty max] \
+            [outside_delay $pins $direction $context $reference $clock_period $hold_uncertainty min]]
+    }
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -209,6 +366,14 @@ foreach context $contexts {
     puts $report [format "%-10s %12s %12s %12s %12s" $context \
         [edge_slack $context max input] [edge_slack $context max output] \
         [edge_slack $context min input] [edge_slack $context min output]]
+}
+puts $report ""
+puts $report "Outside delay of each partition port group against the partition's mean clock arrival (ps):"
+puts $report [format "%-26s %10s" "clk period" $clock_period]
+puts $report [format "%-26s %10s %10s" "clk uncertainty" $setup_uncertainty $hold_uncertainty]
+puts $report [format "%-10s %-18s %-7s %5s %10s %10s %10s" "context" "group" "dir" "pins" "reference" "setup" "hold"]
+foreach line $outside_lines {
+    puts $report $line
 }
 puts $report ""
 puts $report [format "%-26s %d" "loaded nets unannotated" [llength $unannotated]]
