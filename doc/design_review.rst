@@ -19,9 +19,8 @@ specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
 The last column names what covers each row. The bench runs and RTL assertions
-are those of the specification, section 13. All twelve runs pass at commit
-9ce5f45, and every assertion is active in each of them. Row S1 is covered
-only in part, as the column says.
+are those of the specification, section 13. All thirteen runs pass at commit
+62dc1db, and every assertion is active in each of them.
 
 2 Findings
 ==========
@@ -57,8 +56,13 @@ that covers them.
      - A buffer closes on idle only when the other buffer has finished its
        replay. The flush after a disable always closes it.
      - ``mixed``, with idle gaps long enough for a buffer to close on idle
-       and every word checked. The workload has no idle gaps, so the loss of
-       filter time is not measured.
+       and every word checked. Built with the option ``FILTER_FIGURE``, the
+       bench counts the filter cycles in which a candidate waits for
+       pair-list room while a closed buffer is only partly full. No run loses
+       any: ``mixed`` closes a buffer on idle 159 times in 7,678 busy
+       partition-cycles, and ``workload``, whose stream has no gaps, 274
+       times. On a copy of the RTL without the fix the workload loses 7.5% of
+       its filter time and its figure falls from 342.5 to 320.8.
    * - R3
      - ``rpl_ready`` was registered in the top and again in the partition. A
        partition learned of a refusal two edges late and its next beats
@@ -141,8 +145,17 @@ that covers them.
        the count.
      - The first synthesis count (6,467 flops at 6 lanes) and the routed
        partition's 57.5% utilization at commit 443e9be, in the specification,
-       sections 4.1 and 5.1. The queue depth stays at 8, and no run with a smaller depth is
-       recorded.
+       sections 4.1 and 5.1. The queue depth was measured in bench builds
+       with ``CAND_QUEUE_DEPTH`` changed in a copy of the RTL, the dispatcher's
+       credits following it: the workload figure is 342.5 at 8, 342.3 at 6
+       and 326.6 at 4, all above 240, and all thirteen runs pass at each
+       depth. An entry holds 399 flops and takes about 133 um2 of synthesized
+       area with its share of the read multiplexer, so a depth of 6 would save
+       799 flops and about 265 um2 in each partition and a depth of 4 would
+       save 1,599 flops and about 531 um2 (estimates from the synthesized
+       netlist). The frozen RTL keeps 8. These figures are the input to an
+       area-recovery change after the release, which would derive the
+       outline again.
    * - R10
      - About 700 ports of each partition are register-to-register hops across
        its edge, with 11 to 16 ps of hold margin at the fast corner. A
@@ -174,11 +187,17 @@ that covers them.
      - A new enable that arrives during an unfinished drain is held pending,
        with ``crd_ready`` low and the old cutoffs kept, until the drain has
        finished. The cutoffs are loaded then.
-     - In part. ``disable`` writes a new enable during a drain that cannot
-       finish because the output is held, and checks that ``crd_ready`` stays
-       low until the drain has finished. The cutoffs are the same before and
-       after there, and no run writes an enable during the drain after
-       ``presetn`` alone.
+     - ``apb_pending``. The core runs with cutoffs other than their reset
+       values, and ``fw_ready`` is held low until every filter waits with
+       candidates queued. ``presetn`` alone is pulsed and an enable is
+       written during the drain. The old work is checked word by word
+       against the old cutoffs, and ``crd_ready`` and ``STATUS.idle`` must
+       stay low until the drain has finished. When ``crd_ready`` rises, every
+       old word must have left the tile. The work after it is checked
+       against the reset values that the register file then holds, since
+       cutoff writes are refused until idle. The run fails on a copy of the
+       RTL that starts the core as soon as the enable lands. ``disable``
+       covers the same hold with unchanged cutoffs.
    * - S2
      - The tile's static IR-drop check, with its 2% share, loaded the grid
        only with the top's own cells. A grid that fails under the current of
