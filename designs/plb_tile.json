@@ -72,8 +72,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=boundary",
-      "+test=dense +seed=2",
-      "+test=apb_pending"
+      "+test=dense +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,8 +19,8 @@ specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
 The last column names what covers each row. The bench runs and RTL assertions
-are those of the specification, section 13. All thirteen runs pass at commit
-62dc1db, and every assertion is active in each of them.
+are those of the specification, section 13. All twelve runs pass, and every
+assertion is active in each of them.
 
 2 Findings
 ==========
@@ -148,8 +148,8 @@ that covers them.
        sections 4.1 and 5.1. The queue depth was measured in bench builds
        with ``CAND_QUEUE_DEPTH`` changed in a copy of the RTL, the dispatcher's
        credits following it: the workload figure is 342.5 at 8, 342.3 at 6
-       and 326.6 at 4, all above 240, and all thirteen runs pass at each
-       depth. An entry holds 399 flops and takes about 133 um2 of synthesized
+       and 326.6 at 4, all above 240, and every bench run passes at each
+       depth, the run of row S1 included. An entry holds 399 flops and takes about 133 um2 of synthesized
        area with its share of the read multiplexer, so a depth of 6 would save
        799 flops and about 265 um2 in each partition and a depth of 4 would
        save 1,599 flops and about 531 um2 (estimates from the synthesized
@@ -187,7 +187,8 @@ that covers them.
      - A new enable that arrives during an unfinished drain is held pending,
        with ``crd_ready`` low and the old cutoffs kept, until the drain has
        finished. The cutoffs are loaded then.
-     - ``apb_pending``. The core runs with cutoffs other than their reset
+     - The last phase of ``swap`` (``test_apb_pending``). The core runs with
+       cutoffs other than their reset
        values, and ``fw_ready`` is held low until every filter waits with
        candidates queued. ``presetn`` alone is pulsed and an enable is
        written during the drain. The old work is checked word by word

@@ -39,8 +39,8 @@ typical only.
      - 105,387
      - 2.53 million
    * - Cells as routed
-     - 149,021
-     - 3.58 million
+     - 145,478
+     - 3.49 million
    * - SRAM macros
      - 16
      - 384

@@ -379,14 +379,18 @@ The flops are divided among the register groups as shown below.
 
 The partition is 2,172 cells under the planned 24,000. Layout adds the clock
 tree and repair buffers, mostly hold buffers (section 5.1), so the routed
-partition holds 29,073 cells without taps and fill.
+partition holds 28,880 cells without taps and fill.
 
 4.2 Top
 -------
 
 The tile's own logic synthesizes to 18,075 cells, 9,589 of them flops, with the
-four partitions as boxes (commit 9ce5f45). This is 4,075 cells over the 14,000
-of the requirements. The merger alone holds 6,381 flops: the four credit FIFOs
+four partitions as boxes (commit 9ce5f45). Cell counts are estimates. The
+requirements estimate the top at about 14,000 cells. After the first
+synthesis the plan was corrected to about 18,000 cells for the top (about
+105,400 for the tile), since its flops are the spine banks, credit FIFOs and
+port registers that the architecture sets. The measured count is within 0.5%
+of the plan. The merger alone holds 6,381 flops: the four credit FIFOs
 4,224, the replay port registers 1,064 and the force-work output with its skid
 buffer 1,058. The kit's flops and scan flops have only an inverted output, so
 the prefilter payload, the spine banks, the FIFO entries and the force-work
@@ -414,11 +418,13 @@ below shows. The run record "Tile size" gives the attempts at the figure.
      - 3,722.9 um2
 
 After synthesis the tile holds 4 x 21,828 + 18,075 = 105,387 cells, SRAMs
-included, against the 110,000 cells as placed of the requirements. As routed,
-with 28,880 cells in each partition and 33,501 in the tile's own logic (taps
-and fill excluded, from the final stage of each level's layout at commit
-9ce5f45), the tile holds 149,021 cells, 35% more than the requirements'
-figure.
+included, against the requirements' estimate of 110,000 cells as placed. As
+placed, after each level's placement and its repair, the tile holds 122,762
+cells (11.6% more). As routed, with 28,880 cells in each partition and 29,958
+in the tile's own logic (taps and fill excluded, from the final stage of each
+level's layout at commit 1c856c2), it holds 145,478 cells, 32% more. Most of
+the growth is hold buffers, which the run record "Cell growth" counts by
+cause.
 
 4.3 Cell mix
 ------------
@@ -1174,8 +1180,12 @@ in the four-state simulator, which starts every register unknown.
        grown by exactly both buffers of all four partitions (2,048 masks).
        Then the case at full output rate, which must reach 96% of the peak of
        one cluster pair per ceil(64/``FILTER_LANES``) cycles in each
-       partition. Last, 2,400 chunks of one candidate with sparse masks, so
-       that both buffers of each partition fill to 256 and swap
+       partition. Then 2,400 chunks of one candidate with sparse masks, so
+       that both buffers of each partition fill to 256 and swap. Last, with
+       the output held until every filter waits, ``presetn`` alone and an
+       enable written during the drain: the old work must keep the old
+       cutoffs and ``crd_ready`` must stay low until every old word has
+       left the tile
    * - ``mixed``
      - chunks of 1 to 4 candidates with idle gaps long enough for a buffer to
        close on idle

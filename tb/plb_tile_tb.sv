@@ -1831,7 +1831,6 @@ module plb_tile_tb;
       "disable":     case_name = "mixed";
       "reset_core":  case_name = "workload";
       "reset_apb":   case_name = "lastdrop";
-      "apb_pending": case_name = "swap";
       "reset_both":  case_name = "workload";
       "xcheck":      case_name = "small";
       default:       case_name = test_name;
@@ -1848,7 +1847,7 @@ module plb_tile_tb;
     join_none
     case (test_name)
       "workload", "dense", "swap", "mixed", "boundary", "lastdrop", "errors",
-      "disable", "reset_core", "reset_apb", "reset_both", "apb_pending", "xcheck": test_ready = 1'b1;
+      "disable", "reset_core", "reset_apb", "reset_both", "xcheck": test_ready = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1879,6 +1878,7 @@ module plb_tile_tb;
       end
       test_stream(ready_percent, test_name == "workload");
       if (test_name == "boundary") test_scan_mode();
+      if (test_name == "swap") test_apb_pending();
       end_test();
     end
   end
@@ -1919,14 +1919,6 @@ module plb_tile_tb;
     wait (test_ready);
     if (test_name == "reset_apb") begin
       test_reset_apb();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "apb_pending") begin
-      test_apb_pending();
       end_test();
     end
   end
