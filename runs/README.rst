@@ -133,11 +133,57 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / 37
      - 0
      - partition and tile as frozen
+   * - both levels, release bars (``--release``) on the build of 9ce5f45
+     - 3b7376d
+     - SIGNOFF PASS at both levels
+     - +32.2 / +43.2
+     - 0
+     - +6.7 / +7.1
+     - 0 / 37
+     - 0
+     - partition and tile as frozen
+   * - tile, scan chains by clock gate, density 0.45, development build
+     - 742d624
+     - final, GDS; flow reports only
+     - +53.0
+     - 0
+     - +10.1
+     - 0
+     - 0 router
+     - tile as frozen
+   * - tile, input buffers kept, development build, eight checks (``--only``)
+     - a52f1ab
+     - PARTIAL: size, placement, electrical, slack, routing, clocks, goals pass; flat timing passes
+     - +40.2 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 router
+     - tile as frozen
+   * - both levels, clean checkout, ``make signoff``
+     - 1c856c2
+     - partition SIGNOFF PASS; tile FAIL: design, 13 bench runs (at most 12)
+     - +32.2 (partition)
+     - 0
+     - +6.7 (partition)
+     - 0 / 0
+     - 0
+     - partition and tile as frozen
+   * - both levels, clean checkout, ``make signoff``
+     - f05227b
+     - SIGNOFF PASS at both levels; every project check passes
+     - +32.2 / +47.1
+     - 0
+     - +6.7 / +7.7
+     - 0 / 0
+     - 0
+     - partition and tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
-first two runs", "Tile sign-off, first run", "Tile closure" and "Tile
-size". Where two
+first two runs", "Tile sign-off, first run", "Tile closure", "Tile
+size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
+insertion" and "DRC coverage". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
