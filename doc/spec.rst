@@ -422,7 +422,7 @@ included, against the requirements' estimate of 110,000 cells as placed. As
 placed, after each level's placement and its repair, the tile holds 122,762
 cells (11.6% more). As routed, with 28,880 cells in each partition and 29,958
 in the tile's own logic (taps and fill excluded, from the final stage of each
-level's layout at commit 1c856c2), it holds 145,478 cells, 32% more. Most of
+level's layout at commits 1c856c2 and f05227b), it holds 145,478 cells, 32% more. Most of
 the growth is hold buffers, which the run record "Cell growth" counts by
 cause.
 

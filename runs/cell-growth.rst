@@ -39,8 +39,8 @@ and partition views are those of that commit. Its stages 1 to 6 are those of
 the earlier development build at commit 742d624, which a52f1ab does not
 change, and its stage 7 holds the same cells and masters as that build. The
 figures of the 742d624 build are kept where they show the effect of the kept
-port buffers (7.3). The clean-checkout release run of commit 1c856c2 built
-the same tile: its routed DEF equals that of the development build byte for
+port buffers (7.3). The clean-checkout release runs of commits 1c856c2 and f05227b built
+the same tile: their routed DEFs equal that of the development build byte for
 byte.
 
 2 Growth by stage

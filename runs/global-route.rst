@@ -86,8 +86,8 @@ logic).
 The stage-9 report and log of each build give the figures below. The trials
 ran at four threads on the netlist of 9ce5f45, whose synthesized tile is
 unchanged since. The a52f1ab figures come from a development build at eight
-threads. The clean-checkout release run of commit 1c856c2 built the same
-tile (its routed DEF is equal byte for byte).
+threads. The clean-checkout release runs of commits 1c856c2 and f05227b built the same
+tile (their routed DEFs are equal byte for byte).
 
 .. list-table::
    :header-rows: 1
