@@ -8,6 +8,12 @@
 Kazanlak-PLB integration notes
 ===============================
 
+These notes go with release 1.0 and its hand-off set (``make handoff``,
+``build/handoff/``). Figures that the hand-off set itself carries are named
+by their file in it; the others come from the run that the README's release
+section names, and the layout that they describe is the one whose routed
+DEF files the run records list by checksum.
+
 1 The tile
 ==========
 
@@ -19,11 +25,8 @@ of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
 
 The outline is 233.712 x 279.990 um (width by height), frozen with the RTL
-(specification, section 5.4). The main figures are listed
-below, from the signed-off run of commit 9ce5f45. The cell counts come from
-synthesis and from the final stage of each level's layout, with taps and fill
-excluded. The power figures are estimates, because the SRAM models are
-typical only.
+(specification, section 5.4). Cell counts leave out taps and fill. Power
+figures are estimates, because the SRAM models are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +38,8 @@ typical only.
    * - Area
      - 65,437 um2
      - 1.57 mm2
-   * - Cells after synthesis
-     - 105,387
+   * - Cells after synthesis (four partitions and the top)
+     - 105,371
      - 2.53 million
    * - Cells as routed
      - 145,478
@@ -48,50 +51,102 @@ typical only.
      - 32.8 mW
      - 787 mW
    * - Power on the workload at SS, four partitions included (estimate)
-     - 118.0 mW
+     - 117.9 mW
      - 2.83 W
 
-2 Placement
-===========
+2 Orientation and keep-outs
+===========================
 
-The tile is planned for placement in R0 and MY. Other orientations have not
-been checked. The top routes signals up to M7, and M8 and M9 carry only the
-tile's power mesh, so chip signals cannot cross the tile. Channels between
-tiles are the chip team's choice. The keep-out around the tile has not been
-decided yet.
+2.1 Orientations
+----------------
+
+The tile was signed off, timed flat and checked for DRC in R0. The
+orientations that keep every layer's direction are allowed: R0, MY, MX and
+R180. A quarter turn (R90, R270, MXR90, MYR90) is not, since it would turn
+the pins' and the power straps' layers across their routing direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Orientation
+     - Pin edges
+     - Bump plan
+   * - R0
+     - coordinate stream, ``clk`` and ``rst_n`` south; force work north; APB,
+       ``pclk``, ``presetn`` and test west
+     - as section 6 gives it
+   * - MY
+     - APB and test move to the east edge; the stream groups stay in the
+       middle of the south and north edges, and the order along each edge
+       runs the other way
+     - unchanged: the columns stand symmetric about the tile's middle, with
+       VDD on both edge columns
+   * - MX
+     - the coordinate stream, ``clk`` and ``rst_n`` move to the north edge
+       and the force work to the south; APB and test stay west, in reverse
+       order (y = 136.554 to 143.610 um)
+     - the rows fall 10 nm lower against the tile's outline (y = 19.99 to
+       259.99 um), which the 16 um pads absorb
+   * - R180
+     - both of the above
+     - both of the above
+   * - R90 and other turns
+     - not allowed
+     - not allowed
+
+The timing views and SPEF hold no orientation, so every allowed orientation
+times as R0, but flat timing and DRC ran only in R0.
+
+2.2 Pins on the tracks
+----------------------
+
+Every signal pin stands on the kit's tracks as the platform lays them from
+the tile's origin: M5 pins at x = 0.012 + 0.048 n um, M7 pins at
+x = 0.016 + 0.064 n um (south and north edges), M4 pins at
+y = 0.012 + 0.048 n um and M6 pins at y = 0.016 + 0.064 n um (west edge).
+
+- In R0, an origin on a 0.192 um grid keeps every pin on the chip's tracks,
+  if the chip lays them with the same offsets from its own origin.
+- A mirror moves the pins across the outline, and the outline is not a
+  multiple of both pitches of an edge's two layers. In MY the M7 pins stay
+  on the chip's tracks with an origin x of 0.048 um modulo 0.064 um, and the
+  M5 pins then stand 8 nm off theirs; in MX the M6 pins stay on track with an
+  origin y of 0.042 um modulo 0.064 um, and the M4 pins stand 8 nm off. Either
+  the chip's router reaches those pins off its tracks, or the chip gives
+  the mirrored tiles' pin edges tracks of their own. Neither has been tried.
+
+2.3 Keep-outs and layers over the tile
+--------------------------------------
+
+The tile's LEF blocks every layer from M1 to M9, and the threshold-voltage
+layers, over the whole outline, so no chip wire may cross the tile: its
+signals use M1 to M7, and M8 and M9 carry its power mesh. The M1 rails of
+the tile's spine rows at the south and north edges reach 0.023 um outside the
+outline, and the blockage includes them. The chip connects to the tile only
+at its signal pins and at its M9 supply straps (section 6).
+
+The tile needs no keep-out inside its outline. Outside it, no keep-out has
+been checked in a chip context. The chip's own cells and wires must keep
+the kit's spacings from the tile's edge shapes, which its tools take from
+the LEF's blockages, and its cells should not abut the tile's rows at the
+south and north edges without a shared rail: a placement halo of one row
+(0.27 um) at those edges avoids that. The channels between tiles are the
+chip team's choice; each pin edge needs room for the 514 coordinate pins
+(south) and 530 force-work pins (north) to fan out on M5 and M7 at the
+median pitch of 0.240 um.
 
 3 Pins
 ======
 
-The pin sides in R0 are listed below. In MY the APB and test pins move to the
-east edge, and the other groups stay in the middle of their edges.
+The pin order of both levels is frozen with the RTL, and the hand-off set
+carries it as ``plb_tile_pin_order.csv`` and ``plb_part_pin_order.csv`` (each
+pin with its edge, layer and place). The partition's table is for
+reference: the chip sees only the tile's pins. The tables below are written
+from the pin order and the abstracts by ``make handoff``
+(``plb_pin_tables.rst``), which reports when this copy differs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Group
-     - Edge
-     - Place
-   * - Coordinate stream, ``clk``, ``rst_n``
-     - south
-     - in the spine, at the middle of the edge
-   * - Force work
-     - north
-     - in the spine, at the middle of the edge
-   * - APB, ``pclk``, ``presetn``
-     - west
-     - at the channel between the two west partitions
-   * - Test
-     - west
-     - at the same channel
-
-The tile's layout places its pins on M5 and M7 on the south and north edges
-and on M4 and M6 on the west edge, and writes the pin order with each pin's
-layer and place. The pin order is frozen with the RTL, and the tile's LEF in
-the hand-off set carries every pin. The port budgets at the tile pins are those of the
-specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
-5 fF load.
+.. include:: pin_tables.rst
 
 4 Clocks
 ========
@@ -99,98 +154,270 @@ specification, section 9.1, and assume a ``BUFx4_ASAP7_75t_R`` driver and a
 ``clk`` is the CK of the chip's LPDDR5X-8533 interface at 1.067 GHz (937 ps).
 The coordinate stream is synchronous to it, so no crossing is needed at the
 south edge. ``pclk`` is the 100 MHz APB clock and may have any phase against
-``clk``. In the scan shift mode both clocks run at 100 MHz. The tile's ``clk``
-tree reaches its registers 382 to 407 ps after the pin at SS, and the
-``pclk`` tree 211 to 216 ps, from the project's clock report of commit
-9ce5f45; the tile's timing views carry these delays. Each tile's ``clk`` pin
-should be balanced with the memory fabric and force-pipeline
-registers that it talks to.
+``clk``. In the scan shift mode both clocks run at 100 MHz. Setup uncertainty
+is 28 ps and hold uncertainty 10 ps at the tile's pins, with 5% OCV, signed off
+at SS for setup and FF for hold.
 
-5 Resets
+The insertion delay from each clock pin to the registers behind it is in the
+hand-off file ``clock_latency.rst``, read from the timing views at SS, TT and
+FF over the slew at the pin. At a slew of 20 ps at the pin, the release
+layout gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Pin
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 347.1
+     - 388.8
+   * - ``clk``
+     - FF
+     - 213.3
+     - 240.2
+   * - ``pclk``
+     - SS
+     - 161.6
+     - 176.3
+   * - ``pclk``
+     - FF
+     - 98.7
+     - 106.4
+
+The ``clk`` figures include the partitions' own trees (the partition's
+``clk`` pin reaches its registers 178.0 to 203.5 ps later at SS and 104.1 to
+124.3 ps at FF, at the same slew). The chip's tree should balance each tile's
+``clk`` pin against the memory-fabric and force-pipeline registers that it
+talks to, by the mean of these figures, since the port budgets count from the
+mean arrival at the tile's registers (section 5). ``pclk`` needs no balance
+with ``clk``.
+
+5 Port timing
+=============
+
+The budgets are those of the specification, section 9.1: every input and
+output delay counts from the mean clock arrival at the tile's registers,
+with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Group
+     - Mode
+     - Input, max / min
+     - Output, max / min
+     - Clock
+   * - Coordinate stream
+     - ``func``
+     - 470 / 0 ps
+     - 420 / 0 ps
+     - ``clk``
+   * - Force work
+     - ``func``
+     - 470 / 0 ps
+     - 420 / 0 ps
+     - ``clk``
+   * - APB
+     - ``func``
+     - 4 / 0 ns
+     - 4 / 0 ns
+     - ``pclk``
+   * - Scan ports, ``scan_en``, ``scan_mode``
+     - ``shift``
+     - 2 / 0 ns
+     - 2 / 0 ns
+     - ``clk``, and ``pclk`` for chain 8
+   * - ``rst_n``, ``presetn``
+     - both
+     - asynchronous
+     - none
+     - none
+
+The hand-off SDC files (``plb_tile_func.sdc``, ``plb_tile_shift.sdc``) carry
+these budgets as numbers, written from the routed tile in each mode. They
+stand alone: they source no file and name no path of the build machine, and
+``make handoff`` reads each back with the hand-off netlist and SPEF and stops
+on any warning. The hand-off file ``port_budgets.rst`` lists the tile's
+budgets by port group and mode, and the partition's budgets beside the
+outside delays that flat timing measured in each of the four partitions'
+places; the partitions' budgets are the tile's own business and need
+nothing from the chip.
+
+What the timing views leave out. The tile's own constraints bound the
+crossings between ``clk`` and ``pclk`` by ``set_max_delay -ignore_clock_latency
+937`` with hold false. Every such path runs from a register to a register
+inside the tile, and a timing view models only paths that start or end at a
+port, so the views have nothing to carry: every arc of ``plb_tile_*.lib``
+relates a port to its own clock (APB ports to ``pclk``, stream ports to
+``clk``), and the scan and reset ports to both. The chip level needs no
+exception for the crossings. The hand-off SDC files carry them, for a chip
+team that times the tile from its netlist and SPEF.
+
+The reset pins are the one case that the chip must treat itself. The views
+give ``rst_n`` and ``presetn`` setup arcs to both clocks, at the first
+stage of the reset synchronizers. Both pins are asynchronous: the tile's
+constraints bound their wires to one core period and drop hold, and the chip
+should do the same, or cut them, rather than time them as synchronous
+inputs.
+
+6 Supplies and bumps
+====================
+
+The supply nets are ``VDD`` and ``VSS``, 0.7 V nominal, signed off at 0.63 V (SS) and 0.77 V (FF). The
+tile's pins for them are its M9 straps: three straps 1.8 um wide, 5.6 um
+apart, under each bump column, full height (12 straps of ``VDD`` in four
+columns, 9 of ``VSS`` in three). The M8 straps reach the east and west edges
+and stand in the LEF as supply pins too, but the chip should not feed through
+them: the IR-drop figures assume the bumps.
+
+The tile's grid expects 16 um bumps in seven columns 36 um apart, centred on
+the tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating
+between the nets from ``VDD`` at its west edge, so that ``VDD`` takes both edge
+columns, and in rows every 40 um from y = 20 to 260 um (in R0). Each bump
+lands on the three M9 straps of its column. The specification, section 8,
+gives the grid, and the hand-off file ``power_ir.rst`` gives the bump plan
+with each level's power and static IR drop.
+
+The static IR-drop limit is 3% of the supply (18.9 mV), counted from the bump
+feed points and shared as 1% inside each partition and 2% in the tile. The
+drop outside the tile, up to the bumps, is not part of that budget. On the
+testbench's sustained workload at SS, the partition's sign-off gives 27.4 mW
+and 0.53% on ``VDD`` (0.39% on ``VSS``), and the tile's gives 117.9 mW with
+each partition at that power, and 1.63% on ``VDD`` (1.26% on ``VSS``): 2.16%
+in all. These are estimates (section 8). There is no power switch, no second
+supply and no body bias.
+
+7 Resets
 ========
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each must be held
 low for at least 40 ns with both clocks running. Each can be used alone. A
 core reset alone loses the work in flight and keeps the APB registers. An APB
 reset alone keeps the work in flight, which drains, and returns the registers
-to their reset values. The specification, section 6.3, gives the details. A
+to their reset values. The specification, section 6, gives the details. A
 core reset needs the coordinate producer to resend the chunks whose words were
-not delivered.
+not delivered. Both pins enter at the south (``rst_n``) and west
+(``presetn``) edges next to their clocks (section 3), and each feeds a
+two-flop synchronizer in both clock domains.
 
-6 Scan
+8 Scan
 ======
 
-The tile has nine scan chains, eight in the ``clk`` domain on ``scan_in[7:0]``
-and ``scan_out[7:0]`` and one in the ``pclk`` domain on ``scan_in[8]`` and
-``scan_out[8]``. Shift runs at 100 MHz with ``scan_mode`` = 1 and
-``scan_en`` = 1. ``scan_mode`` also bypasses the reset synchronizers, so both
-resets are controlled from their pins during test. The scan ports have a budget
-of 2 ns in shift. In the tile's layout the ``clk`` chains hold about 4,405
-flops each and the ``pclk`` chain 214. Every chain inverts once per flop. The
-exact order is that of the stitched netlist in the hand-off set.
+The tile has nine scan chains. Chains 0 to 7 are clocked by ``clk``, on
+``scan_in[7:0]`` and ``scan_out[7:0]``, and chain 8 by ``pclk``, on
+``scan_in[8]`` and ``scan_out[8]``. The project's scan shift check flushed
+every chain of the routed netlist; it counted the lengths below.
 
-7 Power
-=======
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
 
-The tile's grid ends in an M8 and M9 mesh over the whole tile, fed at the
-chip's bump sites. The supply nets are ``VDD`` and ``VSS``. The static IR-drop
-limit of 3% of the supply (18.9 mV at 0.63 V) is counted from those feed
-points, and is shared as 1% inside each partition and 2% in the tile. The drop
-outside the tile, up to the bumps, is not part of that budget. The tile
-expects 16 um bumps in seven columns 36 um apart, at x = 8.856 to 224.856 um,
-alternating between the nets from VDD at its west edge, and in rows every
-40 um from y = 20 to 260 um (in R0). VDD takes both edge columns. The
-specification, section 8, gives the feed points.
-The partition's sign-off gives 27.5 mW for one partition on the testbench's
-sustained workload, an estimate that rests on the SRAM power estimates. The
-tile's sign-off gives 118.0 mW for the whole tile on the same workload, and
-its IR-drop check with each partition at 27.5 mW reads 1.63% on VDD and 1.26%
-on VSS (commit 9ce5f45).
+   * - Chain
+     - Path
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 4
+     - a segment of the top, then one chain of ``u_part0`` and one of
+       ``u_part2`` (chains 0 to 3), or of ``u_part1`` and ``u_part3``
+       (chain 4)
+     - 4,403, 4,407, 4,405, 4,405, 4,403
+     - inverted
+   * - 5 to 7
+     - a segment of the top, then one chain of ``u_part1`` and one of
+       ``u_part3``
+     - 4,408, 4,406, 4,406
+     - true
+   * - 8
+     - the ``pclk`` registers of the top
+     - 214
+     - true
 
-8 Views handed over
-===================
+Every scan flop inverts from ``SI`` to its next ``SI``, so each chain's
+polarity follows its length. The exact order is that of the routed netlist
+in the hand-off set (``plb_tile.v`` with ``plb_part.v``).
 
-``make handoff`` gathers the views for the chip team in ``build/handoff/``,
-with a manifest of their checksums. ``make signoff`` ends with it. The views
-are written from the routed levels with extracted parasitics, each timing
-view in a session of its own corner, from constraints without port drivers.
-The SRAM timing models are typical only, so every SRAM timing figure in the
-Liberty views is an estimate, with a 10% derate in place of the missing
-corners.
+Hook-up and timing:
+
+- ``scan_mode`` = 1 for the whole of test. It bypasses both reset
+  synchronizers, so the reset pins control the resets directly. It is held
+  static; its 2 ns budget in ``shift`` bounds its wire.
+- ``scan_en`` = 1 selects shift and opens every clock gate. Shift runs at
+  100 MHz on both clocks. ``scan_en`` and ``scan_in`` have an input budget of
+  2 ns against ``clk`` (``scan_in[8]`` against ``pclk``), ``scan_out`` an
+  output budget of 2 ns, with 0 ps minimum; ``scan_en`` reaches about 35,500
+  flops through the tile's buffer tree, which the shift-mode sign-off times.
+- Loading the longest chain takes 4,408 shift cycles, 44 us at 100 MHz.
+- The sign-off times two modes, ``func`` and ``shift``. A capture cycle
+  with ``scan_mode`` = 1 and ``scan_en`` = 0 is neither, and has not been
+  timed.
+
+9 Estimates
+===========
+
+- The SRAM macros have a typical timing and power view only. Every SRAM
+  timing figure in the Liberty views carries a 10% derate in place of the
+  missing corners, and every power and IR-drop figure rests on the SRAM
+  power that the specification, section 8, assumes.
+- Power is the sign-off's estimate on the testbench's sustained workload at
+  SS, and the IR drop follows from it.
+- Cell counts are estimates, not targets (README).
+
+10 Views handed over
+====================
+
+``make handoff`` builds every file of the hand-off set in
+``build/handoff/`` from the routed databases of both levels, and lists each in
+``MANIFEST.txt`` with its SHA-1, its source and the revision of the checkout.
+``make signoff`` ends with it. The views are written from the routed levels
+with extracted parasitics, each timing view in a session of its own corner,
+from constraints without port drivers.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 25 40
 
-   * - View
+   * - File
      - Level
      - Content
-   * - GDS
+   * - ``plb_part.gds``, ``plb_tile.gds``
      - partition, tile
      - the routed layout with cells and partitions merged; the SRAMs are
        black boxes, since the kit ships no drawing for them
-   * - LEF
+   * - ``plb_part.lef``
      - partition
      - 79.92 x 135.81 um, 717 signal pins on M4 and M6, supply pins on M6
-   * - LEF
+   * - ``plb_tile.lef``
      - tile
      - 233.712 x 279.99 um, 1,149 signal pins on M4 to M7, supply pins on
        M9 (and where the M6 and M8 straps meet the edges)
-   * - Liberty timing views, SS, TT and FF
+   * - ``plb_*_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - partition, tile
-     - the tile's views leave out its clock-crossing ``set_max_delay``
-       exceptions, which the view writer does not carry
-   * - Netlist with scan chains, SPEF
+     - timing views of each corner (section 5 for what they leave out)
+   * - ``plb_part.v``, ``plb_tile.v``, ``.spef``
      - partition, tile
-     - from the final stage of each level
-   * - SDC for ``func`` and ``shift``
+     - netlist with scan chains and extracted parasitics of the final stage
+   * - ``plb_*_func.sdc``, ``plb_*_shift.sdc``
      - partition, tile
-     - one file for each level; both source the sign-off command's helper
-       for ``at_mean_arrival``
-   * - Port budgets
+     - stand-alone constraints of each mode, with the budgets as numbers
+   * - ``plb_*_pin_order.csv``, ``plb_pin_tables.rst``
      - partition, tile
-     - in the specification, section 9, and the constraints
-   * - Flat timing reports, both corners, all four partition contexts
+     - the frozen pin order and its tables (section 3)
+   * - ``port_budgets.rst``
+     - partition, tile
+     - budgets beside flat timing's outside delays (section 5)
+   * - ``clock_latency.rst``
+     - partition, tile
+     - insertion delay at each clock pin, SS, TT and FF (section 4)
+   * - ``power_ir.rst``
+     - partition, tile
+     - power, static IR drop and their sum against 3%, with the bump plan
+       (section 6)
+   * - ``flat_timing_*.rpt``
      - tile
-     - written by ``make flat-timing``; the summary and worst paths of the
-       signed-off run stand in the runs folder
+     - flat timing of both modes at SS and FF: the summary, the table by
+       partition place and the worst paths

@@ -5,6 +5,7 @@
 
 # The Makefile takes this file in name order, ahead of the partition and tile
 # fragments, so every path that a rule names is set here.
+COMMA               := ,
 HANDOFF_DIR         := build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_PART_BUILD  ?= build/part
@@ -186,7 +187,7 @@ $(addprefix $(FLAT_BUILD)/,$(HANDOFF_FLAT_REPORTS)):
 # Tables
 # ============================================================================
 
-HANDOFF_TABLES      := plb_pin_tables.rst port_budgets.rst power_ir.rst
+HANDOFF_TABLES      := plb_pin_tables.rst port_budgets.rst power_ir.rst clock_latency.rst
 HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_BUILD)/plb_part/report.json
 HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_BUILD)/plb_tile/report.json
 HANDOFF_TILE_PLAN    ?= $(HANDOFF_TILE_BUILD)/1_floorplan_plan.json
@@ -205,6 +206,17 @@ pin-tables: $(HANDOFF_DIR)/plb_pin_tables.rst
 $(HANDOFF_DIR)/port_budgets.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES)) \
     $(addprefix $(FLAT_BUILD)/,$(HANDOFF_FLAT_REPORTS)) $(TILE_VIEWS_FLOW)/port_budgets.py
 	@$(PYTHON) $(TILE_VIEWS_FLOW)/port_budgets.py --handoff $(HANDOFF_DIR) --flat $(FLAT_BUILD) --out $@ \
+	  || { rm -f $@; exit 1; }
+
+# Insertion delay at the clock pins of both levels, read from the hand-off
+# views of each corner
+HANDOFF_LATENCY_VIEWS := $(foreach corner,$(TILE_VIEWS_CORNERS),\
+    plb_tile:$(corner):$(HANDOFF_DIR)/plb_tile_$(corner).lib:clk$(COMMA)pclk \
+    plb_part:$(corner):$(HANDOFF_DIR)/plb_part_$(corner).lib:clk)
+
+$(HANDOFF_DIR)/clock_latency.rst: $(foreach corner,$(TILE_VIEWS_CORNERS),\
+    $(HANDOFF_DIR)/plb_tile_$(corner).lib $(HANDOFF_DIR)/plb_part_$(corner).lib) $(TILE_VIEWS_FLOW)/clock_latency.py
+	@$(PYTHON) $(TILE_VIEWS_FLOW)/clock_latency.py $(addprefix --view ,$(HANDOFF_LATENCY_VIEWS)) --out $@ \
 	  || { rm -f $@; exit 1; }
 
 # Rewritten on every run, so a missing or changed sign-off report is never
@@ -248,6 +260,8 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPY_FILES) $(TILE_VIEWS_FILES) $
 	    "flow/part/pin_order.csv flow/tile/pin_order.csv with the abstracts"; \
 	  $(HANDOFF_LINE) port_budgets.rst $(call handoff_sha,port_budgets.rst) \
 	    "hand-off SDC files with $(FLAT_BUILD)"; \
+	  $(HANDOFF_LINE) clock_latency.rst $(call handoff_sha,clock_latency.rst) \
+	    "the timing views of both levels"; \
 	  $(HANDOFF_LINE) power_ir.rst $(call handoff_sha,power_ir.rst) \
 	    "$(HANDOFF_PART_SIGNOFF) $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_TILE_PLAN)"; \
 	} > $(HANDOFF_DIR)/MANIFEST.txt
