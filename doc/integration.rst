@@ -248,6 +248,21 @@ outside delays that flat timing measured in each of the four partitions'
 places; the partitions' budgets are the tile's own business and need
 nothing from the chip.
 
+The partition's budgets (40% of the period outside, 0 ps minimum) are not
+all kept inside the tile. In flat timing of the release layout, six setup
+figures of ``func`` at SS exceed them: ``rpl_ready`` into ``u_part1`` by
+100.8 ps, ``rpl_valid`` out of it by 44.8 ps, ``cfg_pair_cutoff`` into
+``u_part3`` by 31.0 ps, ``scan_in`` into ``u_part2`` by 6.1 ps, and
+``scan_out`` of ``u_part2`` and ``u_part3`` by 131.2 and 169.9 ps, where
+the chain's end carries the tile's own 40% scan budget after the
+partition's. At FF, the replay outputs' outside delay falls 41 to 48 ps
+below the 0 ps minimum in all four places, because the tile's registers that
+capture them are clocked later than the partition's mean, and six smaller
+hold figures (3.0 to 14.7 ps) do the same. Each of these paths meets
+timing flat, at SS and FF in both modes, on the partition's internal
+slack; the partition's stand-alone sign-off does not show this, so a
+partition placed in another top must be timed flat as well.
+
 What the timing views leave out. The tile's own constraints bound the
 crossings between ``clk`` and ``pclk`` by ``set_max_delay -ignore_clock_latency
 937`` with hold false. Every such path runs from a register to a register

@@ -118,9 +118,15 @@ Known weaknesses, none of which fails a check:
   the ports' 0 ps minimum budget needs against the spine's clock; moving the
   ingress registers earlier in the tree was not tried (run record "Cell
   growth").
+- Inside the tile, flat timing finds the partition's port budgets exceeded
+  in places (setup up to 169.9 ps over on `scan_out` in `func`, 100.8 ps on
+  `rpl_ready` into `u_part1`; replay outputs 41 to 48 ps under the 0 ps hold
+  minimum). Every such path meets timing flat, on the partition's internal
+  slack; the hand-off file `port_budgets.rst` lists each figure.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
-  exceptions, which the view writer does not carry; the tile's hand-off SDC
-  files carry them.
+  exceptions. The crossings run from register to register inside the tile,
+  which no timing view models, so the chip needs nothing for them; the
+  tile's hand-off SDC files carry them (integration notes, section 5).
 
 The records of each run, with the sign-off reports' lines, are in `runs/`.
 
