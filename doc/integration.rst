@@ -255,10 +255,10 @@ figures of ``func`` at SS exceed them: ``rpl_ready`` into ``u_part1`` by
 ``u_part3`` by 31.0 ps, ``scan_in`` into ``u_part2`` by 6.1 ps, and
 ``scan_out`` of ``u_part2`` and ``u_part3`` by 131.2 and 169.9 ps, where
 the chain's end carries the tile's own 40% scan budget after the
-partition's. At FF, the replay outputs' outside delay falls 41 to 48 ps
-below the 0 ps minimum in all four places, because the tile's registers that
-capture them are clocked later than the partition's mean, and six smaller
-hold figures (3.0 to 14.7 ps) do the same. Each of these paths meets
+partition's. At FF, the replay outputs' outside delay (``rpl_data``,
+``rpl_lanes``) falls 4.1 to 10.7 ps below the 0 ps minimum in all four
+places, because the tile's registers that capture them are clocked later
+than the partition's mean. Each of these paths meets
 timing flat, at SS and FF in both modes, on the partition's internal
 slack; the partition's stand-alone sign-off does not show this, so a
 partition placed in another top must be timed flat as well.
@@ -303,9 +303,9 @@ feed points and shared as 1% inside each partition and 2% in the tile. The
 drop outside the tile, up to the bumps, is not part of that budget. On the
 testbench's sustained workload at SS, the partition's sign-off gives 27.4 mW
 and 0.53% on ``VDD`` (0.39% on ``VSS``), and the tile's gives 117.9 mW with
-each partition at that power, and 1.63% on ``VDD`` (1.26% on ``VSS``): 2.16%
-in all. These are estimates (section 8). There is no power switch, no second
-supply and no body bias.
+each partition loaded at 27.5 mW as the tile's sign-off configuration sets it,
+and 1.63% on ``VDD`` (1.26% on ``VSS``): 2.16% in all. These are estimates
+(section 8). There is no power switch, no second supply and no body bias.
 
 7 Resets
 ========

@@ -240,10 +240,13 @@ proc clock_uncertainty {min_max} {
     set required [$end data_required_time]
     set margin [$end margin]
     set crpr [$end check_crpr]
+    # The required time holds the pessimism credit as a signed term, added
+    # for setup and for hold alike (negative for hold), and the library's
+    # setup or hold time, taken off for setup and added for hold.
     if {$min_max eq "max"} {
         set seconds [expr {[$end target_clk_arrival] + $crpr - $margin - $required}]
     } else {
-        set seconds [expr {$required - [$end target_clk_arrival] + $crpr - $margin}]
+        set seconds [expr {$required - [$end target_clk_arrival] - $crpr - $margin}]
     }
     return [sta::time_sta_ui $seconds]
 }

@@ -63,7 +63,7 @@ lines stand in `runs/excerpts/`.
 | SLVT share | <= 32% of cells | partition 5.8%, tile's own cells 3.1% (935 of 29,958), whole tile 5.3% (7,683 of 145,478) | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 14.5 ps / 218.1 ps | targets |
 | Clock skew, tile (partition pins included) | 30 ps | `clk` 24.3 ps, `pclk` 8.1 ps | targets |
-| Static IR drop | 1% partition + 2% tile = 3% | partition 0.53%; tile 1.63% VDD, 1.26% VSS, with each partition's 27.4 mW; sum 2.16% | sign-off, targets |
+| Static IR drop | 1% partition + 2% tile = 3% | partition 0.53%; tile 1.63% VDD, 1.26% VSS, with each partition loaded at 27.5 mW; sum 2.16% | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.5 at six lanes (242.1 at four lanes, commit ab8436e) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 100% and 95% | sign-off |
@@ -120,8 +120,8 @@ Known weaknesses, none of which fails a check:
   growth").
 - Inside the tile, flat timing finds the partition's port budgets exceeded
   in places (setup up to 169.9 ps over on `scan_out` in `func`, 100.8 ps on
-  `rpl_ready` into `u_part1`; replay outputs 41 to 48 ps under the 0 ps hold
-  minimum). Every such path meets timing flat, on the partition's internal
+  `rpl_ready` into `u_part1`; replay outputs 4.1 to 10.7 ps under the 0 ps
+  hold minimum). Every such path meets timing flat, on the partition's internal
   slack; the hand-off file `port_budgets.rst` lists each figure.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
   exceptions. The crossings run from register to register inside the tile,
