@@ -283,12 +283,12 @@ inputs.
 6 Supplies and bumps
 ====================
 
-The supply nets are ``VDD`` and ``VSS``, 0.7 V nominal, signed off at 0.63 V (SS) and 0.77 V (FF). The
-tile's pins for them are its M9 straps: three straps 1.8 um wide, 5.6 um
-apart, under each bump column, full height (12 straps of ``VDD`` in four
-columns, 9 of ``VSS`` in three). The M8 straps reach the east and west edges
-and stand in the LEF as supply pins too, but the chip should not feed through
-them: the IR-drop figures assume the bumps.
+The supply nets are ``VDD`` and ``VSS``, 0.7 V nominal, signed off at 0.63 V
+(SS) and 0.77 V (FF). The tile's pins for them are its M9 straps: three straps
+1.8 um wide, 5.6 um apart, under each bump column, full height (12 straps of
+``VDD`` in four columns, 9 of ``VSS`` in three). The M8 straps reach the east
+and west edges and stand in the LEF as supply pins too, but the chip should
+not feed through them: the IR-drop figures assume the bumps.
 
 The tile's grid expects 16 um bumps in seven columns 36 um apart, centred on
 the tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating
