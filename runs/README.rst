@@ -178,12 +178,30 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / 0
      - 0
      - partition and tile as frozen
+   * - both levels, clean checkout, ``make signoff``, then ``--release`` at each level (release try)
+     - 6c0fac1
+     - SIGNOFF PASS at both levels, release bars too; every project check passes
+     - +32.2 / +47.1
+     - 0
+     - +6.7 / +7.7
+     - 0 / 0
+     - 0
+     - partition and tile as frozen
+   * - release 1.0: clean checkout, ``make signoff``, then ``--release`` at each level
+     - d35330b
+     - SIGNOFF PASS at both levels, release bars too; every project check passes
+     - +32.2 / +47.1
+     - 0
+     - +6.7 / +7.7
+     - 0 / 0
+     - 0
+     - partition and tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion" and "DRC coverage". Where two
+insertion", "DRC coverage" and "Release 1.0". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the

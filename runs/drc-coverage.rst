@@ -18,8 +18,11 @@ folder:
 
 .. code-block:: text
 
-   signoff run signoff/plb_part.toml --only drc --seed N -j 4 --out build/signoff-drc-part-sN
-   signoff run signoff/plb_tile.toml --only drc --seed N -j 5 --out build/signoff-drc-tile-sN
+   signoff run signoff/plb_part.toml --only drc --seed N -j J --out build/signoff-drc-part-sN
+   signoff run signoff/plb_tile.toml --only drc --seed N -j J --out build/signoff-drc-tile-sN
+
+J was 2 to 4, as the cores left by other runs allowed; seed 0 is the default
+draw, run without ``--seed``.
 
 Every run passed, with no marker in a rule that stock blocks do not break.
 
@@ -34,33 +37,107 @@ shapes fill best. The script fails when two cuts of one run map to one
 window, which it did until the grid followed the command's even division of
 the die (windows of 9.74 x 9.66 um at the tile).
 
-The partition runs read the layout of the build of commit 9ce5f45, whose
-partition the later commits leave unchanged (its routed DEF is equal byte
-for byte in the release run). The tile runs read a development build of
-commit a52f1ab, whose routed tile DEF equals that of the release run of
-commit f05227b.
+All runs read a development build made at commit f05227b, whose routed DEF files
+equal those of the release 1.0 run byte for byte and whose merged GDS files
+equal that run's in every record but the date stamps. The default draw is
+the one that a whole run makes (no ``--seed``), run alone here as seed 0.
+The counts below are the script's output, run by run, in the order given.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Runs
-     - Windows checked at least once
+     - Run
+     - Windows
+     - Not checked before
+     - Checked so far
    * - partition
-     - whole run of the build of 9ce5f45, seeds 1 to 3
-     - 74 of 112 (66.1%)
+     - default draw (seed 0)
+     - 36
+     - 36
+     - 36 of 112
+   * - partition
+     - seed 1
+     - 36
+     - 20
+     - 56 of 112
+   * - partition
+     - seed 2
+     - 36
+     - 9
+     - 65 of 112
+   * - partition
+     - seed 3
+     - 36
+     - 9
+     - 74 of 112
+   * - partition
+     - seed 4
+     - 36
+     - 4
+     - 78 of 112
    * - tile
-     - whole run of the release run of f05227b, seeds 1 to 4
-     - 275 of 696 (39.5%)
-
-The count of each single run was printed but not kept, and the runs' output
-folders were in the build folder of a machine that has since been replaced,
-so only these totals stand. Tile seeds 6 and 7 also ran and passed, but were
-not counted before their folders were lost.
+     - default draw (seed 0)
+     - 140
+     - 140
+     - 140 of 696
+   * - tile
+     - seed 1
+     - 140
+     - 48
+     - 188 of 696
+   * - tile
+     - seed 2
+     - 140
+     - 32
+     - 220 of 696
+   * - tile
+     - seed 3
+     - 140
+     - 31
+     - 251 of 696
+   * - tile
+     - seed 4
+     - 140
+     - 24
+     - 275 of 696
+   * - tile
+     - seed 5
+     - 140
+     - 28
+     - 303 of 696
+   * - tile
+     - seed 6
+     - 140
+     - 16
+     - 319 of 696
+   * - tile
+     - seed 7
+     - 140
+     - 13
+     - 332 of 696
+   * - tile
+     - seed 8
+     - 140
+     - 15
+     - 347 of 696
+   * - tile
+     - seed 9
+     - 140
+     - 21
+     - 368 of 696
+   * - tile
+     - seed 10
+     - 140
+     - 10
+     - 378 of 696
 
 2 Result
 ========
 
-Every run passed, with no marker. Two thirds of the partition's windows and
-two fifths of the tile's have been checked; the tile's share is not yet most
-of its windows, so DRC coverage stays open at the tile.
+Every run passed, with no marker in a rule that stock blocks do not break.
+Over five draws, 78 of the partition's 112 windows (69.6%) have been checked
+at least once; over eleven draws, 378 of the tile's 696 (54.3%). Each draw
+favours the windows with more wires, so each further seed adds fewer new
+windows (10 to 21 a seed at the tile from seed 6 on). Not checked: 34
+partition windows and 318 tile windows.

@@ -13,20 +13,42 @@ file. The chip carries 24 of these tiles.
 
 ![Routed tile plb_tile, 233.7 x 280.0 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: signed off.** `make signoff`, run from a clean checkout of commit
-f05227b with an empty build folder, rebuilt both levels from the RTL to
-merged GDS and gave **SIGNOFF PASS** for the partition `plb_part` and for the
-tile `plb_tile` (whole runs, DRC included), then passed every check of the
-project's own: scan shift of both levels, the four-state run, flat timing of
-both levels in both modes at SS and FF, the bump feed points and the targets
-that the command does not measure, and wrote the hand-off set. It took
-120 minutes on 15 cores. Every figure below comes from that run unless its
-row says otherwise. CI (`make test`) passes at that commit, in 11 minutes
-from a clean clone with an empty home folder; the commits after it add only
-records and documents. No item is open in `signoff/pending`. The release bars
-of the sign-off command (`--release`) passed at both levels on the build of
-commit 9ce5f45 (run record "Release bars"), and have not yet been applied to
-this build.
+**Status: released as version 1.0 (commit d35330b, tag `v1.0`).** `make
+signoff`, run from a clean checkout of that commit with an empty build folder,
+rebuilt both levels from the RTL to merged GDS and gave **SIGNOFF PASS** for
+the partition `plb_part` and for the tile `plb_tile` (whole runs, DRC
+included), then passed every check of the project's own: scan shift of both
+levels, the four-state run, flat timing of both levels in both modes at SS and
+FF, the bump feed points and the targets that the command does not measure,
+and wrote the hand-off set. It took 68 minutes on 15 cores, which DRC runs of
+further seeds shared. The release bars (`signoff run --release`) then passed
+at both levels on the same build, with nothing open. Every figure below comes
+from that run unless its row says otherwise; its routed layouts are equal byte
+for byte to those of the earlier clean-checkout runs of commits f05227b and
+6c0fac1. CI (`make test`) passes at the release commit (8 passed, in 9 minutes
+from a clean clone with an empty home folder); the commits after it add only
+records and documents. No item is open in `signoff/pending`.
+
+## Release 1.0
+
+- **Commit:** d35330b, annotated tag `v1.0`.
+- **Run:** the clean-checkout run of run record "Release 1.0": `make signoff
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels, then `make
+  handoff`. Its verdict lines, the project checks' summary, the recorded
+  figures and the hand-off manifest stand in that record.
+- **Signed off:** both levels, SIGNOFF PASS, with and without the release
+  bars: setup at SS +32.2 ps (partition) and +47.1 ps (tile), hold at FF
+  +6.7 ps and +7.7 ps, flat timing clean in both modes at SS and FF, static
+  IR drop 2.16% of 3%.
+- **Handed over:** `make handoff` writes the set into `build/handoff/`: GDS,
+  LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for `func`
+  and `shift` of both levels, the frozen pin order with its tables, the port
+  budgets beside flat timing, the clock insertion at each clock pin, the
+  power and IR-drop figures with the bump plan, the flat timing reports, and
+  `MANIFEST.txt` with each file's SHA-1, source and revision. The
+  integration notes (`doc/integration.rst`) say how to place and hook up the
+  tile.
+- **Known weaknesses that fail no check:** listed under "Open items" below.
 
 ## RTL freeze
 
@@ -94,10 +116,9 @@ against a runaway synthesis, twice the requirements' estimate.
 `signoff/pending` has no row. Checked only in part:
 
 - DRC: the kit's deck runs on a sample of 10 um windows. Over the sign-off's
-  own draw and further seeds, 74 (66.1%) of the partition's 112 windows and
-  275 (39.5%) of the tile's 696 have been checked at least once, with no marker
-  (run record "DRC coverage"). The tile's share is not yet most of its
-  windows.
+  own draw and further seeds, 78 of the partition's 112 windows (69.6%) and
+  378 of the tile's 696 (54.3%) have been checked at least once, with no
+  marker (run record "DRC coverage"); the rest have not been checked.
 
 Known weaknesses, none of which fails a check:
 
@@ -146,7 +167,7 @@ Python 3.11 with its standard library).
 | `make part-gds part-clock` | the partition from RTL to a routed, merged GDS, and its clock report |
 | `make views` | the partition's abstract LEF and SS, TT and FF timing views |
 | `make tile-gds` | the tile to a routed, merged GDS |
-| `make handoff` | the hand-off set of both levels in `build/handoff/`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, stand-alone SDC of each mode, pin order and tables, port budgets with flat timing, power and IR drop, with a manifest |
+| `make handoff` | the hand-off set of both levels in `build/handoff/`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, stand-alone SDC of each mode, pin order and tables, port budgets with flat timing, clock insertion at the clock pins, power and IR drop, with a manifest |
 | `make signoff` | every level to GDS, then the sign-off command on the partition and the tile, the project's own checks (scan shift of both levels, four-state run, flat timing, bump feed points, targets) and the hand-off set |
 | `make part-final-picture tile-final-picture` | the pictures of the routed levels, as `doc/images/` holds them |
 
