@@ -144,6 +144,12 @@ Known weaknesses, none of which fails a check:
   `rpl_ready` into `u_part1`; replay outputs 4.1 to 10.7 ps under the 0 ps
   hold minimum). Every such path meets timing flat, on the partition's internal
   slack; the hand-off file `port_budgets.rst` lists each figure.
+- Only R0 has been timed flat and checked for DRC. In a mirrored placement,
+  one of each pin edge's two layers falls 8 nm off the kit's tracks, and no
+  keep-out around the tile has been checked in a chip context (integration
+  notes, section 2).
+- The sign-off times `func` and `shift`; a capture cycle with `scan_mode` =
+  1 and `scan_en` = 0 is neither, and has not been timed.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
   exceptions. The crossings run from register to register inside the tile,
   which no timing view models, so the chip needs nothing for them; the
