@@ -134,7 +134,12 @@ def main():
     labels = sum(1 for index in merged.layer_indexes() for _ in top.shapes(index).each(db.Shapes.STexts))
     print(f"gds: {labels} port labels, {sum(1 for _ in top.each_inst())} instances")
 
-    merged.write(args.out)
+    # Fixed dates
+    # GDS records the time of writing in its library and structure
+    # headers. Zero dates let a rebuild reproduce the file byte for byte.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
 
 
 if __name__ == "__main__":
