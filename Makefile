@@ -27,6 +27,7 @@ help:
 	@echo "make views     the partition's abstract and timing views for the tile"
 	@echo "make handoff   hand-off set of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make cases     regenerate the bench's cases from the reference model"
+	@echo "make cell-count  cells by class and stage, and hold buffer causes, of BUILD_DIR"
 
 test: ci
 
