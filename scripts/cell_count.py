@@ -307,6 +307,8 @@ def count_stages(stage_paths, masters):
             first_stage.setdefault(name, index)
             timed = timed_from is not None and first_stage[name] >= timed_from
             classes[name] = "tie" if kind == "tie" else name_class(name, timed)
+            if classes[name] == "synthesis" and first_stage[name] > 0:
+                raise Unreadable(f"{path}: {name} is added by layout under a name of no known command")
         # Scan swaps are counted apart from resizing
         resized = 0
         for name in classes:
