@@ -7,8 +7,8 @@ package plb_pkg;
 
   // Partition sizes
   localparam int FILTER_LANES     = 6;
-  localparam int CAND_QUEUE_DEPTH = 8;
-  localparam int MAX_CHUNK        = CAND_QUEUE_DEPTH / 2;
+  localparam int CAND_QUEUE_DEPTH = 6;
+  localparam int MAX_CHUNK        = 4;
   localparam int RPL_CREDITS      = 4;
   localparam int LIST_DEPTH       = 256;
 
