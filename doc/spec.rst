@@ -780,7 +780,8 @@ The two modes are listed below.
 
 Scan is full. No lock-up latch is needed, because each chain stays within one
 clock domain. Layout swaps every flop for its scan twin after the floorplan and
-stitches the chains by location after a first global placement. The RTL leaves
+stitches the chains after a first global placement, by clock gate and then by
+location, so that most shift paths start and end on one clock subtree. The RTL leaves
 ``scan_in`` unconnected and ties ``scan_out`` to 0. Every chain inverts once
 per flop, because the scan flops feed ``SI`` from ``QN``.
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # 6_stitch.tcl
-# Scan chains stitched by placed location
+# Scan chains stitched by clock gate and placed location
 # ============================================================================
 
 source flow/part/settings.tcl
@@ -39,18 +39,17 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend flops [list [$inst getName] \
         [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [[[$inst findITerm $SCAN_CLOCK_PIN] getNet] getName]]
 }
 set count [llength $flops]
 
 # ============================================================================
-# Chain order by location
+# Chain order by clock gate and location
 # ============================================================================
 
-# The flops are cut into bands of equal count from south to north, one a
-# chain. Each chain leaves the spine edge along the south half of its band
-# and comes back along the north half, in columns that alternate in
-# direction, so both ends lie near the scan pins' edge.
+# Columns of the given width, taken from west to east or the reverse, each
+# run up or down in turn
 proc serpentine {flops westward column_width} {
     set columns {}
     foreach flop $flops {
@@ -74,6 +73,44 @@ proc serpentine {flops westward column_width} {
     return $ordered
 }
 
+# Chain order by clock net
+# Every clock gate drives a subtree of its own, and the candidate queue's
+# entries are placed interleaved bit by bit. Chains by location alone
+# changed clock net at two hops in three and met the skew between subtrees
+# there (24 ps at FF on one such hop), which hold repair paid for with about
+# 2,800 buffers. So the flops of one clock net follow each other in a
+# serpentine of their own, and the nets follow each other by their mean
+# position across the band. The last net ends on the side given by westward.
+proc serpentine_by_clock {flops westward column_width} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set places {}
+    dict for {net members} $groups {
+        set sum 0.0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 1]}]
+        }
+        lappend places [list $net [expr {$sum / [llength $members]}]]
+    }
+    set places [lsort -real -index 1 $places]
+    if {$westward} {
+        set places [lreverse $places]
+    }
+    set ordered {}
+    set toward [expr {[llength $places] % 2 ? $westward : !$westward}]
+    foreach place $places {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $place 0]] $toward $column_width]
+        set toward [expr {!$toward}]
+    }
+    return $ordered
+}
+
+# The flops are cut into bands of equal count from south to north, one a
+# chain. Each chain leaves the spine edge through the south half of its
+# band and comes back through the north half, so both ends lie near the
+# scan pins. The south half is threaded toward the spine and then reversed.
 set by_height [lsort -real -index 2 $flops]
 set chains {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
@@ -81,9 +118,21 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set last [expr {($chain + 1) * $count / $SCAN_CHAINS - 1}]
     set band [lrange $by_height $first $last]
     set half [expr {[llength $band] / 2}]
-    set outward [serpentine [lrange $band 0 [expr {$half - 1}]] 1 $SCAN_COLUMN_WIDTH]
-    set inward [serpentine [lrange $band $half end] 0 $SCAN_COLUMN_WIDTH]
+    set outward [lreverse [serpentine_by_clock [lrange $band 0 [expr {$half - 1}]] 0 $SCAN_COLUMN_WIDTH]]
+    set inward [serpentine_by_clock [lrange $band $half end] 0 $SCAN_COLUMN_WIDTH]
     lappend chains [concat $outward $inward]
+}
+
+# Hops between two clock nets
+set clock_changes 0
+foreach order $chains {
+    set previous ""
+    foreach flop $order {
+        if {$previous ne "" && [lindex $flop 3] ne $previous} {
+            incr clock_changes
+        }
+        set previous [lindex $flop 3]
+    }
 }
 
 # ============================================================================
@@ -175,6 +224,7 @@ set report [open $::env(LAYOUT_BUILD)/6_stitch.rpt w]
 puts $report [format "%-22s %d" "scan flops" $count]
 puts $report [format "%-22s %s" "chain lengths" $lengths]
 puts $report [format "%-22s %.1f %%" "length spread" [expr {100 * $spread}]]
+puts $report [format "%-22s %d" "clock net changes" $clock_changes]
 puts $report "chains invert once per flop (QN to SI)"
 close $report
 puts [exec cat $::env(LAYOUT_BUILD)/6_stitch.rpt]
