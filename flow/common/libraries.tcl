@@ -71,6 +71,30 @@ proc read_timing_setup {} {
         -clock $::CLOCK_LAYER_MIN-$::ROUTING_LAYER_MAX
 }
 
+# Hold repair
+# The hold cells leave the bar for hold repair only and go back under it
+# at once, so that setup repair and repair_design never choose them.
+proc repair_hold {margin} {
+    set cells {}
+    foreach cell $::HOLD_CELLS {
+        lappend cells ${cell}_ASAP7*
+    }
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+    set_dont_use $cells
+
+    set used 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach cell $::HOLD_CELLS {
+            if {[string match ${cell}_* $master]} {
+                incr used
+            }
+        }
+    }
+    puts "hold repair: $used hold cells in the design"
+}
+
 # Micron figures from database units
 proc to_microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -166,7 +166,7 @@ puts [format "cts: SDC hold uncertainty %.1f ps, SRAM pins repaired to %.1f ps" 
     $sdc_hold_uncertainty [expr {$sdc_hold_uncertainty + $SRAM_HOLD_MARGIN}]]
 
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
+repair_hold $HOLD_MARGIN
 
 detailed_placement
 check_placement -verbose

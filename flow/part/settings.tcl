@@ -16,6 +16,10 @@ set LIBERTY_CORNER        SS
 set LIBERTY_FAMILIES      {AO INVBUF OA SEQ SIMPLE}
 set MACRO_MASTERS         {fakeram_256x64 fakeram7_256x32}
 set DONT_USE              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# The kit's hold cells fall under the *xp* bar too. Hold repair alone lifts
+# it for them, because HB4xp67 gives about 2.4 times the delay of a BUFx2
+# at FF in 1.4 times its area.
+set HOLD_CELLS            {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # ============================================================================
 # 1 Floorplan

@@ -92,7 +92,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
         repair_timing -setup
     }
     if {[dict get $misses hold]} {
-        repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
+        repair_hold $HOLD_MARGIN
     }
 
     # Only new, resized and moved cells move in legalization

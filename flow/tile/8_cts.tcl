@@ -223,7 +223,7 @@ set before_hold [worst_slack -min -corner ff]
 set before_cells [llength [$block getInsts]]
 
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
+repair_hold $HOLD_MARGIN
 
 detailed_placement
 check_placement -verbose

@@ -71,7 +71,7 @@ set before_hold [worst_slack -min -corner ff]
 # session
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}[hold_repair_options]
+repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
