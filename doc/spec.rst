@@ -1081,10 +1081,11 @@ is balanced against the partitions' insertion delay from their timing views,
 and each partition's near-pin registers hang on the branch that feeds that
 partition's clock pin. ``pclk`` serves only the APB register file and the
 ``pclk`` halves of the crossings. The tree builder is bounded to 25 ps of
-skew, which leaves 5 ps for routing detours. Each SRAM clock pin hangs on
-the register tree behind a BUFx12f of its own, which clocks the SRAMs up to
-15 ps ahead of the latest register; a BUFx8 put them 2 ps behind it, over the
-insertion target. The targets are listed below with the figures of the
+skew, which leaves 5 ps for routing detours. Each SRAM clock pin hangs
+behind a BUFx12f of its own on the register tree, three levels above the
+nearest leaf buffer, which clocks the SRAMs 74 to 91 ps ahead of the mean
+register at SS. The SRAM inputs then meet their hold margin without hold
+buffers, and keep over 120 ps of setup slack at SS. The targets are listed below with the figures of the
 project's clock report at SS with the sign-off parasitics, without derates,
 from the run of commit 9ce5f45.
 
@@ -1134,7 +1135,8 @@ The known hazards are listed below with the response of this plan.
    * - SRAM read data unknown after a cycle without chip enable
      - the read register loads only in the cycle after a read
    * - Hold into the SRAM pins (50 ps at every corner)
-     - room for about five hold buffers for each input in the SRAM channel
+     - SRAMs clocked ahead of their registers, and room for about five hold
+       buffers for each input in the SRAM channel
    * - SRAM timing views are typical only
      - 10% derate, and every SRAM figure marked as an estimate
    * - Synthesis removes constant or equal registers

@@ -59,15 +59,20 @@ clock_tree_synthesis \
 # SRAM clock pins onto the register tree
 # ============================================================================
 
-# Each SRAM gets a buffer of its own on the tree net that feeds the leaf
-# buffer nearest its clock pin, so it is clocked about with the registers
-# around it. Its 25 fF pin, hung straight on a tree net, slowed that whole
-# branch by 60 ps. Leaves behind a clock gate are passed over, since the
-# SRAM clock must never stop. A BUFx8 put the first buffer's SRAMs 2 ps
-# behind the latest register, at 220.5 ps in the project's clock report of
-# the signed-off partition, over the 220 ps insertion target; a BUFx12f
-# clocks them 4 to 11 ps ahead of the mean.
+# Each SRAM gets a buffer of its own on the tree, hung on the net three
+# levels above the leaf buffer nearest its clock pin. Its 25 fF pin, hung
+# straight on a tree net, slowed that whole branch by 60 ps. Leaves behind a
+# clock gate are passed over, since the SRAM clock must never stop.
+
+# Early SRAM clock
+# The SRAMs are clocked early on purpose, so that their inputs meet the
+# SRAM hold margin below without buffers. Beside the leaf they were clocked
+# 4 to 11 ps ahead of the mean at SS, and hold repair put about 480 buffers
+# on their inputs, nearly all on write data. Three levels up they are 74 to
+# 91 ps ahead and need none, while the SRAM input paths keep over 120 ps of
+# setup slack at SS and the read paths gain as much.
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
+set SRAM_CLOCK_LIFT   3
 
 proc leaf_buffers {} {
     set buffers {}
@@ -120,6 +125,9 @@ foreach iterm $sram_clocks pin $sram_clock_pins {
         }
     }
     set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $SRAM_CLOCK_LIFT && ![llength [$feed getBTerms]]} {incr level} {
+        set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    }
     $iterm connect $feed
     set sram [[$iterm getInst] getName]
     insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [list $pin] \

@@ -139,10 +139,9 @@ set CTS_MAX_SLEW          75
 
 # Hold margin of every repair
 # It covers about what flat timing of the tile reads worse than the
-# partition alone. Most near misses are scan shift paths, one in each flop,
-# so each picosecond costs hundreds of buffers: the repairs added about
-# 2,800 at 5 ps, 4,400 at 8 ps and 5,100 at 10 ps, which left the routed
-# partition at 55.8, 57.3 and 57.9% utilization.
+# partition alone. While the chains were stitched by location alone, most
+# near misses were scan shift paths, one in each flop, and the repairs added
+# about 2,800 buffers at 5 ps, 4,400 at 8 ps and 5,100 at 10 ps.
 set HOLD_MARGIN           8
 
 # A detailed route that does not converge stops here with its violations
