@@ -196,12 +196,21 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / 0
      - 0
      - partition and tile as frozen
+   * - partition, chains by clock gate, hold cells, early SRAM clock, development build, with the tile on its views
+     - acfec82
+     - final, GDS; partition PARTIAL (``--only slack,electrical``): both pass
+     - +18.8 / +56.5 (flow)
+     - 0
+     - +7.7 / +10.1 (flow)
+     - 2 / 0
+     - 0 router
+     - partition and tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion", "DRC coverage" and "Release 1.0". Where two
+insertion", "DRC coverage", "Release 1.0" and "Partition hold buffers". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
