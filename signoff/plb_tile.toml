@@ -148,7 +148,7 @@ reason = "the scan chains are stitched after global placement; each partition's 
 # ============================================================================
 
 # Bumps 36 um apart across and 40 um up, in seven columns centred on the
-# tile (x = 8.856 to 224.856 um) that alternate from VDD at the west edge, in
+# tile (x = 8.208 to 224.208 um) that alternate from VDD at the west edge, in
 # rows from y = 20 to 260 um. Under each 16 um pad there are three feed
 # points along each of the three M9 straps. The points are written by
 # scripts/bump_sources.py from the layout settings (make check-bumps).
@@ -157,95 +157,95 @@ reason = "the scan chains are stitched after global placement; each partition's 
 # workload, SRAMs included (27.5 mW, partition run of commit 443e9be).
 macro_mw.plb_part = 27.5
 sources.VDD = [
-    ["M9",   3.256,   14.0], ["M9",   3.256,   20.0], ["M9",   3.256,   26.0], ["M9",   8.856,   14.0], ["M9",   8.856,   20.0],
-    ["M9",   8.856,   26.0], ["M9",  14.456,   14.0], ["M9",  14.456,   20.0], ["M9",  14.456,   26.0], ["M9",   3.256,   54.0],
-    ["M9",   3.256,   60.0], ["M9",   3.256,   66.0], ["M9",   8.856,   54.0], ["M9",   8.856,   60.0], ["M9",   8.856,   66.0],
-    ["M9",  14.456,   54.0], ["M9",  14.456,   60.0], ["M9",  14.456,   66.0], ["M9",   3.256,   94.0], ["M9",   3.256,  100.0],
-    ["M9",   3.256,  106.0], ["M9",   8.856,   94.0], ["M9",   8.856,  100.0], ["M9",   8.856,  106.0], ["M9",  14.456,   94.0],
-    ["M9",  14.456,  100.0], ["M9",  14.456,  106.0], ["M9",   3.256,  134.0], ["M9",   3.256,  140.0], ["M9",   3.256,  146.0],
-    ["M9",   8.856,  134.0], ["M9",   8.856,  140.0], ["M9",   8.856,  146.0], ["M9",  14.456,  134.0], ["M9",  14.456,  140.0],
-    ["M9",  14.456,  146.0], ["M9",   3.256,  174.0], ["M9",   3.256,  180.0], ["M9",   3.256,  186.0], ["M9",   8.856,  174.0],
-    ["M9",   8.856,  180.0], ["M9",   8.856,  186.0], ["M9",  14.456,  174.0], ["M9",  14.456,  180.0], ["M9",  14.456,  186.0],
-    ["M9",   3.256,  214.0], ["M9",   3.256,  220.0], ["M9",   3.256,  226.0], ["M9",   8.856,  214.0], ["M9",   8.856,  220.0],
-    ["M9",   8.856,  226.0], ["M9",  14.456,  214.0], ["M9",  14.456,  220.0], ["M9",  14.456,  226.0], ["M9",   3.256,  254.0],
-    ["M9",   3.256,  260.0], ["M9",   3.256,  266.0], ["M9",   8.856,  254.0], ["M9",   8.856,  260.0], ["M9",   8.856,  266.0],
-    ["M9",  14.456,  254.0], ["M9",  14.456,  260.0], ["M9",  14.456,  266.0], ["M9",  75.256,   14.0], ["M9",  75.256,   20.0],
-    ["M9",  75.256,   26.0], ["M9",  80.856,   14.0], ["M9",  80.856,   20.0], ["M9",  80.856,   26.0], ["M9",  86.456,   14.0],
-    ["M9",  86.456,   20.0], ["M9",  86.456,   26.0], ["M9",  75.256,   54.0], ["M9",  75.256,   60.0], ["M9",  75.256,   66.0],
-    ["M9",  80.856,   54.0], ["M9",  80.856,   60.0], ["M9",  80.856,   66.0], ["M9",  86.456,   54.0], ["M9",  86.456,   60.0],
-    ["M9",  86.456,   66.0], ["M9",  75.256,   94.0], ["M9",  75.256,  100.0], ["M9",  75.256,  106.0], ["M9",  80.856,   94.0],
-    ["M9",  80.856,  100.0], ["M9",  80.856,  106.0], ["M9",  86.456,   94.0], ["M9",  86.456,  100.0], ["M9",  86.456,  106.0],
-    ["M9",  75.256,  134.0], ["M9",  75.256,  140.0], ["M9",  75.256,  146.0], ["M9",  80.856,  134.0], ["M9",  80.856,  140.0],
-    ["M9",  80.856,  146.0], ["M9",  86.456,  134.0], ["M9",  86.456,  140.0], ["M9",  86.456,  146.0], ["M9",  75.256,  174.0],
-    ["M9",  75.256,  180.0], ["M9",  75.256,  186.0], ["M9",  80.856,  174.0], ["M9",  80.856,  180.0], ["M9",  80.856,  186.0],
-    ["M9",  86.456,  174.0], ["M9",  86.456,  180.0], ["M9",  86.456,  186.0], ["M9",  75.256,  214.0], ["M9",  75.256,  220.0],
-    ["M9",  75.256,  226.0], ["M9",  80.856,  214.0], ["M9",  80.856,  220.0], ["M9",  80.856,  226.0], ["M9",  86.456,  214.0],
-    ["M9",  86.456,  220.0], ["M9",  86.456,  226.0], ["M9",  75.256,  254.0], ["M9",  75.256,  260.0], ["M9",  75.256,  266.0],
-    ["M9",  80.856,  254.0], ["M9",  80.856,  260.0], ["M9",  80.856,  266.0], ["M9",  86.456,  254.0], ["M9",  86.456,  260.0],
-    ["M9",  86.456,  266.0], ["M9", 147.256,   14.0], ["M9", 147.256,   20.0], ["M9", 147.256,   26.0], ["M9", 152.856,   14.0],
-    ["M9", 152.856,   20.0], ["M9", 152.856,   26.0], ["M9", 158.456,   14.0], ["M9", 158.456,   20.0], ["M9", 158.456,   26.0],
-    ["M9", 147.256,   54.0], ["M9", 147.256,   60.0], ["M9", 147.256,   66.0], ["M9", 152.856,   54.0], ["M9", 152.856,   60.0],
-    ["M9", 152.856,   66.0], ["M9", 158.456,   54.0], ["M9", 158.456,   60.0], ["M9", 158.456,   66.0], ["M9", 147.256,   94.0],
-    ["M9", 147.256,  100.0], ["M9", 147.256,  106.0], ["M9", 152.856,   94.0], ["M9", 152.856,  100.0], ["M9", 152.856,  106.0],
-    ["M9", 158.456,   94.0], ["M9", 158.456,  100.0], ["M9", 158.456,  106.0], ["M9", 147.256,  134.0], ["M9", 147.256,  140.0],
-    ["M9", 147.256,  146.0], ["M9", 152.856,  134.0], ["M9", 152.856,  140.0], ["M9", 152.856,  146.0], ["M9", 158.456,  134.0],
-    ["M9", 158.456,  140.0], ["M9", 158.456,  146.0], ["M9", 147.256,  174.0], ["M9", 147.256,  180.0], ["M9", 147.256,  186.0],
-    ["M9", 152.856,  174.0], ["M9", 152.856,  180.0], ["M9", 152.856,  186.0], ["M9", 158.456,  174.0], ["M9", 158.456,  180.0],
-    ["M9", 158.456,  186.0], ["M9", 147.256,  214.0], ["M9", 147.256,  220.0], ["M9", 147.256,  226.0], ["M9", 152.856,  214.0],
-    ["M9", 152.856,  220.0], ["M9", 152.856,  226.0], ["M9", 158.456,  214.0], ["M9", 158.456,  220.0], ["M9", 158.456,  226.0],
-    ["M9", 147.256,  254.0], ["M9", 147.256,  260.0], ["M9", 147.256,  266.0], ["M9", 152.856,  254.0], ["M9", 152.856,  260.0],
-    ["M9", 152.856,  266.0], ["M9", 158.456,  254.0], ["M9", 158.456,  260.0], ["M9", 158.456,  266.0], ["M9", 219.256,   14.0],
-    ["M9", 219.256,   20.0], ["M9", 219.256,   26.0], ["M9", 224.856,   14.0], ["M9", 224.856,   20.0], ["M9", 224.856,   26.0],
-    ["M9", 230.456,   14.0], ["M9", 230.456,   20.0], ["M9", 230.456,   26.0], ["M9", 219.256,   54.0], ["M9", 219.256,   60.0],
-    ["M9", 219.256,   66.0], ["M9", 224.856,   54.0], ["M9", 224.856,   60.0], ["M9", 224.856,   66.0], ["M9", 230.456,   54.0],
-    ["M9", 230.456,   60.0], ["M9", 230.456,   66.0], ["M9", 219.256,   94.0], ["M9", 219.256,  100.0], ["M9", 219.256,  106.0],
-    ["M9", 224.856,   94.0], ["M9", 224.856,  100.0], ["M9", 224.856,  106.0], ["M9", 230.456,   94.0], ["M9", 230.456,  100.0],
-    ["M9", 230.456,  106.0], ["M9", 219.256,  134.0], ["M9", 219.256,  140.0], ["M9", 219.256,  146.0], ["M9", 224.856,  134.0],
-    ["M9", 224.856,  140.0], ["M9", 224.856,  146.0], ["M9", 230.456,  134.0], ["M9", 230.456,  140.0], ["M9", 230.456,  146.0],
-    ["M9", 219.256,  174.0], ["M9", 219.256,  180.0], ["M9", 219.256,  186.0], ["M9", 224.856,  174.0], ["M9", 224.856,  180.0],
-    ["M9", 224.856,  186.0], ["M9", 230.456,  174.0], ["M9", 230.456,  180.0], ["M9", 230.456,  186.0], ["M9", 219.256,  214.0],
-    ["M9", 219.256,  220.0], ["M9", 219.256,  226.0], ["M9", 224.856,  214.0], ["M9", 224.856,  220.0], ["M9", 224.856,  226.0],
-    ["M9", 230.456,  214.0], ["M9", 230.456,  220.0], ["M9", 230.456,  226.0], ["M9", 219.256,  254.0], ["M9", 219.256,  260.0],
-    ["M9", 219.256,  266.0], ["M9", 224.856,  254.0], ["M9", 224.856,  260.0], ["M9", 224.856,  266.0], ["M9", 230.456,  254.0],
-    ["M9", 230.456,  260.0], ["M9", 230.456,  266.0],
+    ["M9",   2.608,   14.0], ["M9",   2.608,   20.0], ["M9",   2.608,   26.0], ["M9",   8.208,   14.0], ["M9",   8.208,   20.0],
+    ["M9",   8.208,   26.0], ["M9",  13.808,   14.0], ["M9",  13.808,   20.0], ["M9",  13.808,   26.0], ["M9",   2.608,   54.0],
+    ["M9",   2.608,   60.0], ["M9",   2.608,   66.0], ["M9",   8.208,   54.0], ["M9",   8.208,   60.0], ["M9",   8.208,   66.0],
+    ["M9",  13.808,   54.0], ["M9",  13.808,   60.0], ["M9",  13.808,   66.0], ["M9",   2.608,   94.0], ["M9",   2.608,  100.0],
+    ["M9",   2.608,  106.0], ["M9",   8.208,   94.0], ["M9",   8.208,  100.0], ["M9",   8.208,  106.0], ["M9",  13.808,   94.0],
+    ["M9",  13.808,  100.0], ["M9",  13.808,  106.0], ["M9",   2.608,  134.0], ["M9",   2.608,  140.0], ["M9",   2.608,  146.0],
+    ["M9",   8.208,  134.0], ["M9",   8.208,  140.0], ["M9",   8.208,  146.0], ["M9",  13.808,  134.0], ["M9",  13.808,  140.0],
+    ["M9",  13.808,  146.0], ["M9",   2.608,  174.0], ["M9",   2.608,  180.0], ["M9",   2.608,  186.0], ["M9",   8.208,  174.0],
+    ["M9",   8.208,  180.0], ["M9",   8.208,  186.0], ["M9",  13.808,  174.0], ["M9",  13.808,  180.0], ["M9",  13.808,  186.0],
+    ["M9",   2.608,  214.0], ["M9",   2.608,  220.0], ["M9",   2.608,  226.0], ["M9",   8.208,  214.0], ["M9",   8.208,  220.0],
+    ["M9",   8.208,  226.0], ["M9",  13.808,  214.0], ["M9",  13.808,  220.0], ["M9",  13.808,  226.0], ["M9",   2.608,  254.0],
+    ["M9",   2.608,  260.0], ["M9",   2.608,  266.0], ["M9",   8.208,  254.0], ["M9",   8.208,  260.0], ["M9",   8.208,  266.0],
+    ["M9",  13.808,  254.0], ["M9",  13.808,  260.0], ["M9",  13.808,  266.0], ["M9",  74.608,   14.0], ["M9",  74.608,   20.0],
+    ["M9",  74.608,   26.0], ["M9",  80.208,   14.0], ["M9",  80.208,   20.0], ["M9",  80.208,   26.0], ["M9",  85.808,   14.0],
+    ["M9",  85.808,   20.0], ["M9",  85.808,   26.0], ["M9",  74.608,   54.0], ["M9",  74.608,   60.0], ["M9",  74.608,   66.0],
+    ["M9",  80.208,   54.0], ["M9",  80.208,   60.0], ["M9",  80.208,   66.0], ["M9",  85.808,   54.0], ["M9",  85.808,   60.0],
+    ["M9",  85.808,   66.0], ["M9",  74.608,   94.0], ["M9",  74.608,  100.0], ["M9",  74.608,  106.0], ["M9",  80.208,   94.0],
+    ["M9",  80.208,  100.0], ["M9",  80.208,  106.0], ["M9",  85.808,   94.0], ["M9",  85.808,  100.0], ["M9",  85.808,  106.0],
+    ["M9",  74.608,  134.0], ["M9",  74.608,  140.0], ["M9",  74.608,  146.0], ["M9",  80.208,  134.0], ["M9",  80.208,  140.0],
+    ["M9",  80.208,  146.0], ["M9",  85.808,  134.0], ["M9",  85.808,  140.0], ["M9",  85.808,  146.0], ["M9",  74.608,  174.0],
+    ["M9",  74.608,  180.0], ["M9",  74.608,  186.0], ["M9",  80.208,  174.0], ["M9",  80.208,  180.0], ["M9",  80.208,  186.0],
+    ["M9",  85.808,  174.0], ["M9",  85.808,  180.0], ["M9",  85.808,  186.0], ["M9",  74.608,  214.0], ["M9",  74.608,  220.0],
+    ["M9",  74.608,  226.0], ["M9",  80.208,  214.0], ["M9",  80.208,  220.0], ["M9",  80.208,  226.0], ["M9",  85.808,  214.0],
+    ["M9",  85.808,  220.0], ["M9",  85.808,  226.0], ["M9",  74.608,  254.0], ["M9",  74.608,  260.0], ["M9",  74.608,  266.0],
+    ["M9",  80.208,  254.0], ["M9",  80.208,  260.0], ["M9",  80.208,  266.0], ["M9",  85.808,  254.0], ["M9",  85.808,  260.0],
+    ["M9",  85.808,  266.0], ["M9", 146.608,   14.0], ["M9", 146.608,   20.0], ["M9", 146.608,   26.0], ["M9", 152.208,   14.0],
+    ["M9", 152.208,   20.0], ["M9", 152.208,   26.0], ["M9", 157.808,   14.0], ["M9", 157.808,   20.0], ["M9", 157.808,   26.0],
+    ["M9", 146.608,   54.0], ["M9", 146.608,   60.0], ["M9", 146.608,   66.0], ["M9", 152.208,   54.0], ["M9", 152.208,   60.0],
+    ["M9", 152.208,   66.0], ["M9", 157.808,   54.0], ["M9", 157.808,   60.0], ["M9", 157.808,   66.0], ["M9", 146.608,   94.0],
+    ["M9", 146.608,  100.0], ["M9", 146.608,  106.0], ["M9", 152.208,   94.0], ["M9", 152.208,  100.0], ["M9", 152.208,  106.0],
+    ["M9", 157.808,   94.0], ["M9", 157.808,  100.0], ["M9", 157.808,  106.0], ["M9", 146.608,  134.0], ["M9", 146.608,  140.0],
+    ["M9", 146.608,  146.0], ["M9", 152.208,  134.0], ["M9", 152.208,  140.0], ["M9", 152.208,  146.0], ["M9", 157.808,  134.0],
+    ["M9", 157.808,  140.0], ["M9", 157.808,  146.0], ["M9", 146.608,  174.0], ["M9", 146.608,  180.0], ["M9", 146.608,  186.0],
+    ["M9", 152.208,  174.0], ["M9", 152.208,  180.0], ["M9", 152.208,  186.0], ["M9", 157.808,  174.0], ["M9", 157.808,  180.0],
+    ["M9", 157.808,  186.0], ["M9", 146.608,  214.0], ["M9", 146.608,  220.0], ["M9", 146.608,  226.0], ["M9", 152.208,  214.0],
+    ["M9", 152.208,  220.0], ["M9", 152.208,  226.0], ["M9", 157.808,  214.0], ["M9", 157.808,  220.0], ["M9", 157.808,  226.0],
+    ["M9", 146.608,  254.0], ["M9", 146.608,  260.0], ["M9", 146.608,  266.0], ["M9", 152.208,  254.0], ["M9", 152.208,  260.0],
+    ["M9", 152.208,  266.0], ["M9", 157.808,  254.0], ["M9", 157.808,  260.0], ["M9", 157.808,  266.0], ["M9", 218.608,   14.0],
+    ["M9", 218.608,   20.0], ["M9", 218.608,   26.0], ["M9", 224.208,   14.0], ["M9", 224.208,   20.0], ["M9", 224.208,   26.0],
+    ["M9", 229.808,   14.0], ["M9", 229.808,   20.0], ["M9", 229.808,   26.0], ["M9", 218.608,   54.0], ["M9", 218.608,   60.0],
+    ["M9", 218.608,   66.0], ["M9", 224.208,   54.0], ["M9", 224.208,   60.0], ["M9", 224.208,   66.0], ["M9", 229.808,   54.0],
+    ["M9", 229.808,   60.0], ["M9", 229.808,   66.0], ["M9", 218.608,   94.0], ["M9", 218.608,  100.0], ["M9", 218.608,  106.0],
+    ["M9", 224.208,   94.0], ["M9", 224.208,  100.0], ["M9", 224.208,  106.0], ["M9", 229.808,   94.0], ["M9", 229.808,  100.0],
+    ["M9", 229.808,  106.0], ["M9", 218.608,  134.0], ["M9", 218.608,  140.0], ["M9", 218.608,  146.0], ["M9", 224.208,  134.0],
+    ["M9", 224.208,  140.0], ["M9", 224.208,  146.0], ["M9", 229.808,  134.0], ["M9", 229.808,  140.0], ["M9", 229.808,  146.0],
+    ["M9", 218.608,  174.0], ["M9", 218.608,  180.0], ["M9", 218.608,  186.0], ["M9", 224.208,  174.0], ["M9", 224.208,  180.0],
+    ["M9", 224.208,  186.0], ["M9", 229.808,  174.0], ["M9", 229.808,  180.0], ["M9", 229.808,  186.0], ["M9", 218.608,  214.0],
+    ["M9", 218.608,  220.0], ["M9", 218.608,  226.0], ["M9", 224.208,  214.0], ["M9", 224.208,  220.0], ["M9", 224.208,  226.0],
+    ["M9", 229.808,  214.0], ["M9", 229.808,  220.0], ["M9", 229.808,  226.0], ["M9", 218.608,  254.0], ["M9", 218.608,  260.0],
+    ["M9", 218.608,  266.0], ["M9", 224.208,  254.0], ["M9", 224.208,  260.0], ["M9", 224.208,  266.0], ["M9", 229.808,  254.0],
+    ["M9", 229.808,  260.0], ["M9", 229.808,  266.0],
 ]
 sources.VSS = [
-    ["M9",  39.256,   14.0], ["M9",  39.256,   20.0], ["M9",  39.256,   26.0], ["M9",  44.856,   14.0], ["M9",  44.856,   20.0],
-    ["M9",  44.856,   26.0], ["M9",  50.456,   14.0], ["M9",  50.456,   20.0], ["M9",  50.456,   26.0], ["M9",  39.256,   54.0],
-    ["M9",  39.256,   60.0], ["M9",  39.256,   66.0], ["M9",  44.856,   54.0], ["M9",  44.856,   60.0], ["M9",  44.856,   66.0],
-    ["M9",  50.456,   54.0], ["M9",  50.456,   60.0], ["M9",  50.456,   66.0], ["M9",  39.256,   94.0], ["M9",  39.256,  100.0],
-    ["M9",  39.256,  106.0], ["M9",  44.856,   94.0], ["M9",  44.856,  100.0], ["M9",  44.856,  106.0], ["M9",  50.456,   94.0],
-    ["M9",  50.456,  100.0], ["M9",  50.456,  106.0], ["M9",  39.256,  134.0], ["M9",  39.256,  140.0], ["M9",  39.256,  146.0],
-    ["M9",  44.856,  134.0], ["M9",  44.856,  140.0], ["M9",  44.856,  146.0], ["M9",  50.456,  134.0], ["M9",  50.456,  140.0],
-    ["M9",  50.456,  146.0], ["M9",  39.256,  174.0], ["M9",  39.256,  180.0], ["M9",  39.256,  186.0], ["M9",  44.856,  174.0],
-    ["M9",  44.856,  180.0], ["M9",  44.856,  186.0], ["M9",  50.456,  174.0], ["M9",  50.456,  180.0], ["M9",  50.456,  186.0],
-    ["M9",  39.256,  214.0], ["M9",  39.256,  220.0], ["M9",  39.256,  226.0], ["M9",  44.856,  214.0], ["M9",  44.856,  220.0],
-    ["M9",  44.856,  226.0], ["M9",  50.456,  214.0], ["M9",  50.456,  220.0], ["M9",  50.456,  226.0], ["M9",  39.256,  254.0],
-    ["M9",  39.256,  260.0], ["M9",  39.256,  266.0], ["M9",  44.856,  254.0], ["M9",  44.856,  260.0], ["M9",  44.856,  266.0],
-    ["M9",  50.456,  254.0], ["M9",  50.456,  260.0], ["M9",  50.456,  266.0], ["M9", 111.256,   14.0], ["M9", 111.256,   20.0],
-    ["M9", 111.256,   26.0], ["M9", 116.856,   14.0], ["M9", 116.856,   20.0], ["M9", 116.856,   26.0], ["M9", 122.456,   14.0],
-    ["M9", 122.456,   20.0], ["M9", 122.456,   26.0], ["M9", 111.256,   54.0], ["M9", 111.256,   60.0], ["M9", 111.256,   66.0],
-    ["M9", 116.856,   54.0], ["M9", 116.856,   60.0], ["M9", 116.856,   66.0], ["M9", 122.456,   54.0], ["M9", 122.456,   60.0],
-    ["M9", 122.456,   66.0], ["M9", 111.256,   94.0], ["M9", 111.256,  100.0], ["M9", 111.256,  106.0], ["M9", 116.856,   94.0],
-    ["M9", 116.856,  100.0], ["M9", 116.856,  106.0], ["M9", 122.456,   94.0], ["M9", 122.456,  100.0], ["M9", 122.456,  106.0],
-    ["M9", 111.256,  134.0], ["M9", 111.256,  140.0], ["M9", 111.256,  146.0], ["M9", 116.856,  134.0], ["M9", 116.856,  140.0],
-    ["M9", 116.856,  146.0], ["M9", 122.456,  134.0], ["M9", 122.456,  140.0], ["M9", 122.456,  146.0], ["M9", 111.256,  174.0],
-    ["M9", 111.256,  180.0], ["M9", 111.256,  186.0], ["M9", 116.856,  174.0], ["M9", 116.856,  180.0], ["M9", 116.856,  186.0],
-    ["M9", 122.456,  174.0], ["M9", 122.456,  180.0], ["M9", 122.456,  186.0], ["M9", 111.256,  214.0], ["M9", 111.256,  220.0],
-    ["M9", 111.256,  226.0], ["M9", 116.856,  214.0], ["M9", 116.856,  220.0], ["M9", 116.856,  226.0], ["M9", 122.456,  214.0],
-    ["M9", 122.456,  220.0], ["M9", 122.456,  226.0], ["M9", 111.256,  254.0], ["M9", 111.256,  260.0], ["M9", 111.256,  266.0],
-    ["M9", 116.856,  254.0], ["M9", 116.856,  260.0], ["M9", 116.856,  266.0], ["M9", 122.456,  254.0], ["M9", 122.456,  260.0],
-    ["M9", 122.456,  266.0], ["M9", 183.256,   14.0], ["M9", 183.256,   20.0], ["M9", 183.256,   26.0], ["M9", 188.856,   14.0],
-    ["M9", 188.856,   20.0], ["M9", 188.856,   26.0], ["M9", 194.456,   14.0], ["M9", 194.456,   20.0], ["M9", 194.456,   26.0],
-    ["M9", 183.256,   54.0], ["M9", 183.256,   60.0], ["M9", 183.256,   66.0], ["M9", 188.856,   54.0], ["M9", 188.856,   60.0],
-    ["M9", 188.856,   66.0], ["M9", 194.456,   54.0], ["M9", 194.456,   60.0], ["M9", 194.456,   66.0], ["M9", 183.256,   94.0],
-    ["M9", 183.256,  100.0], ["M9", 183.256,  106.0], ["M9", 188.856,   94.0], ["M9", 188.856,  100.0], ["M9", 188.856,  106.0],
-    ["M9", 194.456,   94.0], ["M9", 194.456,  100.0], ["M9", 194.456,  106.0], ["M9", 183.256,  134.0], ["M9", 183.256,  140.0],
-    ["M9", 183.256,  146.0], ["M9", 188.856,  134.0], ["M9", 188.856,  140.0], ["M9", 188.856,  146.0], ["M9", 194.456,  134.0],
-    ["M9", 194.456,  140.0], ["M9", 194.456,  146.0], ["M9", 183.256,  174.0], ["M9", 183.256,  180.0], ["M9", 183.256,  186.0],
-    ["M9", 188.856,  174.0], ["M9", 188.856,  180.0], ["M9", 188.856,  186.0], ["M9", 194.456,  174.0], ["M9", 194.456,  180.0],
-    ["M9", 194.456,  186.0], ["M9", 183.256,  214.0], ["M9", 183.256,  220.0], ["M9", 183.256,  226.0], ["M9", 188.856,  214.0],
-    ["M9", 188.856,  220.0], ["M9", 188.856,  226.0], ["M9", 194.456,  214.0], ["M9", 194.456,  220.0], ["M9", 194.456,  226.0],
-    ["M9", 183.256,  254.0], ["M9", 183.256,  260.0], ["M9", 183.256,  266.0], ["M9", 188.856,  254.0], ["M9", 188.856,  260.0],
-    ["M9", 188.856,  266.0], ["M9", 194.456,  254.0], ["M9", 194.456,  260.0], ["M9", 194.456,  266.0],
+    ["M9",  38.608,   14.0], ["M9",  38.608,   20.0], ["M9",  38.608,   26.0], ["M9",  44.208,   14.0], ["M9",  44.208,   20.0],
+    ["M9",  44.208,   26.0], ["M9",  49.808,   14.0], ["M9",  49.808,   20.0], ["M9",  49.808,   26.0], ["M9",  38.608,   54.0],
+    ["M9",  38.608,   60.0], ["M9",  38.608,   66.0], ["M9",  44.208,   54.0], ["M9",  44.208,   60.0], ["M9",  44.208,   66.0],
+    ["M9",  49.808,   54.0], ["M9",  49.808,   60.0], ["M9",  49.808,   66.0], ["M9",  38.608,   94.0], ["M9",  38.608,  100.0],
+    ["M9",  38.608,  106.0], ["M9",  44.208,   94.0], ["M9",  44.208,  100.0], ["M9",  44.208,  106.0], ["M9",  49.808,   94.0],
+    ["M9",  49.808,  100.0], ["M9",  49.808,  106.0], ["M9",  38.608,  134.0], ["M9",  38.608,  140.0], ["M9",  38.608,  146.0],
+    ["M9",  44.208,  134.0], ["M9",  44.208,  140.0], ["M9",  44.208,  146.0], ["M9",  49.808,  134.0], ["M9",  49.808,  140.0],
+    ["M9",  49.808,  146.0], ["M9",  38.608,  174.0], ["M9",  38.608,  180.0], ["M9",  38.608,  186.0], ["M9",  44.208,  174.0],
+    ["M9",  44.208,  180.0], ["M9",  44.208,  186.0], ["M9",  49.808,  174.0], ["M9",  49.808,  180.0], ["M9",  49.808,  186.0],
+    ["M9",  38.608,  214.0], ["M9",  38.608,  220.0], ["M9",  38.608,  226.0], ["M9",  44.208,  214.0], ["M9",  44.208,  220.0],
+    ["M9",  44.208,  226.0], ["M9",  49.808,  214.0], ["M9",  49.808,  220.0], ["M9",  49.808,  226.0], ["M9",  38.608,  254.0],
+    ["M9",  38.608,  260.0], ["M9",  38.608,  266.0], ["M9",  44.208,  254.0], ["M9",  44.208,  260.0], ["M9",  44.208,  266.0],
+    ["M9",  49.808,  254.0], ["M9",  49.808,  260.0], ["M9",  49.808,  266.0], ["M9", 110.608,   14.0], ["M9", 110.608,   20.0],
+    ["M9", 110.608,   26.0], ["M9", 116.208,   14.0], ["M9", 116.208,   20.0], ["M9", 116.208,   26.0], ["M9", 121.808,   14.0],
+    ["M9", 121.808,   20.0], ["M9", 121.808,   26.0], ["M9", 110.608,   54.0], ["M9", 110.608,   60.0], ["M9", 110.608,   66.0],
+    ["M9", 116.208,   54.0], ["M9", 116.208,   60.0], ["M9", 116.208,   66.0], ["M9", 121.808,   54.0], ["M9", 121.808,   60.0],
+    ["M9", 121.808,   66.0], ["M9", 110.608,   94.0], ["M9", 110.608,  100.0], ["M9", 110.608,  106.0], ["M9", 116.208,   94.0],
+    ["M9", 116.208,  100.0], ["M9", 116.208,  106.0], ["M9", 121.808,   94.0], ["M9", 121.808,  100.0], ["M9", 121.808,  106.0],
+    ["M9", 110.608,  134.0], ["M9", 110.608,  140.0], ["M9", 110.608,  146.0], ["M9", 116.208,  134.0], ["M9", 116.208,  140.0],
+    ["M9", 116.208,  146.0], ["M9", 121.808,  134.0], ["M9", 121.808,  140.0], ["M9", 121.808,  146.0], ["M9", 110.608,  174.0],
+    ["M9", 110.608,  180.0], ["M9", 110.608,  186.0], ["M9", 116.208,  174.0], ["M9", 116.208,  180.0], ["M9", 116.208,  186.0],
+    ["M9", 121.808,  174.0], ["M9", 121.808,  180.0], ["M9", 121.808,  186.0], ["M9", 110.608,  214.0], ["M9", 110.608,  220.0],
+    ["M9", 110.608,  226.0], ["M9", 116.208,  214.0], ["M9", 116.208,  220.0], ["M9", 116.208,  226.0], ["M9", 121.808,  214.0],
+    ["M9", 121.808,  220.0], ["M9", 121.808,  226.0], ["M9", 110.608,  254.0], ["M9", 110.608,  260.0], ["M9", 110.608,  266.0],
+    ["M9", 116.208,  254.0], ["M9", 116.208,  260.0], ["M9", 116.208,  266.0], ["M9", 121.808,  254.0], ["M9", 121.808,  260.0],
+    ["M9", 121.808,  266.0], ["M9", 182.608,   14.0], ["M9", 182.608,   20.0], ["M9", 182.608,   26.0], ["M9", 188.208,   14.0],
+    ["M9", 188.208,   20.0], ["M9", 188.208,   26.0], ["M9", 193.808,   14.0], ["M9", 193.808,   20.0], ["M9", 193.808,   26.0],
+    ["M9", 182.608,   54.0], ["M9", 182.608,   60.0], ["M9", 182.608,   66.0], ["M9", 188.208,   54.0], ["M9", 188.208,   60.0],
+    ["M9", 188.208,   66.0], ["M9", 193.808,   54.0], ["M9", 193.808,   60.0], ["M9", 193.808,   66.0], ["M9", 182.608,   94.0],
+    ["M9", 182.608,  100.0], ["M9", 182.608,  106.0], ["M9", 188.208,   94.0], ["M9", 188.208,  100.0], ["M9", 188.208,  106.0],
+    ["M9", 193.808,   94.0], ["M9", 193.808,  100.0], ["M9", 193.808,  106.0], ["M9", 182.608,  134.0], ["M9", 182.608,  140.0],
+    ["M9", 182.608,  146.0], ["M9", 188.208,  134.0], ["M9", 188.208,  140.0], ["M9", 188.208,  146.0], ["M9", 193.808,  134.0],
+    ["M9", 193.808,  140.0], ["M9", 193.808,  146.0], ["M9", 182.608,  174.0], ["M9", 182.608,  180.0], ["M9", 182.608,  186.0],
+    ["M9", 188.208,  174.0], ["M9", 188.208,  180.0], ["M9", 188.208,  186.0], ["M9", 193.808,  174.0], ["M9", 193.808,  180.0],
+    ["M9", 193.808,  186.0], ["M9", 182.608,  214.0], ["M9", 182.608,  220.0], ["M9", 182.608,  226.0], ["M9", 188.208,  214.0],
+    ["M9", 188.208,  220.0], ["M9", 188.208,  226.0], ["M9", 193.808,  214.0], ["M9", 193.808,  220.0], ["M9", 193.808,  226.0],
+    ["M9", 182.608,  254.0], ["M9", 182.608,  260.0], ["M9", 182.608,  266.0], ["M9", 188.208,  254.0], ["M9", 188.208,  260.0],
+    ["M9", 188.208,  266.0], ["M9", 193.808,  254.0], ["M9", 193.808,  260.0], ["M9", 193.808,  266.0],
 ]

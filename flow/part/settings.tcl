@@ -30,10 +30,9 @@ set HOLD_CELLS            {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # scan netlist with taps plus the growth that the tree and repair will add.
 set UTILIZATION_TARGET    56
 set UTILIZATION_TOLERANCE 2
-# At six lanes the routed partition grew 10.5% over the scan netlist with
-# taps before port buffers and the 8 ps hold margin, and 14.8% after them;
-# the smaller reserve keeps the outline 1.5 points above the target's centre.
-set GROWTH_RESERVE        0.105
+# The routed partition of release 1.1 grew 6.7% over the scan netlist with
+# taps, so the outline is sized for that growth at the target's centre.
+set GROWTH_RESERVE        0.067
 set ASPECT_RATIO          1.7
 set DIE_WIDTH_STEP        0.432
 set CORE_MARGIN_X         0.216
@@ -43,7 +42,7 @@ set SITE                  asap7sc7p5t
 # Frozen outline
 # The outline is fixed from the RTL freeze on, and the sizing above is only
 # reported beside it.
-set FROZEN_DIE            {79.920 135.810}
+set FROZEN_DIE            {76.464 129.870}
 
 # Macro block
 set MACRO_EDGE            west

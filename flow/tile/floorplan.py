@@ -40,8 +40,12 @@ def main():
         raise SystemExit("floorplan: channel of %.3f um is over the limit" % channel)
     die_height = snap_up(north_y + height, row_height)
 
-    # Width: the narrowest die within the height-over-width range
-    die_width = snap_up(die_height / settings.number("ASPECT_MAX"), settings.number("DIE_WIDTH_STEP"))
+    # Width: the narrowest die within the height-over-width range that still
+    # holds the bump plan's columns with their outer pads
+    bump_width = ((settings.number("BUMP_COLUMNS") - 1) * settings.number("BUMP_PITCH_X")
+                  + settings.number("BUMP_PAD"))
+    die_width = snap_up(max(die_height / settings.number("ASPECT_MAX"), bump_width),
+                        settings.number("DIE_WIDTH_STEP"))
     aspect = die_height / die_width
     spine = die_width - 2 * width
     if not settings.number("ASPECT_MIN") <= aspect <= settings.number("ASPECT_MAX"):
@@ -73,6 +77,7 @@ def main():
                          % (place["name"], place["box"][0], place["box"][1], place["orient"]))
 
     plan = {"die": [round(die_width, 3), round(die_height, 3)], "aspect": round(aspect, 4),
+            "bump_width": round(bump_width, 3),
             "spine": [round(width, 3), round(die_width - width, 3)], "channel": round(channel, 3),
             "partitions": placements}
     with open(json_path, "w") as handle:

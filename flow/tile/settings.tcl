@@ -34,9 +34,10 @@ set WEST_ORIENTATION      R0
 set EAST_ORIENTATION      MY
 
 # Outline
-# The height follows from the partitions and the channel, the width from the
-# largest height over width that the specification allows, so the spine is
-# as narrow as the near-square rule lets it be.
+# The height follows from the partitions and the channel. The width is the
+# larger of what the largest height over width allows and what the bump
+# plan's seven columns need with their outer pads (section 3 below), so the
+# spine is as narrow as both let it be.
 set ASPECT_MIN            1.0
 set ASPECT_MAX            1.2
 set CHANNEL_TARGET        8.0
@@ -47,7 +48,7 @@ set SITE                  asap7sc7p5t
 # Frozen outline
 # The outline is fixed from the RTL freeze on. It follows from the
 # partition's outline, so the floorplan stops if that derivation moves.
-set FROZEN_DIE            {233.712 279.990}
+set FROZEN_DIE            {232.416 268.110}
 
 # The partition pins lie on M4 and M6 tracks, so a north partition moves in
 # steps of both pitches (0.048 and 0.064 um) to keep its pins on the tile's
@@ -76,7 +77,11 @@ set PIN_NORTH_CENTRE      {}
 # West edge in the channel between the west partitions, from south to north
 set PIN_WEST_GROUPS       {{pclk presetn} {apb_sel apb_enable apb_write apb_addr apb_wdata apb_ready apb_slverr apb_rdata} {scan_en scan_mode scan_in scan_out}}
 
-set PIN_VERTICAL_LAYERS   {M5 M7}
+# The south and north pins keep to M5 alone. A mirror about the vertical
+# axis (MY) can keep M5 or M7 pins on the chip's tracks, never both, since
+# no origin meets both pitches' offsets. The west channel is too narrow for
+# its pins on M4 alone (every other track), so it keeps both layers.
+set PIN_VERTICAL_LAYERS   {M5}
 set PIN_HORIZONTAL_LAYERS {M4 M6}
 set PIN_SPINE_MARGIN      1.0
 set PIN_CHANNEL_MARGIN    0.5
