@@ -218,6 +218,115 @@ read_timing_setup
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 estimate_parasitics -placement
 
+# ============================================================================
+# Early clock for the ingress registers
+# ============================================================================
+
+# The coordinate inputs have a minimum input delay of 0 ps from the mean
+# clock arrival, so each bit into a register clocked at the mean needs hold
+# padding. The clock gates of the registers that take these bits directly
+# (the skid and input registers) get a leaf of their own, hung higher in the
+# spine's tree, so that the registers are clocked early. The advance is
+# bounded by the skew target of the tree, the sign-off's window for port
+# registers and the hold slack of the input register into the prefilter.
+proc clock_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::SCAN_CORE_CLOCK]] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+proc ingress_offset {registers} {
+    set sum 0.0
+    foreach register $registers {
+        set pin [timing_pin [[sta::sta_to_db_inst $register] findITerm $::SCAN_CLOCK_PIN]]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $registers] - [clock_mean]}]
+}
+
+set ingress_registers [get_fanout -from [get_ports $INGRESS_PORTS] -endpoints_only -only_cells]
+set ingress_before [ingress_offset $ingress_registers]
+
+# Clock gates above the ingress registers, through their own subtrees
+set ingress_gates {}
+foreach register $ingress_registers {
+    set iterm [[sta::sta_to_db_inst $register] findITerm $SCAN_CLOCK_PIN]
+    while {1} {
+        set inst [[[$iterm getNet] getFirstOutput] getInst]
+        if {[$inst findITerm A] eq "NULL"} {
+            break
+        }
+        set iterm [$inst findITerm A]
+    }
+    if {[$inst findITerm $CLOCK_GATE_ENABLE_PIN] eq "NULL"} {
+        error "ingress register [get_full_name $register] has no clock gate"
+    }
+    dict lappend ingress_gates $inst $register
+}
+
+# Each gate leaves its leaf for a buffer of its own on the net that many
+# levels above. A leaf buffer left without loads goes with its net.
+set ingress_buffers {}
+dict for {gate registers} $ingress_gates {
+    set pin [$gate findITerm $CLOCK_GATE_INPUT_PIN]
+    set net [$pin getNet]
+    for {set level 0} {$level < $INGRESS_CLOCK_LEVELS} {incr level} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set leaf [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    while {[llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+        set buffer [[$leaf getFirstOutput] getInst]
+        set upper [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+        set leaf $upper
+    }
+    dict set ingress_buffers $gate [insert_buffer -buffer_cell [lindex $INGRESS_CLOCK_BUFFERS 0] \
+        -location [pin_centre $pin] -load_pins [list [timing_pin $pin]] \
+        -buffer_name clock_ingress -net_name clock_ingress]
+}
+detailed_placement
+
+# Buffer cells
+# Each buffer takes the cell that brings its gate's registers nearest the
+# target, since the gates' own subtrees differ by about 8 ps. The second
+# round sees the mean arrival that the first has moved.
+for {set round 0} {$round < 2} {incr round} {
+    dict for {gate registers} $ingress_gates {
+        set cell [dict get $ingress_buffers $gate]
+        set best ""
+        foreach master $INGRESS_CLOCK_BUFFERS {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set miss [expr {abs([ingress_offset $registers] - $INGRESS_CLOCK_TARGET)}]
+            if {$best eq "" || $miss < $best} {
+                set best $miss
+                set chosen $master
+            }
+        }
+        replace_cell $cell $chosen
+    }
+}
+set_dont_touch [lmap cell [dict values $ingress_buffers] {$cell getName}]
+detailed_placement
+estimate_parasitics -placement
+set ingress_after [ingress_offset $ingress_registers]
+puts [format "cts: %d ingress registers under %d gates, %+.1f ps from the mean before, %+.1f ps after" \
+    [llength $ingress_registers] [dict size $ingress_gates] $ingress_before $ingress_after]
+dict for {gate registers} $ingress_gates {
+    set driver [[[$gate findITerm $CLOCK_GATE_INPUT_PIN] getNet] getFirstOutput]
+    puts [format "cts: %s on %s, registers %+.1f ps from the mean" [$gate getName] \
+        [[[$driver getInst] getMaster] getName] [ingress_offset $registers]]
+}
+
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 set before_cells [llength [$block getInsts]]
@@ -267,6 +376,8 @@ puts $handle [format "%-34s %8.1f ps" "setup TNS at SS" [total_negative_slack -m
 puts $handle [format "%-34s %8.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]]
 puts $handle [format "%-34s %8.1f ps" "hold TNS at FF" [total_negative_slack -min -corner ff]]
 puts $handle [format "%-34s %8.1f ps" "hold WNS at SS" [worst_slack -min -corner ss]]
+puts $handle [format "%-34s %8.1f ps" "ingress registers, tree as built" $ingress_before]
+puts $handle [format "%-34s %8.1f ps" "ingress registers, early clock" $ingress_after]
 puts $handle [format "%-34s %8d" "cells without taps" $cells]
 puts $handle [format "%-34s %8.1f %%" "utilization of the rows" [expr {100.0 * $cell_area / $row_area}]]
 puts $handle [format "%-34s %8.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]

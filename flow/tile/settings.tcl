@@ -257,6 +257,24 @@ set CTS_CLUSTER_DIAMETER  30
 set CTS_MAX_SKEW          25
 set CTS_MAX_SLEW          75
 
+# Early clock of the ingress registers
+# The ports whose registers are clocked early, the tree levels that their
+# clock gates rise by, and the target arrival of those registers against
+# the mean at SS, as placed. The tree's 30 ps skew target binds first: the
+# top's latest register comes about 7 ps after the mean, and routing put
+# the earliest ingress register about 3.5 ps ahead of the target, so the
+# target leaves about 2.5 ps of the skew target. The sign-off's 30 ps
+# window for port registers and the input register's hold into the
+# prefilter at FF are not reached.
+set INGRESS_PORTS         {crd_data*}
+set INGRESS_CLOCK_LEVELS  2
+set INGRESS_CLOCK_TARGET  -16.0
+set INGRESS_CLOCK_BUFFERS {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+                           BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                           BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                           BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_GATE_ENABLE_PIN ENA
+
 # Hold margin of every repair
 # Flat timing read hold about 4 ps worse on the tile's own paths than the
 # tile's timing with the partitions' views, so the tile keeps a wider margin
