@@ -261,7 +261,7 @@ set CTS_MAX_SLEW          75
 # The ports whose registers are clocked early, the tree levels that their
 # clock gates rise by, and the target arrival of those registers against
 # the mean at SS, as placed. The tree's 30 ps skew target binds first: the
-# top's latest register comes about 7 ps after the mean, and routing put
+# top's latest register comes about 8 ps after the mean, and routing put
 # the earliest ingress register about 3.5 ps ahead of the target, so the
 # target leaves about 2.5 ps of the skew target. The sign-off's 30 ps
 # window for port registers and the input register's hold into the
