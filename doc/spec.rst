@@ -1085,9 +1085,19 @@ skew, which leaves 5 ps for routing detours. Each SRAM clock pin hangs
 behind a BUFx12f of its own on the register tree, three levels above the
 nearest leaf buffer, which clocks the SRAMs 74 to 91 ps ahead of the mean
 register at SS. The SRAM inputs then meet their hold margin without hold
-buffers, and keep over 120 ps of setup slack at SS. The targets are listed below with the figures of the
-project's clock report at SS with the sign-off parasitics, without derates,
-from the run of commit 9ce5f45.
+buffers, and keep over 120 ps of setup slack at SS.
+
+The skid and input registers of ``u_ingress`` are clocked early, because
+every ``crd_data`` bit reaches them with a minimum input delay of 0 ps from
+the mean arrival and would otherwise need hold padding. Their two clock gates
+hang two levels higher in the spine's tree than the builder put them, each
+behind a buffer of its own, which clocks the registers about 17 ps before
+the mean at SS and 9 ps at FF. The advance stays within the skew target below
+and within the sign-off's 30 ps window for port registers.
+
+The targets are listed below with the figures of the project's clock report
+at SS with the sign-off parasitics, without derates, from the run of commit
+9ce5f45.
 
 .. list-table::
    :header-rows: 1

@@ -205,12 +205,21 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 2 / 0
      - 0 router
      - partition and tile as frozen
+   * - tile, early ingress clock, development build, two checks (``--only``)
+     - 1f897dc
+     - PARTIAL: slack, electrical pass
+     - +61.4
+     - 0
+     - +7.5
+     - 0
+     - 0 router
+     - tile as frozen
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion", "DRC coverage", "Release 1.0" and "Partition hold buffers". Where two
+insertion", "DRC coverage", "Release 1.0", "Partition hold buffers" and "Ingress clock". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
