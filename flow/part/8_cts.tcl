@@ -53,6 +53,7 @@ set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 clock_tree_synthesis \
     -buf_list $CTS_BUFFERS \
     -root_buf $CTS_ROOT_BUFFER \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     {*}[tree_bound_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
 
 # ============================================================================

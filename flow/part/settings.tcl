@@ -134,6 +134,7 @@ set TIMING_CORNERS        {ss SS ff FF}
 # 5 ps left for routing detours. Sign-off holds clock pin slew to 60 ps at
 # the typical corner, which is about 80 ps at SS.
 set CTS_MAX_SKEW          25
+set CTS_CLUSTER_DIAMETER  30
 set CTS_MAX_SLEW          75
 
 # Hold margin of every repair
