@@ -21,7 +21,7 @@ TILES_PER_CHIP = 24
 NAME_CLASSES = [
     ("hold", re.compile(r"hold\d+")),
     ("ports", re.compile(r"(input|output|port_buffer)\d*")),
-    ("clock", re.compile(r"clkbuf_\S+|clkload\d+|sram_clock\d*|clock_(branch|split)_\S+")),
+    ("clock", re.compile(r"clkbuf_\S+|clkload\d+|sram_clock\d*|clock_(branch|split|ingress|partition|late)\S+")),
     ("repeaters", re.compile(r"(rebuffer|split|remap|gate_clone|load_slew|max_length|wire)\d+")),
 ]
 TIMING_REPAIR = re.compile(r"(rebuffer|split|remap|gate_clone)\d+")

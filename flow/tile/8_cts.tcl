@@ -101,6 +101,7 @@ proc pin_centre {iterm} {
 set dbu [$block getDbUnitsPerMicron]
 set branch_table {}
 set branch_cells {}
+set partition_branches {}
 set row_cells {}
 set moved 0
 dict for {row partitions} $rows {
@@ -154,6 +155,7 @@ dict for {row partitions} $rows {
             -load_pins [lmap pin $loads {timing_pin $pin}] \
             -buffer_name clock_branch_$partition -net_name clock_branch_$partition]
         lappend branch_cells $cell
+        dict set partition_branches $partition $cell
         lappend branch_table [list partition $partition [expr {[llength $loads] - 1}]]
     }
 }
@@ -219,16 +221,9 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 estimate_parasitics -placement
 
 # ============================================================================
-# Early clock for the ingress registers
+# Clock arrivals moved after the tree
 # ============================================================================
 
-# The coordinate inputs have a minimum input delay of 0 ps from the mean
-# clock arrival, so each bit into a register clocked at the mean needs hold
-# padding. The clock gates of the registers that take these bits directly
-# (the skid and input registers) get a leaf of their own, hung higher in the
-# spine's tree, so that the registers are clocked early. The advance is
-# bounded by the skew target of the tree, the sign-off's window for port
-# registers and the hold slack of the input register into the prefilter.
 proc clock_mean {} {
     set sum 0.0
     set count 0
@@ -241,91 +236,215 @@ proc clock_mean {} {
     return [expr {$sum / $count}]
 }
 
-proc ingress_offset {registers} {
+# Mean arrival of some registers (database instances) against the mean
+proc register_offset {registers} {
     set sum 0.0
     foreach register $registers {
-        set pin [timing_pin [[sta::sta_to_db_inst $register] findITerm $::SCAN_CLOCK_PIN]]
+        set pin [timing_pin [$register findITerm $::SCAN_CLOCK_PIN]]
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
     return [expr {$sum / [llength $registers] - [clock_mean]}]
 }
 
-set ingress_registers [get_fanout -from [get_ports $INGRESS_PORTS] -endpoints_only -only_cells]
-set ingress_before [ingress_offset $ingress_registers]
+# Latest register of a partition's view against the mean
+set insertion [view_tables $::env(LAYOUT_PART_LIB)]
+proc partition_offset {inst} {
+    set pin [timing_pin [$inst findITerm $::PARTITION_CLOCK_PIN]]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    return [expr {$arrival + [interpolate [dict get $::insertion max] $slew] - [clock_mean]}]
+}
 
-# Clock gates above the ingress registers, through their own subtrees
-set ingress_gates {}
-foreach register $ingress_registers {
-    set iterm [[sta::sta_to_db_inst $register] findITerm $SCAN_CLOCK_PIN]
-    while {1} {
-        set inst [[[$iterm getNet] getFirstOutput] getInst]
-        if {[$inst findITerm A] eq "NULL"} {
+# Registers below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential] && [$inst findITerm $::SCAN_OUTPUT_PIN] ne "NULL"} {
+            lappend sinks $inst
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend sinks {*}[clock_sinks [$output getNet]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Gives a buffer the cell of a list that brings a measure nearest a target
+proc pick_cell {cell masters measure target} {
+    set best ""
+    foreach master $masters {
+        replace_cell $cell $master
+        estimate_parasitics -placement
+        set miss [expr {abs([uplevel #0 $measure] - $target)}]
+        if {$best eq "" || $miss < $best} {
+            set best $miss
+            set chosen $master
+        }
+    }
+    replace_cell $cell $chosen
+    estimate_parasitics -placement
+    return $chosen
+}
+
+# Adds buffers ahead of a clock pin, one stage at a time, while a measure
+# stays below its target
+proc delay_clock_pin {iterm masters measure target tolerance stages name} {
+    set cells {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        if {[uplevel #0 $measure] >= $target - $tolerance} {
             break
         }
-        set iterm [$inst findITerm A]
+        set cell [insert_buffer -buffer_cell [lindex $masters 0] -location [pin_centre $iterm] \
+            -load_pins [list [timing_pin $iterm]] -buffer_name ${name}_$stage -net_name ${name}_$stage]
+        pick_cell $cell $masters $measure $target
+        lappend cells $cell
     }
-    if {[$inst findITerm $CLOCK_GATE_ENABLE_PIN] eq "NULL"} {
-        error "ingress register [get_full_name $register] has no clock gate"
+    return $cells
+}
+
+# Clock gates above some registers, through their own subtrees
+proc clock_gates {registers} {
+    set gates {}
+    foreach register $registers {
+        set iterm [$register findITerm $::SCAN_CLOCK_PIN]
+        while {1} {
+            set inst [[[$iterm getNet] getFirstOutput] getInst]
+            if {[$inst findITerm A] eq "NULL"} {
+                break
+            }
+            set iterm [$inst findITerm A]
+        }
+        if {[$inst findITerm $::CLOCK_GATE_ENABLE_PIN] eq "NULL"} {
+            error "register [$register getName] has no clock gate"
+        }
+        dict lappend gates $inst $register
     }
-    dict lappend ingress_gates $inst $register
+    return $gates
 }
 
 # Each gate leaves its leaf for a buffer of its own on the net that many
-# levels above. A leaf buffer left without loads goes with its net.
-set ingress_buffers {}
-dict for {gate registers} $ingress_gates {
-    set pin [$gate findITerm $CLOCK_GATE_INPUT_PIN]
-    set net [$pin getNet]
-    for {set level 0} {$level < $INGRESS_CLOCK_LEVELS} {incr level} {
-        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    }
-    set leaf [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    while {[llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
-        set buffer [[$leaf getFirstOutput] getInst]
-        set upper [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $leaf
-        set leaf $upper
-    }
-    dict set ingress_buffers $gate [insert_buffer -buffer_cell [lindex $INGRESS_CLOCK_BUFFERS 0] \
-        -location [pin_centre $pin] -load_pins [list [timing_pin $pin]] \
-        -buffer_name clock_ingress -net_name clock_ingress]
-}
-detailed_placement
-
-# Buffer cells
-# Each buffer takes the cell that brings its gate's registers nearest the
-# target, since the gates' own subtrees differ by about 8 ps. The second
-# round sees the mean arrival that the first has moved.
-for {set round 0} {$round < 2} {incr round} {
-    dict for {gate registers} $ingress_gates {
-        set cell [dict get $ingress_buffers $gate]
-        set best ""
-        foreach master $INGRESS_CLOCK_BUFFERS {
-            replace_cell $cell $master
-            estimate_parasitics -placement
-            set miss [expr {abs([ingress_offset $registers] - $INGRESS_CLOCK_TARGET)}]
-            if {$best eq "" || $miss < $best} {
-                set best $miss
-                set chosen $master
-            }
+# levels above, with the cell that brings its registers nearest the target.
+# A leaf buffer left without loads goes with its net. The second round sees
+# the mean arrival that the first has moved.
+proc raise_gates {gates levels masters target name} {
+    set buffers {}
+    dict for {gate registers} $gates {
+        set pin [$gate findITerm $::CLOCK_GATE_INPUT_PIN]
+        set net [$pin getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
         }
-        replace_cell $cell $chosen
+        set leaf [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        while {[llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+            set buffer [[$leaf getFirstOutput] getInst]
+            set upper [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+            set leaf $upper
+        }
+        dict set buffers $gate [insert_buffer -buffer_cell [lindex $masters 0] \
+            -location [pin_centre $pin] -load_pins [list [timing_pin $pin]] \
+            -buffer_name $name -net_name $name]
     }
+    detailed_placement
+    for {set round 0} {$round < 2} {incr round} {
+        dict for {gate registers} $gates {
+            pick_cell [dict get $buffers $gate] $masters [list register_offset $registers] $target
+        }
+    }
+    return [dict values $buffers]
 }
-set_dont_touch [lmap cell [dict values $ingress_buffers] {$cell getName}]
-detailed_placement
-estimate_parasitics -placement
-set ingress_after [ingress_offset $ingress_registers]
+
+set moved_cells {}
+
+# Ingress registers
+# The coordinate inputs have a minimum input delay of 0 ps from the mean
+# clock arrival, so each bit into a register clocked at the mean needs hold
+# padding. The clock gates of the registers that take these bits directly
+# (the skid and input registers) hang higher in the spine's tree, so that
+# the registers are clocked early. The advance is bounded by the skew target
+# of the tree, the sign-off's window for port registers and the hold slack of
+# the input register into the prefilter.
+set ingress_registers [lmap register [get_fanout -from [get_ports $INGRESS_PORTS] -endpoints_only -only_cells] \
+    {sta::sta_to_db_inst $register}]
+set ingress_before [register_offset $ingress_registers]
+set ingress_gates [clock_gates $ingress_registers]
+lappend moved_cells {*}[raise_gates $ingress_gates $INGRESS_CLOCK_LEVELS $INGRESS_CLOCK_BUFFERS \
+    $INGRESS_CLOCK_TARGET clock_ingress]
+set ingress_after [register_offset $ingress_registers]
 puts [format "cts: %d ingress registers under %d gates, %+.1f ps from the mean before, %+.1f ps after" \
     [llength $ingress_registers] [dict size $ingress_gates] $ingress_before $ingress_after]
-dict for {gate registers} $ingress_gates {
-    set driver [[[$gate findITerm $CLOCK_GATE_INPUT_PIN] getNet] getFirstOutput]
-    puts [format "cts: %s on %s, registers %+.1f ps from the mean" [$gate getName] \
-        [[[$driver getInst] getMaster] getName] [ingress_offset $registers]]
+
+# Late clock gates
+# The builder left a few gates' registers up to about 19 ps after the mean,
+# the latest of the tree (the status snapshot's and the configuration
+# landing's among them). Each gate whose registers lie more than
+# LATE_GATE_LIMIT after the mean hangs higher, with its registers brought to
+# the mean.
+set late_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm $CLOCK_GATE_ENABLE_PIN] eq "NULL" || [dict exists $ingress_gates $inst]} {
+        continue
+    }
+    set output [$inst findITerm $CLOCK_GATE_OUTPUT_PIN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set registers [clock_sinks [$output getNet]]
+    if {[llength $registers] && [register_offset $registers] > $LATE_GATE_LIMIT} {
+        dict set late_gates $inst $registers
+    }
 }
+dict for {gate registers} $late_gates {
+    set before [register_offset $registers]
+    lappend moved_cells {*}[raise_gates [dict create $gate $registers] $LATE_GATE_LEVELS \
+        $INGRESS_CLOCK_BUFFERS 0.0 clock_late]
+    puts [format "cts: gate %s, %d registers %+.1f -> %+.1f ps" [$gate getName] [llength $registers] \
+        $before [register_offset $registers]]
+}
+
+# Partition branches
+# The builder balanced each partition pin so that the view's latest register
+# met the top's mean, and the registers on the partition's branch with it,
+# so these lay about 20 ps and the partition's registers about 35 ps before
+# the mean. The replay outputs then needed hold padding in the top. A buffer
+# ahead of each branch cell first brings the branch's own registers to the
+# mean, and buffers at the partition pin then bring the view's latest
+# register to PARTITION_CLOCK_TARGET after it.
+unset_dont_touch [lmap cell $branch_cells {$cell getName}]
+foreach inst [partition_insts] {
+    set name [$inst getName]
+    set branch [dict get $partition_branches $name]
+    set branch_registers [clock_sinks [[$branch findITerm Y] getNet]]
+    set branch_before [register_offset $branch_registers]
+    set partition_before [partition_offset $inst]
+    lappend moved_cells {*}[delay_clock_pin [$branch findITerm A] $PARTITION_CLOCK_BUFFERS \
+        [list register_offset $branch_registers] 0.0 $PARTITION_CLOCK_TOLERANCE $PARTITION_CLOCK_STAGES \
+        clock_partition_branch_$name]
+    lappend moved_cells {*}[delay_clock_pin [$inst findITerm $PARTITION_CLOCK_PIN] $PARTITION_CLOCK_BUFFERS \
+        [list partition_offset $inst] $PARTITION_CLOCK_TARGET $PARTITION_CLOCK_TOLERANCE $PARTITION_CLOCK_STAGES \
+        clock_partition_pin_$name]
+    puts [format "cts: %s, %d branch registers %+.1f -> %+.1f ps, latest partition register %+.1f -> %+.1f ps" \
+        $name [llength $branch_registers] $branch_before [register_offset $branch_registers] \
+        $partition_before [partition_offset $inst]]
+}
+
+set_dont_touch [lmap cell [concat $branch_cells $moved_cells] {$cell getName}]
+detailed_placement
+estimate_parasitics -placement
 
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]

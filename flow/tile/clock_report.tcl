@@ -39,50 +39,6 @@ if {$routed} {
 # Insertion delay inside the partitions
 # ============================================================================
 
-# The partition view gives the delay from its clock pin to its registers as
-# a table over the pin's slew. The latest and earliest are read at the
-# slew that the tile's tree gives the pin.
-proc view_tables {path} {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set indexes {}
-    foreach {-> name index} [regexp -all -inline \
-            {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
-        dict set indexes $name [split $index ,]
-    }
-    set start [string first "pin(\"$::PARTITION_CLOCK_PIN\")" $text]
-    set tables {}
-    foreach kind {min max} {
-        set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-            error "no ${kind}_clock_tree_path at the clock pin in $path"
-        }
-        if {$template eq "scalar"} {
-            dict set tables $kind [list {0} $values]
-        } else {
-            dict set tables $kind [list [dict get $indexes $template] [split $values ,]]
-        }
-    }
-    return $tables
-}
-
-proc interpolate {table x} {
-    lassign $table index values
-    if {[llength $index] == 1 || $x <= [lindex $index 0]} {
-        return [lindex $values 0]
-    }
-    for {set i 1} {$i < [llength $index]} {incr i} {
-        if {$x <= [lindex $index $i] || $i == [llength $index] - 1} {
-            set x0 [lindex $index [expr {$i - 1}]]
-            set x1 [lindex $index $i]
-            set y0 [lindex $values [expr {$i - 1}]]
-            set y1 [lindex $values $i]
-            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
-        }
-    }
-}
-
 set insertion [view_tables $::env(LAYOUT_PART_LIB)]
 
 # ============================================================================
