@@ -56,7 +56,18 @@ module plb_cand_queue
   assign push        = input_entry && !(queue_empty && take);
   assign pop         = take && !queue_empty;
   assign input_word  = {input_end, input_last, input_data};
-  assign head        = entries[read_pointer];
+
+  // The read mux covers only the entries that exist. At a depth that is not a
+  // power of two, an indexed read past the last entry is unknown in the RTL,
+  // and the equivalence check of the netlist then finds no answer.
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < CAND_QUEUE_DEPTH; index++) begin
+      if (read_pointer == pointer_t'(index)) begin
+        head = entries[index];
+      end
+    end
+  end
 
   // Entry banks
   for (genvar index = 0; index < CAND_QUEUE_DEPTH; index++) begin : g_entry
