@@ -18,6 +18,7 @@ review of the fixed plan followed. Every fix below is part of the
 specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
+Row A3 comes from the review of the queue-depth change of release 1.1.
 The last column names what covers each row. The bench runs and RTL assertions
 are those of the specification, section 13. All twelve runs pass, and every
 assertion is active in each of them.
@@ -79,11 +80,15 @@ that covers them.
        waited about 70 cycles for one while the other three partitions ran dry
        (about 96 idle partition-cycles in 160).
      - medium
-     - Chunks hold at most half the queue depth (``MAX_CHUNK`` = 4). A
-       partition with a free i-slot then has credit for a whole chunk.
-     - The ``workload`` figure with chunks of 1 to 4 (342.5 at 6 lanes and
-       242.1 at 4 lanes), and ``lastdrop`` with chunks of 24 candidates
-       checked word by word.
+     - Chunks hold at most ``MAX_CHUNK`` = 4 candidates. At the queue depth
+       of 8 of release 1.0 a partition with a free i-slot had credit for a
+       whole chunk. At the depth of 6 (row R9) it has credit for the first
+       two entries, and a third or fourth entry can wait until an entry of
+       the partition's other chunk leaves the queue.
+     - The ``workload`` figure with chunks of 1 to 4: 342.3 at 6 lanes and
+       depth 6 (commit 7ac1850), against 342.5 at depth 8 and 242.1 at 4
+       lanes and depth 8 (commit ab8436e). ``lastdrop`` with chunks of 24
+       candidates checked word by word.
    * - R5
      - Cutoff writes were accepted as soon as the APB copy of ``enable`` was
        0, while queued candidates were still being tested. One i-cluster's list
@@ -140,22 +145,24 @@ that covers them.
        queue and the filter.
      - high
      - The estimate is raised to about 6,000 flops and 78 x 132 um. The flops
-       are recounted at the first synthesis, the queue depth is set to the
-       smallest that meets the workload figure and the outline is sized from
-       the count.
+       are recounted at the first synthesis and the outline is sized from the
+       count. The queue depth is the smallest whose workload figure lies
+       within 1% of that at a depth of 8 (339.1 or more). Release 1.0 kept 8,
+       and release 1.1 sets 6 (commits 8bf96c6 and 7ac1850).
      - The first synthesis count (6,467 flops at 6 lanes) and the routed
        partition's 57.5% utilization at commit 443e9be, in the specification,
-       sections 4.1 and 5.1. The queue depth was measured in bench builds
-       with ``CAND_QUEUE_DEPTH`` changed in a copy of the RTL, the dispatcher's
-       credits following it: the workload figure is 342.5 at 8, 342.3 at 6
-       and 326.6 at 4, all above 240, and every bench run passes at each
-       depth, the run of row S1 included. An entry holds 399 flops and takes about 133 um2 of synthesized
-       area with its share of the read multiplexer, so a depth of 6 would save
-       799 flops and about 265 um2 in each partition and a depth of 4 would
-       save 1,599 flops and about 531 um2 (estimates from the synthesized
-       netlist). The frozen RTL keeps 8. These figures are the input to an
-       area-recovery change after the release, which would derive the
-       outline again.
+       sections 4.1 and 5.1. The depth was measured in bench builds of the
+       RTL of commit 8bf96c6 with only ``CAND_QUEUE_DEPTH`` changed, the
+       dispatcher's credits following it. The workload figure is 342.5 at 8,
+       342.3 at 6 and 337.7 at 5, and every bench run passes at each depth,
+       the run of row S1 included. An earlier build of this kind gave 326.6
+       at 4. Synthesis of commit 7ac1850 against the same RTL at a depth of
+       8 shows what the depth of 6 saves in each partition: 799 flops (6,467
+       to 5,668), 1,288 cells and 297.8 um2 of standard-cell area (3,629.0 to
+       3,331.3 um2, 8.2%), or about 149 um2 for each entry. The tile's own
+       logic loses 4 flops and 8.3 um2 in its credit counters, so the tile
+       saves 1,199.4 um2 of synthesized area. The outline of release 1.0 has
+       not been derived again from these counts.
    * - R10
      - About 700 ports of each partition are register-to-register hops across
        its edge, with 11 to 16 ps of hold margin at the fast corner. A
@@ -221,3 +228,17 @@ that covers them.
        rounded-down minimum exceeds 255.
      - ``boundary``, whose top-step clusters have coordinates from 65,281 to
        65,535.
+   * - A3
+     - ``MAX_CHUNK`` was derived in the RTL package as half of
+       ``CAND_QUEUE_DEPTH``. At a depth of 6 or 7 the package would publish a
+       chunk limit of 3, and at 4 or 5 a limit of 2, against the 4 that the
+       reference model, the bench's cases and the workload measurements of
+       row R9 use.
+     - medium
+     - ``MAX_CHUNK`` is a constant of its own at 4, and the queue depth no
+       longer changes it.
+     - Every bench run at a depth of 6, with chunks of 1 to 4 in
+       ``workload`` and ``mixed`` (commit 7ac1850). On the same commit the
+       placed partition is proved equal to the RTL, the bench covers every
+       line and branch of both levels, and it catches 29 of 30 mutants and
+       19 of 20 control mutants at each level.

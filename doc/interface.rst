@@ -50,11 +50,12 @@ active high except the two resets. The constants below are set in the package
      - 6
      - exact-filter lanes in each partition (2 to 6 accepted)
    * - ``CAND_QUEUE_DEPTH``
-     - 8
+     - 6
      - candidate queue entries in each partition
    * - ``MAX_CHUNK``
      - 4
-     - candidates in one chunk, half the queue depth
+     - candidates in one chunk for full throughput, independent of the queue
+       depth
    * - ``RPL_CREDITS``
      - 4
      - replay credits, equal to the merger FIFO depth
@@ -325,7 +326,9 @@ its partition without credit. A candidate waits for that credit also when it
 is then dropped. An i-load that carries ``last`` needs no i-slot.
 
 The producer keeps a chunk to ``MAX_CHUNK`` candidates for full throughput.
-Longer chunks are processed correctly but can stall the stream.
+Longer chunks are processed correctly but can stall the stream. Within that
+limit the third and fourth entries of a chunk can also wait for credit, as
+section 9.2 describes.
 
 3.5 When crd_ready is low
 -------------------------
@@ -923,6 +926,13 @@ of the candidate with ``cand_last``, or of the candidate that was being tested
 when the filter took the chunk's end marker. Otherwise it is the cycle in which
 the filter takes the end marker. Once the tile has drained, all credits and
 i-slots are back at the dispatcher.
+
+A partition with a free i-slot holds at most one other chunk. With chunks of
+up to ``MAX_CHUNK`` candidates it therefore has at least ``CAND_QUEUE_DEPTH``
+minus ``MAX_CHUNK`` credits (two) when an i-load is sent to it, and the first
+two entries of that chunk are never held for credit. A third or fourth entry
+waits while ``CAND_QUEUE_DEPTH`` entries of the two chunks are outstanding,
+until one of them leaves the queue.
 
 9.3 Filter results
 ------------------

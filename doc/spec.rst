@@ -80,10 +80,11 @@ carries eight atoms of three 16-bit fixed-point coordinates, a 13-bit cluster
 index, a quantized bounding box of six 8-bit bounds and a ``last`` flag. The
 producer sends each i-cluster's candidate list in chunks. A chunk is opened by
 its i-load and closed by ``last`` on its final candidate. A chunk holds at most
-``MAX_CHUNK`` candidates, which is half the candidate queue depth (four at the
-depth of 8). A partition with a free i-slot then always has credit for
-a whole chunk, and no chunk holds up the stream while other partitions run dry.
-Longer chunks are processed correctly at lower throughput.
+``MAX_CHUNK`` candidates (4). This limit is a constant of its own and does not
+follow the candidate queue depth. A partition with a free i-slot then has
+credit for the first two entries of a chunk at once, and section 2.4 gives
+what the rest of the chunk can wait for. Longer chunks are processed correctly
+at lower throughput.
 
 2.2 Prefilter and dispatch
 --------------------------
@@ -158,10 +159,52 @@ at edge 0 is on the candidate bus of its pair after edge 3), and
 2.4 Exact filter
 ----------------
 
-Each partition holds a candidate queue of ``CAND_QUEUE_DEPTH`` entries (8) and
+Each partition holds a candidate queue of ``CAND_QUEUE_DEPTH`` entries (6) and
 two i-slots, so that the next i-cluster is loaded while the current one is
-tested. The queue is the largest register group in the partition, with 3,192
-flops in its entries and 794 in the i-slots (section 4.1).
+tested. The queue is the largest register group in the partition, with 2,394
+flops in its entries and 794 in the i-slots (section 4.1). Its pointers wrap
+by comparison with the last entry, so the depth need not be a power of two.
+The read multiplexer selects only among the entries that exist, because a read
+past the last entry would be unknown in the RTL and equivalence of the netlist
+would then find no answer.
+
+The depth is the smallest at which the workload figure (section 3) stays
+within 1% of its value at a depth of 8, which is 339.1 or more. The figure was
+measured in bench builds of the RTL of commit 8bf96c6 with only
+``CAND_QUEUE_DEPTH`` changed, the dispatcher's credits following it. Every
+bench run passed at each depth. The results are listed below, for the
+workload's 6,002 cluster pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - Workload figure
+     - Window (cycles)
+     - Entry flops
+   * - 8
+     - 342.5
+     - 17,526
+     - 3,192
+   * - 6 (built)
+     - 342.3
+     - 17,536
+     - 2,394
+   * - 5
+     - 337.7
+     - 17,771
+     - 1,995
+
+A partition with a free i-slot holds at most one other chunk, which has at
+most ``MAX_CHUNK`` entries outstanding. At a depth of 6 the partition therefore
+has credit for at least two entries of a new chunk, where a depth of 8 gave
+credit for a whole chunk. The third and fourth entries of a chunk can wait
+until entries of the other chunk leave the queue, which the filter takes one
+per cluster pair, and the stream waits with them. On the workload, whose
+chunks hold 1 to 4 candidates, the window is then 10 cycles longer than at a
+depth of 8. At a depth of 5 only one entry is sure of its credit, and the
+window is 245 cycles (1.4%) longer.
 
 The filter has ``FILTER_LANES`` lanes, which is 6 (section 4). A lane forms the
 three signed 17-bit coordinate differences of one atom pair, squares them, adds
@@ -302,12 +345,17 @@ balance across the partitions.
      - Measured
      - Bound
      - Peak
-   * - 6 lanes, as built
+   * - 6 lanes, queue depth 6, as built
+     - commit 7ac1850
+     - 342.3
+     - 361.4
+     - 363.6
+   * - 6 lanes, queue depth 8
      - commit ab8436e
      - 342.5
      - 361.4
      - 363.6
-   * - 4 lanes, a copy with ``FILTER_LANES`` = 4
+   * - 4 lanes, queue depth 8, a copy with ``FILTER_LANES`` = 4
      - commit ab8436e
      - 242.1
      - 248.9
@@ -331,55 +379,77 @@ value, come nearest the planned 24,000 cells (commit 0479e74).
 -------------
 
 The partition counts are given below, from synthesis of the RTL of commit
-ab8436e.
+7ac1850 with the candidate queue at its depth of 6. The counts of commit ab8436e,
+at a depth of 8, are those of release 1.0, from which the outline of section
+5.1 was derived.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Item
-     - Count
+     - Depth 6
+     - Depth 8
    * - Cells in total, SRAMs included
+     - 20,540
      - 21,828
    * - Flops
+     - 5,668
      - 6,467
    * - Clock gates
+     - 18
      - 20
    * - Inverters and buffers
+     - 3,803 and 35
      - 3,725 and 124
    * - RVT, LVT and SLVT cells
+     - 14,976, 5,560 and 0
      - 16,174, 5,650 and 0
    * - Standard-cell area
+     - 3,331.3 um2
      - 3,629.0 um2
    * - SRAMs, two 256x64 (16.72 x 42 um) and two 256x32 (8.36 x 42 um)
      - 4, 2,106.7 um2 by outline
+     - 4, 2,106.7 um2 by outline
 
-The flops are divided among the register groups as shown below.
+The flops are divided among the register groups as shown below. Only the
+queue entries and the queue's entry count differ between the two depths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Register group
-     - Flops
-   * - Candidate queue entries, 8 x 399 bits
+     - Depth 6
+     - Depth 8
+   * - Candidate queue entries, 399 bits each
+     - 2,394
      - 3,192
    * - i-slots, 2 x 397 bits
      - 794
+     - 794
    * - Filter lanes, 6 x 178
+     - 1,068
      - 1,068
    * - Filter operand register, stage tags and mask
      - 515
+     - 515
    * - Partition input registers
+     - 433
      - 433
    * - Expander
      - 420
+     - 420
    * - Queue pointers, pair-list control, output and control registers
+     - 44
      - 45
 
-The partition is 2,172 cells under the planned 24,000. Layout adds the clock
-tree and repair buffers, mostly hold buffers (section 5.1), so the routed
-partition holds 28,880 cells without taps and fill.
+Each queue entry costs 399 flops and, with its clock gate and its share of the
+read multiplexer, about 149 um2 of synthesized standard-cell area. At a depth
+of 6 the partition is 3,460 cells under the planned 24,000. Layout adds the
+clock tree and repair buffers, mostly hold buffers (section 5.1). The routed
+partition of release 1.0, at a depth of 8, holds 28,880 cells without taps and
+fill.
 
 4.2 Top
 -------
