@@ -30,9 +30,9 @@ set HOLD_CELLS            {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # scan netlist with taps plus the growth that the tree and repair will add.
 set UTILIZATION_TARGET    56
 set UTILIZATION_TOLERANCE 2
-# The routed partition of release 1.1 grew 6.7% over the scan netlist with
+# The routed partition of release 1.1 grew 7.0% over the scan netlist with
 # taps, so the outline is sized for that growth at the target's centre.
-set GROWTH_RESERVE        0.067
+set GROWTH_RESERVE        0.070
 set ASPECT_RATIO          1.7
 set DIE_WIDTH_STEP        0.432
 set CORE_MARGIN_X         0.216
