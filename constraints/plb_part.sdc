@@ -112,42 +112,42 @@ set_output_delay {*}$outside -min 0 $outputs
 # negative minimum asks the partition to hold an output past its clock edge.
 # Groups without a timed outside path keep 0.
 # --- minimum delays begin ---
-# Written by scripts/port_min_budgets.py from flat timing of release 1.0 (trial), with a
+# Written by scripts/port_min_budgets.py from two development builds of the 1.1 tile, with a
 # margin of 10 ps. Shortest outside delay at FF by group (ps):
-#   cand_data        input      20.2
-#   cand_done        output     28.2
-#   cand_kind        input      43.7
-#   cand_last        input      56.4
-#   cand_valid       input      75.2
-#   cfg_enable       input      92.5
-#   cfg_pair_cutoff  input      57.8
-#   rpl_data         output    -10.7
-#   rpl_lanes        output     -9.1
-#   rpl_ready        input      42.5
-#   rpl_valid        output     22.3
-#   rst_n            input     106.8
-#   scan_in          input      36.1
-#   scan_out         output     49.9
-#   slot_free        output     26.2
-#   stat_idle        output     33.6
-#   stat_mask        output     74.9
-#   stat_pair        output     28.5
-set_input_delay {*}$outside -min 10 [get_ports {cand_data*}]
-set_output_delay {*}$outside -min 18 [get_ports {cand_done*}]
-set_input_delay {*}$outside -min 33 [get_ports {cand_kind*}]
-set_input_delay {*}$outside -min 46 [get_ports {cand_last*}]
-set_input_delay {*}$outside -min 65 [get_ports {cand_valid*}]
-set_input_delay {*}$outside -min 82 [get_ports {cfg_enable*}]
-set_input_delay {*}$outside -min 47 [get_ports {cfg_pair_cutoff*}]
-set_output_delay {*}$outside -min -21 [get_ports {rpl_data*}]
-set_output_delay {*}$outside -min -20 [get_ports {rpl_lanes*}]
-set_input_delay {*}$outside -min 32 [get_ports {rpl_ready*}]
-set_output_delay {*}$outside -min 12 [get_ports {rpl_valid*}]
-set_input_delay {*}$outside -min 96 [get_ports {rst_n*}]
-set_input_delay {*}$outside -min 26 [get_ports {scan_in*}]
-set_output_delay {*}$outside -min 39 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 16 [get_ports {slot_free*}]
-set_output_delay {*}$outside -min 23 [get_ports {stat_idle*}]
-set_output_delay {*}$outside -min 64 [get_ports {stat_mask*}]
-set_output_delay {*}$outside -min 18 [get_ports {stat_pair*}]
+#   cand_data        input      13.2
+#   cand_done        output     15.3
+#   cand_kind        input      35.2
+#   cand_last        input      40.0
+#   cand_valid       input      64.4
+#   cfg_enable       input     111.7
+#   cfg_pair_cutoff  input      53.4
+#   rpl_data         output     -9.7
+#   rpl_lanes        output     -7.7
+#   rpl_ready        input      40.2
+#   rpl_valid        output     14.0
+#   rst_n            input     139.0
+#   scan_in          input      27.2
+#   scan_out         output     43.9
+#   slot_free        output     11.3
+#   stat_idle        output     76.3
+#   stat_mask        output     63.9
+#   stat_pair        output     68.6
+set_input_delay {*}$outside -min 3 [get_ports {cand_data*}]
+set_output_delay {*}$outside -min 5 [get_ports {cand_done*}]
+set_input_delay {*}$outside -min 25 [get_ports {cand_kind*}]
+set_input_delay {*}$outside -min 30 [get_ports {cand_last*}]
+set_input_delay {*}$outside -min 54 [get_ports {cand_valid*}]
+set_input_delay {*}$outside -min 101 [get_ports {cfg_enable*}]
+set_input_delay {*}$outside -min 43 [get_ports {cfg_pair_cutoff*}]
+set_output_delay {*}$outside -min -20 [get_ports {rpl_data*}]
+set_output_delay {*}$outside -min -18 [get_ports {rpl_lanes*}]
+set_input_delay {*}$outside -min 30 [get_ports {rpl_ready*}]
+set_output_delay {*}$outside -min 4 [get_ports {rpl_valid*}]
+set_input_delay {*}$outside -min 129 [get_ports {rst_n*}]
+set_input_delay {*}$outside -min 17 [get_ports {scan_in*}]
+set_output_delay {*}$outside -min 33 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 1 [get_ports {slot_free*}]
+set_output_delay {*}$outside -min 66 [get_ports {stat_idle*}]
+set_output_delay {*}$outside -min 53 [get_ports {stat_mask*}]
+set_output_delay {*}$outside -min 58 [get_ports {stat_pair*}]
 # --- minimum delays end ---

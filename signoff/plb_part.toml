@@ -34,42 +34,42 @@ sdc  = ["constraints/plb_part.sdc"]
 [timing]
 port = [
 # --- minimum delays begin ---
-    { name = "cand_data*", modes = ["func"], input_ns = [0.010, 0.3748] },
-    { name = "cand_data*", modes = ["shift"], input_ns = [0.010, 4.0000] },
-    { name = "cand_done*", modes = ["func"], output_ns = [0.018, 0.3748] },
-    { name = "cand_done*", modes = ["shift"], output_ns = [0.018, 4.0000] },
-    { name = "cand_kind*", modes = ["func"], input_ns = [0.033, 0.3748] },
-    { name = "cand_kind*", modes = ["shift"], input_ns = [0.033, 4.0000] },
-    { name = "cand_last*", modes = ["func"], input_ns = [0.046, 0.3748] },
-    { name = "cand_last*", modes = ["shift"], input_ns = [0.046, 4.0000] },
-    { name = "cand_valid*", modes = ["func"], input_ns = [0.065, 0.3748] },
-    { name = "cand_valid*", modes = ["shift"], input_ns = [0.065, 4.0000] },
-    { name = "cfg_enable*", modes = ["func"], input_ns = [0.082, 0.3748] },
-    { name = "cfg_enable*", modes = ["shift"], input_ns = [0.082, 4.0000] },
-    { name = "cfg_pair_cutoff*", modes = ["func"], input_ns = [0.047, 0.3748] },
-    { name = "cfg_pair_cutoff*", modes = ["shift"], input_ns = [0.047, 4.0000] },
-    { name = "rpl_data*", modes = ["func"], output_ns = [-0.021, 0.3748] },
-    { name = "rpl_data*", modes = ["shift"], output_ns = [-0.021, 4.0000] },
-    { name = "rpl_lanes*", modes = ["func"], output_ns = [-0.020, 0.3748] },
-    { name = "rpl_lanes*", modes = ["shift"], output_ns = [-0.020, 4.0000] },
-    { name = "rpl_ready*", modes = ["func"], input_ns = [0.032, 0.3748] },
-    { name = "rpl_ready*", modes = ["shift"], input_ns = [0.032, 4.0000] },
-    { name = "rpl_valid*", modes = ["func"], output_ns = [0.012, 0.3748] },
-    { name = "rpl_valid*", modes = ["shift"], output_ns = [0.012, 4.0000] },
-    { name = "rst_n*", modes = ["func"], input_ns = [0.096, 0.3748] },
-    { name = "rst_n*", modes = ["shift"], input_ns = [0.096, 4.0000] },
-    { name = "scan_in*", modes = ["func"], input_ns = [0.026, 0.3748] },
-    { name = "scan_in*", modes = ["shift"], input_ns = [0.026, 4.0000] },
-    { name = "scan_out*", modes = ["func"], output_ns = [0.039, 0.3748] },
-    { name = "scan_out*", modes = ["shift"], output_ns = [0.039, 4.0000] },
-    { name = "slot_free*", modes = ["func"], output_ns = [0.016, 0.3748] },
-    { name = "slot_free*", modes = ["shift"], output_ns = [0.016, 4.0000] },
-    { name = "stat_idle*", modes = ["func"], output_ns = [0.023, 0.3748] },
-    { name = "stat_idle*", modes = ["shift"], output_ns = [0.023, 4.0000] },
-    { name = "stat_mask*", modes = ["func"], output_ns = [0.064, 0.3748] },
-    { name = "stat_mask*", modes = ["shift"], output_ns = [0.064, 4.0000] },
-    { name = "stat_pair*", modes = ["func"], output_ns = [0.018, 0.3748] },
-    { name = "stat_pair*", modes = ["shift"], output_ns = [0.018, 4.0000] },
+    { name = "cand_data*", modes = ["func"], input_ns = [0.003, 0.3748] },
+    { name = "cand_data*", modes = ["shift"], input_ns = [0.003, 4.0000] },
+    { name = "cand_done*", modes = ["func"], output_ns = [0.005, 0.3748] },
+    { name = "cand_done*", modes = ["shift"], output_ns = [0.005, 4.0000] },
+    { name = "cand_kind*", modes = ["func"], input_ns = [0.025, 0.3748] },
+    { name = "cand_kind*", modes = ["shift"], input_ns = [0.025, 4.0000] },
+    { name = "cand_last*", modes = ["func"], input_ns = [0.030, 0.3748] },
+    { name = "cand_last*", modes = ["shift"], input_ns = [0.030, 4.0000] },
+    { name = "cand_valid*", modes = ["func"], input_ns = [0.054, 0.3748] },
+    { name = "cand_valid*", modes = ["shift"], input_ns = [0.054, 4.0000] },
+    { name = "cfg_enable*", modes = ["func"], input_ns = [0.101, 0.3748] },
+    { name = "cfg_enable*", modes = ["shift"], input_ns = [0.101, 4.0000] },
+    { name = "cfg_pair_cutoff*", modes = ["func"], input_ns = [0.043, 0.3748] },
+    { name = "cfg_pair_cutoff*", modes = ["shift"], input_ns = [0.043, 4.0000] },
+    { name = "rpl_data*", modes = ["func"], output_ns = [-0.020, 0.3748] },
+    { name = "rpl_data*", modes = ["shift"], output_ns = [-0.020, 4.0000] },
+    { name = "rpl_lanes*", modes = ["func"], output_ns = [-0.018, 0.3748] },
+    { name = "rpl_lanes*", modes = ["shift"], output_ns = [-0.018, 4.0000] },
+    { name = "rpl_ready*", modes = ["func"], input_ns = [0.030, 0.3748] },
+    { name = "rpl_ready*", modes = ["shift"], input_ns = [0.030, 4.0000] },
+    { name = "rpl_valid*", modes = ["func"], output_ns = [0.004, 0.3748] },
+    { name = "rpl_valid*", modes = ["shift"], output_ns = [0.004, 4.0000] },
+    { name = "rst_n*", modes = ["func"], input_ns = [0.129, 0.3748] },
+    { name = "rst_n*", modes = ["shift"], input_ns = [0.129, 4.0000] },
+    { name = "scan_in*", modes = ["func"], input_ns = [0.017, 0.3748] },
+    { name = "scan_in*", modes = ["shift"], input_ns = [0.017, 4.0000] },
+    { name = "scan_out*", modes = ["func"], output_ns = [0.033, 0.3748] },
+    { name = "scan_out*", modes = ["shift"], output_ns = [0.033, 4.0000] },
+    { name = "slot_free*", modes = ["func"], output_ns = [0.001, 0.3748] },
+    { name = "slot_free*", modes = ["shift"], output_ns = [0.001, 4.0000] },
+    { name = "stat_idle*", modes = ["func"], output_ns = [0.066, 0.3748] },
+    { name = "stat_idle*", modes = ["shift"], output_ns = [0.066, 4.0000] },
+    { name = "stat_mask*", modes = ["func"], output_ns = [0.053, 0.3748] },
+    { name = "stat_mask*", modes = ["shift"], output_ns = [0.053, 4.0000] },
+    { name = "stat_pair*", modes = ["func"], output_ns = [0.058, 0.3748] },
+    { name = "stat_pair*", modes = ["shift"], output_ns = [0.058, 4.0000] },
     { name = "*", input_pct = [0, 40], output_pct = [0, 40], driver = "BUFx4_ASAP7_75t_R", load_ff = 5 },
 # --- minimum delays end ---
 ]
