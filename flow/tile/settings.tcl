@@ -173,7 +173,7 @@ set SPINE_GUIDE_DENSITY   0.60
 # to its cells: at 0.60 the merger went from 60% to 75-85% of its rows and
 # global routing overflowed its horizontal tracks. At 0.45 the merger grows
 # down the spine's empty middle instead, and nothing overflows.
-set PLACE_DENSITY         0.45
+set PLACE_DENSITY         0.42
 set ROUTING_LAYER_MIN     M2
 set ROUTING_LAYER_MAX     M7
 set CLOCK_LAYER_MIN       M4
@@ -264,8 +264,8 @@ set CTS_MAX_SLEW          75
 # registers lie about 13 ps on average before its latest at SS, and routing
 # added about 8 ps to the pins over the placement estimate that the cells are
 # picked by, so the target is 5 ps.
-set PARTITION_CLOCK_TARGET    2.0
-set PARTITION_CLOCK_TOLERANCE 3.0
+set PARTITION_CLOCK_TARGET    -6.0
+set PARTITION_CLOCK_TOLERANCE 10.0
 set PARTITION_CLOCK_STAGES    3
 set PARTITION_CLOCK_BUFFERS   {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
