@@ -253,10 +253,13 @@ CLOCK_ROW = re.compile(rf"(\S+)\s+(\d+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})")
 CLOCK_PIN = re.compile(r"(earliest|latest)\s+\S+\s+\S+")
 BLOCK_TITLE = re.compile(r"Clock pins of hardened blocks, late arrivals \(ps\):")
 BLOCK_ROW = re.compile(rf"block\s+(\S+)\s+(\S+)\s+({NUMBER})")
+LOAD_TITLE = re.compile(r"First loads of the clock ports, late arrivals \(ps\):")
+LOAD_ROW = re.compile(rf"load\s+(\S+)\s+(\S+)\s+({NUMBER})")
 
 
 def clock_figures(path, clocks):
-    """Arrivals of each clock at its registers, and at the pins of blocks."""
+    """Arrivals of each clock at its registers, at the pins of blocks and at
+    the first loads of its port."""
     if not os.path.exists(path):
         raise Unreadable(f"missing {path}")
     with open(path) as handle:
@@ -266,13 +269,18 @@ def clock_figures(path, clocks):
     start = lines.index("") if "" in lines else len(lines)
     figures = {}
     blocks = {}
+    loads = {}
     for number, line in enumerate(lines[start:], start + 1):
         text = line.strip()
-        if not text or any(pattern.fullmatch(text) for pattern in (CLOCK_TITLE, CLOCK_HEADING, CLOCK_PIN, BLOCK_TITLE)):
+        if not text or any(pattern.fullmatch(text) for pattern in (CLOCK_TITLE, CLOCK_HEADING, CLOCK_PIN, BLOCK_TITLE,
+                                                            LOAD_TITLE)):
             continue
         block = BLOCK_ROW.fullmatch(text)
+        load = LOAD_ROW.fullmatch(text)
         row = CLOCK_ROW.fullmatch(text)
-        if block is not None:
+        if load is not None:
+            loads.setdefault(load.group(1), []).append(float(load.group(3)))
+        elif block is not None:
             blocks.setdefault(block.group(1), []).append((block.group(2), float(block.group(3))))
         elif row is not None:
             name, sinks, earliest, latest, skew = row.groups()
@@ -283,6 +291,7 @@ def clock_figures(path, clocks):
     for name in clocks:
         if name not in figures or figures[name]["sinks"] == 0:
             raise Unreadable(f"{path}: no arrivals of clock {name}")
+        figures[name]["port_load"] = max(loads[name]) if name in loads else None
     return figures, blocks
 
 
@@ -394,7 +403,13 @@ def main():
     def tile_clock():
         figures, blocks = clock_figures(args.tile_clock, CLOCKS["plb_tile"])
         partition, unused = clock_figures(args.part_clock, CLOCKS["plb_part"])
-        insertion = partition[PARTITION_CLOCK]["latest"]
+        # The partition's arrivals start at its clock port with a modelled
+        # driver, and the tile's arrival at the partition pin already holds
+        # the tile's own, so the insertion counts from the port's first load
+        port_load = partition[PARTITION_CLOCK]["port_load"]
+        if port_load is None:
+            raise Unreadable(f"{args.part_clock}: no arrival at the first load of the {PARTITION_CLOCK} port")
+        insertion = partition[PARTITION_CLOCK]["latest"] - port_load
         for clock in CLOCKS["plb_tile"]:
             earliest = figures[clock]["earliest"]
             latest = figures[clock]["latest"]

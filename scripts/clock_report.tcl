@@ -92,6 +92,19 @@ foreach clock [all_clocks] {
     lappend rows [list $name $count $earliest $latest]
 }
 
+# Clock ports
+# The arrival at each clock port's first load is the delay of the port's
+# modelled driver and wire. A level above counts its own driver into the
+# arrival at this level's pin, so it adds the insertion from that load on.
+set port_loads {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            lappend port_loads [list [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+    }
+}
+
 # ============================================================================
 # Report
 # ============================================================================
@@ -114,6 +127,13 @@ foreach row $rows {
     lassign $row name count earliest latest
     puts $report [format "%-8s %-8s %s" earliest $name [lindex $earliest 1]]
     puts $report [format "%-8s %-8s %s" latest $name [lindex $latest 1]]
+}
+if {[llength $port_loads]} {
+    puts $report ""
+    puts $report "First loads of the clock ports, late arrivals (ps):"
+    foreach load $port_loads {
+        puts $report [format "%-8s %-8s %-20s %10.1f" load {*}$load]
+    }
 }
 if {[llength $block_pins]} {
     puts $report ""
