@@ -18,7 +18,7 @@ review of the fixed plan followed. Every fix below is part of the
 specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
-Row A3 comes from the review of the queue-depth change of release 1.1.
+Rows A1 to A4 come from the review of the area-recovery change of release 1.1.
 The last column names what covers each row. The bench runs and RTL assertions
 are those of the specification, section 13. All twelve runs pass, and every
 assertion is active in each of them.
@@ -86,7 +86,7 @@ that covers them.
        two entries, and a third or fourth entry can wait until an entry of
        the partition's other chunk leaves the queue.
      - The ``workload`` figure with chunks of 1 to 4: 342.3 at 6 lanes and
-       depth 6 (commit 7ac1850), against 342.5 at depth 8 and 242.1 at 4
+       depth 6 (commit d7003ec), against 342.5 at depth 8 and 242.1 at 4
        lanes and depth 8 (commit ab8436e). ``lastdrop`` with chunks of 24
        candidates checked word by word.
    * - R5
@@ -148,15 +148,15 @@ that covers them.
        are recounted at the first synthesis and the outline is sized from the
        count. The queue depth is the smallest whose workload figure lies
        within 1% of that at a depth of 8 (339.1 or more). Release 1.0 kept 8,
-       and release 1.1 sets 6 (commits 8bf96c6 and 7ac1850).
+       and release 1.1 sets 6 (commits ab48ee5 and d7003ec).
      - The first synthesis count (6,467 flops at 6 lanes) and the routed
        partition's 57.5% utilization at commit 443e9be, in the specification,
        sections 4.1 and 5.1. The depth was measured in bench builds of the
-       RTL of commit 8bf96c6 with only ``CAND_QUEUE_DEPTH`` changed, the
+       RTL of commit ab48ee5 with only ``CAND_QUEUE_DEPTH`` changed, the
        dispatcher's credits following it. The workload figure is 342.5 at 8,
        342.3 at 6 and 337.7 at 5, and every bench run passes at each depth,
        the run of row S1 included. An earlier build of this kind gave 326.6
-       at 4. Synthesis of commit 7ac1850 against the same RTL at a depth of
+       at 4. Synthesis of commit d7003ec against the same RTL at a depth of
        8 shows what the depth of 6 saves in each partition: 799 flops (6,467
        to 5,668), 1,288 cells and 297.8 um2 of standard-cell area (3,629.0 to
        3,331.3 um2, 8.2%), or about 149 um2 for each entry. The tile's own
@@ -228,6 +228,33 @@ that covers them.
        rounded-down minimum exceeds 255.
      - ``boundary``, whose top-step clusters have coordinates from 65,281 to
        65,535.
+   * - A1
+     - An earlier clock at the ingress registers cannot remove the coordinate
+       stream's 3,413 hold buffers alone. 344 of the 447 ``crd_data`` bits
+       carried five hold buffers on the port net, which the skid register
+       needs as much as the input register. The sign-off holds port registers
+       within 30 ps of the mean arrival, and the next hop (input register to
+       prefilter, no logic) has little hold slack at FF with equal clocks.
+     - high
+     - The skid and input registers' clock gates hang higher in the tree, as
+       far as the tile's 30 ps skew target allows (about 13 ps before the
+       mean as placed). Hold repair may use the kit's hold cells HB1xp67 to
+       HB4xp67 at both levels, which the ``*xp*`` don't-use pattern blocked,
+       so one cell replaces a stack of buffers.
+     - Hold buffers by cause, before and after, in the run record "Area
+       recovery", and hold at FF in the sign-off of both levels and in flat
+       timing.
+   * - A2
+     - A narrower tile loses the seven-column bump plan. The columns, 36 um
+       apart, with their outer pads need a width of about 232 um, and a
+       partition under about 10,450 um2 with the width at height/1.2 would put
+       the outer pads outside the outline.
+     - medium
+     - The tile's width is the larger of height/1.2 and the bump plan's 232 um
+       (specification, section 5.3). The bump plan is kept and the tile saves
+       height: 232.416 x 268.110 um, a height-over-width ratio of 1.154.
+     - The bump feed point check and the IR-drop checks of both levels in the
+       release 1.1 sign-off.
    * - A3
      - ``MAX_CHUNK`` was derived in the RTL package as half of
        ``CAND_QUEUE_DEPTH``. At a depth of 6 or 7 the package would publish a
@@ -238,7 +265,21 @@ that covers them.
      - ``MAX_CHUNK`` is a constant of its own at 4, and the queue depth no
        longer changes it.
      - Every bench run at a depth of 6, with chunks of 1 to 4 in
-       ``workload`` and ``mixed`` (commit 7ac1850). On the same commit the
+       ``workload`` and ``mixed`` (commit d7003ec). On the same commit the
        placed partition is proved equal to the RTL, the bench covers every
        line and branch of both levels, and it catches 29 of 30 mutants and
        19 of 20 control mutants at each level.
+   * - A4
+     - The replay outputs' outside hold delay was already 4.1 to 10.7 ps
+       below the 0 ps minimum in all four contexts, so a minimum derived from
+       the release 1.0 contexts without its sign would loosen budgets that
+       were already exceeded. The tile's clock changes of the same release
+       move those figures again.
+     - medium
+     - Each port group's minimum input and output delay is derived with its
+       sign from the shortest outside path at FF in the four placed contexts
+       of the 1.1 tile, after its clock tree and merger placement exist, less
+       10 ps (specification, section 9.2). The replay outputs get -20 ps. The
+       budgets are frozen with release 1.1.
+     - Flat timing at FF in both modes and four contexts, and the hand-off
+       budget table, of the release 1.1 run.

@@ -170,7 +170,7 @@ would then find no answer.
 
 The depth is the smallest at which the workload figure (section 3) stays
 within 1% of its value at a depth of 8, which is 339.1 or more. The figure was
-measured in bench builds of the RTL of commit 8bf96c6 with only
+measured in bench builds of the RTL of commit ab48ee5 with only
 ``CAND_QUEUE_DEPTH`` changed, the dispatcher's credits following it. Every
 bench run passed at each depth. The results are listed below, for the
 workload's 6,002 cluster pairs.
@@ -346,7 +346,7 @@ balance across the partitions.
      - Bound
      - Peak
    * - 6 lanes, queue depth 6, as built
-     - commit 7ac1850
+     - commit d7003ec
      - 342.3
      - 361.4
      - 363.6
@@ -379,7 +379,7 @@ value, come nearest the planned 24,000 cells (commit 0479e74).
 -------------
 
 The partition counts are given below, from synthesis of the RTL of commit
-7ac1850 with the candidate queue at its depth of 6. The counts of commit ab8436e,
+d7003ec with the candidate queue at its depth of 6. The counts of commit ab8436e,
 at a depth of 8, are those of release 1.0, from which the outline of section
 5.1 was derived.
 
