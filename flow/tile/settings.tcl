@@ -172,7 +172,8 @@ set SPINE_GUIDE_DENSITY   0.60
 # wires cross the merger, and the repairs after placement added a quarter
 # to its cells: at 0.60 the merger went from 60% to 75-85% of its rows and
 # global routing overflowed its horizontal tracks. At 0.45 the merger grows
-# down the spine's empty middle instead, and nothing overflows.
+# down the spine's empty middle instead. In the 1.1 outline one build still
+# overflowed by one M2 track in the merger at 0.45, and none at 0.42.
 set PLACE_DENSITY         0.42
 set ROUTING_LAYER_MIN     M2
 set ROUTING_LAYER_MAX     M7
@@ -259,11 +260,10 @@ set CTS_MAX_SLEW          75
 
 # Partition branches
 # Each partition branch's own registers are brought to the top's mean, and
-# each partition pin until the latest register of its view stands
-# PARTITION_CLOCK_TARGET after it, within the tolerance. The partition's
-# registers lie about 13 ps on average before its latest at SS, and routing
-# added about 8 ps to the pins over the placement estimate that the cells are
-# picked by, so the target is 5 ps.
+# a partition pin whose view's latest register lies more than the tolerance
+# before the target is delayed toward it. One buffer adds about 20 ps, and
+# routing added about 8 ps to the pins over the placement estimate that the
+# cells are picked by, so a pin is delayed only when it is over 16 ps early.
 set PARTITION_CLOCK_TARGET    -6.0
 set PARTITION_CLOCK_TOLERANCE 10.0
 set PARTITION_CLOCK_STAGES    3
@@ -278,12 +278,12 @@ set LATE_GATE_LEVELS      2
 # Early clock of the ingress registers
 # The ports whose registers are clocked early, the tree levels that their
 # clock gates rise by, and the target arrival of those registers against
-# the mean at SS, as placed. The tree's 30 ps skew target binds first: the
-# top's latest register comes about 8 ps after the mean, and routing put
-# the earliest ingress register about 3.5 ps ahead of the target, so the
-# target leaves about 2.5 ps of the skew target. The sign-off's 30 ps
-# window for port registers and the input register's hold into the
-# prefilter at FF are not reached.
+# the mean at SS, as placed. The tree's 30 ps skew target binds first: in
+# the 1.1 outline the top's latest register comes 10 to 12 ps after the
+# mean, the partitions' latest up to 13 ps, and routing put the earliest
+# ingress register about 5 ps ahead of the target, so -10 ps leaves a few ps
+# of the skew target. The sign-off's 30 ps window for port registers and
+# the input register's hold into the prefilter at FF are not reached.
 set INGRESS_PORTS         {crd_data*}
 set INGRESS_CLOCK_LEVELS  2
 set INGRESS_CLOCK_TARGET  -10.0
