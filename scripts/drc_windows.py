@@ -90,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True, help="GDS of the whole design that the runs checked")
     parser.add_argument("--top", required=True, help="top cell name")
+    parser.add_argument("--unchecked", help="file to list the windows that no run checked")
     parser.add_argument("runs", nargs="+", help="sign-off output folders of sampled DRC runs")
     args = parser.parse_args()
 
@@ -110,6 +111,22 @@ def main():
         print(f"{run}: {len(windows)} windows, {len(new)} not checked before, {len(covered)} of {total} so far")
     print(f"drc windows: {len(covered)} of {total} windows checked at least once "
           f"({100.0 * len(covered) / total:.1f}%)")
+
+    # Windows left, by column and row from the die's lower left corner
+    if args.unchecked:
+        columns = math.ceil(die.width() / WINDOW_UM)
+        rows = math.ceil(die.height() / WINDOW_UM)
+        width = die.width() / columns
+        height = die.height() / rows
+        with open(args.unchecked, "w") as handle:
+            handle.write("column row x_um y_um x2_um y2_um\n")
+            for column in range(columns):
+                for row in range(rows):
+                    if (column, row) not in covered:
+                        x = die.left + column * width
+                        y = die.bottom + row * height
+                        handle.write(f"{column} {row} {x:.3f} {y:.3f} {x + width:.3f} {y + height:.3f}\n")
+        print(f"drc windows: {total - len(covered)} windows not checked, listed in {args.unchecked}")
     return 0
 
 
