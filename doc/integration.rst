@@ -8,7 +8,7 @@
 Kazanlak-PLB integration notes
 ===============================
 
-These notes go with release 1.0 and its hand-off set (``make handoff``,
+These notes go with release 1.1 and its hand-off set (``make handoff``,
 ``build/handoff/``). Figures that the hand-off set itself carries are named
 by their file in it; the others come from the run that the README's release
 section names, and the layout that they describe is the one whose routed
@@ -24,9 +24,10 @@ force pipelines. The tile is a hardened block in ASAP7 and contains four copies
 of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
 
-The outline is 233.712 x 279.990 um (width by height), frozen with the RTL
-(specification, section 5.4). Cell counts leave out taps and fill. Power
-figures are estimates, because the SRAM models are typical only.
+The outline is 232.416 x 268.110 um (width by height), frozen with release
+1.1 (specification, section 5.4); release 1.0 was 233.712 x 279.990 um.
+Cell counts leave out taps and fill. Power figures are estimates, because
+the SRAM models are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +37,14 @@ figures are estimates, because the SRAM models are typical only.
      - One tile
      - 24 tiles
    * - Area
-     - 65,437 um2
-     - 1.57 mm2
+     - 62,313 um2
+     - 1.50 mm2
    * - Cells after synthesis (four partitions and the top)
-     - 105,371
-     - 2.53 million
+     - 100,216
+     - 2.41 million
    * - Cells as routed
-     - 145,478
-     - 3.49 million
+     - 123,111
+     - 2.95 million
    * - SRAM macros
      - 16
      - 384
@@ -51,8 +52,8 @@ figures are estimates, because the SRAM models are typical only.
      - 32.8 mW
      - 787 mW
    * - Power on the workload at SS, four partitions included (estimate)
-     - 117.9 mW
-     - 2.83 W
+     - 117.3 mW
+     - 2.81 W
 
 2 Orientation and keep-outs
 ===========================
@@ -85,9 +86,10 @@ the pins' and the power straps' layers across their routing direction.
    * - MX
      - the coordinate stream, ``clk`` and ``rst_n`` move to the north edge
        and the force work to the south; APB and test stay west, in reverse
-       order (y = 136.554 to 143.610 um)
-     - the rows fall 10 nm lower against the tile's outline (y = 19.99 to
-       259.99 um), which the 16 um pads absorb
+       order (y = 130.626 to 137.682 um)
+     - the rows fall 11.89 um lower against the tile's outline (y = 8.11 to
+       248.11 um); the M9 straps run the full height, so every pad still
+       lands on them, but the IR drop was measured with the R0 rows only
    * - R180
      - both of the above
      - both of the above
@@ -102,19 +104,26 @@ times as R0, but flat timing and DRC ran only in R0.
 ----------------------
 
 Every signal pin stands on the kit's tracks as the platform lays them from
-the tile's origin: M5 pins at x = 0.012 + 0.048 n um, M7 pins at
-x = 0.016 + 0.064 n um (south and north edges), M4 pins at
-y = 0.012 + 0.048 n um and M6 pins at y = 0.016 + 0.064 n um (west edge).
+the tile's origin: the south and north edges' pins on M5 alone, at
+x = 0.012 + 0.048 n um, and the west edge's on M4 at y = 0.012 + 0.048 n um
+and M6 at y = 0.016 + 0.064 n um.
 
 - In R0, an origin on a 0.192 um grid keeps every pin on the chip's tracks,
   if the chip lays them with the same offsets from its own origin.
-- A mirror moves the pins across the outline, and the outline is not a
-  multiple of both pitches of an edge's two layers. In MY the M7 pins stay
-  on the chip's tracks with an origin x of 0.048 um modulo 0.064 um, and the
-  M5 pins then stand 8 nm off theirs; in MX the M6 pins stay on track with an
-  origin y of 0.042 um modulo 0.064 um, and the M4 pins stand 8 nm off. Either
-  the chip's router reaches those pins off its tracks, or the chip gives
-  the mirrored tiles' pin edges tracks of their own. Neither has been tried.
+- A mirror moves the pins across the outline. No origin can keep pins of
+  two layers of one edge on their tracks after a mirror, since the two
+  pitches' offsets call for an odd and an even multiple of 8 nm. For that
+  reason the release 1.1 pin plan puts the stream edges' pins on M5 alone
+  (release 1.0 used M5 and M7). In MY, with the tile 232.416 um wide, an
+  origin x of 0.024 um modulo 0.048 um keeps every south and north pin on
+  the chip's M5 tracks, and the west edge's pins keep their y.
+- The west channel is too narrow for its 103 pins on M4 alone (every other
+  track, 10.9 um, against the 8.178 um channel), so the west edge keeps M4
+  and M6. In MX and R180 the stream pins keep their x, the M6 pins stay on
+  track with an origin y of 0.018 um modulo 0.064 um, and the 65 M4 pins
+  then stand at least 8 nm off theirs. Either the chip's router reaches those pins
+  off its tracks, or the chip gives the mirrored tiles' west edge tracks of
+  its own. Neither has been tried.
 
 2.3 Keep-outs and layers over the tile
 --------------------------------------
@@ -133,8 +142,8 @@ the LEF's blockages, and its cells should not abut the tile's rows at the
 south and north edges without a shared rail: a placement halo of one row
 (0.27 um) at those edges avoids that. The channels between tiles are the
 chip team's choice; each pin edge needs room for the 514 coordinate pins
-(south) and 530 force-work pins (north) to fan out on M5 and M7 at the
-median pitch of 0.240 um.
+(south) and 530 force-work pins (north) to fan out on M5 at a pitch of
+about 0.150 um.
 
 3 Pins
 ======
@@ -173,24 +182,24 @@ layout gives:
      - Latest (ps)
    * - ``clk``
      - SS
-     - 347.1
-     - 388.8
+     - 309.1
+     - 356.1
    * - ``clk``
      - FF
-     - 213.3
-     - 240.2
+     - 192.2
+     - 225.1
    * - ``pclk``
      - SS
-     - 161.6
-     - 176.3
+     - 176.1
+     - 191.1
    * - ``pclk``
      - FF
-     - 98.7
-     - 106.4
+     - 106.5
+     - 115.0
 
 The ``clk`` figures include the partitions' own trees (the partition's
-``clk`` pin reaches its registers 178.0 to 203.5 ps later at SS and 104.1 to
-124.3 ps at FF, at the same slew). The chip's tree should balance each tile's
+``clk`` pin reaches its registers 132.3 to 159.9 ps later at SS and 80.3 to
+101.6 ps at FF, at the same slew). The chip's tree should balance each tile's
 ``clk`` pin against the memory-fabric and force-pipeline registers that it
 talks to, by the mean of these figures, since the port budgets count from the
 mean arrival at the tile's registers (section 5). ``pclk`` needs no balance
@@ -248,20 +257,22 @@ outside delays that flat timing measured in each of the four partitions'
 places; the partitions' budgets are the tile's own business and need
 nothing from the chip.
 
-The partition's budgets (40% of the period outside, 0 ps minimum) are not
-all kept inside the tile. In flat timing of the release layout, six setup
-figures of ``func`` at SS exceed them: ``rpl_ready`` into ``u_part1`` by
-100.8 ps, ``rpl_valid`` out of it by 44.8 ps, ``cfg_pair_cutoff`` into
-``u_part3`` by 31.0 ps, ``scan_in`` into ``u_part2`` by 6.1 ps, and
-``scan_out`` of ``u_part2`` and ``u_part3`` by 131.2 and 169.9 ps, where
-the chain's end carries the tile's own 40% scan budget after the
-partition's. At FF, the replay outputs' outside delay (``rpl_data``,
-``rpl_lanes``) falls 4.1 to 10.7 ps below the 0 ps minimum in all four
-places, because the tile's registers that capture them are clocked later
-than the partition's mean. Each of these paths meets
-timing flat, at SS and FF in both modes, on the partition's internal
-slack; the partition's stand-alone sign-off does not show this, so a
-partition placed in another top must be timed flat as well.
+The partition's budgets are 40% of the period outside as the maximum, and a
+minimum for each port group that release 1.1 derived from flat timing of the
+placed tile (specification, section 9.2), from -20 ps on the replay outputs
+to +129 ps on ``rst_n``. Not all of them are kept inside the tile. In flat
+timing of the release layout, setup figures of ``func`` at SS exceed the
+maximum on ``cfg_enable`` (up to 182.8 ps, into ``u_part3``), ``rst_n``
+(up to 137.1 ps, an asynchronous input that the partition bounds by a
+maximum delay), ``scan_out`` of ``u_part2`` and ``u_part3`` (127.6 and
+169.7 ps, where the chain's end carries the tile's own 40% scan budget after
+the partition's), ``cand_done`` of ``u_part3`` (33.0 ps), ``scan_in`` into
+``u_part2`` and ``u_part3`` (26.4 and 2.4 ps) and ``cfg_pair_cutoff``
+(up to 19.7 ps). At FF, ``stat_idle`` of ``u_part2`` falls 1.1 ps under its
+66 ps minimum. Each of these paths meets timing flat, at SS and FF in both
+modes, on the partition's internal slack; the partition's stand-alone
+sign-off does not show this, so a partition placed in another top must be
+timed flat as well.
 
 What the timing views leave out. The tile's own constraints bound the
 crossings between ``clk`` and ``pclk`` by ``set_max_delay -ignore_clock_latency
@@ -291,7 +302,7 @@ and west edges and stand in the LEF as supply pins too, but the chip should
 not feed through them: the IR-drop figures assume the bumps.
 
 The tile's grid expects 16 um bumps in seven columns 36 um apart, centred on
-the tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating
+the tile, at x = 8.208 um and every 36 um to x = 224.208 um, alternating
 between the nets from ``VDD`` at its west edge, so that ``VDD`` takes both edge
 columns, and in rows every 40 um from y = 20 to 260 um (in R0). Each bump
 lands on the three M9 straps of its column. The specification, section 8,
@@ -301,10 +312,10 @@ with each level's power and static IR drop.
 The static IR-drop limit is 3% of the supply (18.9 mV), counted from the bump
 feed points and shared as 1% inside each partition and 2% in the tile. The
 drop outside the tile, up to the bumps, is not part of that budget. On the
-testbench's sustained workload at SS, the partition's sign-off gives 27.4 mW
-and 0.53% on ``VDD`` (0.39% on ``VSS``), and the tile's gives 117.9 mW with
+testbench's sustained workload at SS, the partition's sign-off gives 27.2 mW
+and 0.57% on ``VDD`` (0.52% on ``VSS``), and the tile's gives 117.3 mW with
 each partition loaded at 27.5 mW as the tile's sign-off configuration sets it,
-and 1.63% on ``VDD`` (1.26% on ``VSS``): 2.16% in all. These are estimates
+and 1.74% on ``VDD`` (1.27% on ``VSS``): 2.31% in all. These are estimates
 (section 8). There is no power switch, no second supply and no body bias.
 
 7 Resets
@@ -336,17 +347,20 @@ every chain of the routed netlist; it counted the lengths below.
      - Path
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 4
+   * - 0
      - a segment of the top, then one chain of ``u_part0`` and one of
-       ``u_part2`` (chains 0 to 3), or of ``u_part1`` and ``u_part3``
-       (chain 4)
-     - 4,403, 4,407, 4,405, 4,405, 4,403
+       ``u_part2``
+     - 4,004
+     - true
+   * - 1 to 3
+     - as chain 0
+     - 4,009, 4,005, 4,005
      - inverted
-   * - 5 to 7
+   * - 4 to 7
      - a segment of the top, then one chain of ``u_part1`` and one of
        ``u_part3``
-     - 4,408, 4,406, 4,406
-     - true
+     - 4,005 each
+     - inverted
    * - 8
      - the ``pclk`` registers of the top
      - 214
@@ -364,9 +378,9 @@ Hook-up and timing:
 - ``scan_en`` = 1 selects shift and opens every clock gate. Shift runs at
   100 MHz on both clocks. ``scan_en`` and ``scan_in`` have an input budget of
   2 ns against ``clk`` (``scan_in[8]`` against ``pclk``), ``scan_out`` an
-  output budget of 2 ns, with 0 ps minimum; ``scan_en`` reaches about 35,500
+  output budget of 2 ns, with 0 ps minimum; ``scan_en`` reaches about 32,300
   flops through the tile's buffer tree, which the shift-mode sign-off times.
-- Loading the longest chain takes 4,408 shift cycles, 44 us at 100 MHz.
+- Loading the longest chain takes 4,009 shift cycles, 40 us at 100 MHz.
 - The sign-off times two modes, ``func`` and ``shift``. A capture cycle
   with ``scan_mode`` = 1 and ``scan_en`` = 0 is neither, and has not been
   timed.
@@ -388,7 +402,10 @@ Hook-up and timing:
 ``make handoff`` builds every file of the hand-off set in
 ``build/handoff/`` from the routed databases of both levels, and lists each in
 ``MANIFEST.txt`` with its SHA-1, its source and the revision of the checkout.
-``make signoff`` ends with it. The views are written from the routed levels
+``make signoff`` ends with it. Both GDS files are written with zero dates in
+their library and structure records, so a rebuild of the release commit
+reproduces every entry of the manifest, the GDS files included. The views
+are written from the routed levels
 with extracted parasitics, each timing view in a session of its own corner,
 from constraints without port drivers.
 
@@ -405,10 +422,10 @@ from constraints without port drivers.
        black boxes, since the kit ships no drawing for them
    * - ``plb_part.lef``
      - partition
-     - 79.92 x 135.81 um, 717 signal pins on M4 and M6, supply pins on M6
+     - 76.464 x 129.87 um, 717 signal pins on M4 and M6, supply pins on M6
    * - ``plb_tile.lef``
      - tile
-     - 233.712 x 279.99 um, 1,149 signal pins on M4 to M7, supply pins on
+     - 232.416 x 268.11 um, 1,149 signal pins on M4 to M6, supply pins on
        M9 (and where the M6 and M8 straps meet the edges)
    * - ``plb_*_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - partition, tile

@@ -449,7 +449,7 @@ read multiplexer, about 149 um2 of synthesized standard-cell area. At a depth
 of 6 the partition is 3,460 cells under the planned 24,000. Layout adds the
 clock tree and repair buffers, mostly hold buffers (section 5.1). The routed
 partition of release 1.0, at a depth of 8, holds 28,880 cells without taps and
-fill.
+fill, and that of release 1.1 holds 23,744 (commit 75a29cd).
 
 4.2 Top
 -------
@@ -487,21 +487,23 @@ below shows. The run record "Tile size" gives the attempts at the figure.
      - about 4,300 um2
      - 3,722.9 um2
 
-After synthesis the tile holds 4 x 21,828 + 18,075 = 105,387 cells, SRAMs
-included, against the requirements' estimate of 110,000 cells as placed. As
-placed, after each level's placement and its repair, the tile holds 122,762
-cells (11.6% more). As routed, with 28,880 cells in each partition and 29,958
-in the tile's own logic (taps and fill excluded, from the final stage of each
-level's layout at commits 1c856c2 and f05227b), it holds 145,478 cells, 32% more. Most of
-the growth is hold buffers, which the run record "Cell growth" counts by
-cause.
+At release 1.1 (commit 75a29cd) the tile's own logic synthesizes to 18,072
+cells, 9,585 of them flops, and 3,714.6 um2, and the tile holds
+4 x 20,540 + 18,072 = 100,232 cells after synthesis, SRAMs included, against
+the requirements' estimate of 110,000 cells as placed. As placed, after each
+level's placement and its repair, it holds 4 x 22,794 + 26,440 = 117,616
+cells (6.9% more), and as routed 4 x 23,744 + 28,135 = 123,111 (taps and
+fill excluded, from the final stage of each level's layout). Release 1.0
+held 105,387 after synthesis, 122,762 as placed and 145,478 as routed. The
+run records "Cell growth" and "Area recovery" count the growth by cause.
 
 4.3 Cell mix
 ------------
 
 SLVT cells may be at most 32% of the cells. Synthesis maps to RVT and LVT, and
-SLVT is used only by timing repair. The routed partition has 5.8% SLVT cells,
-the routed tile's own logic 1.5% and the whole tile 4.9% (commit 9ce5f45). Registers are kept as written, because
+SLVT is used only by timing repair and, in the partition, by the clock tree.
+The routed partition has 7.5% SLVT cells, the routed tile's own logic 3.3%
+and the whole tile 6.6% (commit 75a29cd). Registers are kept as written, because
 synthesis otherwise removes registers that are constant or equal from reset,
 which the equivalence and RTL checks cannot follow.
 
@@ -515,9 +517,12 @@ The partition outline is sized for 56% utilization of the finished layout.
 Utilization is the standard-cell area (taps included, fill and decap excluded)
 over the core area less the macros and their halos. The outline is derived
 from the synthesized area with a reserve for the clock tree and repair, which
-the first routed partition at six lanes measured as 10.5%. The derivation is
-shown below, from the floorplan report of the partition's layout at commit
-443e9be.
+is the growth that the routed partition measured over its scan netlist with
+taps. For release 1.1 that growth is 7.0%, against 10.5% at release 1.0,
+because the shallower queue, the chains ordered by clock gate, the kit's hold
+cells and the derived minimum port delays took most hold buffers away. The
+derivation is shown below, from the floorplan report of the partition's
+layout at commit 75a29cd.
 
 .. list-table::
    :header-rows: 1
@@ -526,28 +531,28 @@ shown below, from the floorplan report of the partition's layout at commit
    * - Step
      - Area
    * - Synthesized standard cells
-     - 3,629.0 um2
-   * - Scan flops in place of the 6,467 plain flops
-     - 471.4 um2 more
-   * - Taps (1,987)
-     - 57.9 um2 more
+     - 3,331.3 um2
+   * - Scan flops in place of the 5,668 plain flops
+     - 413.2 um2 more
+   * - Taps (1,921)
+     - 56.0 um2 more
    * - Scan netlist with taps
-     - 4,158.3 um2
-   * - With the 10.5% reserve for the clock tree and repair
-     - 4,595 um2
+     - 3,800.5 um2
+   * - With the 7.0% reserve for the clock tree and repair
+     - 4,066.5 um2
    * - Rows, the core less the SRAMs and their 1.08 um halos
-     - 8,302.9 um2
+     - 7,383.8 um2
    * - Utilization of the scan netlist, and with the reserve
-     - 50.1% and 55.3%
-   * - Outline at 1 to 1.7
-     - 79.920 x 135.810 um (10,854 um2)
+     - 51.5% and 55.1%
+   * - Outline at 1 to 1.7 (1 to 1.698 on the row and width grid)
+     - 76.464 x 129.870 um (9,930 um2)
 
-After routing, the utilization is 57.2% (commit 9ce5f45), within the
-56 +- 2% of the layout targets. Most of the growth is hold buffers. The repair keeps a hold margin of
-8 ps, which covers about what flat timing of the tile reads worse than the
-partition alone, and adds 4,421 buffers, mostly on scan shift paths. The run
-record "Partition layout sign-off, first two runs" gives the figures of the
-first routed partitions.
+After routing, the utilization is 55.2% (commit 75a29cd), within the
+56 +- 2% of the layout targets. The repair keeps a hold margin of 8 ps, which
+covers about what flat timing of the tile reads worse than the partition
+alone, and adds 564 hold buffers, most of them the kit's hold cells. The
+release 1.0 outline was 79.920 x 135.810 um (10,854 um2), and the run record
+"Area recovery" compares the two.
 
 The long edge faces the spine and carries every port. One master serves both
 sides. It is placed R0 on the west side and MY on the east side, so the pin
@@ -562,7 +567,7 @@ The two 256x32 macros are placed R0 at x = 30.942 um and face the first column
 across a channel of 14.0 um. The channel holds the SRAM interface registers and
 the hold buffers that the macro pins need. Each column is a stack of two
 macros 0.24 um apart, which keeps the upper macro's lowest M4 pins on their
-tracks. The block is 39.1 um wide and 84.2 um high (y = 25.92 to 110.16 um).
+tracks. The block is 39.1 um wide and 84.2 um high (y = 23.76 to 108.00 um).
 
 The candidate queue and the filter lanes fill the lower half, next to the
 candidate pins. The expander and the replay registers fill the upper half, next
@@ -570,7 +575,7 @@ to the replay pins. The macros block M1 to M4, and signals cross them on M5 and
 M6.
 
 The port groups take the spine-facing edge (east in R0) as listed below, from
-south to north. The 717 pins on 135.8 um average one pin per 189 nm, on M4 and
+south to north. The 717 pins on 127.5 um of the edge average one pin per 178 nm, on M4 and
 M6.
 
 .. list-table::
@@ -601,13 +606,16 @@ M6.
 
 The tile is near square, with a height-to-width ratio between 1.0 and 1.2. Two
 partitions are stacked on each side of the spine with a plain channel of
-8.19 um between them, within the 10 um limit of the requirements, section
-Targets. With partitions of 79.920 x 135.810 um the tile is 279.99 um high,
-rounded up to whole rows. A
-ratio of at most 1.2 then needs a width of at least 233.3 um, which the width
-step of 0.432 um makes 233.712 um. The spine is 73.872 um wide, and the tile is
-65,437 um2 (ratio 1.198). The places are listed below, from the floorplan
-report of the tile's layout.
+8.178 um between them, within the 10 um limit of the requirements, section
+Targets. With partitions of 76.464 x 129.870 um the tile is 268.110 um high,
+rounded up to whole rows. The width is the larger of two bounds. A ratio of
+at most 1.2 needs at least 223.4 um. The bump plan of section 8, seven
+columns 36 um apart with a 16 um pad at each end, needs 6 x 36 + 16 = 232 um,
+and the width step of 0.432 um makes that 232.416 um. The bump plan is kept
+and the tile saves height, because narrowing the tile to 223.4 um would need
+a new bump plan and M8 and M9 grid for 3.9% less area. The tile is 62,313
+um2 (ratio 1.154), against 65,437 um2 at release 1.0. The places are listed
+below, from the floorplan report of the tile's layout.
 
 .. list-table::
    :header-rows: 1
@@ -624,26 +632,25 @@ report of the tile's layout.
    * - ``u_part1``
      - south-east
      - MY
-     - 153.792, 0.000
+     - 155.952, 0.000
    * - ``u_part2``
      - north-west
      - R0
-     - 0.000, 144.000
+     - 0.000, 138.048
    * - ``u_part3``
      - north-east
      - MY
-     - 153.792, 144.000
+     - 155.952, 138.048
 
-The spine runs from x = 79.920 to 153.792 um and the two channels from
-y = 135.810 to 144.000 um. The north partitions stand on a 0.192 um step, so
+The spine runs from x = 76.464 to 155.952 um and the two channels from
+y = 129.870 to 138.048 um. The north partitions stand on a 0.192 um step, so
 that their pins stay on the tile's M4 and M6 tracks.
 
 The spine's routing need is about 1,000 vertical wires across its middle,
 mostly the candidate bus to the north bank and the two south replay streams to
 the merger. At half the tracks of M3, M5 and M7 these fit in about 30 um, so
-about 44 um of spine width (about a fifth of the tile area) is spent on the
-near-square rule. The top's synthesized cells fill 19.3% of the spine's rows,
-and 28.1% as routed.
+most of the spine's 79.5 um width is set by the bump plan. The top's
+synthesized cells fill 17.9% of the spine's rows, and 25.6% as routed.
 
 The spine units are placed in regions that follow the data flow. The regions
 guide the first placement and are then removed, so that later buffers can go
@@ -679,7 +686,9 @@ only repeaters.
 ---------------------------------
 
 The outlines, the pin order and the port budgets of section 9 are frozen
-with the RTL. The layout settings of each level give its outline as a fixed
+with the RTL. Release 1.1 derived the outlines, the pin order of both levels
+and the partition's minimum port delays again, and froze them with its
+release. The layout settings of each level give its outline as a fixed
 value. The partition's sizing is still computed and reported beside it, and
 the tile's floorplan stops if the outline that it derives from the partition
 moves. The pin order of each level is kept in the layout flow, and the pin
@@ -695,14 +704,14 @@ stage stops if its plan differs from it. The frozen figures are listed below.
      - Die area
      - Ports
    * - Partition
-     - 79.920 um
-     - 135.810 um
-     - 10,854 um2
+     - 76.464 um
+     - 129.870 um
+     - 9,930 um2
      - 717, on the east edge
    * - Tile
-     - 233.712 um
-     - 279.990 um
-     - 65,437 um2
+     - 232.416 um
+     - 268.110 um
+     - 62,313 um2
      - 1,149
 
 A later change to the RTL, the outlines, the pin order or the port budgets
@@ -856,8 +865,8 @@ location, so that most shift paths start and end on one clock subtree. The RTL l
 per flop, because the scan flops feed ``SI`` from ``QN``.
 
 The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, of
-1,616 to 1,617 flops in the routed partition. The tile has nine, as listed
-below. Its top segments hold 1,171 to 1,174 flops each in the tile's layout.
+1,417 flops each in the routed partition. The tile has nine, as listed
+below. Its top segments hold 1,170 to 1,175 flops each in the tile's layout.
 
 .. list-table::
    :header-rows: 1
@@ -868,15 +877,15 @@ below. Its top segments hold 1,171 to 1,174 flops each in the tile's layout.
      - Length (flops)
    * - 0 to 3
      - a top segment, then one chain of ``u_part0`` and one of ``u_part2``
-     - about 4,405
+     - about 4,005
    * - 4 to 7
      - a top segment, then one chain of ``u_part1`` and one of ``u_part3``
-     - about 4,405
+     - about 4,005
    * - 8
      - the ``pclk`` registers of the top
      - 214
 
-A load of the longest chain takes about 44 us at 100 MHz.
+A load of the longest chain takes about 40 us at 100 MHz.
 
 7.3 Clock gating
 ----------------
@@ -933,7 +942,7 @@ mostly on M8.
 The tile is fed at the chip's bump sites, which the tile's sign-off
 configuration lists as feed points. The bumps are 16 um pads, 36 um apart
 across and 40 um apart up the tile. They stand in seven columns centred on the
-tile, at x = 8.856 um and every 36 um to x = 224.856 um, alternating between
+tile, at x = 8.208 um and every 36 um to x = 224.208 um, alternating between
 the nets from VDD at the west edge, so that VDD takes both edge columns. The
 rows stand every 40 um from y = 20 to 260 um. Under each pad there are three
 feed points along each of the three M9 straps, 6 um apart.
@@ -970,9 +979,9 @@ partition's own sign-off run, SRAMs included. This is the sign-off default for
 a hardened block, and the tile's power settings must not replace it with a
 smaller figure.
 
-The sign-off of both levels from a clean checkout of commit 9ce5f45 gives the
-figures below. The partition passes its IR-drop check with 0.53% against its
-1% share, and draws 27.4 mW on the workload. The tile's detailed placement
+The sign-off of both levels from a clean checkout of commit 75a29cd (release
+1.1) gives the figures below. The partition passes its IR-drop check with
+0.57% against its 1% share, and draws 27.2 mW on the workload. The tile's detailed placement
 estimates the drop from the bump feeds with each partition at 27.5 mW and M8
 and M9 at M7's sheet resistance. Every figure rests on the SRAM estimates.
 
@@ -985,21 +994,24 @@ and M9 at M7's sheet resistance. Every figure rests on the SRAM estimates.
      - VSS
      - Share
    * - Partition, sign-off
-     - 0.53%
-     - 0.39%
+     - 0.57%
+     - 0.52%
      - 1%
    * - Tile, placement estimate
-     - 1.02%
-     - 0.93%
+     - 2.15%
+     - 2.20%
      - 2%
-   * - Tile, sign-off (10.2 mV and 7.9 mV)
-     - 1.63%
-     - 1.26%
+   * - Tile, sign-off (11.0 mV and 8.0 mV)
+     - 1.74%
+     - 1.27%
      - 2%
    * - Sum of the levels
-     - 2.16%
-     - 1.65%
+     - 2.31%
+     - 1.79%
      - 3%
+
+The placement estimate gives M8 and M9 the sheet resistance of M7 and reads
+higher than the sign-off, which is the check.
 
 9 Port budgets
 ==============
@@ -1106,9 +1118,72 @@ resulting numbers are given below.
      - 0 ps
      - 5,972 ps
 
-The minimum of 0 ps makes the one master carry the hold buffers for all four
-contexts. The budgets are then checked in the four placed contexts by flat
-timing with extracted parasitics.
+The minimum of 0 ps in the table is the default. Release 1.1 derives each
+port group's minimum, with its sign, from the floorplan as placed: it is the
+shortest outside path that flat timing of the tile measures at FF in any of
+the four placed partitions, in either mode, less a margin of 10 ps. An
+outside delay counts from the partition's mean clock arrival, so a negative
+minimum asks the partition to hold an output past its clock edge. The
+margin covers what the outside paths move when the tile is built again
+around a changed partition, which was up to about 8 ps between the
+development builds of release 1.1, and keeps one master for all four
+contexts. The minimums were derived from two development builds of the 1.1
+tile, after its clock tree and merger placement existed, and are frozen
+with release 1.1. Groups without a timed outside path (``scan_en``,
+``scan_mode``) keep 0 ps. The minimums are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - Group
+     - Direction
+     - Shortest outside delay at FF
+     - Minimum
+   * - ``cand_data``
+     - input
+     - 13.2 ps
+     - 3 ps
+   * - ``cand_kind``, ``cand_last``, ``cand_valid``
+     - input
+     - 35.2, 40.0, 64.4 ps
+     - 25, 30, 54 ps
+   * - ``cand_done``, ``slot_free``
+     - output
+     - 15.3, 11.3 ps
+     - 5, 1 ps
+   * - ``cfg_enable``, ``cfg_pair_cutoff``
+     - input
+     - 111.7, 53.4 ps
+     - 101, 43 ps
+   * - ``rpl_data``, ``rpl_lanes``
+     - output
+     - -9.7, -7.7 ps
+     - -20, -18 ps
+   * - ``rpl_valid``
+     - output
+     - 14.0 ps
+     - 4 ps
+   * - ``rpl_ready``
+     - input
+     - 40.2 ps
+     - 30 ps
+   * - ``rst_n``
+     - input
+     - 139.0 ps
+     - 129 ps
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 27.2, 43.9 ps
+     - 17, 33 ps
+   * - ``stat_idle``, ``stat_mask``, ``stat_pair``
+     - output
+     - 76.3, 63.9, 68.6 ps
+     - 66, 53, 58 ps
+
+The budgets are then checked in the four placed contexts by flat timing with
+extracted parasitics, and the hand-off's budget table lists each budget
+beside the figure that flat timing measured.
 
 10 Routing layers
 =================
@@ -1151,23 +1226,42 @@ is balanced against the partitions' insertion delay from their timing views,
 and each partition's near-pin registers hang on the branch that feeds that
 partition's clock pin. ``pclk`` serves only the APB register file and the
 ``pclk`` halves of the crossings. The tree builder is bounded to 25 ps of
-skew, which leaves 5 ps for routing detours. Each SRAM clock pin hangs
-behind a BUFx12f of its own on the register tree, three levels above the
-nearest leaf buffer, which clocks the SRAMs 74 to 91 ps ahead of the mean
-register at SS. The SRAM inputs then meet their hold margin without hold
-buffers, and keep over 120 ps of setup slack at SS.
+skew, which leaves 5 ps for routing detours.
 
-The skid and input registers of ``u_ingress`` are clocked early, because
-every ``crd_data`` bit reaches them with a minimum input delay of 0 ps from
-the mean arrival and would otherwise need hold padding. Their two clock gates
-hang two levels higher in the spine's tree than the builder put them, each
-behind a buffer of its own, which clocks the registers about 17 ps before
-the mean at SS and 9 ps at FF. The advance stays within the skew target below
-and within the sign-off's 30 ps window for port registers.
+The partition's tree is built of SLVT buffers, with leaf clusters of at most
+30 um across. With LVT buffers the routed insertion of the release 1.1
+outline came to 219 to 224 ps from build to build, against the 220 ps
+target. Each SRAM clock pin hangs behind a BUFx12f of its own on the tree
+net that feeds the leaf buffer nearest it, which clocks the SRAMs within
+2 ps of the mean register. Clocking them earlier would take their hold
+buffers away, but three levels up put them 74 to 91 ps ahead of the mean,
+which breaks the skew target over all clock pins.
+
+After the tile's tree is built, the clock stage moves some arrivals by
+buffers picked from a list, measured with the wires estimated from
+placement:
+
+* The skid and input registers of ``u_ingress`` are clocked early, because
+  every ``crd_data`` bit reaches them with a minimum input delay of 0 ps from
+  the mean arrival and would otherwise need hold padding. Their two clock
+  gates hang two levels higher in the spine's tree, each behind a buffer of
+  its own, which puts the registers about 10 ps before the mean as placed.
+  The advance is bounded by the skew target below. The sign-off's 30 ps
+  window for port registers is not reached.
+* A clock gate whose registers lie more than 10 ps after the mean hangs two
+  levels higher, with its registers brought to the mean. In the release 1.1
+  layout these are the status snapshot's gate and, in some builds, the
+  configuration landing's.
+* A buffer ahead of each partition branch cell brings the branch's own
+  registers to the mean, and a partition pin whose view's latest register
+  lies more than 16 ps before the mean is delayed toward it. In the release
+  1.1 layout neither was needed.
 
 The targets are listed below with the figures of the project's clock report
-at SS with the sign-off parasitics, without derates, from the run of commit
-9ce5f45.
+at SS with the sign-off parasitics, without derates, from the release 1.1
+run of commit 75a29cd. In the tile's figure each partition pin counts with
+the partition's insertion from its clock port's first load, since the
+tile's arrival at the pin already holds the tile's driver.
 
 .. list-table::
    :header-rows: 1
@@ -1178,16 +1272,16 @@ at SS with the sign-off parasitics, without derates, from the run of commit
      - Routed
    * - Skew inside a partition
      - at most 30 ps
-     - 14.5 ps
+     - 15.5 ps
    * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
-     - 24.2 ps
+     - 23.7 ps
    * - Skew of the ``pclk`` tree
      - at most 30 ps
-     - 5.7 ps
+     - 5.3 ps
    * - Insertion delay inside a partition
      - at most 220 ps
-     - 218.1 ps
+     - 174.8 ps
 
 12 Hazards
 ==========
@@ -1333,16 +1427,19 @@ below.
      - ``plb_merger``
      - a refused packet stays on the port with its valid lanes unchanged
 
-The whole sign-off of both levels from a clean checkout of commit 9ce5f45
-gives SIGNOFF PASS. Its bench caught 29 of 30 mutants and 19 of 20 control
-mutants in the partition, and 30 of 30 and 19 of 20 in the tile, and covered
-every line and branch of both levels. The two partition survivors cannot be
-seen at the ports: one takes the reset off the pair list's buffer select,
-after which the buffers only swap roles, and the other holds the partition's
-enable at 1, which moves the close of a buffer during a drain by a cycle. The
-project's own scripts add the following in the same run. The four-state run
-of a short stream, in which no control output may be unknown after reset,
-passes. The scan shift simulation passes through every chain of the routed
-partition and the routed tile. Flat timing of both levels, with each
-partition's parasitics on its four instances, passes in ``func`` and
-``shift`` with setup +32.3 ps at SS and hold +6.7 ps at FF.
+The whole sign-off of both levels from a clean checkout of commit 75a29cd
+(release 1.1) gives SIGNOFF PASS. Its bench caught 29 of 30 mutants and 19 of
+20 control mutants at each level, and covered every line and branch of both
+levels. The two partition survivors cannot be seen at the ports: one takes
+the reset off the pair list's buffer select, after which the buffers only
+swap roles, and the other holds the partition's enable at 1, which moves the
+close of a buffer during a drain by a cycle. Of the tile's, one takes the
+reset off the filter's stage tags, which the 40 ns minimum reset empties
+anyway, and the other clears the wrong stage's tag at a core reset, which a
+core reset while a pair's last step sits in that stage would show and no
+bench run does. The project's own scripts add the following in the same
+run. The four-state run of a short stream, in which no control output may be
+unknown after reset, passes. The scan shift simulation passes through every
+chain of the routed partition and the routed tile. Flat timing of both
+levels, with each partition's parasitics on its four instances, passes in
+``func`` and ``shift`` with setup +38.5 ps at SS and hold +7.7 ps at FF.

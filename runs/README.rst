@@ -197,7 +197,7 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0
      - partition and tile as frozen
    * - partition, chains by clock gate, hold cells, early SRAM clock, development build, with the tile on its views
-     - acfec82
+     - 1ca7fd3
      - final, GDS; partition PARTIAL (``--only slack,electrical``): both pass
      - +18.8 / +56.5 (flow)
      - 0
@@ -206,7 +206,7 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 router
      - partition and tile as frozen
    * - tile, early ingress clock, development build, two checks (``--only``)
-     - 1f897dc
+     - 4a7c87e
      - PARTIAL: slack, electrical pass
      - +61.4
      - 0

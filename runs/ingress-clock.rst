@@ -13,7 +13,7 @@ arrival, so every ``crd_data`` bit into a register clocked at the mean needs
 hold padding at FF. In the release layout the skid registers
 (``u_ingress.skid_q``) and the input registers (``u_ingress.beat_q``) were
 clocked within 1 ps of the mean, and 3,408 hold buffers sat on these paths.
-Commit 1f897dc clocks both groups about 17 ps early at SS. The tile's routed
+Commit 4a7c87e clocks both groups about 17 ps early at SS. The tile's routed
 top lost 787 cells, and sign-off's slack and electrical checks pass.
 
 1 Change
@@ -49,7 +49,7 @@ cell count. Clock figures come from the tile's clock report (``make
 tile-clock``), at SS without derates.
 
 =============================================== ========= =========
-Routed top                                      a2638f8   1f897dc
+Routed top                                      a2638f8   4a7c87e
 =============================================== ========= =========
 Cells without taps and fill                     29,958    29,171
 Hold buffers                                    4,157     3,373
@@ -71,7 +71,7 @@ The repeater count takes the cells named by timed placement and repair
 (``rebuffer``, ``load_slew`` and ``max_length``). The hold buffers were
 traced up through buffers to the first other cell or port.
 
-The sign-off run on the build of commit 1f897dc, ``signoff run
+The sign-off run on the build of commit 4a7c87e, ``signoff run
 signoff/plb_tile.toml --only slack,electrical``, gave:
 
 .. code-block:: text

@@ -57,14 +57,14 @@ baseline (450 ps on write data), and the read paths out of them at least
 2 Fixes
 =======
 
-1. Chains by clock gate (commit a9d9877). Each band half of a chain threads
+1. Chains by clock gate (commit 4290aa5). Each band half of a chain threads
    the flops of one clock net after another, as the tile's chains do, and
    both ends stay at the spine edge. The chains change clock net 96 times.
-2. Hold cells (commit 87f7c36). ``HB1xp67`` to ``HB4xp67`` leave the
+2. Hold cells (commit 6712caa). ``HB1xp67`` to ``HB4xp67`` leave the
    ``*xp*`` bar for the span of each hold repair call, at both levels. Hold
    repair chose them for 614 of its 645 buffers, and resized 53 input port
    buffers to them.
-3. Early SRAM clock (commit acfec82). Each SRAM clock buffer hangs three tree
+3. Early SRAM clock (commit 1ca7fd3). Each SRAM clock buffer hangs three tree
    levels above the leaf buffer nearest the SRAM, which clocks the SRAMs 74 to
    91 ps ahead of the mean register at SS. Two levels (45 to 54 ps ahead)
    left 24 SRAM hold buffers.
@@ -100,7 +100,7 @@ and hold at FF from the final report, and skew and insertion come from
      - +8.1
      - 15.8
      - 219.9
-   * - a9d9877
+   * - 4290aa5
      - 26,177
      - 54
      - 1,070
@@ -112,7 +112,7 @@ and hold at FF from the final report, and skew and insertion come from
      - +8.0
      - 15.3
      - 216.6
-   * - 87f7c36
+   * - 6712caa
      - 25,171
      - 47
      - 408
@@ -124,7 +124,7 @@ and hold at FF from the final report, and skew and insertion come from
      - +8.1
      - 13.6
      - 215.1
-   * - acfec82
+   * - 1ca7fd3
      - 24,941
      - 48
      - 426
@@ -151,7 +151,7 @@ repair put hold cells in place of 2,604 of its 2,636 buffers.
 Build        Cells  Hold buffers Setup  Hold  Skew, clk
 ============ ====== ============ ====== ===== ===========
 a2638f8      29,958 4,157        +40.2  +9.8  15.8
-acfec82      28,559 2,636        +56.5  +10.1 12.3
+1ca7fd3      28,559 2,636        +56.5  +10.1 12.3
 ============ ====== ============ ====== ===== ===========
 
 3 Checks on the last build
