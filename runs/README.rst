@@ -214,12 +214,21 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0
      - 0 router
      - tile as frozen
+   * - release 1.1: clean checkout, ``make signoff``; ``--release`` at each level at 53e3765 on the same files
+     - 75a29cd
+     - SIGNOFF PASS at both levels; every project check passes
+     - +39.1 / +58.7
+     - 0
+     - +7.7 / +9.1
+     - 0 / 0
+     - 0
+     - 9,930 / 62,313
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion", "DRC coverage", "Release 1.0", "Partition hold buffers" and "Ingress clock". Where two
+insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery" and "Release 1.1". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the

@@ -143,3 +143,12 @@ The sign-off groups other than slack and electrical were not run, so the
 port-register window was read only from the flow's arrivals (19.6 ps at SS
 at most). The flat timing of both levels was not run. The spread that hold repair
 alone gives between runs was not measured.
+
+6 In release 1.1
+================
+
+The figures above come from release 1.0's floorplan. In the release 1.1
+outline the tile's tree came out with the partitions and two clock gates
+late against the mean, and a target of -16 ps put the tile's skew over its
+30 ps target. The target is -10 ps there, and the same stage now also moves
+late gates and partition branches (run record "Area recovery", section 4).
