@@ -11,35 +11,55 @@ SRAMs and expands them into 32-bit atom-pair words. The top level merges the
 four word streams into 16-lane force-work packets and holds the APB register
 file. The chip carries 24 of these tiles.
 
-![Routed tile plb_tile, 233.7 x 280.0 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
+![Routed tile plb_tile, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: released as version 1.0 (commit d35330b, tag `v1.0`).** `make
-signoff`, run from a clean checkout of that commit with an empty build folder,
-rebuilt both levels from the RTL to merged GDS and gave **SIGNOFF PASS** for
-the partition `plb_part` and for the tile `plb_tile` (whole runs, DRC
-included), then passed every check of the project's own: scan shift of both
+**Status: released as version 1.1 (commit 53e3765).** `make signoff`, run
+from a clean checkout of commit 75a29cd, whose build inputs 53e3765 keeps,
+with an empty build folder, rebuilt both levels from the RTL to merged GDS
+and gave **SIGNOFF PASS** for the partition `plb_part` and for the tile
+`plb_tile` (whole runs, DRC included), then passed every check of the project's own: scan shift of both
 levels, the four-state run, flat timing of both levels in both modes at SS and
 FF, the bump feed points and the targets that the command does not measure,
-and wrote the hand-off set. It took 68 minutes on 15 cores, which DRC runs of
-further seeds shared. The release bars (`signoff run --release`) then passed
-at both levels on the same build, with nothing open. Every figure below comes
-from that run unless its row says otherwise; its routed layouts are equal byte
-for byte to those of the earlier clean-checkout runs of commits f05227b and
-6c0fac1. CI (`make test`) passes at the release commit (8 passed, in 9 minutes
-from a clean clone with an empty home folder); the commits after it add only
-records and documents. No item is open in `signoff/pending`.
+and wrote the hand-off set. It took 59 minutes on 15 cores, which DRC runs
+of further seeds shared. The commits after 75a29cd list the surviving mutants
+in `signoff/pending` and add documents and records, none of which is an
+input of the build. The release bars (`signoff run --release`) then passed
+at both levels at commit 53e3765, on the files of that build, with nothing
+open. Every figure below comes from that run unless its row says otherwise.
 
-## Release 1.0
+## Release 1.1
 
-- **Commit:** d35330b, annotated tag `v1.0`.
-- **Run:** the clean-checkout run of run record "Release 1.0": `make signoff
-  SIGNOFF_FLAGS=--record`, then `--release` at both levels, then `make
-  handoff`. Its verdict lines, the project checks' summary, the recorded
-  figures and the hand-off manifest stand in that record.
-- **Signed off:** both levels, SIGNOFF PASS, with and without the release
-  bars: setup at SS +32.2 ps (partition) and +47.1 ps (tile), hold at FF
-  +6.7 ps and +7.7 ps, flat timing clean in both modes at SS and FF, static
-  IR drop 2.16% of 3%.
+- **Commit:** 53e3765, whose build inputs equal those of 75a29cd. The
+  repository holds no release tag; each release is named by its commit.
+- **Run:** the clean-checkout run of run record "Release 1.1": `make
+  signoff SIGNOFF_FLAGS=--record`, then `--release` at both levels, then
+  `make handoff`. Its verdict lines, the project checks' summary, the
+  recorded figures and the hand-off manifest stand in that record. A second,
+  incremental build from the same inputs gave the same SHA-1 for both
+  routed DEF and GDS files, both netlists and SPEF files and the
+  partition's LEF and Liberty views. CI (`make test`) passes at 53e3765 (8
+  passed, in 8 minutes from a clean clone with an empty home folder).
+- **What changed, and why:** the chip carries 24 tiles, so release 1.1 makes
+  both levels smaller without changing what the tile does (run record "Area
+  recovery"). The candidate queue holds 6 entries in place of 8 and
+  `MAX_CHUNK` is its own constant at 4, which keeps the workload figure
+  within 1% (342.3 against 342.5). The partition's scan chains run by clock
+  gate, hold repair may use the kit's hold cells, each partition port group
+  has a minimum outside delay derived from the placed tile, and the tile
+  clocks its ingress registers early: the routed partition holds 564 hold
+  buffers in place of 4,423, and the tile's own logic 2,248 in place of
+  4,157. The outlines are derived again from the routed partition:
+  partition 76.464 x 129.870 um (9,930 um2, was 10,854), tile 232.416 x
+  268.110 um (62,313 um2, was 65,437), whose width the seven-column bump
+  plan sets. The stream pins are on M5 alone, so that a tile mirrored about
+  its vertical axis keeps them on the chip's tracks, and both GDS files are
+  written with fixed dates, so that a rebuild reproduces the whole manifest.
+- **Figures:** both levels SIGNOFF PASS; setup at SS +39.1 ps (partition)
+  and +58.7 ps (tile), hold at FF +7.7 ps and +9.1 ps, flat timing clean in
+  both modes at SS and FF (hold +7.7 ps), static IR drop 2.31% of 3%, power
+  on the workload 27.2 mW and 117.3 mW, outlines 9,930 um2 and 62,313 um2
+  (1.496 mm2 for 24 tiles, 1.571 at release 1.0), routed tile 123,111 cells
+  (145,478).
 - **Handed over:** `make handoff` writes the set into `build/handoff/`: GDS,
   LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for `func`
   and `shift` of both levels, the frozen pin order with its tables, the port
@@ -48,23 +68,37 @@ records and documents. No item is open in `signoff/pending`.
   `MANIFEST.txt` with each file's SHA-1, source and revision. The
   integration notes (`doc/integration.rst`) say how to place and hook up the
   tile.
-- **Known weaknesses that fail no check:** listed under "Open items" below.
+
+## Release 1.0
+
+- **Commit:** d35330b. The README of that commit names a tag `v1.0`, which
+  the repository does not hold; the release is its commit.
+- **Run:** run record "Release 1.0", from a clean checkout of that commit:
+  both levels SIGNOFF PASS with and without the release bars, setup at SS
+  +32.2 ps (partition) and +47.1 ps (tile), hold at FF +6.7 and +7.7 ps,
+  static IR drop 2.16% of 3%, outlines 10,854 um2 and 65,437 um2. Release
+  1.0 stays buildable from its commit.
 
 ## RTL freeze
 
-The RTL is frozen from commit 4250ba9. The RTL, the outlines (partition
-79.920 x 135.810 um, 10,854 um2; tile 233.712 x 279.990 um, 65,437 um2), the
-pin order of both levels (`flow/part/pin_order.csv`, `flow/tile/pin_order.csv`)
-and the port budgets in `constraints/` are fixed from then on. The locked
-limits hold both outlines as goals, and the layout stops if a pin plan or the
-tile's derived outline departs from them. A later change to any of them needs
-a reason from a report, a review or a failing test, given in its commit.
-Since the freeze, the RTL has changed once: commit 9ce5f45 holds the tile's
-pass-through data registers inverted, because the kit's flops have only an
-inverted output and synthesis put an inverter behind every pass-through bit
-(run record "Tile size"). The partition's SRAM clock buffer, the tile's scan
-chain order, placement density and port buffers, and the bench have changed
-too, each for a reason given in its commit.
+The RTL is frozen from commit 4250ba9. The RTL, the outlines, the pin order
+of both levels (`flow/part/pin_order.csv`, `flow/tile/pin_order.csv`) and the
+port budgets in `constraints/` are fixed from then on, and a later change to
+any of them needs a reason from a report, a review or a failing test, given
+in its commit. The layout stops if a pin plan or the tile's derived outline
+departs from them. The locked limits keep release 1.0's outlines (10,854 um2
+and 65,437.5 um2) as upper bounds.
+
+Since the freeze, the RTL has changed three times: commit 9ce5f45 holds the
+tile's pass-through data registers inverted, because the kit's flops have
+only an inverted output (run record "Tile size"); commit ab48ee5 sets the
+candidate queue to 6 entries and gives `MAX_CHUNK` its own value (design
+review rows R9 and A3); commit d7003ec reads the queue through a multiplexer
+over the entries that exist, without which the equivalence check found no
+answer at a depth of 6. Release 1.1 froze new outlines (partition 76.464 x
+129.870 um, tile 232.416 x 268.110 um), a new pin order for both levels and
+the partition's derived minimum port delays (specification, sections 5.4
+and 9.2).
 
 ## Targets and results
 
@@ -74,23 +108,23 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +32.2 ps, tile +47.1 ps | sign-off of each level |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition +6.7 ps, tile +7.7 ps | sign-off of each level |
-| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | `func`: setup +32.3 ps (SS), hold +6.7 ps (FF); `shift`: setup +678.4 ps (SS), hold +6.7 ps (FF) | `make flat-timing` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +58.7 ps | sign-off of each level |
+| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, tile +9.1 ps | sign-off of each level |
+| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +7.7 ps (FF); `shift`: setup +682.6 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
 | Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns) | as specified | met | sign-off `sdc`, `slack`, tile |
-| Partition port budgets | 40% of the period outside, 0 ps minimum | met | sign-off `sdc`, `slack`, partition |
-| Outlines (locked goals) | partition 10,854 um2, tile 65,437.5 um2 | 10,854 um2, 65,437 um2 | sign-off `goals` |
-| Partition utilization | 56% | 57.2% | targets |
-| Channels between partitions | <= 10 um | 8.19 um | targets |
-| SLVT share | <= 32% of cells | partition 5.8%, tile's own cells 3.1% (935 of 29,958), whole tile 5.3% (7,683 of 145,478) | targets |
-| Clock skew / insertion, partition | 30 ps / 220 ps | 14.5 ps / 218.1 ps | targets |
-| Clock skew, tile (partition pins included) | 30 ps | `clk` 24.3 ps, `pclk` 8.1 ps | targets |
-| Static IR drop | 1% partition + 2% tile = 3% | partition 0.53%; tile 1.63% VDD, 1.26% VSS, with each partition loaded at 27.5 mW; sum 2.16% | sign-off, targets |
-| Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.5 at six lanes (242.1 at four lanes, commit ab8436e) | bench `workload` run |
+| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met | sign-off `sdc`, `slack`, partition |
+| Outlines (locked goals, release 1.0's as upper bounds) | partition <= 10,854 um2, tile <= 65,437.5 um2 | 9,930 um2, 62,313 um2 | sign-off `goals` |
+| Partition utilization | 56 +- 2% | 55.2% | targets |
+| Channels between partitions | <= 10 um | 8.178 um | targets |
+| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 3.3% (942 of 28,135), whole tile 6.6% (8,094 of 123,111) | targets |
+| Clock skew / insertion, partition | 30 ps / 220 ps | 15.5 ps / 174.8 ps | targets |
+| Clock skew, tile (partition pins included) | 30 ps | `clk` 23.7 ps, `pclk` 5.3 ps | targets |
+| Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile 1.74% VDD, 1.27% VSS, with each partition loaded at 27.5 mW; sum 2.31% | sign-off, targets |
+| Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.3 at six lanes and a queue of 6 (342.5 at a queue of 8, release 1.0) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 100% and 95% | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 96.7% and 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.4 mW, tile 117.9 mW | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.3 mW | sign-off |
 
 Cell counts are estimates, and none is a target. The requirements estimate
 the partition at about 24,000 cells, the top at about 14,000 and the tile at
@@ -101,53 +135,66 @@ architecture sets. Measured:
 
 | Level | Synthesized | Placed | Routed |
 |---|---|---|---|
-| Partition (`FILTER_LANES` = 6) | 21,824 | 24,165 | 28,880 |
-| Top's own logic | 18,075 | 26,102 | 29,958 |
-| Tile, four partitions and the top | 105,371 | 122,762 | 145,478 |
+| Partition (`FILTER_LANES` = 6) | 20,536 | 22,794 | 23,744 |
+| Top's own logic | 18,072 | 26,440 | 28,135 |
+| Tile, four partitions and the top | 100,216 | 117,616 | 123,111 |
+| Tile at release 1.0 | 105,371 | 122,762 | 145,478 |
 
 Placed counts are taken after each level's placement and its repair, routed
-counts from the final stage, both without taps and fill. Most of the growth
-is hold buffers; the run record "Cell growth" counts it by class and cause.
+counts from the final stage, both without taps and fill. The run records
+"Cell growth" and "Area recovery" count the growth by class and cause. Six
+filter lanes stay, since fewer lanes would lower the workload figure, which
+release 1.1 keeps within 1% of release 1.0.
 The `cells` limit of each locked limits file (48,000 and 28,000) is a ceiling
 against a runaway synthesis, twice the requirements' estimate.
 
 ## Open items
 
-`signoff/pending` has no row. Checked only in part:
+`signoff/pending` holds four rows of the project's own, which the sign-off
+does not judge: the surviving mutants below, listed there because the bench
+is locked for release 1.1. Checked only in part:
 
-- DRC: the kit's deck runs on a sample of 10 um windows. Over the sign-off's
-  own draw and further seeds, 78 of the partition's 112 windows (69.6%) and
-  378 of the tile's 696 (54.3%) have been checked at least once, with no
-  marker (run record "DRC coverage"); the rest have not been checked.
+- DRC: the kit's deck runs on a sample of 10 um windows, and each draw
+  favours the windows with more wires. Over the sign-off's own draw and
+  further seeds of the release 1.1 layout, 84 of the partition's 104 windows (80.8%) and 356 of the tile's 648 (54.9%) have been checked at
+  least once, with no marker (run record "DRC coverage", which lists the
+  windows left); the rest have not been checked.
+- The partition's frozen minimum port delays: flat timing of the release
+  layout finds `stat_idle` of `u_part2` 1.1 ps under its 66 ps minimum at
+  FF, since the tile's clock moved that path by more than the 10 ps margin
+  after the derivation. The path meets hold flat (run record "Area
+  recovery", section 5).
 
 Known weaknesses, none of which fails a check:
 
-- Two partition mutants and one tile control mutant survive. One takes the
-  reset off the pair list's buffer select, after which the buffers only swap
-  roles; another holds the partition's enable at 1, which moves a buffer
+- Two partition mutants and two tile mutants survive. The partition's take
+  the reset off the pair list's buffer select, after which the buffers only
+  swap roles, and hold the partition's enable at 1, which moves a buffer
   close during a drain by a cycle, a timing that the specification leaves
-  free; the tile's takes the reset off the filter's stage tags, which no
-  reset length within the specification reaches. No test from the
-  specification can see them.
+  free. The tile's control mutant takes the reset off the filter's stage
+  tags, which no reset length within the specification reaches. The other,
+  new in the release 1.1 draw, clears the wrong stage's tag at a core reset;
+  a core reset while a pair's last step sits in that stage would show it,
+  and no bench run resets in that cycle. The bench is locked for this
+  release, so that test was not added.
 - The SRAM models are typical only, so every SRAM timing and power figure is
   an estimate, and so are both IR-drop figures.
-- The flat hold margin is 6.7 ps, inside a partition's candidate queue, and
-  the partition's clock insertion (218 ps) is close to the plan's 220 ps. One
-  attempt at a shorter tree in the tile did not gain (run record "Clock
-  insertion").
-- The tile carries about 3,400 hold buffers on its coordinate inputs, which
-  the ports' 0 ps minimum budget needs against the spine's clock; moving the
-  ingress registers earlier in the tree was not tried (run record "Cell
-  growth").
-- Inside the tile, flat timing finds the partition's port budgets exceeded
-  in places (setup up to 169.9 ps over on `scan_out` in `func`, 100.8 ps on
-  `rpl_ready` into `u_part1`; replay outputs 4.1 to 10.7 ps under the 0 ps
-  hold minimum). Every such path meets timing flat, on the partition's internal
-  slack; the hand-off file `port_budgets.rst` lists each figure.
-- Only R0 has been timed flat and checked for DRC. In a mirrored placement,
-  one of each pin edge's two layers falls 8 nm off the kit's tracks, and no
-  keep-out around the tile has been checked in a chip context (integration
-  notes, section 2).
+- The flat hold margin is 7.7 ps, inside a partition's candidate queue.
+- The tile still carries 1,361 hold buffers on its coordinate inputs. The
+  early ingress clock is bounded by the tile's 30 ps skew target, and the
+  tile's ports keep a 0 ps minimum budget, which is the chip's interface.
+- Inside the tile, flat timing finds the partition's maximum port budgets
+  exceeded in places (setup up to 182.8 ps over on `cfg_enable` and 169.7 ps
+  on `scan_out` in `func`). Every such path meets timing flat, on the
+  partition's internal slack; the hand-off file `port_budgets.rst` lists
+  each figure.
+- Only R0 has been timed flat and checked for DRC. R0 and MY keep every pin
+  on the chip's tracks; in MX and R180 the west edge's M4 pins fall at least
+  8 nm off them, and no keep-out around the tile has been checked in a chip
+  context (integration notes, section 2).
+- The tile's width (232.416 um) is set by the seven-column bump plan, not by
+  the near-square rule (223.4 um); a new bump plan for a narrower tile was
+  not tried.
 - The sign-off times `func` and `shift`; a capture cycle with `scan_mode` =
   1 and `scan_en` = 0 is neither, and has not been timed.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
