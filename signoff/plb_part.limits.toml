@@ -27,7 +27,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
-# Outline fixed at RTL freeze: 79.920 x 135.810 um
+# Outline frozen with release 1.1: 76.464 x 129.870 um
 [[goal]]
 figure = "die_area_um2"
-max = 10854.0
+max = 9930.4

@@ -64,7 +64,7 @@ load_ff = 5
 figure = "bench_pairs_per_kcycle"
 min = 240
 
-# Outline fixed at RTL freeze: 233.712 x 279.990 um
+# Outline frozen with release 1.1: 232.416 x 268.110 um
 [[goal]]
 figure = "die_area_um2"
-max = 65437.5
+max = 62313.1
