@@ -4,7 +4,7 @@
 # ============================================================================
 
 CI_DIR    := $(BUILD_DIR)/ci
-CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan
+CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan ci-eco
 SIGNOFF   ?= signoff
 
 .PHONY: ci $(CI_STEPS)
@@ -64,3 +64,6 @@ ci-early-tile: synth-tile
 	$(SIGNOFF) run signoff/plb_tile.toml --early $(SYNTH_DIR)/plb_tile/synth.v --out $(CI_DIR)/tile-early
 
 ci-floorplan: part-check
+
+# The ECO's planner and except-list writer
+ci-eco: eco-cones-test eco-except-test

@@ -9,7 +9,7 @@ ECO_SRC      := $(ECO_BUILD)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := Makefile mk tools rtl tb model tests designs constraints
 
-.PHONY: eco-src eco-bench eco-force
+.PHONY: eco-src eco-bench eco-xcheck eco-force
 
 eco-force:
 
@@ -35,9 +35,12 @@ $(ECO_SRC)/.patched $(ECO_BUILD)/rtl.sha &: eco-force
 	@sha1sum $(ECO_PATCHES) | cmp -s - $(ECO_SRC)/.patched 2>/dev/null || sha1sum $(ECO_PATCHES) > $(ECO_SRC)/.patched
 	@sha1sum $(ECO_SRC)/rtl/*.sv | cmp -s - $(ECO_BUILD)/rtl.sha 2>/dev/null || sha1sum $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/rtl.sha
 
-# The copy's bench, in the copy's own build folder
+# The copy's bench and four-state run, in the copy's own build folder
 eco-bench: eco-src
 	$(MAKE) -C $(ECO_SRC) bench
+
+eco-xcheck: eco-src
+	$(MAKE) -C $(ECO_SRC) xcheck
 
 # ============================================================================
 # Plan
@@ -70,6 +73,19 @@ $(ECO_BUILD)/plan.json $(ECO_BUILD)/plan.tcl &: $(call eco_sig,$(ECO_NETLIST) $(
 # The planner's own tests, each of which must reject a broken plan
 eco-cones-test:
 	$(PYTHON) tests/test_eco_cones.py
+
+# The sign-off configuration's except list, from the patch stage's change
+# list, and its writer's tests
+ECO_CONFIG   := signoff/plb_tile_eco.toml
+
+eco-except: $(ECO_BUILD)/1_patch.odb
+	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/1_patch_changes.txt $(ECO_CONFIG)
+
+eco-except-check: $(ECO_BUILD)/1_patch.odb
+	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/1_patch_changes.txt $(ECO_CONFIG) --check
+
+eco-except-test:
+	$(PYTHON) tests/test_eco_except.py
 
 # ============================================================================
 # Layout stages
@@ -126,7 +142,7 @@ $(ECO_BUILD)/final.gds: $(call eco_sig,$(ECO_BUILD)/final.def $(PART_FINAL_GDS) 
 	  || { tail -n 20 $(ECO_BUILD)/logs/gds_merge.log; rm -f $@; exit 1; }
 	@tail -n 3 $(ECO_BUILD)/logs/gds_merge.log
 
-.PHONY: eco-cones-test eco-synth eco-plan eco-patch eco-droute eco-repair eco-final eco-gds
+.PHONY: eco-cones-test eco-except eco-except-check eco-except-test eco-synth eco-plan eco-patch eco-droute eco-repair eco-final eco-gds
 
 eco-synth: $(ECO_NETLIST)
 eco-plan: $(ECO_BUILD)/plan.tcl

@@ -21,11 +21,122 @@ gds   = "build/eco/final.gds"
 # Start of the ECO
 # ============================================================================
 
+# The start is release 1.1's routed database as its final stage writes it to
+# DEF: the sign-off's own OpenROAD reads an older database schema than the
+# router writes.
 [frozen]
-start  = "build/tile/final.odb"
-keep   = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the ECO adds the drop counter's cells around release 1.1's routed tile"
+start  = "build/tile/final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # --- ECO changes begin ---
+    # Written by scripts/eco_except.py from the patch stage's change list
+    # scan-link buffers left without loads when the chains were restitched (1)
+    "rebuffer9374",
+    # new clock leaves of the snapshot banks and of the drop counter (3)
+    "eco_clkbuf_leaf_0",
+    "eco_clkbuf_leaf_1",
+    "eco_clkbuf_leaf_2",
+    # new registers: the drop flag, the drop counter and 32 new bits of each snapshot bank (97)
+    "u_dispatch.drop_q$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[112]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[113]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[114]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[115]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[116]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[117]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[118]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[119]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[120]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[121]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[122]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[123]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[124]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[125]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[126]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[127]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[128]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[129]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[130]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[131]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[132]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[133]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[134]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[135]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[136]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[137]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[138]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[139]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[140]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[141]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[142]$_SDFF_PP0_",
+    "u_stat_cdc.counts_q[143]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[0]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[1]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[2]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[3]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[4]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[5]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[6]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[7]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[8]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[9]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[10]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[11]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[12]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[13]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[14]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[15]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[16]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[17]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[18]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[19]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[20]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[21]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[22]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[23]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[24]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[25]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[26]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[27]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[28]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[29]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[30]$_SDFF_PP0_",
+    "u_stat_cdc.drop_count_q[31]$_SDFF_PP0_",
+    "u_stat_cdc.hold_counts_q[112]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[113]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[114]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[115]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[116]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[117]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[118]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[119]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[120]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[121]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[122]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[123]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[124]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[125]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[126]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[127]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[128]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[129]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[130]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[131]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[132]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[133]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[134]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[135]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[136]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[137]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[138]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[139]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[140]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[141]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[142]$_DFF_P_",
+    "u_stat_cdc.hold_counts_q[143]$_DFF_P_",
+    # --- ECO changes end ---
+]
+reason = "the ECO adds the drop counter, its snapshot bits and their clock leaves around release 1.1's routed tile, and restitches the scan chains; each name's reason stands above it"
 
 # ============================================================================
 # Modes
