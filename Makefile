@@ -40,4 +40,4 @@ signoff: part-gds views tile-gds eco-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-except-check
 	$(SIGNOFF) run signoff/plb_tile_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift-part scan-shift-tile xcheck eco-xcheck flat-timing check-bumps check-targets handoff
+	$(MAKE) scan-shift-part scan-shift-tile xcheck eco-xcheck eco-clock flat-timing check-bumps check-targets handoff

@@ -142,7 +142,24 @@ $(ECO_BUILD)/final.gds: $(call eco_sig,$(ECO_BUILD)/final.def $(PART_FINAL_GDS) 
 	  || { tail -n 20 $(ECO_BUILD)/logs/gds_merge.log; rm -f $@; exit 1; }
 	@tail -n 3 $(ECO_BUILD)/logs/gds_merge.log
 
-.PHONY: eco-cones-test eco-except eco-except-check eco-except-test eco-synth eco-plan eco-patch eco-droute eco-repair eco-final eco-gds
+# Register arrivals under the two snapshot gates of the routed ECO, each
+# within the target of its gate's mean
+$(ECO_BUILD)/clock_gates_final.rpt: $(ECO_BUILD)/final.odb $(ECO_FLOW)/clock_gates.tcl $(ECO_COMMON)
+	$(ECO_ENV) CLOCK_STAGE=final $(PNR_RUN) $(ECO_FLOW)/clock_gates.tcl > $(ECO_BUILD)/logs/clock_gates.log 2>&1 \
+	  || { tail -n 12 $(ECO_BUILD)/logs/clock_gates.log; rm -f $@; exit 1; }
+
+eco-clock: $(ECO_BUILD)/clock_gates_final.rpt
+	@cat $<
+
+# Picture of the spine with the new cells marked
+$(ECO_BUILD)/spine.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/1_patch_start.txt scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_BUILD)/final.def --start $(ECO_BUILD)/1_patch_start.txt \
+	  --changes $(ECO_BUILD)/1_patch_changes.txt --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+	  --block-lef $(VIEWS_LEF) --out $@
+
+eco-picture: $(ECO_BUILD)/spine.png
+
+.PHONY: eco-picture eco-clock eco-cones-test eco-except eco-except-check eco-except-test eco-synth eco-plan eco-patch eco-droute eco-repair eco-final eco-gds
 
 eco-synth: $(ECO_NETLIST)
 eco-plan: $(ECO_BUILD)/plan.tcl

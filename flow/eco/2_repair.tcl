@@ -68,20 +68,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Start cells are held as in the patch, so that the repairs change the new
-# logic and add buffers, and no start cell is sized or moved
-set handle [open $build/1_patch_start.txt]
-set held {}
-foreach name [split [string trim [read $handle]] \n] {
-    if {[$block findInst $name] ne "NULL"} {
-        lappend held $name
-    }
-}
-close $handle
-set_dont_touch [get_cells $held]
-
 # Partition ports short of their minimum output delay at FF in flat timing
-# of the routed ECO get a delay cell on the tile side, ahead of every load
+# of the routed ECO get a delay cell on the tile side, ahead of every load.
+# They go in before the start cells are held, since the driver is one.
 set padded 0
 foreach {pin master} $ECO_PORT_PADDING {
     lassign [split $pin /] name port
@@ -93,6 +82,18 @@ foreach {pin master} $ECO_PORT_PADDING {
         -buffer_name eco_pad_$padded -net_name eco_pad_net_$padded
     incr padded
 }
+
+# Start cells are held as in the patch, so that the repairs change the new
+# logic and add buffers, and no start cell is sized or moved
+set handle [open $build/1_patch_start.txt]
+set held {}
+foreach name [split [string trim [read $handle]] \n] {
+    if {[$block findInst $name] ne "NULL"} {
+        lappend held $name
+    }
+}
+close $handle
+set_dont_touch [get_cells $held]
 
 # The repairs' own legalization shifted a held buffer by one site, so the
 # held cells are also locked in place while they run

@@ -88,3 +88,6 @@ puts $handle [format "%-34s %8.1f   target %5.1f  %s" "largest offset from a gat
     $ECO_GATE_OFFSET [expr {$worst <= $ECO_GATE_OFFSET ? "met" : "missed"}]]
 close $handle
 puts [exec cat $report]
+if {$worst > $ECO_GATE_OFFSET} {
+    error "eco: a register lies [format %.1f $worst] ps from its gate's mean"
+}

@@ -63,7 +63,9 @@ set ECO_SETUP_MARGIN      0
 # Partition output pins whose paths into the tile fall short of their
 # frozen minimum output delay at FF in flat timing of the routed ECO, each
 # with the delay cell put ahead of its loads
-set ECO_PORT_PADDING {}
+set ECO_PORT_PADDING {
+    u_part2/stat_idle HB1xp67_ASAP7_75t_R
+}
 
 # ============================================================================
 # Clock report
