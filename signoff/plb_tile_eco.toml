@@ -139,6 +139,51 @@ except = [
 reason = "the ECO adds the drop counter, its snapshot bits and their clock leaves around release 1.1's routed tile, and restitches the scan chains; each name's reason stands above it"
 
 # ============================================================================
+# Targets of the ECO
+# ============================================================================
+
+# The cone plan copies 241 gates and 97 registers, and the patch adds three
+# clock leaves, five buffers of start nets and one port pad (347 cells). The
+# trial's repairs added 219 more (566 in all), and 600 leaves room for them.
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+# The plan removes no gate. Restitching can free at most one scan-link
+# buffer in each of the eight chains; the trial freed one.
+[[goal]]
+figure = "cells_removed"
+max    = 8
+
+# Every start cell is held in place and in size through every repair
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The router also rips up neighbours of the changed nets and clock trunks;
+# the trial rerouted 823 nets
+[[goal]]
+figure = "nets_rerouted"
+max    = 900
+
+# Timing and skew as the tile's own
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.030
+
+# ============================================================================
 # Modes
 # ============================================================================
 
