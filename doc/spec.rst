@@ -1380,7 +1380,9 @@ in the four-state simulator, which starts every register unknown.
        idle and a disable in traffic
    * - ``reset_core``
      - ``rst_n`` alone at 40 ns in mid-chunk and longer at a random point, with
-       APB accesses during it and in the first ``pclk`` cycle after it
+       APB accesses during it and in the first ``pclk`` cycle after it, then
+       at 40 ns in each cycle of one cluster pair's filtering in ``u_part0``,
+       each followed by the same pair alone to a drain
    * - ``reset_apb``
      - ``presetn`` alone at 40 ns in mid-chunk with the output held, with an
        access during it, then at a random point with a read in the first
@@ -1430,16 +1432,17 @@ below.
 The whole sign-off of both levels from a clean checkout of commit 75a29cd
 (release 1.1) gives SIGNOFF PASS. Its bench caught 29 of 30 mutants and 19 of
 20 control mutants at each level, and covered every line and branch of both
-levels. The two partition survivors cannot be seen at the ports: one takes
-the reset off the pair list's buffer select, after which the buffers only
-swap roles, and the other holds the partition's enable at 1, which moves the
-close of a buffer during a drain by a cycle. Of the tile's, one takes the
-reset off the filter's stage tags, which the 40 ns minimum reset empties
-anyway, and the other clears the wrong stage's tag at a core reset, which a
-core reset while a pair's last step sits in that stage would show and no
-bench run does. The project's own scripts add the following in the same
-run. The four-state run of a short stream, in which no control output may be
-unknown after reset, passes. The scan shift simulation passes through every
-chain of the routed partition and the routed tile. Flat timing of both
-levels, with each partition's parasitics on its four instances, passes in
-``func`` and ``shift`` with setup +38.5 ps at SS and hold +7.7 ps at FF.
+levels. The two partition survivors cannot be seen at the ports: one takes the
+reset off the pair list's buffer select, after which the buffers only swap
+roles, and the other holds the partition's enable at 1, which moves the close
+of a buffer during a drain by a cycle. Of the tile's, one takes the reset off
+the filter's stage tags, which the 40 ns minimum reset empties anyway, and the
+other clears the wrong stage's tag at a core reset. Only a partition reset of
+one cycle, far below the minimum, shows it. The ``reset_core`` run resets the
+core while a pair's last step sits in that stage, and the mutant survives it.
+The project's own scripts add the following in the same run. The four-state
+run of a short stream, in which no control output may be unknown after reset,
+passes. The scan shift simulation passes through every chain of the routed
+partition and the routed tile. Flat timing of both levels, with each
+partition's parasitics on its four instances, passes in ``func`` and ``shift``
+with setup +38.5 ps at SS and hold +7.7 ps at FF.

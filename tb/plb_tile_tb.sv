@@ -1461,6 +1461,64 @@ module plb_tile_tb;
     read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF after the core reset");
     wait_sent("after the core resets");
     drain("end of the core reset test");
+    reset_in_each_step();
+  endtask
+
+  // Core resets in each cycle of one cluster pair's filtering. The first
+  // chunk after a core reset goes to u_part0, and rst_n falls one cycle
+  // later on each pass, so that the partition reset finds the pair in each
+  // step and its last step in each lane stage. The same chunk then runs
+  // alone to a drain, which must count one pair and its words once.
+  localparam int STEP_SWEEP = 2 * PAIR_CYCLES + 4;
+
+  task automatic reset_in_each_step();
+    int chunk;
+    int candidate;
+    chunk = -1;
+    candidate = -1;
+    for (int index = 0; index < chunk_start.size() && chunk < 0; index++) begin
+      for (int beat = chunk_start[index] + 1; beat < chunk_end[index] && chunk < 0; beat++) begin
+        if (prefilter_pass(case_beats[chunk_start[index]][511:0], case_beats[beat][511:0], case_list_cutoff)
+            && case_beat_words[beat] != 0) begin
+          chunk = index;
+          candidate = beat;
+        end
+      end
+    end
+    if (chunk < 0) begin
+      fail("the case has no candidate that passes with a non-empty mask");
+      finish_run();
+    end
+    honour_idle = 1'b0;
+    fw_ready_percent = 100;
+    enable_tile();
+    core_reset_pulse();
+    for (int delay = 0; delay < STEP_SWEEP; delay++) begin
+
+      // Pair in flight in u_part0, cut by the reset
+      wait_crd_ready($sformatf("reset %0d cycles into a pair", delay));
+      send_queue.push_back(chunk_start[chunk]);
+      send_queue.push_back(candidate | ITEM_SET_LAST);
+      wait_sent("pair before the reset");
+      wait_clk(delay);
+      #(CLK_DRIVE_NS);
+      core_reset_pulse();
+
+      // The same pair from a clean start
+      wait_crd_ready($sformatf("after the reset %0d cycles into a pair", delay));
+      send_queue.push_back(chunk_start[chunk]);
+      send_queue.push_back(candidate | ITEM_SET_LAST);
+      wait_sent("pair after the reset");
+      drain($sformatf("pair after a reset %0d cycles into the one before", delay));
+
+      // A reset while enabled, so that the next chunk goes to u_part0 again
+      enable_tile();
+      core_reset_pulse();
+    end
+    wait_crd_ready("after the resets in each step");
+    send_range(0, chunk_stop(40));
+    wait_sent("after the resets in each step");
+    drain("after the resets in each step");
   endtask
 
   // APB reset alone in mid-traffic: the core drains and keeps its counters
