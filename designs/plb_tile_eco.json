@@ -60,20 +60,20 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=dense",
-      "+test=swap",
-      "+test=mixed",
-      "+test=lastdrop",
-      "+test=errors",
-      "+test=disable",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=boundary",
-      "+test=dense +seed=2"
-    ]
+    "plusargs": {
+      "test=workload": "+test=workload +cases=build/eco/src/tests/cases",
+      "test=dense": "+test=dense +cases=build/eco/src/tests/cases",
+      "test=swap": "+test=swap +cases=build/eco/src/tests/cases",
+      "test=mixed": "+test=mixed +cases=build/eco/src/tests/cases",
+      "test=lastdrop": "+test=lastdrop +cases=build/eco/src/tests/cases",
+      "test=errors": "+test=errors +cases=build/eco/src/tests/cases",
+      "test=disable": "+test=disable +cases=build/eco/src/tests/cases",
+      "test=reset_core": "+test=reset_core +cases=build/eco/src/tests/cases",
+      "test=reset_apb": "+test=reset_apb +cases=build/eco/src/tests/cases",
+      "test=reset_both": "+test=reset_both +cases=build/eco/src/tests/cases",
+      "test=boundary": "+test=boundary +cases=build/eco/src/tests/cases",
+      "test=dense,seed=2": "+test=dense +seed=2 +cases=build/eco/src/tests/cases"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "build/eco/src/model/plb_model.py",

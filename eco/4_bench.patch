@@ -12,7 +12,15 @@ diff -ruN a/tb/plb_tb_pkg.sv b/tb/plb_tb_pkg.sv
 diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 --- a/tb/plb_tile_tb.sv
 +++ b/tb/plb_tile_tb.sv
-@@ -123,7 +123,7 @@
+@@ -106,6 +106,7 @@
+ 
+   string        test_name      = "";
+   string        case_name      = "";
++  string        case_root      = "tests/cases";
+   int unsigned  seed           = 1;
+   realtime      period_ns      = 0.937;
+   realtime      watchdog_ns    = 4.0e5;
+@@ -123,7 +124,7 @@
    logic [527:0] case_beats      [MAX_BEATS];
    logic [31:0]  case_words      [MAX_WORDS];
    logic [31:0]  case_beat_words [MAX_BEATS];
@@ -21,7 +29,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    int           case_word_start [MAX_BEATS];
    int           case_chunk_of   [MAX_BEATS];
    int           case_beat_count = 0;
-@@ -146,6 +146,9 @@
+@@ -146,6 +147,9 @@
    int unsigned  model_masks       = 0;
    int unsigned  model_errors      = 0;
    int unsigned  model_words       = 0;
@@ -31,7 +39,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    bit           model_chunk_bit   = 1'b0;
    bit           model_orphan_bit  = 1'b0;
    bit           model_cut_bit     = 1'b0;
-@@ -361,6 +364,7 @@
+@@ -361,15 +365,18 @@
      int word_total;
      int unsigned pairs;
      int unsigned masks;
@@ -39,8 +47,12 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
      int unsigned errors;
      int disagreements;
      logic [31:0] words[$];
-@@ -370,6 +374,8 @@
-       fail($sformatf("case %s is missing or incomplete in tests/cases", name));
+-    folder = {"tests/cases/", name, "/"};
++    folder = {case_root, "/", name, "/"};
+     if (!file_exists({folder, "info.hex"}) || !file_exists({folder, "beats.hex"}) ||
+         !file_exists({folder, "words.hex"}) || !file_exists({folder, "beat_words.hex"})) begin
+-      fail($sformatf("case %s is missing or incomplete in tests/cases", name));
++      fail($sformatf("case %s is missing or incomplete in %s", name, case_root));
        finish_run();
      end
 +    // A line missing from info.hex keeps all ones, which no count matches
@@ -48,7 +60,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
      $readmemh({folder, "info.hex"}, case_info);
      case_beat_count = int'(case_info[0]);
      case_word_count = int'(case_info[1]);
-@@ -387,6 +393,7 @@
+@@ -387,6 +394,7 @@
      word_total = 0;
      pairs = 0;
      masks = 0;
@@ -56,7 +68,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
      errors = 0;
      disagreements = 0;
      chunk_start.delete();
-@@ -422,8 +429,9 @@
+@@ -422,8 +430,9 @@
                if (case_word_start[beat] + index >= MAX_WORDS || words[index] != case_words[case_word_start[beat] + index]) disagreements += 1;
              end
            end
@@ -68,7 +80,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
          end
          if (is_last(data)) begin
            open_beat = -1;
-@@ -441,6 +449,10 @@
+@@ -441,6 +450,10 @@
                       name, case_word_count, case_info[4], case_info[5], case_info[6], word_total, pairs, masks, errors));
        finish_run();
      end
@@ -79,7 +91,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
      $display("bench: case %s, %0d beats, %0d words, %0d pairs, %0d chunks, LIST_CUTOFF %0d, PAIR_CUTOFF %0d",
               name, case_beat_count, case_word_count, pairs, chunk_start.size(), case_list_cutoff, case_pair_cutoff);
    endtask
-@@ -474,7 +486,10 @@
+@@ -474,7 +487,10 @@
        model_error(1'b0);
        return;
      end
@@ -91,7 +103,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
        logic [31:0] words[$];
        model_pairs += 1;
        if (model_list_cutoff == case_list_cutoff && model_pair_cutoff == case_pair_cutoff && case_chunk_of[beat] == model_open_beat) begin
-@@ -521,6 +536,9 @@
+@@ -521,6 +537,9 @@
      model_masks = 0;
      model_errors = 0;
      model_words = 0;
@@ -101,7 +113,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
      close_pending = 1'b0;
    endfunction
  
-@@ -740,9 +758,9 @@
+@@ -740,9 +759,9 @@
    logic         apb_result_error  = 1'b0;
    int           apb_result_waits  = 0;
  
@@ -113,7 +125,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    endfunction
  
    initial begin
-@@ -972,6 +990,20 @@
+@@ -972,6 +991,20 @@
      read_expect(ADDR_PAIR_COUNT, model_pairs, {what, ": PAIR_COUNT"});
      read_expect(ADDR_MASK_COUNT, model_masks, {what, ": MASK_COUNT"});
      read_expect(ADDR_WORD_COUNT, model_words, {what, ": WORD_COUNT"});
@@ -134,7 +146,15 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    endtask
  
    // Disable, wait for the drain, then every word must have come
-@@ -1269,15 +1301,16 @@
+@@ -1095,6 +1128,7 @@
+     end
+     fw_ready_percent = 100;
+     drain("end of stream");
++    if (model_drops != case_info[8]) fail($sformatf("the stream made %0d drops, the case's info gives %0d", model_drops, case_info[8]));
+   endtask
+ 
+   // Chunks longer than the queue at full rate, one to each partition: its
+@@ -1269,15 +1303,16 @@
      apb_write_checked(ADDR_PAIR_COUNT, 32'h0, 1'b0, "write to PAIR_COUNT");
      read_expect(ADDR_ERROR_COUNT, errors_before, "ERROR_COUNT after a write");
      read_expect(ADDR_PAIR_COUNT, model_pairs, "PAIR_COUNT after a write");
@@ -154,15 +174,15 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
        read_expect(12'(4 * register_number + 1 + register_number % 3), 32'h0, "read at a byte address");
      end
      apb_write_checked(ADDR_LIST_CUTOFF | 12'h003, case_list_cutoff, 1'b1, "LIST_CUTOFF write at a byte address");
-@@ -1461,6 +1494,7 @@
+@@ -1461,6 +1496,7 @@
      read_expect(ADDR_PAIR_CUTOFF, case_pair_cutoff, "PAIR_CUTOFF after the core reset");
      wait_sent("after the core resets");
      drain("end of the core reset test");
 +    drop_count_core_reset();
+     reset_in_each_step();
    endtask
  
-   // APB reset alone in mid-traffic: the core drains and keeps its counters
-@@ -1513,6 +1547,7 @@
+@@ -1571,6 +1607,7 @@
      recover_from_apb_reset("second APB reset");
      wait_sent("after the APB resets");
      drain("end of the APB reset test");
@@ -170,7 +190,7 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    endtask
  
    // After presetn alone: reset values, a normal drain with every word
-@@ -1808,6 +1843,155 @@
+@@ -1866,6 +1903,154 @@
      scan_mode = 1'b0;
    endtask
  
@@ -178,8 +198,15 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +  // Drop count
 +  // ==========================================================================
 +
-+  // Reads allowed before the first snapshot after a reset shows
-+  localparam int RENEW_READS = 20;
++  // Reads around a reset of one domain alone may return the following.
++  // During rst_n and for a few pclk cycles after it, the register file still
++  // holds the snapshot from before the reset, STATUS.idle included. The next
++  // snapshot counts only what was taken since the reset. After presetn alone
++  // the counters read 0 until the first snapshot lands, and then the core's
++  // counts, which presetn keeps. The pclk half leaves either reset within
++  // three pclk edges after its pin rises, and a snapshot is at most ten pclk
++  // cycles old, so the value left by the reset may be read for 13 cycles.
++  localparam realtime RENEW_NS = 13.0 * PCLK_PERIOD_NS;
 +
 +  // A write is taken with apb_slverr 0 and changes nothing, also once the
 +  // next snapshot has landed
@@ -208,22 +235,19 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +    apb_access(1'b0, address, '0, value, error, waits, 1'b1);
 +  endtask
 +
-+  // After a core reset DROP_COUNT reads the old snapshot until the new one
-+  // lands, and the new one holds only drops since the reset
-+  task automatic expect_core_renewal(input logic [31:0] stale, input logic [31:0] first_value, input string what);
-+    logic [31:0] value;
-+    value = first_value;
-+    for (int reads = 1; value === stale; reads++) begin
-+      if (reads == RENEW_READS) begin
-+        fail($sformatf("%s: DROP_COUNT still reads the snapshot from before the reset after %0d reads", what, reads));
++  // Reads DROP_COUNT until it differs from the value left by a reset; a
++  // read started more than RENEW_NS after the reset must differ
++  task automatic wait_renewal(input logic [31:0] left, input realtime released, inout logic [31:0] value, input string what);
++    realtime started;
++    while (value === left) begin
++      started = $realtime;
++      apb_read(ADDR_DROP_COUNT, value);
++      if (value === left && started - released > RENEW_NS) begin
++        fail($sformatf("%s: DROP_COUNT still reads %0d, the value left by the reset, %0.0f ns after it", what, left, started - released));
 +        return;
 +      end
-+      apb_read(ADDR_DROP_COUNT, value);
 +    end
-+    if (value > model_drops) begin
-+      fail($sformatf("%s: DROP_COUNT reads %0d, neither the old snapshot (%0d) nor a new one (at most %0d)", what, value, stale, model_drops));
-+    end
-+    $display("bench: %s: DROP_COUNT read %0d until the new snapshot gave %0d", what, stale, value);
++    $display("bench: %s: DROP_COUNT read %0d until %0.0f ns after the reset, then %0d", what, left, $realtime - released, value);
 +  endtask
 +
 +  // Core reset alone in mid-traffic, then at idle
@@ -245,8 +269,8 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +    end
 +
 +    // rst_n falls just after a pclk edge. The read set up two edges later is
-+    // performed at the fourth, once the pclk half of the status crossing is
-+    // in reset, so it returns the snapshot that the reset leaves in place.
++    // performed once the pclk half of the status crossing is in reset, so it
++    // returns the snapshot that the reset leaves in place.
 +    @(posedge pclk);
 +    #(PCLK_DRIVE_NS);
 +    fork
@@ -262,13 +286,14 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +    end
 +    read_first_cycle(core_release_time, ADDR_DROP_COUNT, value, "DROP_COUNT after the core reset");
 +    $display("bench: DROP_COUNT %0d before the core reset, %0d during it, %0d in the first pclk cycle after it", earlier, held, value);
-+    expect_core_renewal(held, value, "core reset in traffic");
++    wait_renewal(held, core_release_time, value, "core reset in traffic");
++    if (value > model_drops) fail($sformatf("DROP_COUNT reads %0d after the core reset, more than the %0d drops since", value, model_drops));
 +    read_status(status);
 +    if (status[STATUS_IDLE] !== 1'b0) fail("STATUS.idle reads 1 after a core reset in traffic");
 +    wait_sent("after the drop count core reset");
 +    drain("drop count core reset");
 +
-+    // At idle the old snapshot comes with STATUS.idle = 1
++    // At idle the snapshot from before the reset comes with STATUS.idle set
 +    held = model_drops;
 +    if (held == 0) begin
 +      fail("no drop was counted before the core reset at idle");
@@ -282,12 +307,13 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +    read_first_cycle(core_release_time, ADDR_STATUS, status, "STATUS after the core reset at idle");
 +    if (status[STATUS_IDLE] !== 1'b1) fail("STATUS.idle reads 0 after a core reset at idle");
 +    apb_read(ADDR_DROP_COUNT, value);
-+    expect_core_renewal(held, value, "core reset at idle");
++    if (value !== held && value !== '0) fail($sformatf("DROP_COUNT reads %0d after a core reset at idle, neither %0d nor 0", value, held));
++    wait_renewal(held, core_release_time, value, "core reset at idle");
++    if (value !== '0) fail($sformatf("DROP_COUNT reads %0d after a core reset at idle, not 0", value));
 +    drain("after the core reset at idle");
 +  endtask
 +
-+  // APB reset alone in mid-traffic. DROP_COUNT reads 0 until the first
-+  // snapshot lands and then the core's count, which the reset keeps.
++  // APB reset alone in mid-traffic
 +  task automatic drop_count_apb_reset();
 +    logic [31:0] earlier;
 +    logic [31:0] value;
@@ -307,17 +333,10 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
 +    #(PCLK_DRIVE_NS);
 +    read_first_cycle(apb_release_time, ADDR_DROP_COUNT, value, "DROP_COUNT after the APB reset");
 +    $display("bench: DROP_COUNT %0d before the APB reset, %0d in the first pclk cycle after it", earlier, value);
-+    for (int reads = 1; value === '0; reads++) begin
-+      if (reads == RENEW_READS) begin
-+        fail($sformatf("DROP_COUNT still reads 0 after %0d reads since the APB reset", reads));
-+        break;
-+      end
-+      apb_read(ADDR_DROP_COUNT, value);
++    wait_renewal('0, apb_release_time, value, "APB reset in traffic");
++    if (value < earlier || value > model_drops) begin
++      fail($sformatf("DROP_COUNT reads %0d after the APB reset, not the core's count (%0d to %0d)", value, earlier, model_drops));
 +    end
-+    if (value !== '0 && (value < earlier || value > model_drops)) begin
-+      fail($sformatf("DROP_COUNT reads %0d after the APB reset, neither 0 nor the core's count (%0d to %0d)", value, earlier, model_drops));
-+    end
-+    $display("bench: the first snapshot after the APB reset gave DROP_COUNT %0d", value);
 +    recover_from_apb_reset("drop count APB reset");
 +    wait_sent("after the drop count APB reset");
 +    drain("end of the drop count APB reset");
@@ -326,3 +345,12 @@ diff -ruN a/tb/plb_tile_tb.sv b/tb/plb_tile_tb.sv
    // Short stream for the four-state check of the control outputs
    task automatic test_short();
      start_case(case_name);
+@@ -1894,6 +2079,8 @@
+       default:       case_name = test_name;
+     endcase
+     if ($value$plusargs("case=%s", text)) case_name = text;
++    // Sign-off runs the patched copy's bench from the checkout's root
++    if ($value$plusargs("cases=%s", text)) case_root = text;
+     random_source = new(seed * 32'd7919 + test_name.len());
+     scoreboard = new();
+     fork
