@@ -19,9 +19,19 @@ specification and the interface specification.
 
 Rows R1 to R11 come from the first review and rows S1 to S3 from the second.
 Rows A1 to A4 come from the review of the area-recovery change of release 1.1.
-The last column names what covers each row. The bench runs and RTL assertions
-are those of the specification, section 13. All twelve runs pass, and every
-assertion is active in each of them.
+Rows E1 to E4 come from the review of release 1.2, which adds the
+``DROP_COUNT`` register as an ECO on the routed tile of release 1.1. That
+change was reviewed against the requirements, the plan and the released design
+before any work on it. The same review found no fault in the count one cycle
+late through the registered drop pulse, the exclusion of orphans, ``presetn``
+alone, the age bound of the wider snapshot, the crossing constraints on the
+wider bank or the setup of the drop pulse's path.
+
+The last column names what covers each row. For rows R1 to A4 the bench runs
+and RTL assertions are those of the specification, section 13. All twelve runs
+pass, and every assertion is active in each of them. Rows E1 to E4 name the
+runs and checks of the ECO, whose figures stand in the run record "Drop-count
+ECO" and in the specification's section on the ECO.
 
 2 Findings
 ==========
@@ -283,3 +293,65 @@ that covers them.
        budgets are frozen with release 1.1.
      - Flat timing at FF in both modes and four contexts, and the hand-off
        budget table, of the release 1.1 run.
+   * - E1
+     - ``u_hold_gate`` clocks 116 flops and ``u_counts_gate`` 112, each
+       through a buffer tree, because the constraints limit fanout to 32.
+       The 32 new snapshot flops of each bank, wired to the gate's output
+       net, would give it 33 or more loads and fail the fanout check. Hung on
+       the existing leaves, they would load the one subtree that had already
+       been raised for arriving 13.7 ps late, and a late hold bank cost 43
+       hold buffers at release 1.0.
+     - high
+     - Each gate gets one new leaf buffer for its 32 new flops, placed among
+       them and sized so that all of the gate's registers stay within 10 ps
+       of the mean. The ECO's sign-off configuration lists both buffers among
+       its exceptions.
+     - The run record "Drop-count ECO", with the clock offsets of
+       ``u_hold_gate`` and ``u_counts_gate`` and the tile's skew, and the
+       clock and electrical checks of the ECO's sign-off configuration.
+   * - E2
+     - ``STATUS.idle`` and the ``pclk`` snapshot are kept through ``rst_n``.
+       After ``rst_n`` alone at idle, a read for several ``pclk`` cycles
+       returns ``idle`` = 1 with the old ``PAIR_COUNT`` and ``DROP_COUNT``.
+       The planned rule, that at idle their sum equals the candidates taken
+       since ``rst_n``, then fails at the first read after the reset.
+     - medium
+     - The sum is stated for a snapshot taken after the last ``rst_n`` ended,
+       once the tile has drained. The interface specification, sections 5.3
+       and 7, states what a read during ``rst_n`` or just after it can
+       return.
+     - The bench of the patched copy, which checks the sum after every
+       drain, and its ``reset_core`` and ``reset_apb`` runs, with a read in
+       the first ``pclk`` cycle after ``rst_n`` alone and after ``presetn``
+       alone.
+   * - E3
+     - Detailed routing on a routed database also moves neighbouring wires
+       and the clock trunks, so a target of rerouting only the touched nets
+       cannot be held. A moved trunk shifts the clock arrival at the
+       partition pins, which is how ``stat_idle`` of ``u_part2`` fell to
+       64.9 ps against its frozen minimum of 66 ps in release 1.1. Padding
+       that one path from the release 1.1 figures leaves the other groups
+       unchecked.
+     - medium
+     - The target for rerouted nets is set from a measured trial, or the
+       untouched nets are held fixed while the changed ones are routed. The
+       padding of ``stat_idle``, and of any other group found short, is
+       taken from flat timing of the tile after the ECO in all four
+       contexts.
+     - Flat timing at FF of the tile after the ECO, in both modes and four
+       contexts, and the hand-off budget table, with every partition port
+       group checked against its frozen minimum.
+   * - E4
+     - Copying the drop register's whole fan-in cone brings in a second copy
+       of the prefilter's 18-bit sum and compare (about 150 cells), and the
+       changed read-data registers bring their whole read decode (about
+       160). The ECO then adds about 500 cells and removes about 160, outside
+       the planned 300 to 500 added.
+     - medium
+     - The drop register is driven from the dispatcher's existing nets where
+       the netlist keeps them. The targets for added and removed cells are
+       set from a count of the cones that are copied.
+     - The figures of the ECO's ``[frozen]`` table (cells added, removed and
+       moved) against its targets in the specification's section on the
+       ECO, and equivalence of the netlist after the ECO with synthesis of
+       the patched RTL.

@@ -317,13 +317,15 @@ i-load until the beat that closes it, and reset leaves it closed.
      - orphan
 
 A chunk error sets ``STATUS`` bit 1, and an orphan error sets bit 2. Each error
-adds 1 to ``ERROR_COUNT``. At an i-load the dispatcher chooses, among the
-partitions with a free i-slot, the one with the fewest outstanding queue
-entries (``CAND_QUEUE_DEPTH`` minus its credits). Ties go by rotating priority,
-with the pointer moving past the winner. The stream stalls while an i-load
-finds no partition with a free i-slot, or while a candidate or end marker finds
-its partition without credit. A candidate waits for that credit also when it
-is then dropped. An i-load that carries ``last`` needs no i-slot.
+adds 1 to ``ERROR_COUNT``. From release 1.2 each candidate dropped with a chunk
+open adds 1 to ``DROP_COUNT`` (section 5.3). At an i-load the dispatcher
+chooses, among the partitions with a free i-slot, the one with the fewest
+outstanding queue entries (``CAND_QUEUE_DEPTH`` minus its credits). Ties go
+by rotating priority, with the pointer moving past the winner. The stream
+stalls while an i-load finds no partition with a free i-slot, or while a
+candidate or end marker finds its partition without credit. A candidate waits
+for that credit also when it is then dropped. An i-load that carries ``last``
+needs no i-slot.
 
 The producer keeps a chunk to ``MAX_CHUNK`` candidates for full throughput.
 Longer chunks are processed correctly but can stall the stream. Within that
@@ -467,10 +469,17 @@ The registers are listed below. All registers are 32 bits wide.
      - ``WORD_COUNT``
      - RO
      - atom-pair words sent on force work
+   * - 0x020
+     - ``DROP_COUNT``
+     - RO
+     - candidates of an open chunk that the prefilter dropped
    * - any other
      - none
      - unmapped
      - reads 0
+
+``DROP_COUNT`` exists from release 1.2. Before release 1.2 the address 0x020
+was unmapped, and a read of it returned 0 with ``apb_slverr`` = 1.
 
 5.3 Register fields
 -------------------
@@ -554,6 +563,12 @@ them are ignored.
      - RO
      - 0
      - wraps
+   * - ``DROP_COUNT``
+     - 31:0
+     - count
+     - RO
+     - 0
+     - candidates of an open chunk with s > ``LIST_CUTOFF``, wraps
 
 The counters are kept in the core and are cleared only by ``rst_n``. The
 ``pclk`` side holds a snapshot of them, which is cleared by ``presetn`` and
@@ -562,14 +577,38 @@ sticky bits are held in the register file. They are set by the events that a
 snapshot carries, and no event between two snapshots is lost. They are cleared
 by a W1C write and by ``presetn``, and kept through ``rst_n``. ``STATUS.idle``
 is set from a snapshot too, and a read that returns ``idle`` = 1 also returns
-the final counts of the drained work. A disable cut is recorded only in bit 3
-and does not count in ``ERROR_COUNT``.
+the final counts of the drained work, except around ``rst_n`` (section 7). A
+disable cut is recorded only in bit 3 and does not count in ``ERROR_COUNT``.
 A chunk cut by the drain that ``presetn`` starts sets bit 3 only when its end
 marker is sent after the core's half of the status crossing has left reset,
 which happens only when the chunk's partition has no free queue entry for the
 marker for the whole reset. Software must therefore take bit 3 after an APB
 reset as either value; the other bits read 0 and ``idle`` reads 1 once that
 drain has finished.
+
+``DROP_COUNT`` counts the candidates that the dispatcher takes with a chunk
+open and drops because s > ``LIST_CUTOFF`` (section 3.4). A candidate counts in
+the cycle in which the dispatcher takes it. That is the first cycle at the
+dispatcher in which its chunk's partition has a credit, because a candidate
+waits for that credit also when it is then dropped. The last candidate of a
+chunk counts too when it is dropped and an end marker is sent in its place. An
+orphan candidate is not counted here, and counts in ``ERROR_COUNT`` and
+``STATUS`` bit 2 as before. The drop is registered in the dispatcher, so the
+core's counter adds it at the ``clk`` edge after the one at which the candidate
+is taken. Like the other counters, ``DROP_COUNT`` is kept in the core, cleared
+only by ``rst_n`` and read from the same snapshot.
+
+Every candidate taken with a chunk open is either dropped and counted in
+``DROP_COUNT`` or passed to a partition, where ``PAIR_COUNT`` counts it once
+its test has finished. Once the tile has drained, ``PAIR_COUNT`` +
+``DROP_COUNT`` therefore equals the number of candidates taken with a chunk
+open since the last ``rst_n`` (the four candidate rows for an open chunk in
+the table of section 3.4), modulo 2³² because both counters wrap. This
+holds for a snapshot taken after that reset ended. A read while
+``STATUS.idle`` = 1 returns such a snapshot once the first snapshot after the
+reset has landed (section 7). Before that it can return the counts from before
+the reset with ``idle`` = 1. While work is in flight the sum is lower, because
+a passed candidate is counted only when its test has finished.
 
 5.4 Access rules
 ----------------
@@ -613,7 +652,7 @@ performed. The outcome of each access is given below.
      - none
      - Each of bits 1 to 3 written as 1 clears that sticky bit. Bit 0 is
        ignored. No transfer is started.
-   * - write to a counter register
+   * - write to a counter register (``ERROR_COUNT`` to ``DROP_COUNT``)
      - none
      - ignored, ``apb_slverr`` = 0
    * - read of ``STATUS`` or a counter
@@ -677,8 +716,11 @@ Both resets are asynchronous and active low. Their minimum length is 40 ns
 with both clocks running (the specification, section 6.2). A domain's internal
 reset follows its pin within three edges of its clock, and the ports driven by
 that domain follow one edge later. No port accepts a transfer while the logic
-behind it is in reset. What is seen at the ports during and after ``rst_n``
-alone is listed below.
+behind it is in reset. After either reset alone, the first snapshot of the
+counters lands at most 13 ``pclk`` cycles after the pin rises, because the
+``pclk`` half of the status crossing leaves reset within three ``pclk`` edges
+and a snapshot is at most 10 ``pclk`` cycles old. What is seen at the ports
+during and after ``rst_n`` alone is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +739,13 @@ alone is listed below.
      - low until new work produces words
    * - APB read of ``STATUS`` or a counter
      - completes. ``STATUS`` keeps its bits, and the counters read the
-       snapshot taken before the reset.
-     - completes. The counters read 0 once the first new snapshot has landed.
+       snapshot taken before the reset. With the tile idle, a read returns
+       ``idle`` = 1 with the counts from before the reset.
+     - completes. Until the first snapshot after the reset has landed, a read
+       returns the same as during the reset, a read in the first ``pclk``
+       cycle included. That snapshot carries counters of 0, and from it on
+       they count from the reset. ``STATUS`` keeps its bits until a snapshot
+       after the reset sets one.
    * - APB read of another register
      - completes with the register value
      - completes with the register value
@@ -730,7 +777,8 @@ What is seen during and after ``presetn`` alone is listed below.
        reset has released. Registers hold their reset values, ``STATUS``
        included. ``STATUS.idle`` reads 0 until the drain is reported, and a
        cutoff write before then is refused. The counters read 0 until the
-       first snapshot has landed, and then the core's values, which
+       first snapshot after the reset has landed, a read in the first
+       ``pclk`` cycle included, and then the core's values, which
        ``presetn`` does not clear. A write to ``CTRL`` waits for the resent
        configuration.
    * - ``crd_ready``

@@ -111,7 +111,9 @@ keeps the prefilter result out of the stall path.
 The dispatcher also tracks whether a chunk is open. It closes a chunk that the
 producer left open with an end marker, drops a candidate that arrives with no
 chunk open and records both as protocol errors. The interface specification,
-section 3.4, gives the action for each kind of beat.
+section 3.4, gives the action for each kind of beat. From release 1.2 the
+dispatcher also reports each candidate that it takes with a chunk open and
+drops, which the core counts in ``DROP_COUNT`` (section 6.4).
 
 2.3 Candidate latency
 ---------------------
@@ -819,15 +821,25 @@ until it has. Old work is thus not tested against new cutoffs.
 
 The APB register file is the only owner of the configuration. The
 configuration (``CTRL.enable`` and both cutoffs) crosses from ``pclk`` to
-``clk`` by a toggle handshake, with the data held stable until it is taken. The core loads its working copy of the
-cutoffs only when its ``enable`` rises. One chunk is therefore tested against
-one set of cutoffs.
+``clk`` by a toggle handshake, with the data held stable until it is taken.
+The core loads its working copy of the cutoffs only when its ``enable`` rises.
+One chunk is therefore tested against one set of cutoffs.
 
 The counters, the protocol events and the core's drain state cross back by a
 snapshot handshake that repeats continuously. An event is kept in the core
 until a snapshot carries it, and sets its sticky ``STATUS`` bit in the register
-file. A value read over APB is at most 10 ``pclk`` cycles old. The synchronizer flops sit behind the ``plb_sync`` and
-``plb_reset_sync`` wrappers.
+file. A value read over APB is at most 10 ``pclk`` cycles old. The synchronizer
+flops sit behind the ``plb_sync`` and ``plb_reset_sync`` wrappers.
+
+Release 1.2 adds a fifth counter, ``DROP_COUNT``, of the candidates that the
+prefilter drops in an open chunk. The dispatcher registers each drop where it
+is decided, in the south spine, because the counters sit with the crossings at
+mid-height. The counter is kept in the core beside the other four and cleared
+only by ``rst_n``. It crosses in the same snapshot, which grows from 112 to 144
+bits (the 16-bit ``ERROR_COUNT`` and four 32-bit counters). The handshake is
+unchanged, so a read is still at most 10 ``pclk`` cycles old. The interface
+specification, sections 5.3 and 7, gives when a candidate counts, the sum with
+``PAIR_COUNT`` at idle and what a read around ``rst_n`` returns.
 
 7 Modes, scan and clock gating
 ==============================
@@ -1335,8 +1347,10 @@ the interface specification. The testbench is self-checking. It compares every
 atom-pair word with the model as a multiset, and checks the order within each
 cluster pair and within each partition's stream, but not across partitions. It
 also checks the lanes of each packet and the status and counters at every
-drain. The twelve runs are listed below. Each is run both in Verilator and
-in the four-state simulator, which starts every register unknown.
+drain. In the patched copy of release 1.2 it also checks ``DROP_COUNT``
+against the model and the sum with ``PAIR_COUNT`` at every drain. The twelve
+runs are listed below. Each is run both in Verilator and in the four-state
+simulator, which starts every register unknown.
 
 .. list-table::
    :header-rows: 1
