@@ -165,7 +165,7 @@ figure = "cells_resized"
 max    = 0
 
 # The router also rips up neighbours of the changed nets and clock trunks;
-# the trial rerouted 823 nets
+# the trial rerouted 825 nets
 [[goal]]
 figure = "nets_rerouted"
 max    = 900
