@@ -1460,3 +1460,90 @@ passes. The scan shift simulation passes through every chain of the routed
 partition and the routed tile. Flat timing of both levels, with each
 partition's parasitics on its four instances, passes in ``func`` and ``shift``
 with setup +38.5 ps at SS and hold +7.7 ps at FF.
+
+14 Drop-count ECO
+=================
+
+14.1 Method
+-----------
+
+Release 1.2 adds ``DROP_COUNT`` (interface specification, section 5) as an
+ECO on release 1.1's routed tile. The partition is not changed, and its
+release 1.1 sign-off stands for all four instances. The frozen RTL,
+constraints and layout scripts are kept, so that the build still makes
+release 1.1's tile, which is the ECO's start. The RTL change and the model,
+case and bench changes that test it are patches, applied to a copy of the
+checkout, and the copy's RTL is synthesized with the tile's own script.
+
+The new netlist and the start are compared register by register. The fan-in
+cone of each new or changed register is copied into the start, and a gate
+whose function already exists on a start net is not copied but driven from
+that net. The drop register is thus driven from the dispatcher's existing
+decision nets, and the prefilter's sum and compare are not copied a second
+time. The changed registers (the read data and ``apb_slverr`` of the register
+file) keep their start logic and take the new case through a gate on their
+old D input, so that no start gate is left without loads.
+
+The new cells are placed with every start cell locked. A register is placed
+at the start registers of its own function (the drop counter beside the
+dispatcher, the snapshot bits beside their banks), and a gate at the centre
+of the registers that it feeds. The 32 new flops of each snapshot bank hang
+on one new leaf buffer under that bank's gate (``u_hold_gate``,
+``u_counts_gate``), placed at them and sized so that each gate's registers
+stay within 10 ps of their mean. The drop counter's 32 flops get a leaf of
+their own under the ``clk`` tree. The new flops join the tile's scan chains
+near them, so that the chains stay within one flop of each other. The
+changed nets are routed, setup and hold are repaired with the start cells
+held in place and in size, and the tile is filled and merged with fixed
+dates.
+
+Flat timing of the ECO'd tile, at SS and FF in both modes and all four
+contexts, must keep every partition port group at or above its frozen
+minimum outside delay (section 9). A group found short is padded with a
+delay cell on the tile side, in the ECO's repair stage. The frozen budgets
+do not change.
+
+14.2 Targets
+------------
+
+The ECO's targets are listed below. They are goals of its own sign-off
+configuration, which includes the tile's locked limits unchanged. The cell
+figures come from the cone count and a measured trial, and the ``[frozen]``
+table keeps the pins, pin order, outline, placement and clock tree of the
+start, with every removed cell, added flop and new clock buffer listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Figure
+     - Target
+     - Basis
+   * - Cells added
+     - at most 600
+     - 241 gates and 97 registers from the cone count, three clock leaves,
+       five buffers of start nets and one port pad (347), and the trial's
+       219 repair buffers
+   * - Cells removed
+     - at most 8
+     - the cone count removes none, and restitching frees at most one
+       scan-link buffer in each of the eight chains
+   * - Start cells moved or resized
+     - none
+     - every start cell is held through placement and repair
+   * - Nets rerouted
+     - at most 900
+     - the router also rips up neighbours of the changed nets; the trial
+       rerouted 825
+   * - Setup at SS, hold at FF
+     - at least 0
+     - as the tile's own
+   * - Clock skew
+     - at most 30 ps
+     - as the tile's own (section 11)
+   * - Registers of each snapshot gate
+     - within 10 ps of their mean
+     - the clock stage's rule for a gated bank
+   * - Partition port groups in flat timing at FF
+     - at or above the frozen minimum
+     - section 9
