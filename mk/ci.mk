@@ -4,7 +4,7 @@
 # ============================================================================
 
 CI_DIR    := $(BUILD_DIR)/ci
-CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan ci-eco
+CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan ci-eco ci-eco-function
 SIGNOFF   ?= signoff
 
 .PHONY: ci $(CI_STEPS)
@@ -67,3 +67,7 @@ ci-floorplan: part-check
 
 # The ECO's planner and except-list writer
 ci-eco: eco-cones-test eco-except-test
+
+# The patched copy's bench and coverage
+ci-eco-function: eco-src
+	$(SIGNOFF) run signoff/plb_tile_eco.toml --only design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/eco-function
