@@ -150,6 +150,7 @@ $(ECO_BUILD)/clock_gates_final.rpt: $(ECO_BUILD)/final.odb $(ECO_FLOW)/clock_gat
 
 eco-clock: $(ECO_BUILD)/clock_gates_final.rpt
 	@cat $<
+	@grep -q "target .* met$$" $< || { echo "eco clock: FAIL: $< does not meet its target"; exit 1; }
 
 # Picture of the spine with the new cells marked
 $(ECO_BUILD)/spine.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/1_patch_start.txt scripts/eco_picture.py
