@@ -136,5 +136,5 @@ check-targets: $(CLOCK_BUILD)/plb_part.rpt $(CLOCK_BUILD)/plb_tile.rpt
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_targets.py \
 	  --part-def $(TARGETS_PART_DEF) --tile-def $(TARGETS_TILE_DEF) --part-lef $(PART_VIEW_LEF) \
 	  --part-clock $(CLOCK_BUILD)/plb_part.rpt --tile-clock $(CLOCK_BUILD)/plb_tile.rpt \
-	  --part-signoff $(SIGNOFF_BUILD)/plb_part/report.json --tile-signoff $(SIGNOFF_BUILD)/plb_tile-eco/report.json \
+	  --part-signoff $(SIGNOFF_BUILD)/plb_part/report.json --tile-signoff $(SIGNOFF_BUILD)/plb_tile-eco/report.json --tile-name plb_tile-eco \
 	  --report $(CHECKS_BUILD)/targets.rpt

@@ -345,6 +345,7 @@ def main():
     parser.add_argument("--tile-clock", required=True, help="clock report of the tile")
     parser.add_argument("--part-signoff", required=True, help="sign-off report.json of the partition")
     parser.add_argument("--tile-signoff", required=True, help="sign-off report.json of the tile")
+    parser.add_argument("--tile-name", default="plb_tile", help="name of the tile's sign-off run")
     parser.add_argument("--part-settings", default="flow/part/settings.tcl")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -428,11 +429,11 @@ def main():
 
     drops = {}
 
-    def drop(path, name):
+    def drop(path, level, name):
         def measure():
             value = ir_drop(path, name)
-            drops[name] = value
-            limit = IR_DROP_MAX_PCT[name]
+            drops[level] = value
+            limit = IR_DROP_MAX_PCT[level]
             yield f"{value:.2f} %", f"<= {limit:.0f} %", value <= limit, path
         return measure
 
@@ -442,8 +443,8 @@ def main():
         total = sum(drops.values())
         yield f"{total:.2f} %", f"<= {IR_DROP_TOTAL_MAX_PCT:.0f} %", total <= IR_DROP_TOTAL_MAX_PCT, "levels added"
 
-    table.measure("IR drop", "partition", drop(args.part_signoff, "plb_part"))
-    table.measure("IR drop", "tile", drop(args.tile_signoff, "plb_tile"))
+    table.measure("IR drop", "partition", drop(args.part_signoff, "plb_part", "plb_part"))
+    table.measure("IR drop", "tile", drop(args.tile_signoff, "plb_tile", args.tile_name))
     table.measure("IR drop", "both", drop_total)
 
     verdict = "FAIL" if table.failed() else "PASS"
