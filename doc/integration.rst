@@ -8,7 +8,7 @@
 Kazanlak-PLB integration notes
 ===============================
 
-These notes go with release 1.1 and its hand-off set (``make handoff``,
+These notes go with release 1.2 and its hand-off set (``make handoff``,
 ``build/handoff/``). Figures that the hand-off set itself carries are named
 by their file in it; the others come from the run that the README's release
 section names, and the layout that they describe is the one whose routed
@@ -23,6 +23,12 @@ coordinate stream from the memory fabric and its own force-work stream to the
 force pipelines. The tile is a hardened block in ASAP7 and contains four copies
 of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
+
+Release 1.2 adds the ``DROP_COUNT`` register (interface specification,
+section 5) by an ECO on release 1.1's routed tile (specification, section
+14). The partition, the outline, the pins and their order, and the place of
+every cell of release 1.1 are unchanged, so a chip floorplan made for release
+1.1 takes release 1.2 as it is.
 
 The outline is 232.416 x 268.110 um (width by height), frozen with release
 1.1 (specification, section 5.4); release 1.0 was 233.712 x 279.990 um.
@@ -182,20 +188,20 @@ layout gives:
      - Latest (ps)
    * - ``clk``
      - SS
-     - 309.1
-     - 356.1
+     - 309.6
+     - 356.6
    * - ``clk``
      - FF
      - 192.2
-     - 225.1
+     - 225.5
    * - ``pclk``
      - SS
-     - 176.1
-     - 191.1
+     - 177.8
+     - 199.6
    * - ``pclk``
      - FF
-     - 106.5
-     - 115.0
+     - 107.5
+     - 120.1
 
 The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin reaches its registers 132.3 to 159.9 ps later at SS and 80.3 to
@@ -203,7 +209,10 @@ The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin against the memory-fabric and force-pipeline registers that it
 talks to, by the mean of these figures, since the port budgets count from the
 mean arrival at the tile's registers (section 5). ``pclk`` needs no balance
-with ``clk``.
+with ``clk``. The ECO of release 1.2 clocks its 32 new ``pclk`` snapshot bits
+from a leaf of their own under ``u_counts_gate``, 5 ps after that gate's mean,
+and the latest ``pclk`` figures are up to 8.5 ps later than at release 1.1.
+The ``clk`` figures moved by 0.5 ps at most.
 
 5 Port timing
 =============
@@ -261,17 +270,22 @@ The partition's budgets are 40% of the period outside as the maximum, and a
 minimum for each port group that release 1.1 derived from flat timing of the
 placed tile (specification, section 9.2), from -20 ps on the replay outputs
 to +129 ps on ``rst_n``. Not all of them are kept inside the tile. In flat
-timing of the release layout, setup figures of ``func`` at SS exceed the
-maximum on ``cfg_enable`` (up to 182.8 ps, into ``u_part3``), ``rst_n``
-(up to 137.1 ps, an asynchronous input that the partition bounds by a
-maximum delay), ``scan_out`` of ``u_part2`` and ``u_part3`` (127.6 and
-169.7 ps, where the chain's end carries the tile's own 40% scan budget after
-the partition's), ``cand_done`` of ``u_part3`` (33.0 ps), ``scan_in`` into
-``u_part2`` and ``u_part3`` (26.4 and 2.4 ps) and ``cfg_pair_cutoff``
-(up to 19.7 ps). At FF, ``stat_idle`` of ``u_part2`` falls 1.1 ps under its
-66 ps minimum. Each of these paths meets timing flat, at SS and FF in both
-modes, on the partition's internal slack; the partition's stand-alone
-sign-off does not show this, so a partition placed in another top must be
+timing of the release 1.2 layout, setup figures of ``func`` at SS exceed
+the maximum on ``cfg_enable`` (up to 185.0 ps, into ``u_part3``), ``rst_n``
+(up to 138.4 ps, an asynchronous input that the partition bounds by a
+maximum delay), ``scan_out`` of ``u_part2`` and ``u_part3`` (121.8 and
+155.4 ps, where the chain's end carries the tile's own 40% scan budget after
+the partition's), ``rpl_ready`` into ``u_part0`` (63.9 ps), ``cand_done`` of
+``u_part3`` (33.0 ps), ``scan_in`` into ``u_part2`` and ``u_part3`` (27.4
+and 2.5 ps) and ``cfg_pair_cutoff`` (up to 19.6 ps). ``rpl_ready`` into
+``u_part0`` was exactly at its maximum in release 1.1; the ECO's scan stitch
+hung its new chain segment on the net of the register that drives it, which
+then took a buffer (run record "Drop-count ECO"). Every minimum is met at FF
+in both modes, with 4.5 ps of room at least. In release 1.1, ``stat_idle`` of
+``u_part2`` fell 1.1 ps under its 66 ps minimum, and release 1.2 pads it on
+the tile's side to 89.1 ps. Each of these paths meets timing flat, at SS and
+FF in both modes, on the partition's internal slack; the partition's
+stand-alone sign-off does not show this, so a partition placed in another top must be
 timed flat as well.
 
 What the timing views leave out. The tile's own constraints bound the

@@ -192,6 +192,22 @@ that pin brought it to 89.1 ps; the least margin of any group is then 4.5 ps
 (``rpl_ready`` of ``u_part3``). The pad is set in the ECO's settings
 (``ECO_PORT_PADDING``) and placed by the repair stage.
 
+The setup side of the budgets was compared with flat timing of release 1.1's
+tile, made the same way from a sign-off run of ``signoff/plb_tile.toml``
+with ``--only parasitics``. At SS, ``scan_out`` of ``u_part3`` is 14.3 ps
+earlier, and every other group but two moved by less than 8 ps.
+``stat_idle`` of ``u_part2`` is 67.0 ps later, from the pad, and keeps
+134.6 ps of its 374.8 ps budget. ``rpl_ready`` into ``u_part0`` went
+from 374.8 ps, exactly its budget, to 438.7 ps, 63.9 ps over it. The scan
+stitch chose the chain flop nearest the new registers as the entry of chain
+2, and that flop is ``u_merger.g_stream[0].ready_q``, which drives the pin.
+Its output net now also carries the scan link to the drop flag in the south
+spine, and the patch's limit repair put a ``BUFx3`` on it. The path meets
+timing flat on the partition's internal slack, like the groups that exceed
+their maximum in release 1.1 (integration notes, section 5), so it was
+recorded and not changed. Choosing each chain's entry among its nearest
+flops by setup slack at the flop's output would avoid it.
+
 6 Tried and not kept
 ====================
 
