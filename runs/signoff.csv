@@ -28,3 +28,18 @@ plb_tile,setup_slack_ns,0.058733
 plb_tile,synth_cells,18072
 plb_tile,timed_endpoints,43070
 plb_tile,wire_length_um,447545
+plb_tile-eco,bench_longest_stall_cycles,19
+plb_tile-eco,bench_pairs_per_kcycle,342.3
+plb_tile-eco,cell_area_um2,5419.46
+plb_tile-eco,core_area_um2,21195.7
+plb_tile-eco,die_area_um2,62313.1
+plb_tile-eco,excepted_endpoints,2030
+plb_tile-eco,exceptions,12
+plb_tile-eco,hold_slack_ns,0.009115
+plb_tile-eco,max_delays_ns,10.937
+plb_tile-eco,period_ns,0.937
+plb_tile-eco,power_mw,117.306
+plb_tile-eco,setup_slack_ns,0.040075
+plb_tile-eco,synth_cells,18350
+plb_tile-eco,timed_endpoints,43458
+plb_tile-eco,wire_length_um,454725
