@@ -27,7 +27,170 @@ window and a 0.6 um margin, so the window is the square of the die's grid
 whose margin every small shape of the cut touches and which the shapes fill
 best.
 
-1 Release 1.1 layout
+1 Release 1.2 layout
+====================
+
+Release 1.2 leaves the partition's layout as it was in release 1.1. Its
+merged GDS (``build/part/final.gds``, SHA-1
+``6ffbfde21c95dd9991774730647388e30bc2f625``) equals that of the release 1.1
+manifest byte for byte, so the draws below hold for both releases. This
+section covers the partition only. The tile's release 1.2 layout has not
+been drawn yet, and section 2 keeps its release 1.1 draws.
+
+The script reads each run's ``drc`` folder, and the folders of the release
+1.1 draws were not kept. Seeds 12 to 17 were run first, then the default draw
+(seed 0) and seeds 1 to 11 again, then seeds 18 to 21. Each run had its own
+output folder, and two ran side by side on two cores each:
+
+.. code-block:: text
+
+   signoff run signoff/plb_part.toml --only drc -j 2 --out /var/cache/plb-drc/part-s0
+   signoff run signoff/plb_part.toml --only drc --seed N -j 2 --out /var/cache/plb-drc/part-sN
+   scripts/drc_windows.py --gds build/part/final.gds --top plb_part \
+       --unchecked runs/drc-unchecked-part.txt /var/cache/plb-drc/part-s0 ... /var/cache/plb-drc/part-s21
+
+Every run passed. Each checked 36 of the 104 windows and found no marker in a
+rule that stock blocks do not break. Between 14,692 and 17,067 markers a run
+fell in the 12 rules that stock blocks break too, which are not judged. A
+run took 11 to 15 minutes. The default draw and seeds 1 to 11 gave exactly
+the counts of section 2, run by run.
+
+The table below gives the script's output run by run, in seed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Windows
+     - Not checked before
+     - Checked so far
+   * - partition
+     - default draw (seed 0)
+     - 36
+     - 36
+     - 36 of 104
+   * - partition
+     - seed 1
+     - 36
+     - 17
+     - 53 of 104
+   * - partition
+     - seed 2
+     - 36
+     - 9
+     - 62 of 104
+   * - partition
+     - seed 3
+     - 36
+     - 9
+     - 71 of 104
+   * - partition
+     - seed 4
+     - 36
+     - 4
+     - 75 of 104
+   * - partition
+     - seed 5
+     - 36
+     - 3
+     - 78 of 104
+   * - partition
+     - seed 6
+     - 36
+     - 2
+     - 80 of 104
+   * - partition
+     - seed 7
+     - 36
+     - 1
+     - 81 of 104
+   * - partition
+     - seed 8
+     - 36
+     - 0
+     - 81 of 104
+   * - partition
+     - seed 9
+     - 36
+     - 1
+     - 82 of 104
+   * - partition
+     - seed 10
+     - 36
+     - 1
+     - 83 of 104
+   * - partition
+     - seed 11
+     - 36
+     - 1
+     - 84 of 104
+   * - partition
+     - seed 12
+     - 36
+     - 1
+     - 85 of 104
+   * - partition
+     - seed 13
+     - 36
+     - 1
+     - 86 of 104
+   * - partition
+     - seed 14
+     - 36
+     - 0
+     - 86 of 104
+   * - partition
+     - seed 15
+     - 36
+     - 1
+     - 87 of 104
+   * - partition
+     - seed 16
+     - 36
+     - 0
+     - 87 of 104
+   * - partition
+     - seed 17
+     - 36
+     - 0
+     - 87 of 104
+   * - partition
+     - seed 18
+     - 36
+     - 0
+     - 87 of 104
+   * - partition
+     - seed 19
+     - 36
+     - 2
+     - 89 of 104
+   * - partition
+     - seed 20
+     - 36
+     - 0
+     - 89 of 104
+   * - partition
+     - seed 21
+     - 36
+     - 0
+     - 89 of 104
+
+Over 22 draws, 89 of the partition's 104 windows (85.6%) have been checked
+at least once, five more than in section 2. From seed 7 on, each draw added
+two windows at most. Seeds 16 to 18 added none, but seed 19 added two, and
+seeds 20 and 21 added none again. The draws were stopped after seed 21
+because the 2.5 hours set aside for them had run out, before four seeds in a
+row had added nothing.
+
+The 15 windows left are listed, by column and row from the die's lower left
+corner with their boxes in um, in ``runs/drc-unchecked-part.txt``, which
+replaces the partition's list of section 2. Twelve of them are in the die's
+first column (x under 9.558 um), in every row but row 2. The other three are
+(1, 8), (3, 3) and (3, 10). All lie on the SRAM side (x under 40 um), as
+did the 20 left in section 2. They have not been checked.
+
+2 Release 1.1 layout
 ====================
 
 The seeds ran on a development build whose routed DEF and merged GDS files
@@ -180,7 +343,7 @@ are listed, by column and row from the die's lower left corner with their
 boxes in um, in ``runs/drc-unchecked-part.txt`` and
 ``runs/drc-unchecked-tile.txt``. They have not been checked.
 
-2 Release 1.0 layout
+3 Release 1.0 layout
 ====================
 
 All runs read a development build made at commit f05227b, whose routed DEF
