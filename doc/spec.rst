@@ -1461,6 +1461,14 @@ partition and the routed tile. Flat timing of both levels, with each
 partition's parasitics on its four instances, passes in ``func`` and ``shift``
 with setup +38.5 ps at SS and hold +7.7 ps at FF.
 
+For release 1.2, the sign-off of the partition and of the tile after the
+drop-count ECO, from a clean checkout of commit 14ff429, gives SIGNOFF PASS.
+The patched copy's bench passes every run, covers every line and branch of
+the copy's RTL and catches 29 of 30 mutants and 19 of 20 control mutants,
+with the same two survivors as release 1.1's tile. The scan shift, the
+four-state runs of the frozen RTL and of the copy, and flat timing (setup
++38.5 ps at SS, hold +7.7 ps at FF) pass on the tile after the ECO.
+
 14 Drop-count ECO
 =================
 

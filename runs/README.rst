@@ -223,12 +223,40 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / 0
      - 0
      - 9,930 / 62,313
+   * - tile, drop-count ECO, development build without the port pad, six checks (``--only``)
+     - 7d59773
+     - PARTIAL: frozen, slack, electrical, clocks, parasitics, corners pass; flat timing finds ``stat_idle`` of ``u_part2`` 1.0 ps under its minimum
+     - +40.1
+     - 0
+     - +9.1
+     - not run
+     - 0 router
+     - tile as frozen
+   * - tile, drop-count ECO with the port pad, development build, whole sign-off
+     - 19f1792
+     - SIGNOFF FAIL on ``record`` alone (no recorded figures yet); the other 30 checks pass
+     - +40.1
+     - 0
+     - +9.1
+     - not run
+     - 0
+     - tile as frozen
+   * - release 1.2: clean checkout, ``make signoff`` with the drop-count ECO; ``--release`` at each level at 7ad78cc on the same files
+     - 14ff429
+     - SIGNOFF PASS at the partition and the ECO'd tile; every project check passes
+     - +39.1 / +40.1
+     - 0
+     - +7.7 / +9.1
+     - 0 / not run
+     - 0
+     - 9,930 / 62,313
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery" and "Release 1.1". Where two
+insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery", "Release 1.1", "Drop-count ECO" and
+"Release 1.2". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
