@@ -326,22 +326,35 @@ The stock markers are those of the rules that the sign-off does not judge.
      - 89 of 109
      - 346 of 648
      - 140,671
+   * - seed 5
+     - 130
+     - 51
+     - 90 of 109
+     - 348 of 648
+     - 141,471
+   * - seed 6
+     - 130
+     - 51
+     - 92 of 109
+     - 350 of 648
+     - 137,955
 
 The stock markers fall in the same 13 rules in every run (LIG.LISD.S.7,
 LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1 and the AUX.2
-rules of V2, V4, V5, V6 and V7). Seed 1 adds GATE.S.1 (11 markers).
+rules of V2, V4, V5, V6 and V7). Seeds 1 and 5 add GATE.S.1.
 
 2.3 Result
 ----------
 
-On the release 1.2 layout, 89 of the 109 changed windows (81.7%) and 346 of
-the 648 windows (53.4%) have been checked. The draws stopped at the time set
-for them, 2.5 hours, after the default draw and four seeds. Each draw took
-43 to 48 minutes, so seed 5 was not started. Seed 4 still added six changed
-windows, so further seeds would add more.
+On the release 1.2 layout, 92 of the 109 changed windows (84.4%) and 350 of
+the 648 windows (54.0%) have been checked. The default draw and seeds 1 to
+4 ran first; seeds 5 and 6 ran after them, in the same way, into
+``/var/cache/plb-drc-tile2/sN``, and the count above takes all seven. Each
+draw took 43 to 48 minutes. No seed after 6 was drawn; seed 6 still added
+two changed windows, so further seeds would add more.
 
-The 20 changed windows that no draw reached are listed below, with the
-changed cells that overlap each. Twelve hold changed cells and eight hold
+The 17 changed windows that no draw reached are listed below, with the
+changed cells that overlap each. Eleven hold changed cells and six hold
 XOR shapes alone. Five lie in row 7 of the spine (y from 69.5 to
 79.4 um), among them the unchecked window with the most changes.
 
@@ -357,20 +370,17 @@ Column Row Box (um)                       Cells XOR shapes
 9      6   87.156 59.567 96.840 69.499    4     420
 9      16  87.156 158.884 96.840 168.816  1     51
 9      17  87.156 168.816 96.840 178.748  1     57
-10     3   96.840 29.772 106.524 39.704   0     47
 10     7   96.840 69.499 106.524 79.431   12    1620
 10     9   96.840 89.362 106.524 99.294   1     595
-10     15  96.840 148.953 106.524 158.884 1     18
 11     6   106.524 59.567 116.208 69.499  0     171
 11     7   106.524 69.499 116.208 79.431  1     301
 11     8   106.524 79.431 116.208 89.362  1     50
-11     10  106.524 99.294 116.208 109.226 0     9
 12     7   116.208 69.499 125.892 79.431  0     181
 13     7   125.892 69.499 135.576 79.431  0     178
 14     7   135.576 69.499 145.260 79.431  0     20
 ====== === ============================== ===== ==========
 
-Of the 302 windows left unchecked, 251 lie wholly over the partitions, whose
+Of the 298 windows left unchecked, 250 lie wholly over the partitions, whose
 own layout the partition's runs check. Eleven more lie in the channel between
 the partitions (row 13) outside the spine, and 20 unchanged ones in the spine
 and the partitions' edges beside it. ``runs/drc-unchecked-tile.txt`` now

@@ -12,7 +12,9 @@ Release 1.2 adds the ``DROP_COUNT`` register (interface specification,
 section 5) to release 1.1's routed tile as an ECO (specification, section 14).
 The figures below come from the development build at commit 19f1792, whose
 build inputs the release run keeps, and its sign-off (``signoff run
-signoff/plb_tile_eco.toml -j 4``, whole run). The layout stages are:
+signoff/plb_tile_eco.toml -j 4``, whole run). The release run from a clean
+checkout of commit 14ff429 (run record "Release 1.2") built the same ECO'd
+GDS byte for byte and gave the same sign-off figures. The layout stages are:
 
 .. code-block:: text
 
