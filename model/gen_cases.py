@@ -555,6 +555,7 @@ def check_case(name, beats, result):
         assert all(beat.iload or beat.idle == 0 for beat in beats)
     if name == "lastdrop":
         assert not any(passed for _, passed in shapes)
+        assert result.drops >= len(shapes)
     if name == "errors":
         kinds = [outcome.error for outcome in result.outcomes]
         assert "chunk" in kinds and "orphan" in kinds
@@ -580,6 +581,7 @@ def write_case(root, name, beats, list_cutoff, pair_cutoff):
         result.masks,
         result.errors,
         result.cuts,
+        result.drops,
     ]
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
@@ -596,13 +598,14 @@ def summary_line(name, beats, result):
     tested = [outcome for outcome in result.outcomes if outcome.tested]
     bits = sum(bin(outcome.mask).count("1") for outcome in tested)
     bound, cycles = model.throughput_bound(beats, result)
-    return "%-9s %6d %7d %7d %6d %6d %4d %5.1f %5.1f %6.0f %6.1f" % (
+    return "%-9s %6d %7d %7d %6d %6d %6d %4d %5.1f %5.1f %6.0f %6.1f" % (
         name,
         len(beats),
         stream_cycles,
         len(result.words),
         result.pairs,
         result.masks,
+        result.drops,
         result.errors,
         100.0 * result.pairs / offered if offered else 0.0,
         bits / len(tested) if tested else 0.0,
@@ -618,8 +621,8 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
 
-    print("%-9s %6s %7s %7s %6s %6s %4s %5s %5s %6s %6s" % (
-        "case", "beats", "stream", "words", "pairs", "masks", "err", "pass%", "bits", "cycles", "bound"))
+    print("%-9s %6s %7s %7s %6s %6s %6s %4s %5s %5s %6s %6s" % (
+        "case", "beats", "stream", "words", "pairs", "masks", "drops", "err", "pass%", "bits", "cycles", "bound"))
     total_words = 0
     for name in arguments.cases:
         beats, list_cutoff, pair_cutoff = CASES[name]()

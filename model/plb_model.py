@@ -247,6 +247,7 @@ class TileModel:
         self.open_chunk = None
         self.pairs = 0
         self.masks = 0
+        self.drops = 0
         self.errors = 0
         self.chunk_errors = 0
         self.orphan_errors = 0
@@ -295,8 +296,10 @@ class TileModel:
             self.pairs += 1
             if outcome.mask:
                 self.masks += 1
-        elif beat.last:
-            self.send_end(outcome)
+        else:
+            self.drops += 1
+            if beat.last:
+                self.send_end(outcome)
 
         if beat.last:
             self.open_chunk = None
@@ -321,6 +324,7 @@ class StreamResult:
     outcomes: list
     pairs: int
     masks: int
+    drops: int
     errors: int
     cuts: int
     end_markers: int
@@ -337,7 +341,7 @@ class StreamResult:
 def run_stream(beats, list_cutoff, pair_cutoff):
     model = TileModel(list_cutoff, pair_cutoff)
     outcomes = [model.step(beat) for beat in beats]
-    return StreamResult(outcomes, model.pairs, model.masks, model.errors, model.cuts, model.end_markers)
+    return StreamResult(outcomes, model.pairs, model.masks, model.drops, model.errors, model.cuts, model.end_markers)
 
 
 @dataclass
@@ -375,7 +379,7 @@ def run_segments(segments):
         cut = False
         if segment.end == "disable":
             cut = model.disable()
-        stream = StreamResult(outcomes, model.pairs, model.masks, model.errors, model.cuts, model.end_markers)
+        stream = StreamResult(outcomes, model.pairs, model.masks, model.drops, model.errors, model.cuts, model.end_markers)
         results.append(SegmentResult(stream, segment.end != "reset", cut))
     return results
 

@@ -182,6 +182,14 @@ def test_chunk_rules():
 
     assert (tile.pairs, tile.masks, tile.errors, tile.end_markers) == (2, 2, 4, 3)
 
+    # Drops count only candidates of an open chunk, the last one included
+    assert tile.drops == 2
+    tile.step(i_beat)
+    tile.step(dropped)
+    assert tile.step(dropped_last).entries == [(model.KIND_END, True)]
+    tile.step(dropped)
+    assert (tile.drops, tile.orphan_errors) == (4, 3)
+
 
 def test_cut_segments():
     near = [(1000, 1000, 1000)] * 8
@@ -199,6 +207,7 @@ def test_cut_segments():
     assert before.required and before.cut
     assert before.stream.pairs == 1 and len(before.stream.words) == 64
     assert after.stream.errors == 1 and after.stream.pairs == 1
+    assert before.stream.drops == 0 and after.stream.drops == 0
     assert model.words_by_pair(after.stream.words).keys() == {(11, 23)}
 
     # Reset at the same point: the words already accepted may be lost.
@@ -238,7 +247,7 @@ def test_case_files():
         beats = [model.parse_beat_line(line) for line in lines]
         info = [int(value, 16) for value in read_hex(os.path.join(folder, "info.hex"))]
         result = model.run_stream(beats, info[2], info[3])
-        assert info == [len(beats), len(result.words), info[2], info[3], result.pairs, result.masks, result.errors, 0]
+        assert info == [len(beats), len(result.words), info[2], info[3], result.pairs, result.masks, result.errors, 0, result.drops]
         assert [int(value, 16) for value in read_hex(os.path.join(folder, "words.hex"))] == result.words
         assert [int(value, 16) for value in read_hex(os.path.join(folder, "beat_words.hex"))] == result.beat_words
 

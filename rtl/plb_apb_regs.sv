@@ -29,7 +29,8 @@ module plb_apb_regs (
   input  logic [15:0] error_count,
   input  logic [31:0] pair_count,
   input  logic [31:0] mask_count,
-  input  logic [31:0] word_count
+  input  logic [31:0] word_count,
+  input  logic [31:0] drop_count
 );
 
   localparam logic [11:0] ADDR_CTRL        = 12'h000;
@@ -40,6 +41,7 @@ module plb_apb_regs (
   localparam logic [11:0] ADDR_PAIR_COUNT  = 12'h014;
   localparam logic [11:0] ADDR_MASK_COUNT  = 12'h018;
   localparam logic [11:0] ADDR_WORD_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDR_DROP_COUNT  = 12'h020;
 
   logic        enable_q;
   logic [17:0] list_cutoff_q;
@@ -71,7 +73,8 @@ module plb_apb_regs (
   assign hit_list    = apb_addr == ADDR_LIST_CUTOFF;
   assign hit_pair    = apb_addr == ADDR_PAIR_CUTOFF;
   assign hit_counter = apb_addr == ADDR_ERROR_COUNT || apb_addr == ADDR_PAIR_COUNT
-                    || apb_addr == ADDR_MASK_COUNT || apb_addr == ADDR_WORD_COUNT;
+                    || apb_addr == ADDR_MASK_COUNT || apb_addr == ADDR_WORD_COUNT
+                    || apb_addr == ADDR_DROP_COUNT;
 
   // Cutoffs change only while the core is disabled and reported drained
   assign cutoff_open  = !enable_q && idle_q;
@@ -98,6 +101,7 @@ module plb_apb_regs (
       ADDR_PAIR_COUNT:  read_value = pair_count;
       ADDR_MASK_COUNT:  read_value = mask_count;
       ADDR_WORD_COUNT:  read_value = word_count;
+      ADDR_DROP_COUNT:  read_value = drop_count;
       default:          read_value = '0;
     endcase
   end

@@ -29,6 +29,7 @@ module plb_dispatch
   output logic                   chunk_error,
   output logic                   orphan_error,
   output logic                   cut_event,
+  output logic                   drop_event,
   output logic                   credits_home,
   output logic                   chunk_open
 );
@@ -267,9 +268,22 @@ module plb_dispatch
     end
   end
 
+  // The drop pulse is registered here, by the decision, since the counters
+  // sit with the crossings half the tile away.
+  logic drop_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= cand_go && !stage_pass;
+    end
+  end
+
   assign chunk_error  = end_before_iload;
   assign orphan_error = orphan;
   assign cut_event    = send_cut_end;
+  assign drop_event   = drop_q;
   assign chunk_open   = chunk_open_q;
 
   // ==========================================================================

@@ -11,6 +11,7 @@ module plb_stat_cdc (
   input  logic        chunk_error,
   input  logic        orphan_error,
   input  logic        cut_event,
+  input  logic        drop_event,
   input  logic [3:0]  pair_done,
   input  logic [3:0]  mask_done,
   input  logic [4:0]  words_sent,
@@ -29,10 +30,11 @@ module plb_stat_cdc (
   output logic [15:0] error_count,
   output logic [31:0] pair_count,
   output logic [31:0] mask_count,
-  output logic [31:0] word_count
+  output logic [31:0] word_count,
+  output logic [31:0] drop_count
 );
 
-  localparam int SNAPSHOT_W = 16 + 3 * 32;
+  localparam int SNAPSHOT_W = 16 + 4 * 32;
 
   // ==========================================================================
   // Core counters
@@ -42,6 +44,7 @@ module plb_stat_cdc (
   logic [31:0] pair_count_q;
   logic [31:0] mask_count_q;
   logic [31:0] word_count_q;
+  logic [31:0] drop_count_q;
   logic [2:0]  pair_increment;
   logic [2:0]  mask_increment;
 
@@ -60,6 +63,7 @@ module plb_stat_cdc (
       pair_count_q  <= '0;
       mask_count_q  <= '0;
       word_count_q  <= '0;
+      drop_count_q  <= '0;
     end else begin
       if ((chunk_error || orphan_error) && error_count_q != '1) begin
         error_count_q <= error_count_q + 16'd1;
@@ -67,6 +71,7 @@ module plb_stat_cdc (
       pair_count_q <= pair_count_q + 32'(pair_increment);
       mask_count_q <= mask_count_q + 32'(mask_increment);
       word_count_q <= word_count_q + 32'(words_sent);
+      drop_count_q <= drop_count_q + 32'(drop_event);
     end
   end
 
@@ -119,7 +124,7 @@ module plb_stat_cdc (
   always_ff @(posedge hold_clk) begin
     hold_events_q  <= pending_q | events;
     hold_drained_q <= drained;
-    hold_counts_q  <= {error_count_q, pair_count_q, mask_count_q, word_count_q};
+    hold_counts_q  <= {drop_count_q, error_count_q, pair_count_q, mask_count_q, word_count_q};
   end
 
   // ==========================================================================
@@ -185,6 +190,6 @@ module plb_stat_cdc (
   assign report_orphan_error = hold_events_q[1];
   assign report_cut          = hold_events_q[2];
 
-  assign {error_count, pair_count, mask_count, word_count} = counts_q;
+  assign {drop_count, error_count, pair_count, mask_count, word_count} = counts_q;
 
 endmodule

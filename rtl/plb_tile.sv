@@ -107,6 +107,7 @@ module plb_tile
   logic [31:0] pair_count;
   logic [31:0] mask_count;
   logic [31:0] word_count;
+  logic [31:0] drop_count;
 
   plb_apb_regs u_apb_regs (
     .pclk                (pclk),
@@ -134,7 +135,8 @@ module plb_tile
     .error_count         (error_count),
     .pair_count          (pair_count),
     .mask_count          (mask_count),
-    .word_count          (word_count)
+    .word_count          (word_count),
+    .drop_count          (drop_count)
   );
 
   plb_cfg_cdc u_cfg_cdc (
@@ -182,6 +184,7 @@ module plb_tile
   logic       chunk_error;
   logic       orphan_error;
   logic       cut_event;
+  logic       drop_event;
   logic [3:0] stat_pair_q;
   logic [3:0] stat_mask_q;
   logic [4:0] words_sent;
@@ -194,6 +197,7 @@ module plb_tile
     .chunk_error         (chunk_error),
     .orphan_error        (orphan_error),
     .cut_event           (cut_event),
+    .drop_event          (drop_event),
     .pair_done           (stat_pair_q),
     .mask_done           (stat_mask_q),
     .words_sent          (words_sent),
@@ -212,7 +216,8 @@ module plb_tile
     .error_count         (error_count),
     .pair_count          (pair_count),
     .mask_count          (mask_count),
-    .word_count          (word_count)
+    .word_count          (word_count),
+    .drop_count          (drop_count)
   );
 
   // ==========================================================================
@@ -309,6 +314,7 @@ module plb_tile
     .chunk_error    (chunk_error),
     .orphan_error   (orphan_error),
     .cut_event      (cut_event),
+    .drop_event     (drop_event),
     .credits_home   (credits_home),
     .chunk_open     (chunk_open)
   );

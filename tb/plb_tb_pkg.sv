@@ -17,6 +17,7 @@ package plb_tb_pkg;
   localparam logic [11:0] ADDR_PAIR_COUNT  = 12'h014;
   localparam logic [11:0] ADDR_MASK_COUNT  = 12'h018;
   localparam logic [11:0] ADDR_WORD_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDR_DROP_COUNT  = 12'h020;
 
   localparam int STATUS_IDLE   = 0;
   localparam int STATUS_CHUNK  = 1;
