@@ -20,6 +20,7 @@
     "rtl/plb_cfg_cdc.sv",
     "rtl/plb_stat_cdc.sv",
     "rtl/plb_core_ctrl.sv",
+    "rtl/plb_part_copy.sv",
     "rtl/plb_reset_sync.sv",
     "rtl/plb_sync.sv"
   ],

@@ -17,6 +17,7 @@ module plb_core_ctrl (
   output logic        part_enable,
   output logic [17:0] list_cutoff,
   output logic [31:0] pair_cutoff,
+  output logic        copy_load,
   output logic        drained
 );
 
@@ -28,6 +29,7 @@ module plb_core_ctrl (
   logic [17:0] list_cutoff_q;
   logic [31:0] pair_cutoff_q;
   logic        cutoff_clk;
+  logic        copy_load_q;
 
   assign requested  = landed_valid && landed_enable;
   assign drain_done = draining_q && work_idle;
@@ -64,11 +66,21 @@ module plb_core_ctrl (
     pair_cutoff_q <= landed_pair_cutoff;
   end
 
+  // The partitions' copies load one cycle after the working cutoffs
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copy_load_q <= 1'b0;
+    end else begin
+      copy_load_q <= start;
+    end
+  end
+
   assign intake_open = running_q;
   assign flush       = !running_q;
   assign part_enable = running_q;
   assign list_cutoff = list_cutoff_q;
   assign pair_cutoff = pair_cutoff_q;
+  assign copy_load   = copy_load_q;
 
   // A landed enable that has not started yet is not drained either
   assign drained = !running_q && !draining_q && !requested;

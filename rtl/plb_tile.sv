@@ -161,6 +161,7 @@ module plb_tile
   logic        part_enable;
   logic [17:0] list_cutoff;
   logic [31:0] pair_cutoff;
+  logic        copy_load;
   logic        drained;
   logic        work_idle;
 
@@ -178,6 +179,7 @@ module plb_tile
     .part_enable        (part_enable),
     .list_cutoff        (list_cutoff),
     .pair_cutoff        (pair_cutoff),
+    .copy_load          (copy_load),
     .drained            (drained)
   );
 
@@ -364,18 +366,79 @@ module plb_tile
   logic [3:0] north_east_scan;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Each partition's configuration copy and final reset stage. The top's
+  // own logic stays on core_reset_n, so the ports react to rst_n on the
+  // same edges as without the stages. With the partition's own input
+  // register, the partitions enter and leave reset two edges after the
+  // top's logic in place of one.
+  logic [3:0]       part_reset_n;
+  logic [3:0]       part_enable_copy;
+  logic [3:0][31:0] part_pair_cutoff;
+
+  plb_part_copy u_copy0 (
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .load             (copy_load),
+    .enable           (part_enable),
+    .pair_cutoff      (pair_cutoff),
+    .part_reset_n     (part_reset_n[0]),
+    .part_enable      (part_enable_copy[0]),
+    .part_pair_cutoff (part_pair_cutoff[0])
+  );
+
+  plb_part_copy u_copy1 (
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .load             (copy_load),
+    .enable           (part_enable),
+    .pair_cutoff      (pair_cutoff),
+    .part_reset_n     (part_reset_n[1]),
+    .part_enable      (part_enable_copy[1]),
+    .part_pair_cutoff (part_pair_cutoff[1])
+  );
+
+  plb_part_copy u_copy2 (
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .load             (copy_load),
+    .enable           (part_enable),
+    .pair_cutoff      (pair_cutoff),
+    .part_reset_n     (part_reset_n[2]),
+    .part_enable      (part_enable_copy[2]),
+    .part_pair_cutoff (part_pair_cutoff[2])
+  );
+
+  plb_part_copy u_copy3 (
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .load             (copy_load),
+    .enable           (part_enable),
+    .pair_cutoff      (pair_cutoff),
+    .part_reset_n     (part_reset_n[3]),
+    .part_enable      (part_enable_copy[3]),
+    .part_pair_cutoff (part_pair_cutoff[3])
+  );
+
   // South-west
   plb_part u_part0 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (part_reset_n[0]),
     .cand_valid      (cand_valid[0]),
     .cand_kind       (south_kind),
     .cand_last       (south_last),
     .cand_data       (south_data),
     .cand_done       (cand_done[0]),
     .slot_free       (slot_free[0]),
-    .cfg_pair_cutoff (pair_cutoff),
-    .cfg_enable      (part_enable),
+    .cfg_pair_cutoff (part_pair_cutoff[0]),
+    .cfg_enable      (part_enable_copy[0]),
     .stat_idle       (stat_idle[0]),
     .stat_pair       (stat_pair[0]),
     .stat_mask       (stat_mask[0]),
@@ -392,15 +455,15 @@ module plb_tile
   // South-east
   plb_part u_part1 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (part_reset_n[1]),
     .cand_valid      (cand_valid[1]),
     .cand_kind       (south_kind),
     .cand_last       (south_last),
     .cand_data       (south_data),
     .cand_done       (cand_done[1]),
     .slot_free       (slot_free[1]),
-    .cfg_pair_cutoff (pair_cutoff),
-    .cfg_enable      (part_enable),
+    .cfg_pair_cutoff (part_pair_cutoff[1]),
+    .cfg_enable      (part_enable_copy[1]),
     .stat_idle       (stat_idle[1]),
     .stat_pair       (stat_pair[1]),
     .stat_mask       (stat_mask[1]),
@@ -417,15 +480,15 @@ module plb_tile
   // North-west
   plb_part u_part2 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (part_reset_n[2]),
     .cand_valid      (cand_valid[2]),
     .cand_kind       (north_kind),
     .cand_last       (north_last),
     .cand_data       (north_data),
     .cand_done       (cand_done[2]),
     .slot_free       (slot_free[2]),
-    .cfg_pair_cutoff (pair_cutoff),
-    .cfg_enable      (part_enable),
+    .cfg_pair_cutoff (part_pair_cutoff[2]),
+    .cfg_enable      (part_enable_copy[2]),
     .stat_idle       (stat_idle[2]),
     .stat_pair       (stat_pair[2]),
     .stat_mask       (stat_mask[2]),
@@ -442,15 +505,15 @@ module plb_tile
   // North-east
   plb_part u_part3 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (part_reset_n[3]),
     .cand_valid      (cand_valid[3]),
     .cand_kind       (north_kind),
     .cand_last       (north_last),
     .cand_data       (north_data),
     .cand_done       (cand_done[3]),
     .slot_free       (slot_free[3]),
-    .cfg_pair_cutoff (pair_cutoff),
-    .cfg_enable      (part_enable),
+    .cfg_pair_cutoff (part_pair_cutoff[3]),
+    .cfg_enable      (part_enable_copy[3]),
     .stat_idle       (stat_idle[3]),
     .stat_pair       (stat_pair[3]),
     .stat_mask       (stat_mask[3]),
