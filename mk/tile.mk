@@ -43,9 +43,9 @@ $(2) &: $(call views_sig,$(VIEWS_INPUTS))
 endef
 
 # Slow corner with the abstract, then the typical and fast corners
-$(eval $(call views_corner,ss,$(VIEWS_LEF) $(VIEWS_SLOW),VIEW_LIBERTY=$(VIEWS_SLOW) VIEW_LEF=$(VIEWS_LEF)))
-$(eval $(call views_corner,ff,$(VIEWS_FAST),VIEW_LIBERTY=$(VIEWS_FAST)))
-$(eval $(call views_corner,tt,$(VIEWS_TYPICAL),VIEW_LIBERTY=$(VIEWS_TYPICAL)))
+$(eval $(call views_corner,ss,$(VIEWS_LEF) $(VIEWS_SLOW) $(VIEWS_BUILD)/plb_part_ss.latency,VIEW_LIBERTY=$(VIEWS_SLOW) VIEW_LEF=$(VIEWS_LEF)))
+$(eval $(call views_corner,ff,$(VIEWS_FAST) $(VIEWS_BUILD)/plb_part_ff.latency,VIEW_LIBERTY=$(VIEWS_FAST)))
+$(eval $(call views_corner,tt,$(VIEWS_TYPICAL) $(VIEWS_BUILD)/plb_part_tt.latency,VIEW_LIBERTY=$(VIEWS_TYPICAL)))
 $(VIEWS_FAST): | $(VIEWS_SLOW)
 $(VIEWS_TYPICAL): | $(VIEWS_FAST)
 

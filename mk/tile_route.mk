@@ -13,7 +13,10 @@ PART_FINAL_GDS    ?= build/part/final.gds
 
 # The stages from the tree on repair setup at SS and hold at FF, so they
 # also read the fast view of the partition.
-TILE_ROUTE_COMMON := $(TILE_COMMON) $(VIEWS_FAST)
+# They also hold each partition pin to its budget window, from the
+# partition's constraints and the mean register latency beside each view.
+TILE_ROUTE_COMMON := $(TILE_COMMON) $(VIEWS_FAST) $(VIEWS_SDC) $(VIEWS_BUILD)/plb_part_ss.latency \
+                     $(VIEWS_BUILD)/plb_part_ff.latency
 TILE_ROUTE_ENV    := $(TILE_ENV) LAYOUT_PART_CORNER_LIBS="ss $(VIEWS_SLOW) ff $(VIEWS_FAST)"
 
 # tile_route_stage: stage name, outputs besides the database, inputs besides

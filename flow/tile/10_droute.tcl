@@ -111,6 +111,7 @@ extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+apply_port_windows
 
 set report $::env(LAYOUT_BUILD)/10_droute.rpt
 set handle [open $report w]
@@ -119,6 +120,8 @@ puts $handle [format "%-34s %8.1f ps" "setup WNS at SS" [worst_slack -max -corne
 puts $handle [format "%-34s %8.1f ps" "setup TNS at SS" [total_negative_slack -max -corner ss]]
 puts $handle [format "%-34s %8.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]]
 puts $handle [format "%-34s %8.1f ps" "hold TNS at FF" [total_negative_slack -min -corner ff]]
+puts $handle ""
+report_port_windows $handle
 puts $handle ""
 puts $handle $markers
 close $handle

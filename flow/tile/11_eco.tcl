@@ -57,6 +57,7 @@ proc net_pins {block} {
 }
 
 read_extraction $build/11_eco.spef
+apply_port_windows
 set before [summary]
 
 # What fails
@@ -180,6 +181,8 @@ puts $handle [format "%-30s %12d" "nets changed" $changed_nets]
 if {$changed_nets} {
     puts $handle [format "%-30s %12d" "router violations" $violations]
 }
+puts $handle ""
+report_port_windows $handle
 close $handle
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

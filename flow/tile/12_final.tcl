@@ -78,6 +78,7 @@ extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+apply_port_windows
 
 # Cell mix and utilization of the spine's rows: standard cells with taps,
 # fill and the partitions left out
@@ -119,6 +120,8 @@ puts $handle [format "%-34s %8d" "router violations" $violations]
 puts $handle [format "%-34s %8d" "cells without taps and fill" $cells]
 puts $handle [format "%-34s %8.1f %%" "utilization of the rows" [expr {100.0 * $cell_area / $row_area}]]
 puts $handle [format "%-34s %8.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
+puts $handle ""
+report_port_windows $handle
 close $handle
 
 report_clock_min_period >> $report

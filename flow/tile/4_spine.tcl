@@ -10,6 +10,13 @@ source flow/tile/helpers.tcl
 open_tile_stage 3_power
 
 set block [ord::get_db_block]
+
+# ============================================================================
+# Near-pin registers
+# ============================================================================
+
+set near_pin [place_near_pin_registers]
+
 set regions [spine_regions]
 
 # ============================================================================
@@ -130,6 +137,12 @@ foreach inst $logic_cells {
     }
 }
 puts $report [format "%-12s %d logic cells feed several regions or none" free $free]
+puts $report ""
+puts $report "Near-pin registers, placed and kept (um from the pin, Manhattan):"
+puts $report [format "%-10s %-16s %-46s %8s %8s %6s" partition pin cell x y distance]
+foreach line $near_pin {
+    puts $report $line
+}
 close $report
 puts [exec cat $::env(LAYOUT_BUILD)/4_spine.rpt]
 

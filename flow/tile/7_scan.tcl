@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
     set twin [odb::dbInst_create $block [$db findMaster $twin_of($base)$suffix] ${name}_scan]
     $twin setOrient [$inst getOrient]
     $twin setLocation {*}[$inst getLocation]
-    $twin setPlacementStatus PLACED
+    $twin setPlacementStatus [$inst getPlacementStatus]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} {

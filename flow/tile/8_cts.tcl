@@ -97,7 +97,8 @@ proc pin_centre {iterm} {
 # A register that a partition branch clocks by its own clock pin moves there
 # too: placement put these few control registers beside the logic that
 # reads them, up to 100 um away, and their long leaf wires came out of
-# routing 20 ps early against the tree.
+# routing 20 ps early against the tree. The near-pin registers keep the
+# places that the spine step gave them.
 set dbu [$block getDbUnitsPerMicron]
 set branch_table {}
 set branch_cells {}
@@ -146,7 +147,8 @@ dict for {row partitions} $rows {
         set loads [dict get $partition_loads $partition]
         foreach load $loads {
             set inst [$load getInst]
-            if {[[$inst getMaster] isSequential] && [$inst findITerm $SCAN_OUTPUT_PIN] ne "NULL"} {
+            if {[[$inst getMaster] isSequential] && [$inst findITerm $SCAN_OUTPUT_PIN] ne "NULL"
+                    && [$inst getPlacementStatus] ne "FIRM"} {
                 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
                 incr moved
             }
@@ -446,6 +448,7 @@ set_dont_touch [lmap cell [concat $branch_cells $moved_cells] {$cell getName}]
 detailed_placement
 estimate_parasitics -placement
 
+apply_port_windows
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 set before_cells [llength [$block getInsts]]
@@ -500,6 +503,8 @@ puts $handle [format "%-34s %8.1f ps" "ingress registers, early clock" $ingress_
 puts $handle [format "%-34s %8d" "cells without taps" $cells]
 puts $handle [format "%-34s %8.1f %%" "utilization of the rows" [expr {100.0 * $cell_area / $row_area}]]
 puts $handle [format "%-34s %8.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
+puts $handle ""
+report_port_windows $handle
 puts $handle ""
 
 # Buffers that drive a clock pin, up to the clock port or the first cell

@@ -64,6 +64,7 @@ if {$antenna_layers} {
 # ============================================================================
 
 estimate_parasitics -global_routing
+apply_port_windows
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 
@@ -124,6 +125,8 @@ puts $handle [format "%-34s %8.1f ps" "setup WNS at SS" [worst_slack -max -corne
 puts $handle [format "%-34s %8.1f ps" "setup TNS at SS" [total_negative_slack -max -corner ss]]
 puts $handle [format "%-34s %8.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]]
 puts $handle [format "%-34s %8.1f ps" "hold TNS at FF" [total_negative_slack -min -corner ff]]
+puts $handle ""
+report_port_windows $handle
 close $handle
 
 report_design_area >> $report

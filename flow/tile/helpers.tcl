@@ -124,3 +124,378 @@ proc interpolate {table x} {
         }
     }
 }
+
+# ============================================================================
+# Near-pin registers
+# ============================================================================
+
+# Glob pattern for a literal name
+proc literal_pattern {text} {
+    return [string map {[ \\[ ] \\]} $text]
+}
+
+# Partition pins of a port group, as {name x y} in microns
+proc partition_group_pins {inst group} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq $group || [string match [literal_pattern $group]\\\[* $name]} {
+            set box [$iterm getBBox]
+            lappend pins [list $name [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    return $pins
+}
+
+# Width that a cell takes once its flop has become the scan twin
+proc placed_width {master} {
+    array set twin_of $::SCAN_TWINS
+    if {[regexp {^([^_]+)(_ASAP7_75t_\w+)$} [$master getName] -> base suffix] && [info exists twin_of($base)]} {
+        return [[[ord::get_db] findMaster $twin_of($base)$suffix] getWidth]
+    }
+    return [$master getWidth]
+}
+
+# Places each near-pin register on the free site nearest its target and
+# keeps it there, and returns one report line per cell
+proc place_near_pin_registers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set search [expr {round($::NEAR_PIN_SEARCH * $dbu)}]
+
+    # Rows and what already stands in them
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] \
+            [[$row getSite] getWidth]]
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            lappend names [string map {\\ {}} [$inst getName]] $inst
+        }
+    }
+
+    set lines {}
+    foreach place $::PARTITION_PLACES {
+        lassign $place partition row_side side
+        set part [$block findInst $partition]
+        regexp {(\d+)$} $partition -> index
+        set inward [expr {$side eq "west" ? 1 : -1}]
+        set upward [expr {$row_side eq "south" ? 1 : -1}]
+        foreach spec $::NEAR_PIN_REGISTERS {
+            lassign $spec patterns group dx dy
+            set pins [partition_group_pins $part $group]
+            if {![llength $pins]} {
+                error "near-pin registers: $partition has no pin group $group"
+            }
+            set found 0
+            foreach pattern $patterns {
+                set pattern [literal_pattern [string map [list %d $index] $pattern]]
+                foreach {name inst} $names {
+                    if {![string match $pattern $name]} {
+                        continue
+                    }
+                    incr found
+                    # A bus register sits at the pin of its own bit
+                    set pin [lindex $pins 0]
+                    if {[llength $pins] > 1} {
+                        set bit ""
+                        regexp {\[(\d+)\][^\[]*$} $name -> bit
+                        set match [lsearch -exact -index 0 -inline $pins "$group\[$bit\]"]
+                        if {$match ne ""} {
+                            set pin $match
+                        } else {
+                            set xs [lmap item $pins {lindex $item 1}]
+                            set ys [lmap item $pins {lindex $item 2}]
+                            set pin [list $group [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+                        }
+                    }
+                    lassign $pin pin_name pin_x pin_y
+                    set target_x [expr {round(($pin_x + $inward * $dx) * $dbu)}]
+                    set target_y [expr {round(($pin_y + $upward * $dy) * $dbu)}]
+                    set width [placed_width [$inst getMaster]]
+                    set height [[$inst getMaster] getHeight]
+
+                    # Nearest free site
+                    set best ""
+                    foreach row $rows {
+                        lassign $row lx ly ux uy orient site
+                        set row_gap [expr {abs(($ly + $uy) / 2 - $target_y)}]
+                        if {$row_gap > $search || $uy - $ly < $height} {
+                            continue
+                        }
+                        set start [expr {$lx + (($target_x - $width / 2 - $lx) / $site) * $site}]
+                        set used [expr {[dict exists $taken $ly] ? [dict get $taken $ly] : {}}]
+                        for {set step 0} {$step * $site <= $search} {incr step} {
+                            foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                                if {$x < $lx || $x + $width > $ux} {
+                                    continue
+                                }
+                                set free 1
+                                foreach span $used {
+                                    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                                        set free 0
+                                        break
+                                    }
+                                }
+                                if {!$free} {
+                                    continue
+                                }
+                                set cost [expr {abs($x + $width / 2 - $target_x) + $row_gap}]
+                                if {$best eq "" || $cost < [lindex $best 0]} {
+                                    set best [list $cost $x $ly $orient]
+                                }
+                                break
+                            }
+                            if {$best ne "" && $step * $site > [lindex $best 0]} {
+                                break
+                            }
+                        }
+                    }
+                    if {$best eq ""} {
+                        error "near-pin registers: no free site within $::NEAR_PIN_SEARCH um of the place of $name"
+                    }
+                    lassign $best cost x y orient
+                    $inst setOrient $orient
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus FIRM
+                    dict lappend taken $y [list $x [expr {$x + $width}]]
+                    lappend lines [format "%-10s %-16s %-46s %8.2f %8.2f %6.2f" $partition $pin_name $name \
+                        [to_microns [expr {$x + $width / 2}]] [to_microns [expr {$y + $height / 2}]] \
+                        [expr {abs([to_microns [expr {$x + $width / 2}]] - $pin_x) + abs([to_microns [expr {$y + $height / 2}]] - $pin_y)}]]
+                }
+            }
+            if {!$found} {
+                error "near-pin registers: no cell matches $patterns in $partition"
+            }
+        }
+    }
+    return $lines
+}
+
+# ============================================================================
+# Partition port windows
+# ============================================================================
+
+# Budget of each port group from the partition's constraints: the share of
+# the period that every port spends outside, and each group's minimum
+proc partition_budgets {} {
+    set handle [open $::PARTITION_BUDGET_SDC]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set port_budget \[expr \{([0-9.]+) \* \$clock_period\}\]} $text -> share]} {
+        error "no port budget share in $::PARTITION_BUDGET_SDC"
+    }
+    set minimum {}
+    foreach {line kind value group} [regexp -all -inline -line \
+            {^set_(input|output)_delay \{\*\}\$outside -min (-?[0-9.]+) \[get_ports \{(\w+)\*\}\]} $text] {
+        dict set minimum $group $value
+    }
+    if {![dict size $minimum]} {
+        error "no minimum delays in $::PARTITION_BUDGET_SDC"
+    }
+    return [list $share $minimum]
+}
+
+# Mean register latency of the partition at each corner, from its views
+proc partition_latency {} {
+    set latency {}
+    foreach {corner view} $::env(LAYOUT_PART_CORNER_LIBS) {
+        set path [file rootname $view].latency
+        set handle [open $path]
+        dict set latency $corner [string trim [read $handle]]
+        close $handle
+    }
+    return $latency
+}
+
+proc in_ps {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# Earliest arrival at a pin over all corners, which is the hold corner's,
+# or the latest, which is the setup corner's
+proc pin_arrival {pin min_max} {
+    set rise [get_property $pin arrival_${min_max}_rise]
+    set fall [get_property $pin arrival_${min_max}_fall]
+    if {$rise eq "" || $fall eq ""} {
+        return ""
+    }
+    return [expr {$min_max eq "min" ? min($rise, $fall) : max($rise, $fall)}]
+}
+
+# Setup or hold uncertainty of a clock, read off its worst register check
+proc clock_uncertainty {clock min_max} {
+    foreach end [find_timing_paths -from $clock -to $clock -path_delay $min_max -group_path_count 50] {
+        if {![$end is_check] || [$end is_output_delay]} {
+            continue
+        }
+        set required [$end data_required_time]
+        set margin [$end margin]
+        set crpr [$end check_crpr]
+        if {$min_max eq "max"} {
+            return [in_ps [expr {[$end target_clk_arrival] + $crpr - $margin - $required}]]
+        }
+        return [in_ps [expr {$required - [$end target_clk_arrival] - $crpr - $margin}]]
+    }
+    error "no register check of [get_full_name $clock] to read its uncertainty from"
+}
+
+# Clock arrival at a partition's clock pin, midway between early and late,
+# at the hold corner and at the setup corner. The timer gives the earliest
+# and latest arrival over all corners, which are the hold corner's early
+# and the setup corner's late one; the checks at the partition's inputs
+# give the other two, since hold captures late and setup early.
+proc clock_pin_arrivals {partition hold_corner setup_corner} {
+    set pin [get_pins $partition/$::PARTITION_CLOCK_PIN]
+    set hold_early [get_property $pin arrival_min_rise]
+    set setup_late [get_property $pin arrival_max_rise]
+    set hold_late ""
+    set setup_early ""
+    foreach input [get_pins -filter "direction == input" $partition/*] {
+        set hold_end [lindex [find_timing_paths -to $input -path_delay min -corner $hold_corner] 0]
+        set setup_end [lindex [find_timing_paths -to $input -path_delay max -corner $setup_corner] 0]
+        if {$hold_end eq "" || $setup_end eq "" || ![$hold_end is_check] || ![$setup_end is_check]} {
+            continue
+        }
+        set hold_late [in_ps [$hold_end target_clk_arrival]]
+        set setup_early [expr {[in_ps [$setup_end target_clk_arrival]] - [in_ps [[get_clocks $::PORT_WINDOW_CLOCK] period]]}]
+        break
+    }
+    if {$hold_late eq ""} {
+        error "no timed input of $partition to read its clock arrival from"
+    }
+    return [list [expr {($hold_early + $hold_late) / 2.0}] [expr {($setup_early + $setup_late) / 2.0}]]
+}
+
+# Sets a path delay on every partition pin that holds its paths to the
+# pin's budget window, and returns how many pins have one. An input's window
+# is its arrival against the partition's mean register clock. An output's
+# counts from the required time at the pin: the minimum delay there equals
+# the outside delay at its minimum. Hold is read at the fast corner and
+# setup at the slow one, as the worst paths across corners. Every figure is
+# read before the first delay is set, since each one sends the timer back
+# to the start.
+proc apply_port_windows {} {
+    lassign [partition_budgets] share minimum
+    set latency [partition_latency]
+    lassign $::TIMING_CORNERS setup_corner - hold_corner -
+    set clock [get_clocks $::PORT_WINDOW_CLOCK]
+    set period [in_ps [$clock period]]
+    set maximum [expr {$share * $period}]
+    set setup_margin $::PORT_WINDOW_SETUP_MARGIN
+    set setup_uncertainty [clock_uncertainty $clock max]
+    set hold_uncertainty [clock_uncertainty $clock min]
+
+    set windows {}
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        lassign [clock_pin_arrivals $name $hold_corner $setup_corner] hold_arrival setup_arrival
+        set reference_hold [expr {$hold_arrival + [dict get $latency $hold_corner]}]
+        set reference_setup [expr {$setup_arrival + [dict get $latency $setup_corner]}]
+
+        foreach pin [get_pins $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP || ![dict exists $minimum $group]} {
+                continue
+            }
+            set low [dict get $minimum $group]
+            if {[get_property $pin direction] eq "input"} {
+                set hold_end [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0]
+                set setup_end [lindex [find_timing_paths -to $pin -path_delay max -corner $setup_corner] 0]
+                if {$hold_end eq "" || $setup_end eq ""} {
+                    continue
+                }
+                set hold_delay [expr {$reference_hold + $low - [in_ps [$hold_end data_required_time]]}]
+                set setup_delay [expr {$reference_setup + $maximum - $setup_margin
+                                       - [in_ps [$setup_end data_required_time]] + $period}]
+                lappend windows [list -to $pin $hold_delay $setup_delay]
+            } else {
+                set early [pin_arrival $pin min]
+                set late [pin_arrival $pin max]
+                if {$early eq "" || $late eq ""} {
+                    continue
+                }
+                set hold_delay [expr {$early - $reference_hold - $hold_uncertainty + $low}]
+                set setup_delay [expr {$late - $reference_setup + $setup_uncertainty + $maximum - $setup_margin}]
+                lappend windows [list -through $pin $hold_delay $setup_delay]
+            }
+        }
+    }
+    foreach window $windows {
+        lassign $window option pin hold_delay setup_delay
+        set_min_delay $hold_delay $option $pin
+        set_max_delay $setup_delay $option $pin
+    }
+    puts "port windows: [llength $windows] partition pins held to their budgets"
+    return [llength $windows]
+}
+
+# Worst room in each partition's port windows, by group: the setup room
+# at SS and the hold room at FF, from the path delays that
+# apply_port_windows set. The setup room leaves out the setup margin.
+proc report_port_windows {handle} {
+    lassign $::TIMING_CORNERS setup_corner - hold_corner -
+    set rooms {}
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        foreach pin [get_pins $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP} {
+                continue
+            }
+            set option [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+            foreach min_max {max min} corner [list $setup_corner $hold_corner] {
+                set end [lindex [find_timing_paths $option $pin -path_delay $min_max -corner $corner] 0]
+                if {$end eq ""} {
+                    continue
+                }
+                set room [in_ps [$end slack]]
+                if {$min_max eq "max"} {
+                    set room [expr {$room + $::PORT_WINDOW_SETUP_MARGIN}]
+                }
+                set key [list $group $name $min_max]
+                if {![dict exists $rooms $key] || $room < [dict get $rooms $key]} {
+                    dict set rooms $key $room
+                }
+            }
+        }
+    }
+    set partitions [lmap inst [partition_insts] {$inst getName}]
+    puts $handle "Room in the partition port windows (ps), setup at SS against the maximum, hold at FF against the minimum:"
+    puts $handle [format "%-18s %-6s %s" group check [join [lmap name $partitions {format %10s $name}] " "]]
+    set worst ""
+    foreach group [lsort -unique [lmap key [dict keys $rooms] {lindex $key 0}]] {
+        foreach min_max {max min} label {setup hold} {
+            set cells {}
+            foreach name $partitions {
+                set key [list $group $name $min_max]
+                if {[dict exists $rooms $key]} {
+                    set room [dict get $rooms $key]
+                    lappend cells [format %10.1f $room]
+                    if {$worst eq "" || $room < $worst} {
+                        set worst $room
+                    }
+                } else {
+                    lappend cells [format %10s -]
+                }
+            }
+            puts $handle [format "%-18s %-6s %s" $group $label [join $cells " "]]
+        }
+    }
+    return $worst
+}

@@ -159,6 +159,36 @@ set SPINE_REGIONS {
     {north       0.00 1.00 0.72 1.00 {u_merger.*}}
 }
 
+# Near-pin registers
+# Each partition's port registers stand at the partition pin that they
+# drive or read, and keep their places (FIRM) from here on: placement put
+# cand_done_q[3] and the configuration registers up to 200 um from the
+# pins, beyond the port budgets. A row gives a register pattern, with %d
+# for the partition's index, the partition pin group, and the offset of the
+# place from the pin, into the spine and along it toward the tile's middle.
+# The reset stage and the enable copy need at least 129 and 101 ps outside
+# the partition at FF. Hold cells grow about 2.8 times from FF to SS and
+# would carry them past the 374.8 ps maximum, so these two take most of
+# their delay from wire and stand back along the spine, where the core
+# reset and the core's enable come from.
+set NEAR_PIN_REGISTERS {
+    {{cand_done_q[%d]*}                      cand_done        2.0  0.0}
+    {{slot_free_q[%d]*}                      slot_free        2.0  0.0}
+    {{stat_idle_q[%d]*}                      stat_idle        2.0  0.0}
+    {{stat_pair_q[%d]*}                      stat_pair        2.0  0.0}
+    {{stat_mask_q[%d]*}                      stat_mask        2.0  0.0}
+    {{u_merger.g_stream[%d].ready_q*}       rpl_ready        2.0  0.0}
+    {{u_merger.g_stream[%d].pin_valid_q*}   rpl_valid        2.0  0.0}
+    {{u_copy%d.pair_cutoff_q*}               cfg_pair_cutoff  2.0  0.0}
+    {{u_copy%d.u_copy_gate.*}                cfg_pair_cutoff  4.0  0.0}
+    {{u_copy%d.enable_q*}                    cfg_enable      30.0 45.0}
+    {{u_copy%d.reset_stage_q*}               rst_n           40.0 60.0}
+    {{u_copy%d.u_bypass u_copy%d.u_mode_invert} rst_n        40.0 60.0}
+}
+
+# How far from its place a near-pin register may be legalized
+set NEAR_PIN_SEARCH       12.0
+
 # The regions guide a first placement and are then removed, because the
 # buffers that later steps add join no region and would be kept out of
 # every region's area.
@@ -293,6 +323,18 @@ set INGRESS_CLOCK_BUFFERS {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
                            BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_GATE_ENABLE_PIN ENA
 set CLOCK_GATE_OUTPUT_PIN GCLK
+
+# Partition port windows
+# From the tree on, every partition pin is timed against its budget window
+# as well: at most the maximum at SS and at least the frozen minimum at FF,
+# counted from the mean clock arrival at the partition's registers, which
+# the view writes beside itself. The budgets come from the partition's own
+# constraints. Setup keeps a margin for the difference between the layout's
+# parasitics and sign-off's; hold has the repairs' own margin.
+set PARTITION_BUDGET_SDC  constraints/plb_part.sdc
+set PORT_WINDOW_CLOCK     clk
+set PORT_WINDOW_SKIP      {clk scan_en scan_mode}
+set PORT_WINDOW_SETUP_MARGIN 15.0
 
 # Hold margin of every repair
 # Flat timing read hold about 4 ps worse on the tile's own paths than the

@@ -92,6 +92,34 @@ if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef {*}$VIEW_ABSTRACT_OPTIONS $::env(VIEW_LEF)
 }
 
+# Mean clock latency of the registers
+# The port budgets count from the mean clock arrival at the partition's
+# registers, which the view hides inside its arcs. The top's layout needs
+# it to time the budgets, so it is written beside the view. Macros and
+# clock gates are no sinks of the tree and are left out.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early eq "NULL" || $late eq "NULL"} {
+        continue
+    }
+    set total [expr {$total + [sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2.0}]]}]
+    incr count
+}
+if {!$count} {
+    error "no register clock arrival to average"
+}
+set latency [open $::env(VIEW_BUILD)/plb_part_$corner.latency w]
+puts $latency [format "%.1f" [expr {$total / $count}]]
+close $latency
+
 set report [open $::env(VIEW_BUILD)/plb_part_$corner.rpt w]
 puts $report "source    $::env(VIEW_SOURCE)"
 puts $report "liberty   $LIBERTY_CORNER"
