@@ -91,8 +91,10 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     }
     if {[dict get $misses setup]} {
         repair_timing -setup
+        swap_port_windows
     }
     if {[dict get $misses hold]} {
+        pad_port_windows {}
         repair_hold $HOLD_MARGIN
     }
 

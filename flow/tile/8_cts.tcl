@@ -454,6 +454,9 @@ set before_hold [worst_slack -min -corner ff]
 set before_cells [llength [$block getInsts]]
 
 repair_timing -setup
+swap_port_windows
+estimate_parasitics -placement
+pad_port_windows -placement
 repair_hold $HOLD_MARGIN
 
 detailed_placement

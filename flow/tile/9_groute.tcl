@@ -72,6 +72,9 @@ set before_hold [worst_slack -min -corner ff]
 # session
 global_route -start_incremental
 repair_timing -setup
+swap_port_windows
+estimate_parasitics -global_routing
+pad_port_windows -global_routing
 repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -289,6 +289,9 @@ proc place_near_pin_registers {} {
 # Partition port windows
 # ============================================================================
 
+# Path delays set on partition pins, by pin: hold, then setup
+set ::port_window_delays {}
+
 # Budget of each port group from the partition's constraints: the share of
 # the period that every port spends outside, and each group's minimum
 proc partition_budgets {} {
@@ -419,9 +422,16 @@ proc apply_port_windows {} {
                 if {$hold_end eq "" || $setup_end eq ""} {
                     continue
                 }
-                set hold_delay [expr {$reference_hold + $low - [in_ps [$hold_end data_required_time]]}]
+                # A delay set before has moved the required times by its value
+                set hold_before 0.0
+                set setup_before $period
+                set key [get_full_name $pin]
+                if {[dict exists $::port_window_delays $key]} {
+                    lassign [dict get $::port_window_delays $key] hold_before setup_before
+                }
+                set hold_delay [expr {$reference_hold + $low - [in_ps [$hold_end data_required_time]] + $hold_before}]
                 set setup_delay [expr {$reference_setup + $maximum - $setup_margin
-                                       - [in_ps [$setup_end data_required_time]] + $period}]
+                                       - [in_ps [$setup_end data_required_time]] + $setup_before}]
                 lappend windows [list -to $pin $hold_delay $setup_delay]
             } else {
                 set early [pin_arrival $pin min]
@@ -439,6 +449,7 @@ proc apply_port_windows {} {
         lassign $window option pin hold_delay setup_delay
         set_min_delay $hold_delay $option $pin
         set_max_delay $setup_delay $option $pin
+        dict set ::port_window_delays [get_full_name $pin] [list $hold_delay $setup_delay]
     }
     puts "port windows: [llength $windows] partition pins held to their budgets"
     return [llength $windows]
@@ -448,6 +459,7 @@ proc apply_port_windows {} {
 # at SS and the hold room at FF, from the path delays that
 # apply_port_windows set. The setup room leaves out the setup margin.
 proc report_port_windows {handle} {
+    apply_port_windows
     lassign $::TIMING_CORNERS setup_corner - hold_corner -
     set rooms {}
     foreach inst [partition_insts] {
@@ -498,4 +510,128 @@ proc report_port_windows {handle} {
         }
     }
     return $worst
+}
+
+# Pads each partition pin whose window hold room at FF is short of the
+# margin with SLVT hold cells at the pin, largest first, and returns the
+# number of cells added. An output is padded ahead of every load of its net.
+proc pad_port_windows {estimate} {
+    lassign $::TIMING_CORNERS - - hold_corner -
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        foreach pin [get_pins $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP} {
+                continue
+            }
+            set input [expr {[get_property $pin direction] eq "input"}]
+            set option [expr {$input ? "-to" : "-through"}]
+            for {set count 0} {$count < $::PORT_WINDOW_PAD_LIMIT} {incr count} {
+                set end [lindex [find_timing_paths $option $pin -path_delay min -corner $hold_corner] 0]
+                if {$end eq ""} {
+                    break
+                }
+                set short [expr {$::PORT_WINDOW_PAD_MARGIN - [in_ps [$end slack]]}]
+                if {$short <= 0} {
+                    break
+                }
+                set cell [lindex $::PORT_WINDOW_PADS end-1]
+                foreach {master delay} $::PORT_WINDOW_PADS {
+                    if {$delay <= $short + 3.0} {
+                        set cell $master
+                        break
+                    }
+                }
+                set iterm [$inst findITerm $port]
+                if {$input} {
+                    set loads [list $pin]
+                } else {
+                    set loads {}
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isInputSignal]} {
+                            lappend loads [timing_pin $load]
+                        }
+                    }
+                }
+                set box [$iterm getBBox]
+                set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set x [expr {$x + ([[$inst getBBox] xMin] < [$box xMin] ? 1.0 : -1.0)}]
+                set label [string map {[ _ ] _} "window_pad_${name}_${port}_$count"]
+                insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+                    -buffer_name $label -net_name $label
+                if {[llength $estimate]} {
+                    estimate_parasitics {*}$estimate
+                }
+                incr added
+            }
+        }
+    }
+    puts "port windows: $added SLVT hold cells at partition pins"
+    return $added
+}
+
+# Swaps every cell on the worst path of each partition pin that misses its
+# setup window to its SLVT twin, from the launching register to the pin for
+# an input and from the pin to the capturing register for an output, and
+# returns the number of cells swapped. SLVT delays grow about 1.9 times from
+# FF to SS, against 2.2 to 3 for RVT, so the path keeps its minimum at FF
+# with less delay at SS.
+proc swap_port_windows {} {
+    lassign $::TIMING_CORNERS setup_corner - - -
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        foreach pin [get_pins $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP} {
+                continue
+            }
+            set input [expr {[get_property $pin direction] eq "input"}]
+            set option [expr {$input ? "-to" : "-through"}]
+            set end [lindex [find_timing_paths $option $pin -path_delay max -corner $setup_corner] 0]
+            if {$end eq "" || [$end slack] >= 0} {
+                continue
+            }
+            # Path pins from the end back to the start
+            set cells {}
+            set outside [expr {!$input}]
+            foreach point [[$end path] pins] {
+                set cell [sta::sta_to_db_inst [$point instance]]
+                if {$cell eq "NULL"} {
+                    continue
+                }
+                if {[[$cell getMaster] isBlock]} {
+                    if {!$input || $cell ne $inst} {
+                        break
+                    }
+                    continue
+                }
+                if {[$cell isDoNotTouch]} {
+                    break
+                }
+                lappend cells $cell
+                if {$input && [[$cell getMaster] isSequential]} {
+                    break
+                }
+            }
+            foreach cell [lsort -unique $cells] {
+                set master [[$cell getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                    continue
+                }
+                set twin [$db findMaster ${stem}SL]
+                if {$twin ne "NULL" && [$cell swapMaster $twin]} {
+                    incr swapped
+                }
+            }
+        }
+    }
+    puts "port windows: $swapped cells swapped to SLVT on paths over their maximum"
+    return $swapped
 }

@@ -336,6 +336,17 @@ set PORT_WINDOW_CLOCK     clk
 set PORT_WINDOW_SKIP      {clk scan_en scan_mode}
 set PORT_WINDOW_SETUP_MARGIN 15.0
 
+# Window padding
+# A partition pin short of its minimum at FF gets SLVT hold cells at the
+# pin, ahead of the general hold repair, and up to the given margin. Their
+# delay grows about 1.9 times from FF to SS, against 2.2 to 2.5 for the RVT
+# buffers that the repair picks, and the reset stage's path has too little
+# room at SS for those: it reached 420 ps at SS for 152 ps at FF.
+set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
+                           HB1xp67_ASAP7_75t_SL 10.0}
+set PORT_WINDOW_PAD_MARGIN 5.0
+set PORT_WINDOW_PAD_LIMIT  8
+
 # Hold margin of every repair
 # Flat timing read hold about 4 ps worse on the tile's own paths than the
 # tile's timing with the partitions' views, so the tile keeps a wider margin
