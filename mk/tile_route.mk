@@ -81,3 +81,11 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def $(TILE_FLOW)/picture.tcl $(VIEW
 
 .PHONY: tile-final-picture
 tile-final-picture: $(TILE_BUILD)/final.png
+
+# Picture of the spine with the near-pin registers and window hold cells
+$(TILE_BUILD)/spine.png: $(TILE_BUILD)/final.def $(TILE_BUILD)/4_spine.rpt scripts/spine_picture.py $(VIEWS_LEF)
+	$(PYTHON) scripts/spine_picture.py --def $(TILE_BUILD)/final.def --spine-report $(TILE_BUILD)/4_spine.rpt \
+	  --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' --block-lef $(VIEWS_LEF) --out $@
+
+.PHONY: tile-spine-picture
+tile-spine-picture: $(TILE_BUILD)/spine.png
