@@ -56,6 +56,9 @@ units and their places are listed below.
    * - APB register file
      - tile, mid-height beside the west channel
      - registers, clock-domain crossings, counters
+   * - Partition copies
+     - tile, one set at each partition's pins and along the spine
+     - the partition's enable, pair cutoff and final reset stage
    * - Exact filter
      - partition, lower half
      - candidate queue, two i-slots, ``FILTER_LANES`` distance lanes
@@ -282,6 +285,55 @@ Each cycle the merger takes up to two beats from two different FIFOs, by
 rotating priority, into a 16-lane force-work packet with a lane-valid mask.
 The order of atom pairs across partitions is free. Within one partition it
 follows the pair list, then the mask row, then the j atom.
+
+2.8 Configuration and reset of the partitions
+---------------------------------------------
+
+The core holds the working copy of the configuration (section 6.4). From
+release 1.3 each partition takes its enable, its pair cutoff and its reset
+from registers of its own in the top, one set for each partition
+(``u_copy0`` to ``u_copy3``, module ``plb_part_copy``). Each set is clocked
+from the branch of the clock tree that feeds its partition's clock pin and is
+placed for that partition's port budgets (section 9.2). Up to release 1.2 one
+enable register, one cutoff bank and the core reset drove all four
+partitions. The registers of one set are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Register
+     - Loads
+     - Drives
+   * - Enable copy
+     - the core's enable at every edge, cleared by the core reset
+     - ``cfg_enable``
+   * - Cutoff copy, 32 bits
+     - the core's working pair cutoff, one edge after the core has loaded
+       it, through a clock gate of its own
+     - ``cfg_pair_cutoff``
+   * - Reset stage
+     - the synchronized core reset at every edge, with no reset of its own
+     - ``rst_n``, through the ``scan_mode`` bypass
+
+The core loads its working cutoffs at the edge at which its enable rises.
+Its register ``copy_load`` holds that start for one cycle and opens the
+clock gates of the four cutoff copies, which therefore load at the next
+edge, together with the enable copies. A partition thus sees every change
+of the enable one edge after the core does. It receives the enable and the
+new pair cutoff one edge after the core starts, and it starts its flush one
+edge after the core's enable falls. Like the core's working cutoffs, the
+cutoff copy has no reset and keeps its value until the next start.
+
+No candidate reaches a partition before its copy holds the chunk's cutoffs.
+``crd_ready`` is a register that follows the core's enable, so it rises at
+the earliest at the edge at which the copies load. A beat taken after that
+edge needs five more edges to reach a partition's filter operand register
+(section 2.3).
+
+The reset stage makes the partitions enter and leave reset two edges after
+the tile's own logic, which stays on the synchronized core reset. Section
+6.2 gives the edges and the bypass in ``scan_mode``.
 
 3 Throughput
 ============
@@ -764,13 +816,32 @@ a plain multiplexer with a consensus term that passed the raw reset to the
 logic while ``scan_mode`` was 0.
 
 The internal reset asserts within three edges of the domain's clock after the
-pin falls and releases within three edges after the pin rises. The partitions
-take the core reset through their own input register, one edge later.
+pin falls and releases within three edges after the pin rises. The tile's own
+logic in the ``clk`` domain runs on this synchronized core reset.
+
+From release 1.3 each partition takes the core reset through a final reset
+stage of its own in the top (section 2.8) and then through the partition's
+own input register. The partitions therefore enter and leave reset two edges
+after the tile's own logic, where up to release 1.2 they took the core reset
+directly and followed it one edge later. The stage serves the partitions
+alone, so the ports follow ``rst_n`` on the same edges as in release 1.2
+(interface specification, section 7). No port shows the partitions' later
+edges. After ``rst_n`` rises, ``crd_ready`` stays low until the resent
+configuration has landed, and a partition in reset accepts no candidate and
+offers no replay word.
+
+The reset stage is a plain flop that passes the core reset on at every edge,
+so ``clk`` must run while ``rst_n`` is low, as for the synchronizers. In
+``scan_mode`` it is bypassed by the same kit cells as the synchronizers (an
+``INVx1_ASAP7_75t_R`` and an ``AO22x1_ASAP7_75t_R``), and each partition's
+``rst_n`` pin then follows the tile's ``rst_n`` directly, as in release 1.2.
 
 The minimum length is four ``pclk`` cycles (40 ns) for both resets, with both
 clocks running. The reasons are given below.
 
 * Every pipeline and register clears on one edge of its synchronized reset.
+  The partitions receive the same reset two edges later and just as long, so
+  40 ns, about 42 ``clk`` cycles, still clears every pipeline of the tile.
 * A reset must also clear the other domain's half of each handshake. A 40 ns
   pulse gives the ``pclk`` synchronizer at least three clean samples, whatever
   the phase, and the ``clk`` synchronizer about forty.
@@ -816,6 +887,18 @@ and cutoffs. After ``presetn`` alone it receives the reset values and drains.
 A new ``enable`` that arrives before that drain has finished is held pending
 until it has. Old work is thus not tested against new cutoffs.
 
+Release 1.3 moves some of these actions inside the tile by one or two
+``clk`` edges and changes nothing at the ports. After ``rst_n`` alone the
+partitions are cleared and released two edges after the tile's own logic
+(section 6.2), and their enable copies are cleared with the core. Their
+cutoff copies are kept, like the core's working cutoffs, and the next start
+loads them again. After ``presetn`` alone the core's ``enable`` is cleared as
+before, and each partition sees it fall one edge later through its enable
+copy, so its flush starts one edge later too. The drain itself is unchanged,
+and the core reports it only when every partition drives ``stat_idle`` high.
+What each reset clears and keeps, as the table above lists, is the same as in
+release 1.2.
+
 6.4 Configuration and status crossings
 --------------------------------------
 
@@ -831,14 +914,17 @@ until a snapshot carries it, and sets its sticky ``STATUS`` bit in the register
 file. A value read over APB is at most 10 ``pclk`` cycles old. The synchronizer
 flops sit behind the ``plb_sync`` and ``plb_reset_sync`` wrappers.
 
-Release 1.2 adds a fifth counter, ``DROP_COUNT``, of the candidates that the
-prefilter drops in an open chunk. The dispatcher registers each drop where it
-is decided, in the south spine, because the counters sit with the crossings at
-mid-height. The counter is kept in the core beside the other four and cleared
-only by ``rst_n``. It crosses in the same snapshot, which grows from 112 to 144
-bits (the 16-bit ``ERROR_COUNT`` and four 32-bit counters). The handshake is
-unchanged, so a read is still at most 10 ``pclk`` cycles old. The interface
-specification, sections 5.3 and 7, gives when a candidate counts, the sum with
+The fifth counter, ``DROP_COUNT``, counts the candidates that the prefilter
+drops in an open chunk. Release 1.2 added it to the routed tile as an ECO
+(section 14), and from release 1.3 it is part of the RTL, with the same
+function. The dispatcher registers each drop where it is decided, in the
+south spine, because the counters sit with the crossings at mid-height. The
+counter is kept in the core beside the other four and cleared only by
+``rst_n``. It crosses in the same snapshot as the others, which is 144 bits
+wide (the 16-bit ``ERROR_COUNT`` and four 32-bit counters) against 112 bits
+before release 1.2. The handshake did not change with the wider snapshot, so
+a read is still at most 10 ``pclk`` cycles old. The interface specification,
+sections 5.3 and 7, gives when a candidate counts, the sum with
 ``PAIR_COUNT`` at idle and what a read around ``rst_n`` returns.
 
 7 Modes, scan and clock gating
@@ -879,6 +965,13 @@ per flop, because the scan flops feed ``SI`` from ``QN``.
 The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, of
 1,417 flops each in the routed partition. The tile has nine, as listed
 below. Its top segments hold 1,170 to 1,175 flops each in the tile's layout.
+From release 1.3 the top segment of each ``clk`` chain is split in three
+parts, so that every partition scan pin links to a top register next to it
+(section 9.2). The head runs from the tile's ``scan_in`` port to a register
+next to the south partition's ``scan_in``. The middle part runs from the
+south partition's ``scan_out`` to the north partition's ``scan_in``, and the
+tail from the north partition's ``scan_out`` to the tile's ``scan_out``
+port.
 
 .. list-table::
    :header-rows: 1
@@ -888,10 +981,12 @@ below. Its top segments hold 1,170 to 1,175 flops each in the tile's layout.
      - Path
      - Length (flops)
    * - 0 to 3
-     - a top segment, then one chain of ``u_part0`` and one of ``u_part2``
+     - head, one chain of ``u_part0``, middle part, one chain of ``u_part2``,
+       tail
      - about 4,005
    * - 4 to 7
-     - a top segment, then one chain of ``u_part1`` and one of ``u_part3``
+     - head, one chain of ``u_part1``, middle part, one chain of ``u_part3``,
+       tail
      - about 4,005
    * - 8
      - the ``pclk`` registers of the top
@@ -1197,6 +1292,154 @@ The budgets are then checked in the four placed contexts by flat timing with
 extracted parasitics, and the hand-off's budget table lists each budget
 beside the figure that flat timing measured.
 
+Release 1.2 did not hold to the premise of this derivation everywhere. Its
+hand-off budget table shows seven port groups over the maximum in ``func`` at
+SS, in at least one context, as listed below. Each such path met flat timing
+on the partition's internal slack, so the tile was correct, but the
+partition's sign-off against its budgets no longer proved the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 19 19 45
+
+   * - Group
+     - Worst outside delay at SS
+     - Over the maximum
+     - Cause
+   * - ``cfg_enable``
+     - 559.8 ps (``u_part3``)
+     - 49.2 to 185.0 ps, three contexts
+     - one register of the core's enable drives all four partitions and the
+       core's own logic
+   * - ``rst_n``
+     - 513.2 ps (``u_part3``)
+     - 124.8 to 138.4 ps, all four
+     - the partitions' pins are leaves of the reset tree of the synchronized
+       core reset, which also resets about 28,000 top cells
+   * - ``scan_out``
+     - 530.2 ps (``u_part3``)
+     - 121.8 and 155.4 ps, north pair
+     - the north partitions' ``scan_out`` drives a tile output port without
+       a top register between them
+   * - ``rpl_ready``
+     - 438.7 ps (``u_part0``)
+     - 63.9 ps
+     - the scan stitch of the ECO put a new chain link, with a buffer, on
+       the net of the port register that drives the pin
+   * - ``cand_done``
+     - 407.8 ps (``u_part3``)
+     - 33.0 ps
+     - ``cand_done_q[3]`` is not placed at the pins of ``u_part3``
+   * - ``scan_in``
+     - 402.2 ps (``u_part2``)
+     - 27.4 and 2.5 ps, north pair
+     - the south partition's ``scan_out`` drives the north partition's
+       ``scan_in`` directly, across about 130 um
+   * - ``cfg_pair_cutoff``
+     - 394.4 ps (``u_part3``)
+     - 8.1 and 19.6 ps
+     - one bank of working cutoffs drives all four partitions
+
+Release 1.3 meets the premise again in the tile's layout. The partition is
+release 1.1's, unchanged, and so are its budgets, the minimums and their
+derivation above. The tile places the registers that serve each
+partition's pins by query and keeps them in place from then on. Their places
+are listed below, with distances measured from the partition's pins along
+the axes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Registers
+     - Pin group
+     - Place
+   * - ``cand_done_q``, ``slot_free_q``
+     - ``cand_done``, ``slot_free``
+     - next to the pins
+   * - ``stat_idle_q``, ``stat_pair_q``, ``stat_mask_q``
+     - ``stat_*``
+     - next to the pins
+   * - the merger's ``rpl_ready`` and ``rpl_valid`` registers
+     - ``rpl_ready``, ``rpl_valid``
+     - next to the pins
+   * - the cutoff copy and its clock gate (section 2.8)
+     - ``cfg_pair_cutoff``
+     - next to the pins
+   * - the enable copy
+     - ``cfg_enable``
+     - back along the spine, about 75 um from the pins
+   * - the reset stage and its bypass
+     - ``rst_n``
+     - back along the spine, about 100 um from the pins
+
+A register next to the pins gives about 30 to 60 ps outside the partition at
+FF (``slot_free`` of ``u_part0`` in release 1.2 has 31.0 ps at FF and 90.3
+ps at SS). Several groups have larger minimums, the enable and reset groups
+the largest at 101 and 129 ps, and every group must stay under 374.8 ps at
+SS. How much a delay grows from FF to SS depends on its kind, as the figures
+of release 1.2 below show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 13 13 14
+
+   * - Kind of delay
+     - Example in release 1.2
+     - FF
+     - SS
+     - Growth
+   * - Single-bit path, RVT cells
+     - ``rst_n`` into ``u_part3``
+     - 176.9 ps
+     - 513.2 ps
+     - 2.9 (2.3 to 3.3 over such paths)
+   * - RVT hold cells
+     - pad on ``stat_idle`` of ``u_part2``
+     - 24.1 ps
+     - 67.0 ps
+     - 2.8
+   * - Wire with repeaters
+     - ``cand_done`` into ``u_part3``
+     - 171.2 ps
+     - 407.8 ps
+     - 2.4
+
+A reset stage at the pins, padded with RVT hold cells to 137 ps at FF (the
+129 ps minimum and the 8 ps by which rebuilds have moved these paths), would
+end near 385 ps at SS, over the maximum. The same delay taken from wire comes
+to about 330 ps at SS. An earlier clock at the stage does not help enough,
+because the tile's 30 ps skew target leaves only about 10 ps for it. The
+reset stage and the enable copy therefore stand back along the spine, toward
+the reset synchronizers and the core control that feed them, and take their
+minimum mostly from wire. Flat timing of a placed and routed trial, in all
+four contexts at SS and FF, confirms both places before the release is
+built.
+
+From the clock tree on, the layout times every partition pin against its
+window. The maximum at SS, less a margin for the difference between the
+layout's parasitics and sign-off's, is the upper bound, and the frozen
+minimum at FF the lower. Both count from the partition's mean clock arrival
+at its registers, which is written beside its timing view. A pin still short
+of its minimum gets SLVT hold cells at the pin, ahead of the general hold
+repair. SLVT cells grow about 1.9 times from FF to SS, so the pad adds less
+at SS than RVT cells would. The cells of a window path that is over its
+maximum at SS are swapped to SLVT for the same reason.
+
+The scan stitch links every partition scan pin to a top register next to it,
+through the head, middle part and tail of each chain's top segment (section
+7.2). No partition scan pin connects to another partition or to a tile port
+directly. The kit's scan flops have only an inverted output, which is also
+the functional output, so every register that drives a partition pin carries
+a chain link on its output net. The chain flop that follows such a register
+stands in the same near-pin group, within a few micrometres. The port net
+gets no buffer for the link, and the stitch chooses among the nearest
+candidates by setup slack at the register's output.
+
+The hand-off budget table of release 1.3 gives the room of every group in
+all four contexts and both modes. Once every group lies inside its window,
+the partition's sign-off against its budgets again proves the tile.
+
 10 Routing layers
 =================
 
@@ -1347,10 +1590,12 @@ the interface specification. The testbench is self-checking. It compares every
 atom-pair word with the model as a multiset, and checks the order within each
 cluster pair and within each partition's stream, but not across partitions. It
 also checks the lanes of each packet and the status and counters at every
-drain. In the patched copy of release 1.2 it also checks ``DROP_COUNT``
-against the model and the sum with ``PAIR_COUNT`` at every drain. The twelve
-runs are listed below. Each is run both in Verilator and in the four-state
-simulator, which starts every register unknown.
+drain. It also checks ``DROP_COUNT`` against the model and the sum with
+``PAIR_COUNT`` at every drain. In release 1.2 only the bench of the ECO's
+patched copy made these checks, and from release 1.3 they are part of the
+bench itself. The twelve runs are listed below. Each is run both in
+Verilator and in the four-state simulator, which starts every register
+unknown.
 
 .. list-table::
    :header-rows: 1
@@ -1469,55 +1714,63 @@ with the same two survivors as release 1.1's tile. The scan shift, the
 four-state runs of the frozen RTL and of the copy, and flat timing (setup
 +38.5 ps at SS, hold +7.7 ps at FF) pass on the tile after the ECO.
 
-14 Drop-count ECO
-=================
+The sign-off of release 1.3 has not been run yet, and this section gives
+none of its figures.
+
+14 Drop-count ECO of release 1.2
+================================
+
+Release 1.2 added ``DROP_COUNT`` (interface specification, section 5) as an
+ECO on the routed tile of release 1.1, and this section records how. Release
+1.2 is built from its own commit (7ad78cc), where the patches, the ECO's
+stages and its sign-off configuration stand as described below. Release 1.3
+carries the same function in its RTL (section 14.3).
 
 14.1 Method
 -----------
 
-Release 1.2 adds ``DROP_COUNT`` (interface specification, section 5) as an
-ECO on release 1.1's routed tile. The partition is not changed, and its
-release 1.1 sign-off stands for all four instances. The frozen RTL,
-constraints and layout scripts are kept, so that the build still makes
-release 1.1's tile, which is the ECO's start. The RTL change and the model,
-case and bench changes that test it are patches, applied to a copy of the
-checkout, and the copy's RTL is synthesized with the tile's own script.
+The partition was not changed, and its release 1.1 sign-off stood for all
+four instances. The frozen RTL, constraints and layout scripts were kept, so
+that the build still made release 1.1's tile, which was the ECO's start. The
+RTL change and the model, case and bench changes that test it were patches,
+applied to a copy of the checkout, and the copy's RTL was synthesized with
+the tile's own script.
 
-The new netlist and the start are compared register by register. The fan-in
-cone of each new or changed register is copied into the start, and a gate
-whose function already exists on a start net is not copied but driven from
-that net. The drop register is thus driven from the dispatcher's existing
-decision nets, and the prefilter's sum and compare are not copied a second
-time. The changed registers (the read data and ``apb_slverr`` of the register
-file) keep their start logic and take the new case through a gate on their
-old D input, so that no start gate is left without loads.
+The new netlist and the start were compared register by register. The
+fan-in cone of each new or changed register was copied into the start, and a
+gate whose function already existed on a start net was not copied but driven
+from that net. The drop register was thus driven from the dispatcher's
+existing decision nets, and the prefilter's sum and compare were not copied a
+second time. The changed registers (the read data and ``apb_slverr`` of the
+register file) kept their start logic and took the new case through a gate
+on their old D input, so that no start gate was left without loads.
 
-The new cells are placed with every start cell locked. A register is placed
-at the start registers of its own function (the drop counter beside the
-dispatcher, the snapshot bits beside their banks), and a gate at the centre
-of the registers that it feeds. The 32 new flops of each snapshot bank hang
-on one new leaf buffer under that bank's gate (``u_hold_gate``,
+The new cells were placed with every start cell locked. A register was
+placed at the start registers of its own function (the drop counter beside
+the dispatcher, the snapshot bits beside their banks), and a gate at the
+centre of the registers that it feeds. The 32 new flops of each snapshot bank
+hung on one new leaf buffer under that bank's gate (``u_hold_gate``,
 ``u_counts_gate``), placed at them and sized so that each gate's registers
-stay within 10 ps of their mean. The drop counter's 32 flops get a leaf of
-their own under the ``clk`` tree. The new flops join the tile's scan chains
-near them, so that the chains stay within one flop of each other. The
-changed nets are routed, setup and hold are repaired with the start cells
-held in place and in size, and the tile is filled and merged with fixed
+stayed within 10 ps of their mean. The drop counter's 32 flops got a leaf of
+their own under the ``clk`` tree. The new flops joined the tile's scan chains
+near them, so that the chains stayed within one flop of each other. The
+changed nets were routed, setup and hold were repaired with the start cells
+held in place and in size, and the tile was filled and merged with fixed
 dates.
 
 Flat timing of the ECO'd tile, at SS and FF in both modes and all four
-contexts, must keep every partition port group at or above its frozen
-minimum outside delay (section 9). A group found short is padded with a
+contexts, had to keep every partition port group at or above its frozen
+minimum outside delay (section 9). A group found short was padded with a
 delay cell on the tile side, in the ECO's repair stage. The frozen budgets
-do not change.
+did not change.
 
 14.2 Targets
 ------------
 
-The ECO's targets are listed below. They are goals of its own sign-off
-configuration, which includes the tile's locked limits unchanged. The cell
-figures come from the cone count and a measured trial, and the ``[frozen]``
-table keeps the pins, pin order, outline, placement and clock tree of the
+The ECO's targets are listed below. They were goals of its own sign-off
+configuration, which included the tile's locked limits unchanged. The cell
+figures came from the cone count and a measured trial, and the ``[frozen]``
+table kept the pins, pin order, outline, placement and clock tree of the
 start, with every removed cell, added flop and new clock buffer listed.
 
 .. list-table::
@@ -1541,8 +1794,8 @@ start, with every removed cell, added flop and new clock buffer listed.
      - every start cell is held through placement and repair
    * - Nets rerouted
      - at most 900
-     - the router also rips up neighbours of the changed nets; the trial
-       rerouted 825
+     - the router also rips up neighbours of the changed nets, and the
+       trial rerouted 825
    * - Setup at SS, hold at FF
      - at least 0
      - as the tile's own
@@ -1555,3 +1808,15 @@ start, with every removed cell, added flop and new clock buffer listed.
    * - Partition port groups in flat timing at FF
      - at or above the frozen minimum
      - section 9
+
+14.3 Release 1.3
+----------------
+
+Release 1.3 is a new base of the tile, built from its RTL through the whole
+layout flow. The drop counter, the drop pulse registered in the dispatcher,
+the 144-bit snapshot and the read of address 0x020 are part of that RTL, with
+the address, reset and counting of release 1.2's patches. The reference
+model, the bench cases and the bench checks of the patched copy are part of
+the project's own model and bench (section 13). At its ports release 1.3
+does what release 1.2 does, ``DROP_COUNT`` included. The ECO's patches,
+stages and sign-off configuration serve release 1.2 alone.
