@@ -63,6 +63,14 @@ active high except the two resets. The constants below are set in the package
      - 256
      - entries in one pair-list buffer
 
+This specification describes release 1.3. At the tile's ports release 1.3
+behaves as release 1.2 does. The function, ``DROP_COUNT`` included, the
+register map, the access rules and the edges at which the ports follow each
+reset are unchanged. Release 1.3 changes only how the configuration and the
+core reset reach the partitions inside the tile. Each partition takes
+``cfg_enable``, ``cfg_pair_cutoff`` and ``rst_n`` from registers of its own,
+one ``clk`` edge after the core (section 8).
+
 2 Tile ports
 ============
 
@@ -478,8 +486,10 @@ The registers are listed below. All registers are 32 bits wide.
      - unmapped
      - reads 0
 
-``DROP_COUNT`` exists from release 1.2. Before release 1.2 the address 0x020
-was unmapped, and a read of it returned 0 with ``apb_slverr`` = 1.
+``DROP_COUNT`` exists from release 1.2. From release 1.3 it is a register of
+the RTL like the other counters, with the address, fields, reset and timing
+of release 1.2. Before release 1.2 the address 0x020 was unmapped, and a read
+of it returned 0 with ``apb_slverr`` = 1.
 
 5.3 Register fields
 -------------------
@@ -681,7 +691,10 @@ The cutoffs are changed by clearing ``CTRL.enable``, waiting for
 The core acts on the ``enable`` value of the last configuration that has
 landed. When its ``enable`` rises, the core loads its working copy of both
 cutoffs from that configuration, drives the pair cutoff and ``cfg_enable`` = 1
-to the partitions and opens intake.
+to the partitions and opens intake. Each partition receives both one ``clk``
+edge after the core, through its own copy (section 8). A partition's flush
+after a disable therefore starts one edge later than in release 1.2, which
+changes no outcome that this specification gives.
 
 When its ``enable`` falls, the core stops intake at once. The beats already
 accepted are processed. If a chunk is still open after the last of them, the
@@ -719,8 +732,15 @@ that domain follow one edge later. No port accepts a transfer while the logic
 behind it is in reset. After either reset alone, the first snapshot of the
 counters lands at most 13 ``pclk`` cycles after the pin rises, because the
 ``pclk`` half of the status crossing leaves reset within three ``pclk`` edges
-and a snapshot is at most 10 ``pclk`` cycles old. What is seen at the ports
-during and after ``rst_n`` alone is listed below.
+and a snapshot is at most 10 ``pclk`` cycles old.
+
+The tile's ports follow ``rst_n`` on the same edges in release 1.3 as in
+release 1.2. Inside the tile, the partitions enter and leave reset two
+``clk`` edges after the tile's own logic (section 8). No port shows this,
+because ``crd_ready`` stays low until the resent configuration has landed,
+and a partition in reset accepts no candidate and offers no replay word.
+
+What is seen at the ports during and after ``rst_n`` alone is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -899,6 +919,30 @@ The partition registers its ``rst_n`` input, so its reset acts one edge after
 the input. From the second edge at which ``rst_n`` is sampled low, every output
 is 0 except ``rpl_data``, whose lanes hold undefined words while ``rpl_valid``
 is low. ``cfg_pair_cutoff`` changes only while the partition holds no work.
+
+From release 1.3 the tile drives three inputs of each partition from
+registers that serve that partition alone, clocked from the branch that feeds
+its clock pin. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Source in the tile
+   * - ``rst_n``
+     - the tile's internal core reset, one ``clk`` edge later. In
+       ``scan_mode`` the stage is bypassed and the pin follows the core reset
+       directly.
+   * - ``cfg_enable``
+     - the core's ``enable``, one ``clk`` edge later, cleared by the core
+       reset
+   * - ``cfg_pair_cutoff``
+     - the core's working pair cutoff, loaded one ``clk`` edge after the core
+       loads it, and kept through reset
+
+A partition's reset therefore acts two ``clk`` edges after the tile's own
+logic, in both directions.
 
 9 Candidate bus
 ===============

@@ -888,16 +888,16 @@ A new ``enable`` that arrives before that drain has finished is held pending
 until it has. Old work is thus not tested against new cutoffs.
 
 Release 1.3 moves some of these actions inside the tile by one or two
-``clk`` edges and changes nothing at the ports. After ``rst_n`` alone the
-partitions are cleared and released two edges after the tile's own logic
-(section 6.2), and their enable copies are cleared with the core. Their
-cutoff copies are kept, like the core's working cutoffs, and the next start
-loads them again. After ``presetn`` alone the core's ``enable`` is cleared as
-before, and each partition sees it fall one edge later through its enable
-copy, so its flush starts one edge later too. The drain itself is unchanged,
-and the core reports it only when every partition drives ``stat_idle`` high.
-What each reset clears and keeps, as the table above lists, is the same as in
-release 1.2.
+``clk`` edges and changes no outcome that the interface specification gives
+at the ports. After ``rst_n`` alone the partitions are cleared and released
+two edges after the tile's own logic (section 6.2), and their enable copies
+are cleared with the core. Their cutoff copies are kept, like the core's
+working cutoffs, and the next start loads them again. After ``presetn``
+alone the core's ``enable`` is cleared as before, and each partition sees it
+fall one edge later through its enable copy, so its flush starts one edge
+later too. The drain itself is unchanged, and the core reports it only when
+every partition drives ``stat_idle`` high. What each reset clears and keeps,
+as the table above lists, is the same as in release 1.2.
 
 6.4 Configuration and status crossings
 --------------------------------------
