@@ -27,11 +27,24 @@ late through the registered drop pulse, the exclusion of orphans, ``presetn``
 alone, the age bound of the wider snapshot, the crossing constraints on the
 wider bank or the setup of the drop pulse's path.
 
+Rows B1 to B4 come from the review of release 1.3. That release builds the
+tile again from its RTL, with ``DROP_COUNT`` in it, gives each partition its
+own configuration copy and final reset stage, and places each partition's
+port registers for its budgets. The change was reviewed against the
+requirements, the plan, the released RTL and the hand-off budget table of
+release 1.2, before any work on it. The same review found no fault in the
+enable and cutoff that reach the partitions one edge after the core, a
+disable during a drain, ``STATUS.idle``, ``presetn`` alone, both resets
+together or the allowance of 2% more cells than release 1.2.
+
 The last column names what covers each row. For rows R1 to A4 the bench runs
 and RTL assertions are those of the specification, section 13. All twelve runs
 pass, and every assertion is active in each of them. Rows E1 to E4 name the
 runs and checks of the ECO, whose figures stand in the run record "Drop-count
-ECO" and in the specification's section on the ECO.
+ECO" and in the specification's section on the ECO. Rows B1 to B4 name runs
+of release 1.3 that have not been made yet, in the run records "Budget
+closure", for the placed and routed trial, and "Release 1.3". These rows
+therefore give no result.
 
 2 Findings
 ==========
@@ -355,3 +368,72 @@ that covers them.
        moved) against its targets in the specification's section on the
        ECO, and equivalence of the netlist after the ECO with synthesis of
        the patched RTL.
+   * - B1
+     - The plan took the growth of a delay from FF to SS as about 1.8.
+       Single-bit paths of release 1.2 grow 2.3 to 3.3 times (176.9 ps at FF
+       and 513.2 ps at SS on ``rst_n`` into ``u_part3``), and the hold pad on
+       ``stat_idle`` of ``u_part2`` grew 2.8 times. A reset stage at the pins
+       (about 31 ps at FF and 90 ps at SS) padded with hold cells to 137 ps
+       at FF would end near 385 ps at SS, over the 374.8 ps maximum. The
+       tile's 30 ps skew target leaves only about 10 ps for an earlier clock.
+     - high
+     - The reset stage and the enable copy take their minimum mostly from
+       wire with repeaters, which grows about 2.4 times, so that 137 ps at
+       FF comes to about 330 ps at SS. They stand back along the spine,
+       about 100 um and 75 um from the pins, and a placed and routed trial
+       in all four contexts confirms each place before the method is kept.
+       A pin still short of its minimum gets SLVT hold cells, which grow
+       about 1.9 times, and a window path over its maximum is swapped to
+       SLVT (specification, section 9.2).
+     - Flat timing of the trial (run record "Budget closure") and of the
+       release (run record "Release 1.3"), at SS and FF in all four
+       contexts and both modes, and the hand-off budget table with the room
+       of every group.
+   * - B2
+     - Splitting each top scan segment in two, between the partitions and
+       after the north one, left the tile's ``scan_in`` port driving the
+       south partition's ``scan_in`` directly. In ``func`` the port carries
+       374.8 ps of input delay, so ``u_part0`` and ``u_part1`` would see
+       about 515 ps and 585 ps outside, the fault that the north partitions'
+       ``scan_out`` showed in release 1.2.
+     - medium
+     - Each segment is split in three. A head runs from the tile's
+       ``scan_in`` port to a register next to the south partition's
+       ``scan_in``, a middle part runs between the partitions, and a tail
+       runs from the north partition's ``scan_out`` to the tile's
+       ``scan_out`` port. No partition scan pin connects to another
+       partition or to a tile port directly.
+     - The scan rows of the floorplan check, flat timing of ``scan_in`` and
+       ``scan_out`` in both modes, and the scan shift simulation through
+       every chain, in the run records "Budget closure" and "Release 1.3".
+   * - B3
+     - The plan forbade a chain link on the output net of a register that
+       drives a partition pin. The kit's scan flops have only an inverted
+       output, which is also the functional output, so with full scan about
+       940 such registers carry a link, and the ban could be kept only by
+       leaving them out of the chains. The 63.9 ps by which ``rpl_ready``
+       into ``u_part0`` exceeded its maximum in release 1.2 came from a long
+       link to the south spine and the buffer that repair put on it, not from
+       the link as such.
+     - medium
+     - A bound replaces the ban. The chain flop after a port register stands
+       in the same near-pin group, within a few micrometres, the port net
+       gets no buffer for the link, and the stitch chooses among the nearest
+       candidates by setup slack at the register's output.
+     - The stitch's report of link lengths from port registers, and flat
+       timing of ``rpl_ready`` and the other groups driven by top registers,
+       in the run records "Budget closure" and "Release 1.3".
+   * - B4
+     - A reset stage of the same depth in front of the tile's own logic
+       would make ``crd_ready`` and ``fw_valid`` fall at the fourth edge
+       after ``rst_n`` in place of the third. A beat offered at the fourth
+       edge would then be taken in release 1.3 and refused in release 1.2,
+       against the interface specification, section 7.
+     - low
+     - Only the partitions get the extra stage, and the tile's own logic
+       stays on the synchronized core reset. The partitions enter and leave
+       reset two edges after the tile's own logic, which no port shows,
+       because ``crd_ready`` waits for the resent configuration.
+     - The bench's reset runs, with a beat offered at each ``clk`` edge
+       around the fall and the rise of ``rst_n``, and the specification,
+       sections 6.2 and 6.3, which state the partitions' two edges.
