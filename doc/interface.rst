@@ -68,8 +68,8 @@ behaves as release 1.2 does. The function, ``DROP_COUNT`` included, the
 register map, the access rules and the edges at which the ports follow each
 reset are unchanged. Release 1.3 changes only how the configuration and the
 core reset reach the partitions inside the tile. Each partition takes
-``cfg_enable``, ``cfg_pair_cutoff`` and ``rst_n`` from registers of its own,
-one ``clk`` edge after the core (section 8).
+``cfg_enable``, ``cfg_pair_cutoff`` and ``rst_n`` from registers that serve
+it alone, one ``clk`` edge after the core (section 8).
 
 2 Tile ports
 ============
@@ -692,7 +692,7 @@ The core acts on the ``enable`` value of the last configuration that has
 landed. When its ``enable`` rises, the core loads its working copy of both
 cutoffs from that configuration, drives the pair cutoff and ``cfg_enable`` = 1
 to the partitions and opens intake. Each partition receives both one ``clk``
-edge after the core, through its own copy (section 8). A partition's flush
+edge after the core, through a copy in the top (section 8). A partition's flush
 after a disable therefore starts one edge later than in release 1.2, which
 changes no outcome that this specification gives.
 

@@ -291,7 +291,7 @@ follows the pair list, then the mask row, then the j atom.
 
 The core holds the working copy of the configuration (section 6.4). From
 release 1.3 each partition takes its enable, its pair cutoff and its reset
-from registers of its own in the top, one set for each partition
+from registers in the top that serve it alone, one set for each partition
 (``u_copy0`` to ``u_copy3``, module ``plb_part_copy``). Each set is clocked
 from the branch of the clock tree that feeds its partition's clock pin and is
 placed for that partition's port budgets (section 9.2). Up to release 1.2 one
@@ -306,14 +306,15 @@ partitions. The registers of one set are listed below.
      - Loads
      - Drives
    * - Enable copy
-     - the core's enable at every edge, cleared by the core reset
+     - the core's enable at each edge, cleared by the core reset
      - ``cfg_enable``
    * - Cutoff copy, 32 bits
      - the core's working pair cutoff, one edge after the core has loaded
-       it, through a clock gate of its own
+       it, through a separate clock gate
      - ``cfg_pair_cutoff``
    * - Reset stage
-     - the synchronized core reset at every edge, with no reset of its own
+     - the synchronized core reset at each edge (the stage itself has no
+       reset)
      - ``rst_n``, through the ``scan_mode`` bypass
 
 The core loads its working cutoffs at the edge at which its enable rises.
@@ -816,14 +817,14 @@ a plain multiplexer with a consensus term that passed the raw reset to the
 logic while ``scan_mode`` was 0.
 
 The internal reset asserts within three edges of the domain's clock after the
-pin falls and releases within three edges after the pin rises. The tile's own
+pin falls and releases within three edges after the pin rises. The top's
 logic in the ``clk`` domain runs on this synchronized core reset.
 
 From release 1.3 each partition takes the core reset through a final reset
-stage of its own in the top (section 2.8) and then through the partition's
-own input register. The partitions therefore enter and leave reset two edges
-after the tile's own logic, where up to release 1.2 they took the core reset
-directly and followed it one edge later. The stage serves the partitions
+stage in the top (section 2.8) and then through the partition's input
+register. The partitions therefore enter and leave reset two edges after the
+top's logic, where up to release 1.2 they took the core reset directly and
+followed it one edge later. The stage serves the partitions
 alone, so the ports follow ``rst_n`` on the same edges as in release 1.2
 (interface specification, section 7). No port shows the partitions' later
 edges. After ``rst_n`` rises, ``crd_ready`` stays low until the resent
@@ -1817,6 +1818,6 @@ layout flow. The drop counter, the drop pulse registered in the dispatcher,
 the 144-bit snapshot and the read of address 0x020 are part of that RTL, with
 the address, reset and counting of release 1.2's patches. The reference
 model, the bench cases and the bench checks of the patched copy are part of
-the project's own model and bench (section 13). At its ports release 1.3
+the project's model and bench (section 13). At its ports release 1.3
 does what release 1.2 does, ``DROP_COUNT`` included. The ECO's patches,
 stages and sign-off configuration serve release 1.2 alone.
