@@ -46,6 +46,11 @@ module plb_tile_tb;
   // Entries in both pair-list buffers of the four partitions
   localparam int HELD_MASKS = 4 * 2 * plb_pkg::LIST_DEPTH;
 
+  // Reset kinds
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB  = 1;
+  localparam int RESET_BOTH = 2;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -116,6 +121,9 @@ module plb_tile_tb;
   bit           finished       = 1'b0;
   bit           test_ready     = 1'b0;
   longint       cycle          = 0;
+  longint       pcycle         = 0;
+  realtime      clk_rise_time  = 0.0;
+  realtime      pclk_rise_time = 0.0;
 
   // ==========================================================================
   // Case data
@@ -195,6 +203,8 @@ module plb_tile_tb;
   bit           stall_watch      = 1'b0;
   int           stall_run        = 0;
   int           stall_longest    = 0;
+  bit           accept_watch     = 1'b0;
+  longint       accept_edges[$];
 
   // ==========================================================================
   // Monitor state
@@ -324,6 +334,12 @@ module plb_tile_tb;
 
   always @(posedge clk) begin
     cycle += 1;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pcycle += 1;
+    pclk_rise_time = $realtime;
   end
 
   // ==========================================================================
@@ -646,6 +662,7 @@ module plb_tile_tb;
           close_pending = 1'b0;
         end
         model_accept(offer_item, offer_data);
+        if (accept_watch) accept_edges.push_back(cycle + 1);
         beats_accepted += 1;
         if (first_accept < 0) first_accept = cycle;
         last_accept = cycle;
@@ -770,7 +787,7 @@ module plb_tile_tb;
       bit settled;
       wait (apb_request);
       pulses = apb_reset_pulses;
-      settled = apb_high_cycles >= 4;
+      settled = apb_high_cycles >= 4 && presetn === 1'b1;
       if (!apb_request_now) begin
         @(posedge pclk);
         #(PCLK_DRIVE_NS);
@@ -1498,6 +1515,7 @@ module plb_tile_tb;
     drain("end of the core reset test");
     drop_count_core_reset();
     reset_in_each_step();
+    reset_edges(RESET_CORE);
   endtask
 
   // Core resets in each cycle of one cluster pair's filtering. The first
@@ -1507,9 +1525,7 @@ module plb_tile_tb;
   // alone to a drain, which must count one pair and its words once.
   localparam int STEP_SWEEP = 2 * PAIR_CYCLES + 4;
 
-  task automatic reset_in_each_step();
-    int chunk;
-    int candidate;
+  task automatic find_passing_pair(output int chunk, output int candidate);
     chunk = -1;
     candidate = -1;
     for (int index = 0; index < chunk_start.size() && chunk < 0; index++) begin
@@ -1525,6 +1541,12 @@ module plb_tile_tb;
       fail("the case has no candidate that passes with a non-empty mask");
       finish_run();
     end
+  endtask
+
+  task automatic reset_in_each_step();
+    int chunk;
+    int candidate;
+    find_passing_pair(chunk, candidate);
     honour_idle = 1'b0;
     fw_ready_percent = 100;
     enable_tile();
@@ -1608,6 +1630,7 @@ module plb_tile_tb;
     wait_sent("after the APB resets");
     drain("end of the APB reset test");
     drop_count_apb_reset();
+    reset_edges(RESET_APB);
   endtask
 
   // After presetn alone: reset values, a normal drain with every word
@@ -1715,13 +1738,14 @@ module plb_tile_tb;
         if (shadow_list_cutoff != case_list_cutoff) configure(case_list_cutoff, shadow_pair_cutoff);
       end
     end
+    reset_edges(RESET_BOTH);
   endtask
 
   task automatic reset_of_kind(int kind);
     case (kind)
-      0: core_reset_pulse();
-      1: apb_reset_pulse();
-      default: both_reset_pulse();
+      RESET_CORE: core_reset_pulse();
+      RESET_APB:  apb_reset_pulse();
+      default:    both_reset_pulse();
     endcase
   endtask
 
@@ -2049,6 +2073,376 @@ module plb_tile_tb;
     recover_from_apb_reset("drop count APB reset");
     wait_sent("after the drop count APB reset");
     drain("end of the drop count APB reset");
+  endtask
+
+  // ==========================================================================
+  // Port edges around a reset
+  // ==========================================================================
+
+  // Edge n of a pin change is the nth rising edge of the domain's clock
+  // after it, and a port's value at edge n is the one that edge samples.
+  // The two-flop synchronizer takes the pin at edge 2, the registers behind
+  // the ports follow at edge 3, and logic released by it first acts at edge 3.
+  localparam int HOLD_EDGES     = 3;
+  localparam int RELEASE_EDGE   = 3;
+  localparam int APB_OPEN_EDGES = 2;
+
+  localparam int      EDGE_LEAD         = 40;
+  localparam int      CLK_TRACE_DEPTH   = 8192;
+  localparam int      PCLK_TRACE_DEPTH  = 256;
+  localparam realtime EDGE_CLEARANCE_NS = 0.05;
+
+  localparam int VALID_BIT = 2;
+  localparam int READY_BIT = 1;
+  localparam int FW_BIT    = 0;
+
+  // Port trace by edge number
+  logic [2:0] clk_trace  [CLK_TRACE_DEPTH];
+  logic       pclk_trace [PCLK_TRACE_DEPTH];
+
+  always @(negedge clk) begin
+    clk_trace[(cycle + 1) % CLK_TRACE_DEPTH] = {crd_valid, crd_ready, fw_valid};
+  end
+
+  always @(negedge pclk) begin
+    pclk_trace[(pcycle + 1) % PCLK_TRACE_DEPTH] = apb_ready;
+  end
+
+  // Edge numbers and times, counted from each clock's latest rising edge
+  function automatic realtime clk_edge_time(longint edge_number);
+    return clk_rise_time + real'(edge_number - cycle) * period_ns;
+  endfunction
+
+  function automatic longint clk_edge_before(realtime when);
+    return cycle + longint'($floor((when - clk_rise_time) / period_ns));
+  endfunction
+
+  function automatic realtime pclk_edge_time(longint edge_number);
+    return pclk_rise_time + real'(edge_number - pcycle) * PCLK_PERIOD_NS;
+  endfunction
+
+  function automatic longint pclk_edge_before(realtime when);
+    return pcycle + longint'($floor((when - pclk_rise_time) / PCLK_PERIOD_NS));
+  endfunction
+
+  function automatic realtime pclk_offset(realtime when);
+    return when - pclk_edge_time(pclk_edge_before(when));
+  endfunction
+
+  function automatic bit clear_of_pclk(realtime when);
+    return pclk_offset(when) > EDGE_CLEARANCE_NS && pclk_offset(when) < PCLK_PERIOD_NS - EDGE_CLEARANCE_NS;
+  endfunction
+
+  function automatic real edge_phase(int index);
+    case (index % 4)
+      0:       return 0.05;
+      1:       return 0.35;
+      2:       return 0.65;
+      default: return 0.95;
+    endcase
+  endfunction
+
+  function automatic string offset_name(bit at_rise, int offset);
+    string side;
+    side = at_rise ? "rise" : "fall";
+    if (offset >= 0) side = {side, "+"};
+    return $sformatf("%s%0d", side, offset);
+  endfunction
+
+  function automatic string edge_name(longint edge_number, longint fall_edge, longint rise_edge);
+    if (edge_number >= rise_edge) return offset_name(1'b1, int'(edge_number - rise_edge));
+    return offset_name(1'b0, int'(edge_number - fall_edge));
+  endfunction
+
+  // First edge in a range at which a traced port has a value, else one past it
+  function automatic longint trace_find(longint first, longint last, int bit_number, logic value);
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      if (clk_trace[edge_number % CLK_TRACE_DEPTH][bit_number] === value) return edge_number;
+    end
+    return last + 1;
+  endfunction
+
+  function automatic void trace_expect(string what, longint first, longint last, int bit_number, logic value,
+                                       string port, longint fall_edge, longint rise_edge);
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      logic seen;
+      seen = clk_trace[edge_number % CLK_TRACE_DEPTH][bit_number];
+      if (seen !== value) begin
+        fail($sformatf("%s: %s is %b at clk edge %s, expected %b", what, port, seen, edge_name(edge_number, fall_edge, rise_edge), value));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic edge_pins_low(input int kind);
+    if (kind != RESET_APB) rst_n = 1'b0;
+    if (kind != RESET_CORE) begin
+      presetn = 1'b0;
+      apb_reset_pulses += 1;
+    end
+  endtask
+
+  task automatic edge_pins_high(input int kind);
+    if (kind != RESET_APB) begin
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+      model_core_reset();
+    end
+    if (kind != RESET_CORE) begin
+      presetn = 1'b1;
+      apb_release_time = $realtime;
+      model_apb_reset(kind == RESET_APB);
+      shadow_enable = 1'b0;
+      shadow_list_cutoff = '0;
+      shadow_pair_cutoff = '0;
+    end
+  endtask
+
+  // The pclk edge at which an access first allowed at edge first_edge
+  // completes. Writes wait on the pclk copy of rst_n and every access waits
+  // on presetn; an access performed at edge 1 or 2 after the fall completes.
+  function automatic longint apb_done_edge(int kind, bit write, longint first_edge, longint fall_edge, longint rise_edge);
+    if (kind == RESET_CORE && !write) return first_edge + 1;
+    if (first_edge <= fall_edge + APB_OPEN_EDGES) return first_edge + 1;
+    if (first_edge < rise_edge + RELEASE_EDGE) return rise_edge + RELEASE_EDGE + 1;
+    return first_edge + 1;
+  endfunction
+
+  int edge_iload     = -1;
+  int edge_candidate = -1;
+
+  // One reset pulse of the minimum length, with a packet held on the
+  // force-work port and a chunk open. A beat is first offered at edge
+  // beat_offset and an APB access is first allowed at pclk edge apb_offset,
+  // both counted from the fall or, with at_rise, from the rise.
+  task automatic edge_point(input int kind, input bit at_rise, input real fall_phase, input real rise_phase,
+                            input real pclk_phase, input int beat_offset, input int apb_offset, input bit apb_write);
+    string       pin;
+    string       pin_edge;
+    string       access;
+    string       what;
+    bit          placed;
+    int          length;
+    longint      fall_edge;
+    longint      rise_edge;
+    longint      pclk_fall_edge;
+    longint      pclk_rise_edge;
+    realtime     fall_time;
+    realtime     rise_time;
+    longint      offer_edge;
+    longint      apb_edge;
+    longint      apb_done;
+    longint      apb_expected;
+    logic [11:0] apb_address;
+    logic [31:0] apb_value;
+    logic [31:0] apb_value_expected;
+    logic        apb_error;
+    int          apb_waits;
+    logic [31:0] status;
+    longint      cut_edge;
+    longint      open_edge;
+    longint      earliest_open;
+    longint      enable_edge;
+    longint      accept_expected;
+    longint      accepted;
+
+    case (kind)
+      RESET_CORE: pin = "rst_n";
+      RESET_APB:  pin = "presetn";
+      default:    pin = "rst_n and presetn";
+    endcase
+    pin_edge = at_rise ? "release" : "assertion";
+    access = apb_write ? "write" : "read";
+    what = $sformatf("%s %s at clk phase %0.2f, beat from %s, APB %s from pclk %s", pin, pin_edge,
+                     at_rise ? rise_phase : fall_phase, offset_name(at_rise, beat_offset),
+                     access, offset_name(at_rise, apb_offset));
+
+    // Packet held on the output, next chunk open
+    enable_tile();
+    fw_hold = 1'b1;
+    send_queue.push_back(edge_iload | ITEM_CLEAR_LAST);
+    send_queue.push_back(edge_candidate | ITEM_SET_LAST);
+    send_queue.push_back(edge_iload | ITEM_CLEAR_LAST);
+    wait_sent(what);
+    for (int waited = 0; fw_valid !== 1'b1; waited++) begin
+      if (waited > PROGRESS_LIMIT) begin
+        fail($sformatf("%s: no force-work packet before the reset", what));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+
+    // Placement: the fall at its clk phase, near the pclk phase, both pin
+    // edges clear of the pclk edges
+    placed = 1'b0;
+    length = $rtoi($ceil(RESET_NS / period_ns - (rise_phase - fall_phase)));
+    for (int attempt = 0; attempt < 64 && !placed; attempt++) begin
+      @(posedge clk);
+      fall_edge = cycle + EDGE_LEAD;
+      rise_edge = fall_edge + length;
+      fall_time = clk_edge_time(fall_edge) + fall_phase * period_ns;
+      rise_time = clk_edge_time(rise_edge) + rise_phase * period_ns;
+      placed = clear_of_pclk(fall_time) && clear_of_pclk(rise_time)
+               && pclk_offset(fall_time) >= pclk_phase * PCLK_PERIOD_NS
+               && pclk_offset(fall_time) < pclk_phase * PCLK_PERIOD_NS + period_ns + EDGE_CLEARANCE_NS;
+    end
+    pclk_fall_edge = pclk_edge_before(fall_time);
+    pclk_rise_edge = pclk_edge_before(rise_time);
+    offer_edge = (at_rise ? rise_edge : fall_edge) + beat_offset;
+    apb_edge = (at_rise ? pclk_rise_edge : pclk_fall_edge) + apb_offset;
+    if (!placed || offer_edge - 2 <= cycle || apb_edge - 2 <= pcycle) begin
+      fail($sformatf("%s: the bench cannot place the reset", what));
+      finish_run();
+    end
+    apb_address = apb_write ? ADDR_STATUS : kind == RESET_CORE ? ADDR_CTRL : ADDR_LIST_CUTOFF;
+    if (apb_write) apb_value_expected = '0;
+    else if (kind == RESET_CORE) apb_value_expected = {31'd0, shadow_enable};
+    else if (apb_edge <= pclk_fall_edge + APB_OPEN_EDGES) apb_value_expected = shadow_list_cutoff;
+    else apb_value_expected = '0;
+    apb_expected = apb_done_edge(kind, apb_write, apb_edge, pclk_fall_edge, pclk_rise_edge);
+
+    accept_edges.delete();
+    accept_watch = 1'b1;
+    fork
+      begin
+        wait (cycle >= fall_edge);
+        #(fall_phase * period_ns);
+        if ($realtime - fall_time > 0.002 || fall_time - $realtime > 0.002) fail($sformatf("%s: the pin fell at %0.3f ns, not at %0.3f ns", what, $realtime, fall_time));
+        edge_pins_low(kind);
+        wait (cycle >= rise_edge);
+        #(rise_phase * period_ns);
+        if ($realtime - fall_time < RESET_NS) fail($sformatf("%s: the reset is shorter than %0.1f ns", what, RESET_NS));
+        edge_pins_high(kind);
+      end
+      begin
+        wait (cycle >= offer_edge - 2);
+        #(2.0 * CLK_DRIVE_NS);
+        if (at_rise) send_queue.push_back(edge_iload | ITEM_CLEAR_LAST);
+        send_queue.push_back(edge_candidate | ITEM_SET_LAST);
+      end
+      begin
+        wait (pcycle >= apb_edge - 2);
+        #(PCLK_DRIVE_NS);
+        apb_access(apb_write, apb_address, '0, apb_value, apb_error, apb_waits, 1'b1);
+        apb_done = pcycle;
+      end
+    join
+
+    // Every edge judged below has been sampled
+    wait (cycle >= rise_edge + HOLD_EDGES && cycle >= offer_edge);
+    wait (pcycle >= pclk_rise_edge + RELEASE_EDGE);
+
+    // APB port
+    if (apb_done != apb_expected) begin
+      fail($sformatf("%s: the access completed at pclk edge %s, expected %s", what, edge_name(apb_done, pclk_fall_edge, pclk_rise_edge),
+                     edge_name(apb_expected, pclk_fall_edge, pclk_rise_edge)));
+    end
+    if (apb_error !== 1'b0) fail($sformatf("%s: the access gave apb_slverr %b", what, apb_error));
+    if (!apb_write && apb_value !== apb_value_expected) fail($sformatf("%s: the read returned %08h, expected %08h", what, apb_value, apb_value_expected));
+    for (longint edge_number = pclk_fall_edge + HOLD_EDGES + 1; kind != RESET_CORE && edge_number <= pclk_rise_edge + RELEASE_EDGE; edge_number++) begin
+      if (pclk_trace[edge_number % PCLK_TRACE_DEPTH] !== 1'b0) begin
+        fail($sformatf("%s: apb_ready is %b at pclk edge %s", what, pclk_trace[edge_number % PCLK_TRACE_DEPTH],
+                       edge_name(edge_number, pclk_fall_edge, pclk_rise_edge)));
+        break;
+      end
+    end
+
+    // Coordinate and force-work ports at the assertion
+    fw_hold = 1'b0;
+    if (clk_trace[(offer_edge - 1) % CLK_TRACE_DEPTH][VALID_BIT] !== 1'b0 || clk_trace[offer_edge % CLK_TRACE_DEPTH][VALID_BIT] !== 1'b1) begin
+      fail($sformatf("%s: the bench did not first offer the beat at clk edge %s", what, edge_name(offer_edge, fall_edge, rise_edge)));
+    end
+    trace_expect(what, fall_edge - 2, fall_edge + HOLD_EDGES, READY_BIT, 1'b1, "crd_ready", fall_edge, rise_edge);
+    trace_expect(what, fall_edge - 2, fall_edge + HOLD_EDGES, FW_BIT, 1'b1, "fw_valid", fall_edge, rise_edge);
+    cut_edge = trace_find(fall_edge + HOLD_EDGES + 1, rise_edge, READY_BIT, 1'b0);
+    if (cut_edge > rise_edge) fail($sformatf("%s: crd_ready still high when %s rose", what, pin));
+    if (kind == RESET_APB) begin
+      trace_expect(what, fall_edge + HOLD_EDGES + 1, rise_edge + HOLD_EDGES, FW_BIT, 1'b1, "fw_valid", fall_edge, rise_edge);
+    end else begin
+      trace_expect(what, fall_edge + HOLD_EDGES + 1, fall_edge + HOLD_EDGES + 1, READY_BIT, 1'b0, "crd_ready", fall_edge, rise_edge);
+    end
+
+    // Release: rst_n alone returns to the register file's configuration,
+    // the others wait for an enable
+    if (kind == RESET_CORE) begin
+      wait_crd_ready(what);
+      enable_edge = rise_edge;
+    end else begin
+      wait_idle(status, what);
+      model_disable();
+      close_required(what);
+      check_registers(status, what);
+      configure(case_list_cutoff, case_pair_cutoff);
+      enable_edge = cycle;
+      enable_tile();
+    end
+    wait_sent(what);
+    wait_clk(2);
+    accept_watch = 1'b0;
+    if (cycle - fall_edge >= CLK_TRACE_DEPTH - 4) begin
+      fail($sformatf("%s: the release took longer than the trace", what));
+      finish_run();
+    end
+
+    // The resend starts at pclk edge 3 after the rise at the earliest and
+    // crosses a two-flop synchronizer before the core can open intake
+    open_edge = trace_find(cut_edge, cycle, READY_BIT, 1'b1);
+    earliest_open = clk_edge_before(pclk_edge_time(pclk_rise_edge + RELEASE_EDGE)) + 4;
+    if (kind == RESET_CORE && open_edge < earliest_open) begin
+      fail($sformatf("%s: crd_ready high at clk edge %s, before the resent configuration can have landed (%s)", what,
+                     edge_name(open_edge, fall_edge, rise_edge), edge_name(earliest_open, fall_edge, rise_edge)));
+    end
+    if (open_edge <= enable_edge) begin
+      fail($sformatf("%s: crd_ready high at clk edge %s, before the enable", what, edge_name(open_edge, fall_edge, rise_edge)));
+    end
+    if (kind != RESET_APB) trace_expect(what, fall_edge + HOLD_EDGES + 1, open_edge, FW_BIT, 1'b0, "fw_valid", fall_edge, rise_edge);
+
+    // The beat moves at the first edge with crd_ready high from its offer
+    // on. The edge at which presetn alone stops intake is not specified, so
+    // there the observed one counts.
+    if (!at_rise && offer_edge <= fall_edge + HOLD_EDGES) accept_expected = offer_edge;
+    else if (!at_rise && kind == RESET_APB && offer_edge < cut_edge) accept_expected = offer_edge;
+    else if (offer_edge > open_edge) accept_expected = offer_edge;
+    else accept_expected = open_edge;
+    accepted = accept_edges.size() > 0 ? accept_edges[0] : -1;
+    if (accepted != accept_expected) begin
+      fail($sformatf("%s: the beat moved at clk edge %s, expected %s", what, accepted < 0 ? "none" : edge_name(accepted, fall_edge, rise_edge),
+                     edge_name(accept_expected, fall_edge, rise_edge)));
+    end
+    $display("bench: edges, %s, pclk phase %0.2f/%0.2f: crd_ready low %s, high %s; beat at %s; APB done at pclk %s",
+             what, pclk_offset(fall_time) / PCLK_PERIOD_NS, pclk_offset(rise_time) / PCLK_PERIOD_NS,
+             edge_name(cut_edge, fall_edge, rise_edge), edge_name(open_edge, fall_edge, rise_edge),
+             accepted < 0 ? "none" : edge_name(accepted, fall_edge, rise_edge), edge_name(apb_done, pclk_fall_edge, pclk_rise_edge));
+    drain(what);
+  endtask
+
+  // Every clk phase of the pin edge against a window of beat offers around
+  // it; the APB offsets and the other pin edge's phase turn with the point
+  task automatic reset_edges(input int kind);
+    int chunk;
+    int point;
+    int last_offset;
+    find_passing_pair(chunk, edge_candidate);
+    edge_iload = chunk_start[chunk];
+    honour_idle = 1'b0;
+    fw_ready_percent = 100;
+    configure(case_list_cutoff, case_pair_cutoff);
+    last_offset = kind == RESET_APB ? HOLD_EDGES + 5 : HOLD_EDGES + 3;
+    point = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -2; offset <= last_offset; offset++) begin
+        edge_point(kind, 1'b0, edge_phase(phase), edge_phase(phase + offset + 3), real'((point * 7) % 10) / 10.0,
+                   offset, 1 + point % 5, (point / 5) % 2 == 0);
+        point += 1;
+      end
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -3; offset <= 5; offset++) begin
+        edge_point(kind, 1'b1, edge_phase(phase + offset + 4), edge_phase(phase), real'((point * 3) % 10) / 10.0,
+                   offset, point % 7 - 1, (point / 7) % 2 == 0);
+        point += 1;
+      end
+    end
   endtask
 
   // Short stream for the four-state check of the control outputs
