@@ -19,6 +19,7 @@ TILES_PER_CHIP = 24
 # Instance names that each layout command gives its cells. Repair cells
 # added from the clock tree stage on are counted as setup repair.
 NAME_CLASSES = [
+    ("window", re.compile(r"window_pad_\S+")),
     ("hold", re.compile(r"hold\d+")),
     ("ports", re.compile(r"(input|output|port_buffer)\d*")),
     ("clock", re.compile(r"clkbuf_\S+|clkload\d+|sram_clock\d*|clock_(branch|split|ingress|partition|late)\S+")),
@@ -26,9 +27,10 @@ NAME_CLASSES = [
 ]
 TIMING_REPAIR = re.compile(r"(rebuffer|split|remap|gate_clone)\d+")
 CLOCK_TREE = re.compile(r"clkbuf_\S+")
-CLASS_ORDER = ["synthesis", "repeaters", "setup", "ports", "clock", "hold", "tie"]
+CLASS_ORDER = ["synthesis", "repeaters", "setup", "ports", "clock", "hold", "window", "tie"]
 CLASS_TITLES = {"synthesis": "Synthesis cells kept", "repeaters": "Repeaters", "setup": "Setup repair",
-                "ports": "Port buffers", "clock": "Clock tree", "hold": "Hold buffers", "tie": "Tie cells"}
+                "ports": "Port buffers", "clock": "Clock tree", "hold": "Hold buffers",
+                "window": "Port window hold cells", "tie": "Tie cells"}
 
 # Traces pass inverters as well as buffers, because repair builds repeaters
 # from inverter pairs and the kit's flops have an inverted output only.

@@ -415,7 +415,7 @@ proc apply_port_windows {} {
             if {$group in $::PORT_WINDOW_SKIP || ![dict exists $minimum $group]} {
                 continue
             }
-            set low [dict get $minimum $group]
+            set low [expr {[dict get $minimum $group] + $::PORT_WINDOW_HOLD_MARGIN - $::HOLD_MARGIN}]
             if {[get_property $pin direction] eq "input"} {
                 set hold_end [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0]
                 set setup_end [lindex [find_timing_paths -to $pin -path_delay max -corner $setup_corner] 0]
@@ -457,7 +457,7 @@ proc apply_port_windows {} {
 
 # Worst room in each partition's port windows, by group: the setup room
 # at SS and the hold room at FF, from the path delays that
-# apply_port_windows set. The setup room leaves out the setup margin.
+# apply_port_windows set. The rooms leave out the windows' margins.
 proc report_port_windows {handle} {
     apply_port_windows
     lassign $::TIMING_CORNERS setup_corner - hold_corner -
@@ -479,6 +479,8 @@ proc report_port_windows {handle} {
                 set room [in_ps [$end slack]]
                 if {$min_max eq "max"} {
                     set room [expr {$room + $::PORT_WINDOW_SETUP_MARGIN}]
+                } else {
+                    set room [expr {$room + $::PORT_WINDOW_HOLD_MARGIN - $::HOLD_MARGIN}]
                 }
                 set key [list $group $name $min_max]
                 if {![dict exists $rooms $key] || $room < [dict get $rooms $key]} {
@@ -513,8 +515,10 @@ proc report_port_windows {handle} {
 }
 
 # Pads each partition pin whose window hold room at FF is short of the
-# margin with SLVT hold cells at the pin, largest first, and returns the
-# number of cells added. An output is padded ahead of every load of its net.
+# repairs' hold margin with SLVT hold cells at the pin, largest first, and
+# returns the number of cells added. An output is padded ahead of every
+# load of its net. Setup repair gave such cells back their RVT twins, so
+# they, and the cells that swap_port_windows changes, are kept as they are.
 proc pad_port_windows {estimate} {
     lassign $::TIMING_CORNERS - - hold_corner -
     set block [ord::get_db_block]
@@ -534,7 +538,7 @@ proc pad_port_windows {estimate} {
                 if {$end eq ""} {
                     break
                 }
-                set short [expr {$::PORT_WINDOW_PAD_MARGIN - [in_ps [$end slack]]}]
+                set short [expr {$::HOLD_MARGIN - [in_ps [$end slack]]}]
                 if {$short <= 0} {
                     break
                 }
@@ -561,8 +565,9 @@ proc pad_port_windows {estimate} {
                 set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
                 set x [expr {$x + ([[$inst getBBox] xMin] < [$box xMin] ? 1.0 : -1.0)}]
                 set label [string map {[ _ ] _} "window_pad_${name}_${port}_$count"]
-                insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-                    -buffer_name $label -net_name $label
+                set pad [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+                    -buffer_name $label -net_name $label]
+                $pad setDoNotTouch 1
                 if {[llength $estimate]} {
                     estimate_parasitics {*}$estimate
                 }
@@ -627,6 +632,7 @@ proc swap_port_windows {} {
                 }
                 set twin [$db findMaster ${stem}SL]
                 if {$twin ne "NULL" && [$cell swapMaster $twin]} {
+                    $cell setDoNotTouch 1
                     incr swapped
                 }
             }

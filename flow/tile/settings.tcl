@@ -329,22 +329,27 @@ set CLOCK_GATE_OUTPUT_PIN GCLK
 # as well: at most the maximum at SS and at least the frozen minimum at FF,
 # counted from the mean clock arrival at the partition's registers, which
 # the view writes beside itself. The budgets come from the partition's own
-# constraints. Setup keeps a margin for the difference between the layout's
-# parasitics and sign-off's; hold has the repairs' own margin.
+# constraints. On the first trial, flat timing of the routed tile read the
+# setup room of the reset stage's path 4 to 5 ps larger than the layout's
+# own figures, and its hold room 6 to 8 ps smaller, on the same parasitics.
+# Read with the clock slew at the partition pin, the partition's mean
+# latency put the setup rooms within 1 ps of flat timing's; the hold rooms
+# stayed about 8 ps apart. So the minimum carries a margin of 12 ps, the
+# repairs' own hold margin included, and the maximum none.
 set PARTITION_BUDGET_SDC  constraints/plb_part.sdc
 set PORT_WINDOW_CLOCK     clk
 set PORT_WINDOW_SKIP      {clk scan_en scan_mode}
-set PORT_WINDOW_SETUP_MARGIN 15.0
+set PORT_WINDOW_SETUP_MARGIN 0.0
+set PORT_WINDOW_HOLD_MARGIN  12.0
 
 # Window padding
 # A partition pin short of its minimum at FF gets SLVT hold cells at the
-# pin, ahead of the general hold repair, and up to the given margin. Their
+# pin, ahead of the general hold repair, up to the repairs' hold margin. Their
 # delay grows about 1.9 times from FF to SS, against 2.2 to 2.5 for the RVT
 # buffers that the repair picks, and the reset stage's path has too little
 # room at SS for those: it reached 420 ps at SS for 152 ps at FF.
 set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
                            HB1xp67_ASAP7_75t_SL 10.0}
-set PORT_WINDOW_PAD_MARGIN 5.0
 set PORT_WINDOW_PAD_LIMIT  8
 
 # Hold margin of every repair

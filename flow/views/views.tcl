@@ -97,6 +97,7 @@ if {[info exists ::env(VIEW_LEF)]} {
 # registers, which the view hides inside its arcs. The top's layout needs
 # it to time the budgets, so it is written beside the view. Macros and
 # clock gates are no sinks of the tree and are left out.
+set_input_transition [dict get $VIEW_CLOCK_SLEW $corner] [get_ports clk]
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
