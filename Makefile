@@ -31,13 +31,10 @@ help:
 
 test: ci
 
-# Every level to GDS and the drop-count ECO on the routed tile, then the
-# sign-off command on the partition and the ECO'd tile, one at a time, and the
-# project's own checks; a failing step stops the run. Release 1.1's tile is
-# still built, as the ECO's start. SIGNOFF_FLAGS=--record
+# Every level to GDS, then the sign-off command one level at a time and the
+# project's own checks; a failing step stops the run. SIGNOFF_FLAGS=--record
 # writes both runs' figures into runs/signoff.csv.
-signoff: part-gds views tile-gds eco-gds
+signoff: part-gds views tile-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-except-check
-	$(SIGNOFF) run signoff/plb_tile_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift-part scan-shift-tile xcheck eco-xcheck eco-clock flat-timing check-bumps check-targets handoff
+	$(SIGNOFF) run signoff/plb_tile.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) scan-shift-part scan-shift-tile xcheck flat-timing check-bumps check-targets handoff

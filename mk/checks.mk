@@ -23,7 +23,7 @@ checks-force:
 # Each level is simulated from its finished layout. The tile runs with the
 # partition's netlist in place of its abstract.
 SCAN_PART_DESIGN ?= build/part/final.def
-SCAN_TILE_DESIGN ?= build/eco/final.def
+SCAN_TILE_DESIGN ?= build/tile/final.def
 SCAN_TILE_BLOCK  ?= build/part/final.def
 
 scan-shift-part:
@@ -41,9 +41,9 @@ scan-shift-tile:
 # Final netlists and extracted parasitics as sign-off writes them. CORNER in
 # a parasitics path stands for each corner's name.
 FLAT_BUILD        ?= $(CHECKS_BUILD)/flat
-FLAT_TILE_NETLIST ?= $(SIGNOFF_BUILD)/plb_tile-eco/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_BUILD)/plb_tile/layout/final.v
 FLAT_PART_NETLIST ?= $(SIGNOFF_BUILD)/plb_part/layout/final.v
-FLAT_TILE_SPEF    ?= $(SIGNOFF_BUILD)/plb_tile-eco/parasitics/CORNER.spef
+FLAT_TILE_SPEF    ?= $(SIGNOFF_BUILD)/plb_tile/parasitics/CORNER.spef
 FLAT_PART_SPEF    ?= $(SIGNOFF_BUILD)/plb_part/parasitics/CORNER.spef
 FLAT_SDC          ?= constraints/plb_tile.sdc
 FLAT_IDEAL_CLOCKS ?= 0
@@ -103,9 +103,9 @@ flat-timing-placed:
 # ============================================================================
 
 TARGETS_PART_DEF  ?= build/part/final.def
-TARGETS_TILE_DEF  ?= build/eco/final.def
+TARGETS_TILE_DEF  ?= build/tile/final.def
 TARGETS_PART_SPEF ?= $(SIGNOFF_BUILD)/plb_part/parasitics/SS.spef
-TARGETS_TILE_SPEF ?= $(SIGNOFF_BUILD)/plb_tile-eco/parasitics/SS.spef
+TARGETS_TILE_SPEF ?= $(SIGNOFF_BUILD)/plb_tile/parasitics/SS.spef
 CLOCK_BUILD       ?= $(CHECKS_BUILD)/clock
 
 # A clock report that can't be written is left missing, which the target
@@ -130,11 +130,10 @@ $(CLOCK_BUILD)/plb_tile.rpt: checks-force
 # Feed points in the tile's sign-off configuration against the bump plan
 check-bumps: build/tile/1_floorplan.odb
 	$(PYTHON) scripts/bump_sources.py flow/tile/settings.tcl build/tile/1_floorplan_plan.json signoff/plb_tile.toml
-	$(PYTHON) scripts/bump_sources.py flow/tile/settings.tcl build/tile/1_floorplan_plan.json signoff/plb_tile_eco.toml
 
 check-targets: $(CLOCK_BUILD)/plb_part.rpt $(CLOCK_BUILD)/plb_tile.rpt
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_targets.py \
 	  --part-def $(TARGETS_PART_DEF) --tile-def $(TARGETS_TILE_DEF) --part-lef $(PART_VIEW_LEF) \
 	  --part-clock $(CLOCK_BUILD)/plb_part.rpt --tile-clock $(CLOCK_BUILD)/plb_tile.rpt \
-	  --part-signoff $(SIGNOFF_BUILD)/plb_part/report.json --tile-signoff $(SIGNOFF_BUILD)/plb_tile-eco/report.json --tile-name plb_tile-eco \
+	  --part-signoff $(SIGNOFF_BUILD)/plb_part/report.json --tile-signoff $(SIGNOFF_BUILD)/plb_tile/report.json --tile-name plb_tile \
 	  --report $(CHECKS_BUILD)/targets.rpt

@@ -4,7 +4,7 @@
 # ============================================================================
 
 CI_DIR    := $(BUILD_DIR)/ci
-CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan ci-eco ci-eco-function
+CI_STEPS  := ci-model ci-function ci-part-flow ci-part-gates ci-equiv ci-early-part ci-early-tile ci-floorplan
 SIGNOFF   ?= signoff
 
 .PHONY: ci $(CI_STEPS)
@@ -64,10 +64,3 @@ ci-early-tile: synth-tile
 	$(SIGNOFF) run signoff/plb_tile.toml --early $(SYNTH_DIR)/plb_tile/synth.v --out $(CI_DIR)/tile-early
 
 ci-floorplan: part-check
-
-# The ECO's planner and except-list writer
-ci-eco: eco-cones-test eco-except-test
-
-# The patched copy's bench and coverage
-ci-eco-function: eco-src
-	$(SIGNOFF) run signoff/plb_tile_eco.toml --only design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/eco-function

@@ -9,7 +9,7 @@ COMMA               := ,
 HANDOFF_DIR         := build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_PART_BUILD  ?= build/part
-HANDOFF_TILE_BUILD  ?= build/eco
+HANDOFF_TILE_BUILD  ?= build/tile
 TILE_VIEWS_WORK     := build/tile_views
 TILE_VIEWS_FLOW     := flow/handoff
 TILE_VIEWS_SOURCE   ?= $(HANDOFF_TILE_BUILD)/final.odb
@@ -189,8 +189,8 @@ $(addprefix $(FLAT_BUILD)/,$(HANDOFF_FLAT_REPORTS)):
 
 HANDOFF_TABLES      := plb_pin_tables.rst port_budgets.rst power_ir.rst clock_latency.rst
 HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_BUILD)/plb_part/report.json
-HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_BUILD)/plb_tile-eco/report.json
-HANDOFF_TILE_PLAN    ?= build/tile/1_floorplan_plan.json
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_BUILD)/plb_tile/report.json
+HANDOFF_TILE_PLAN    ?= $(HANDOFF_TILE_BUILD)/1_floorplan_plan.json
 
 $(HANDOFF_DIR)/plb_pin_tables.rst: flow/part/pin_order.csv flow/tile/pin_order.csv \
     $(HANDOFF_DIR)/plb_part.lef $(HANDOFF_DIR)/plb_tile.lef $(TILE_VIEWS_FLOW)/pin_tables.py
@@ -224,7 +224,7 @@ $(HANDOFF_DIR)/clock_latency.rst: $(foreach corner,$(TILE_VIEWS_CORNERS),\
 $(HANDOFF_DIR)/power_ir.rst: handoff-force
 	@$(PYTHON) $(TILE_VIEWS_FLOW)/power_ir.py --part-report $(HANDOFF_PART_SIGNOFF) \
 	  --tile-report $(HANDOFF_TILE_SIGNOFF) --part-limits signoff/plb_part.limits.toml \
-	  --tile-limits signoff/plb_tile.limits.toml --tile-config signoff/plb_tile_eco.toml \
+	  --tile-limits signoff/plb_tile.limits.toml --tile-config signoff/plb_tile.toml \
 	  --tile-settings flow/tile/settings.tcl --tile-plan $(HANDOFF_TILE_PLAN) --out $@ \
 	  || { rm -f $@; exit 1; }
 
