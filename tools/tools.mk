@@ -75,7 +75,7 @@ EQUIV_JOB_WRITE = sed -e "s|@TOP@|$(1)|" \
 # Rules
 # =============================================================================
 
-.PHONY: synth-part synth-tile synth-eco equiv-part
+.PHONY: synth-part synth-tile equiv-part
 
 synth-part: $(SYNTH_DIR)/plb_part/synth.v
 
@@ -88,13 +88,6 @@ $(SYNTH_DIR)/plb_part/synth.v: $(RTL_FILES) constraints/plb_part.sdc $(SYNTH_SCR
 $(SYNTH_DIR)/plb_tile/synth.v: $(RTL_FILES) constraints/plb_tile.sdc $(SYNTH_SCRIPT) $(PART_LIB)
 	mkdir -p $(@D)
 	$(call SYNTH_RUN,plb_tile,constraints/plb_tile.sdc,$(@D),blackbox=plb_part $(if $(PART_LIB),box_lib=$(PART_LIB)))
-
-# The ECO's patched copy, whose stamp the ECO rules keep by content
-synth-eco: $(BUILD_DIR)/eco/synth/synth.v
-
-$(BUILD_DIR)/eco/synth/synth.v: $(BUILD_DIR)/eco/rtl.sha constraints/plb_tile.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	$(call SYNTH_RUN,plb_tile,constraints/plb_tile.sdc,$(@D),blackbox=plb_part rtl=$(BUILD_DIR)/eco/src/rtl)
 
 # Partition netlist against the RTL
 # The checker refuses inputs in its working folder and paths through links,
