@@ -553,8 +553,22 @@ proc pad_port_windows {estimate} {
                 if {$input} {
                     set loads [list $pin]
                 } else {
+                    # Behind the hold cells that the output has already
+                    set net [$iterm getNet]
+                    while {1} {
+                        set next ""
+                        foreach load [$net getITerms] {
+                            if {[$load isInputSignal] && [string match $::PORT_WINDOW_PAD_PREFIX* [[$load getInst] getName]]} {
+                                set next [[[$load getInst] findITerm Y] getNet]
+                            }
+                        }
+                        if {$next eq ""} {
+                            break
+                        }
+                        set net $next
+                    }
                     set loads {}
-                    foreach load [[$iterm getNet] getITerms] {
+                    foreach load [$net getITerms] {
                         if {[$load isInputSignal]} {
                             lappend loads [timing_pin $load]
                         }
@@ -564,7 +578,7 @@ proc pad_port_windows {estimate} {
                 set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
                 set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
                 set x [expr {$x + ([[$inst getBBox] xMin] < [$box xMin] ? 1.0 : -1.0)}]
-                set label [string map {[ _ ] _} "window_pad_${name}_${port}_$count"]
+                set label [string map {[ _ ] _} "$::PORT_WINDOW_PAD_PREFIX${name}_${port}_$count"]
                 set pad [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
                     -buffer_name $label -net_name $label]
                 $pad setDoNotTouch 1

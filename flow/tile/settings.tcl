@@ -351,6 +351,7 @@ set PORT_WINDOW_HOLD_MARGIN  12.0
 set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
                            HB1xp67_ASAP7_75t_SL 10.0}
 set PORT_WINDOW_PAD_LIMIT  8
+set PORT_WINDOW_PAD_PREFIX window_pad_
 
 # Hold margin of every repair
 # Flat timing read hold about 4 ps worse on the tile's own paths than the
