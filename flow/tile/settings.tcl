@@ -239,10 +239,11 @@ set SCAN_ENABLE_PORT      scan_en
 set SCAN_IN_PORT          scan_in
 set SCAN_OUT_PORT         scan_out
 
-# Chains 0 to 3 run through a top segment, then u_part0 and u_part2; chains
-# 4 to 7 through a top segment, then u_part1 and u_part3. Chain 8 holds the
-# pclk flops. Only the top segments and the ends are stitched here, since
-# the netlist already joins the partitions of a side.
+# Chains 0 to 3 run through u_part0 and u_part2, chains 4 to 7 through
+# u_part1 and u_part3, each in three top parts: a head from the tile's
+# scan_in port to the south partition, a middle part between the
+# partitions and a tail to the tile's scan_out port. Chain 8 holds the pclk
+# flops.
 set SCAN_CORE_CLOCK       clk
 set SCAN_CORE_CHAINS      8
 set SCAN_PARTITION_CHAINS 4
@@ -254,6 +255,30 @@ set SCAN_APB_CLOCK        pclk
 set SCAN_APB_CHAIN        8
 set SCAN_BALANCE          0.02
 set SCAN_COLUMN_WIDTH     4.32
+set SCAN_NET_GAP          20.0
+
+# Link bounds (um, Manhattan)
+# Pin to cell centre from a partition scan pin to its top register, cell
+# centre to cell centre from a port register to its chain follower. Links
+# are chosen inside the margin, because legalization moves the wider twins
+# afterwards.
+set SCAN_PIN_LIMIT        8.0
+set SCAN_LINK_LIMIT       5.0
+set SCAN_LEGALIZE_MARGIN  0.5
+set SCAN_LINK_REPEATERS   {BUF INV HB}
+set SCAN_DATA_PIN         D
+
+# Steps by which a port register may take a flop from another that then
+# chooses again
+set SCAN_LINK_DEPTH       4
+
+# A port register with no flop in reach gets the nearest flop that is
+# linked to nothing and has setup slack (ps) to spare, from at most the
+# pull distance, moved beside it. A few port registers stand alone, such
+# as the enable copies, which stand back along the spine for their minimum
+# delay.
+set SCAN_PULL_LIMIT       40.0
+set SCAN_PULL_SLACK       100.0
 
 # A synchronizer's second stage follows its first in the chain, so the
 # first stage feeds no other flop and never ends a chain.
