@@ -111,9 +111,14 @@ tile-global: $(TILE_BUILD)/5_place.odb
 tile-detail: $(TILE_BUILD)/6_detail.odb
 tile-picture: $(TILE_BUILD)/placed.png
 
-tile-check: $(TILE_BUILD)/6_detail.def
+# The scan link rules read a stitched layout, the scan stage's unless
+# another is named
+TILE_STITCHED ?= $(TILE_BUILD)/7_scan.def
+
+tile-check: $(TILE_BUILD)/6_detail.def $(TILE_STITCHED)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_tile_floorplan.py --def $(TILE_BUILD)/6_detail.def \
-	  --settings $(TILE_FLOW)/settings.tcl --limits $(TILE_LIMITS) --partition-lef $(VIEWS_LEF)
+	  --settings $(TILE_FLOW)/settings.tcl --limits $(TILE_LIMITS) --partition-lef $(VIEWS_LEF) \
+	  --stitched $(TILE_STITCHED)
 
 views-clean:
 	rm -rf $(VIEWS_BUILD)

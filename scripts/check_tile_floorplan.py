@@ -34,6 +34,8 @@ class Master:
         self.width = 0.0
         self.height = 0.0
         self.signal_x = []
+        self.directions = {}
+        self.pin_centres = {}
 
 
 def read_lef(path, masters):
@@ -56,10 +58,14 @@ def read_lef(path, masters):
             elif words[0] == "PIN":
                 pin = words[1]
                 signal = True
+            elif pin is not None and words[0] == "DIRECTION":
+                master.directions[pin] = words[1]
             elif pin is not None and words[0] == "USE":
                 signal = words[1] == "SIGNAL"
             elif pin is not None and words[0] == "RECT" and signal:
                 master.signal_x.append((float(words[1]) + float(words[3])) / 2)
+                master.pin_centres.setdefault(pin, ((float(words[1]) + float(words[3])) / 2,
+                                                    (float(words[2]) + float(words[4])) / 2))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
@@ -84,6 +90,7 @@ class Design:
         self.components = {}
         self.pins = {}
         self.routed_layers = {}
+        self.nets = {}
         sections = {}
         current = None
         header = []
@@ -125,9 +132,11 @@ class Design:
         for tokens in statements(sections.get("PINS", [])):
             if not tokens or tokens[0] != "-":
                 continue
-            record = {"layer": None, "x": None, "y": None, "use": "SIGNAL"}
+            record = {"layer": None, "x": None, "y": None, "use": "SIGNAL", "direction": None}
             for index, token in enumerate(tokens):
-                if token == "LAYER" and record["layer"] is None:
+                if token == "DIRECTION":
+                    record["direction"] = tokens[index + 1]
+                elif token == "LAYER" and record["layer"] is None:
                     record["layer"] = tokens[index + 1]
                 elif token in ("PLACED", "FIXED", "COVER"):
                     record["x"] = float(tokens[index + 2]) / self.scale
@@ -136,8 +145,16 @@ class Design:
                     record["use"] = tokens[index + 1]
             self.pins[unescape(tokens[1])] = record
 
-        # Layers of the signal wiring, once the tile is routed
+        # Connections, and the layers of the signal wiring once the tile is
+        # routed
         for tokens in statements(sections.get("NETS", [])):
+            if tokens and tokens[0] == "-":
+                ends = []
+                index = 2
+                while index + 3 < len(tokens) and tokens[index] == "(" and tokens[index + 3] == ")":
+                    ends.append((tokens[index + 1], tokens[index + 2]))
+                    index += 4
+                self.nets[tokens[1]] = ends
             for index, token in enumerate(tokens):
                 if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(tokens):
                     layer = tokens[index + 1]
@@ -353,12 +370,274 @@ def check_cells(checker, settings, design, masters, boxes):
                   % (len(in_channel), " ".join(in_channel[:4])))
 
 
+# ============================================================================
+# Scan chains of a stitched layout
+# ============================================================================
+
+
+def place_pin(record, master, pin):
+    """Centre of a block pin in the tile, for the block's orientation."""
+    x, y = master.pin_centres[pin]
+    if record["orient"] in ("FN", "S"):
+        x = master.width - x
+    if record["orient"] in ("FS", "S"):
+        y = master.height - y
+    return record["x"] + x, record["y"] + y
+
+
+def cell_centre(record, master):
+    box = box_of(record, master)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+class Netlist:
+    """Pin to net and net to pins of a DEF, with the cell masters."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, ends in design.nets.items():
+            for end in ends:
+                self.net_of[end] = net
+
+    def master(self, component):
+        record = self.design.components.get(component)
+        return self.masters.get(record["master"]) if record else None
+
+    def direction(self, end):
+        """Direction as seen from the net: a tile output port is a load."""
+        component, pin = end
+        if component == "PIN":
+            port = self.design.pins.get(pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port["direction"]) if port else None
+        master = self.master(component)
+        return master.directions.get(pin) if master else None
+
+    def loads(self, net):
+        return [end for end in self.design.nets.get(net, []) if self.direction(end) == "INPUT"]
+
+    def drivers(self, net):
+        return [end for end in self.design.nets.get(net, []) if self.direction(end) == "OUTPUT"]
+
+    def output_net(self, component):
+        master = self.master(component)
+        for pin, direction in master.directions.items():
+            if direction == "OUTPUT" and (component, pin) in self.net_of:
+                return self.net_of[(component, pin)]
+        return None
+
+
+def faults_text(faults):
+    if not faults:
+        return ""
+    return "; %d %s: %s" % (len(faults), "fault" if len(faults) == 1 else "faults", "; ".join(faults[:4]))
+
+
+def check_stitched(checker, settings, path, masters):
+    """Partition scan pins and port register links of a stitched layout."""
+    design = Design(path)
+    netlist = Netlist(design, masters)
+    partition_master = settings.text("PARTITION_MASTER")
+    twins = set(settings.words("SCAN_TWINS")[1::2])
+    repeaters = tuple(settings.words("SCAN_LINK_REPEATERS"))
+    scan_in = settings.text("SCAN_IN_PORT")
+    scan_out = settings.text("SCAN_OUT_PORT")
+    si_pin = settings.text("SCAN_INPUT_PIN")
+    qn_pin = settings.text("SCAN_OUTPUT_PIN")
+    pin_limit = settings.number("SCAN_PIN_LIMIT")
+    link_limit = settings.number("SCAN_LINK_LIMIT")
+
+    partitions = sorted(n for n, r in design.components.items() if r["master"] == partition_master)
+    flops = {n for n, r in design.components.items() if r["master"].split("_ASAP7")[0] in twins}
+    checker.judge("stitched layout", bool(partitions) and bool(flops),
+                  "%s: %d partitions, %d scan flops" % (path, len(partitions), len(flops)))
+    if not partitions or not flops:
+        return
+
+    def centre(component):
+        return cell_centre(design.components[component], netlist.master(component))
+
+    def repeater(component):
+        return netlist.master(component) is not None and design.components[component]["master"].startswith(repeaters)
+
+    def beyond_repeaters(net, seen=None):
+        """Loads of a net, and of the repeaters that it drives, with the
+        number of repeaters in between."""
+        seen = seen if seen is not None else set()
+        if net in seen:
+            return []
+        seen.add(net)
+        found = []
+        for end in netlist.loads(net):
+            component = end[0]
+            if component != "PIN" and repeater(component):
+                following = netlist.output_net(component)
+                if following:
+                    found += [(load, depth + 1) for load, depth in beyond_repeaters(following, seen)]
+            else:
+                found.append((end, 0))
+        return found
+
+    def scan_group(pin):
+        return BIT.sub(r"\1", pin)
+
+    # Partition scan pins
+    pin_faults = []
+    pin_lengths = []
+    partition_master_view = masters[partition_master]
+    for partition in partitions:
+        record = design.components[partition]
+        for pin in sorted(partition_master_view.directions):
+            group = scan_group(pin)
+            if group not in (scan_in, scan_out):
+                continue
+            where = place_pin(record, partition_master_view, pin)
+            net = netlist.net_of.get((partition, pin))
+            label = "%s/%s" % (partition, pin)
+            if net is None:
+                pin_faults.append("%s is unconnected" % label)
+                continue
+            others = [end for end in design.nets[net] if end != (partition, pin)]
+            strangers = [end for end in others if end[0] == "PIN"
+                         or design.components[end[0]]["master"] == partition_master]
+            if strangers:
+                pin_faults.append("%s shares its net with %s" % (label, " ".join("/".join(e) for e in strangers)))
+                continue
+            if group == scan_in:
+                linked = [end for end in netlist.drivers(net) if end[0] in flops and end[1] == qn_pin]
+                if len(netlist.drivers(net)) != 1 or len(linked) != 1:
+                    pin_faults.append("%s is driven by %s, not by one top scan flop's %s"
+                                      % (label, " ".join("/".join(e) for e in netlist.drivers(net)) or "nothing",
+                                         qn_pin))
+                    continue
+            else:
+                loads = netlist.loads(net)
+                linked = [end for end in loads if end[0] in flops and end[1] == si_pin]
+                if len(loads) != 1 or len(linked) != 1:
+                    pin_faults.append("%s drives %s, not one top scan flop's %s"
+                                      % (label, " ".join("/".join(e) for e in loads) or "nothing", si_pin))
+                    continue
+            length = manhattan(where, centre(linked[0][0]))
+            pin_lengths.append((length, label, unescape(linked[0][0])))
+            if length > pin_limit + EPSILON:
+                pin_faults.append("%s lies %.2f um from %s" % (label, length, unescape(linked[0][0])))
+    pin_count = sum(1 for p in partition_master_view.directions if scan_group(p) in (scan_in, scan_out))
+    longest = max(pin_lengths)[0] if pin_lengths else 0.0
+    checker.judge("scan pin links", not pin_faults and len(pin_lengths) == pin_count * len(partitions),
+                  "%d partition scan pins each on one top scan flop, longest %.2f um, limit %.1f%s"
+                  % (len(pin_lengths), longest, pin_limit, faults_text(pin_faults)))
+
+    # Chains from port to port, with the top flops between partitions
+    def scan_end(end):
+        if end[0] == "PIN":
+            return scan_group(end[1]) == scan_out
+        if end[0] in flops:
+            return end[1] == si_pin
+        return design.components[end[0]]["master"] == partition_master and scan_group(end[1]) == scan_in
+
+    ports = sorted((n for n in design.pins if scan_group(n) == scan_in), key=lambda n: int(BIT.sub(r"\2", n)))
+    on_chain = set()
+    used_pins = set()
+    chain_faults = []
+    lengths = []
+    rows = []
+    for port in ports:
+        index = BIT.sub(r"\2", port)
+        end_port = "%s[%s]" % (scan_out, index)
+        net = netlist.net_of.get(("PIN", port))
+        parts = [0]
+        passed = []
+        while True:
+            ends = [end for end, depth in beyond_repeaters(net) if scan_end(end)]
+            if net is None or len(ends) != 1:
+                where = " and ".join("/".join(unescape(part) for part in end) for end in ends) or "nothing"
+                chain_faults.append("%s forks or stops after %d top flops, at net %s to %s"
+                                    % (port, sum(parts), unescape(net or "none"), where))
+                break
+            component, pin = ends[0]
+            if component == "PIN":
+                if pin != end_port:
+                    chain_faults.append("%s ends at %s" % (port, pin))
+                elif passed and parts[-1] == 0:
+                    chain_faults.append("%s leaves %s with no top flop after it" % (port, passed[-1]))
+                break
+            if component in flops:
+                if component in on_chain:
+                    chain_faults.append("%s meets %s twice" % (port, unescape(component)))
+                    break
+                on_chain.add(component)
+                parts[-1] += 1
+                net = netlist.net_of.get((component, qn_pin))
+                continue
+            if (component, pin) in used_pins:
+                chain_faults.append("%s meets %s/%s twice" % (port, component, pin))
+                break
+            used_pins.add((component, pin))
+            if parts[-1] == 0:
+                chain_faults.append("%s reaches %s/%s with no top flop before it" % (port, component, pin))
+            passed.append(component)
+            parts.append(0)
+            net = netlist.net_of.get((component, "%s[%s]" % (scan_out, BIT.sub(r"\2", pin))))
+        lengths.append(sum(parts))
+        rows.append("     %-12s %s  %s" % (port, " ".join("%5d" % n for n in parts), " ".join(passed)))
+    missing = len(flops - on_chain)
+    checker.judge("scan chains", not chain_faults and not missing and bool(ports),
+                  "%d chains from port to port, %d of %d scan flops on them%s"
+                  % (len(ports), len(on_chain), len(flops), faults_text(chain_faults)))
+    for row in rows:
+        print(row)
+    core = lengths[:int(settings.number("SCAN_CORE_CHAINS"))]
+    spread = (max(core) - min(core)) / max(core) if core and max(core) else 1.0
+    checker.judge("scan balance", spread <= settings.number("SCAN_BALANCE"),
+                  "top flops on the clk chains %s, spread %.1f %%" % (" ".join(map(str, core)), 100 * spread))
+
+    # Port registers and their followers
+    link_faults = []
+    links = []
+    for flop in sorted(flops):
+        net = netlist.net_of.get((flop, qn_pin))
+        if net is None:
+            continue
+        reached = beyond_repeaters(net)
+        drives_partition = any(end[0] != "PIN" and design.components[end[0]]["master"] == partition_master
+                               and netlist.direction(end) == "INPUT" and scan_group(end[1]) != scan_in
+                               for end, depth in reached)
+        if not drives_partition:
+            continue
+        followers = [end for end, depth in reached if end[0] in flops and end[1] == si_pin]
+        direct = [end for end in followers if end in design.nets[net]]
+        name = unescape(flop)
+        if not followers:
+            link_faults.append("%s has no chain follower on its %s net" % (name, qn_pin))
+        elif len(followers) > 1:
+            link_faults.append("%s drives %d scan inputs" % (name, len(followers)))
+        elif not direct:
+            link_faults.append("%s reaches its follower %s through a buffer" % (name, unescape(followers[0][0])))
+        else:
+            length = manhattan(centre(flop), centre(direct[0][0]))
+            links.append((length, name, unescape(direct[0][0])))
+            if length > link_limit + EPSILON:
+                link_faults.append("%s lies %.2f um from its follower %s" % (name, length, unescape(direct[0][0])))
+    links.sort(reverse=True)
+    checker.judge("port links", not link_faults and bool(links),
+                  "%d port registers, longest link %.2f um, limit %.1f%s"
+                  % (len(links), links[0][0] if links else 0.0, link_limit, faults_text(link_faults)))
+    for length, name, follower in links[:3]:
+        print("     %-48s -> %-48s %6.2f um" % (name, follower, length))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Placed tile against its floorplan targets")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--stitched", help="layout with scan chains, for the scan link rules")
     arguments = parser.parse_args()
 
     settings = Settings(arguments.settings)
@@ -377,6 +656,8 @@ def main():
     check_pins(checker, settings, design, boxes)
     check_layers(checker, settings, design, limits)
     check_cells(checker, settings, design, masters, boxes)
+    if arguments.stitched:
+        check_stitched(checker, settings, arguments.stitched, masters)
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 1 if checker.failed else 0
 
