@@ -767,9 +767,8 @@ dict for {head members} $runs {
 # Zones
 # Heads take the clk flops south of the south partitions' scan pins,
 # middle parts those between the scan pins of both rows and tails those
-# north of the north partitions' scan pins, so each part lies between its
-# two ends. Only the hop from the tile's port and the hop back to it cross
-# the spine.
+# north of the north partitions' scan pins, so that each part lies between
+# its two ends.
 set south_y [pin_y [list $SCAN_WEST_ENTRY $SCAN_EAST_ENTRY]]
 set north_y [pin_y [list $SCAN_WEST_EXIT $SCAN_EAST_EXIT]]
 set zones {head {} middle {} tail {}}
@@ -825,8 +824,12 @@ proc chain_pins {chain} {
                  "$exit $::SCAN_IN_PORT\[$inner\]" "$exit $::SCAN_OUT_PORT\[$inner\]"]
 }
 
-# Cuts a zone's runs, sorted west to east, at the running counts of the
-# given shares; a run goes to the slice that holds its middle
+# Cuts a zone's runs at the running counts of the given shares; a run
+# goes to the slice that holds its middle. The runs are sorted west to
+# east by the middle of their clock net's span, so that a net is cut at
+# most once. Slices cut by place alone crossed every net that spans the
+# spine: they changed clock net at 495 hops against 159, and the clock
+# tree stage put hold cells on 196 chain hops against 89.
 proc cut {runs shares} {
     set bounds {}
     set sum 0
@@ -834,9 +837,19 @@ proc cut {runs shares} {
         incr sum $share
         lappend bounds $sum
     }
+    set spans {}
+    foreach run $runs {
+        dict lappend spans [lindex $run 3] [lindex $run 1]
+    }
+    set keyed {}
+    foreach run $runs {
+        set xs [dict get $spans [lindex $run 3]]
+        lappend keyed [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] $run]
+    }
     set slices [lrepeat [llength $shares] {}]
     set count 0
-    foreach run [lsort -real -index 1 $runs] {
+    foreach item [lsort -real -index 0 [lsort -real -index {1 1} $keyed]] {
+        set run [lindex $item 1]
         set middle [expr {$count + [size $run] / 2.0}]
         set slice 0
         while {$slice < [llength $bounds] - 1 && $middle >= [lindex $bounds $slice]} {
