@@ -486,9 +486,18 @@ def check_stitched(checker, settings, path, masters):
     def scan_group(pin):
         return BIT.sub(r"\1", pin)
 
+    def stranger(end, own):
+        return end != own and (end[0] == "PIN" or design.components[end[0]]["master"] == partition_master)
+
+    def names(ends):
+        return " ".join("/".join(unescape(part) for part in end) for end in ends) or "nothing"
+
     # Partition scan pins
+    # A pin may reach its register through repeaters, such as the hold
+    # cells that pad the pin's budget window, but through nothing else.
     pin_faults = []
     pin_lengths = []
+    padded = 0
     partition_master_view = masters[partition_master]
     for partition in partitions:
         record = design.components[partition]
@@ -502,26 +511,36 @@ def check_stitched(checker, settings, path, masters):
             if net is None:
                 pin_faults.append("%s is unconnected" % label)
                 continue
-            others = [end for end in design.nets[net] if end != (partition, pin)]
-            strangers = [end for end in others if end[0] == "PIN"
-                         or design.components[end[0]]["master"] == partition_master]
-            if strangers:
-                pin_faults.append("%s shares its net with %s" % (label, " ".join("/".join(e) for e in strangers)))
-                continue
+            depth = 0
             if group == scan_in:
-                linked = [end for end in netlist.drivers(net) if end[0] in flops and end[1] == qn_pin]
-                if len(netlist.drivers(net)) != 1 or len(linked) != 1:
-                    pin_faults.append("%s is driven by %s, not by one top scan flop's %s"
-                                      % (label, " ".join("/".join(e) for e in netlist.drivers(net)) or "nothing",
-                                         qn_pin))
+                # Back through repeaters to the driver
+                nets = [net]
+                drivers = netlist.drivers(net)
+                while len(drivers) == 1 and drivers[0][0] != "PIN" and repeater(drivers[0][0]):
+                    inputs = [n for (c, p), n in netlist.net_of.items() if c == drivers[0][0]
+                              and netlist.direction((c, p)) == "INPUT"]
+                    if len(inputs) != 1:
+                        break
+                    nets.append(inputs[0])
+                    drivers = netlist.drivers(inputs[0])
+                    depth += 1
+                strangers = [end for n in nets for end in design.nets[n] if stranger(end, (partition, pin))]
+                linked = [end for end in drivers if end[0] in flops and end[1] == qn_pin]
+                if strangers:
+                    pin_faults.append("%s shares its path with %s" % (label, names(strangers)))
+                    continue
+                if len(drivers) != 1 or len(linked) != 1:
+                    pin_faults.append("%s is driven by %s, not by a top scan flop's %s" % (label, names(drivers), qn_pin))
                     continue
             else:
-                loads = netlist.loads(net)
-                linked = [end for end in loads if end[0] in flops and end[1] == si_pin]
-                if len(loads) != 1 or len(linked) != 1:
-                    pin_faults.append("%s drives %s, not one top scan flop's %s"
-                                      % (label, " ".join("/".join(e) for e in loads) or "nothing", si_pin))
+                reached = beyond_repeaters(net)
+                ends = [end for end, steps in reached]
+                linked = [end for end in ends if end[0] in flops and end[1] == si_pin]
+                if len(ends) != 1 or len(linked) != 1:
+                    pin_faults.append("%s drives %s, not one top scan flop's %s" % (label, names(ends), si_pin))
                     continue
+                depth = reached[0][1]
+            padded += depth > 0
             length = manhattan(where, centre(linked[0][0]))
             pin_lengths.append((length, label, unescape(linked[0][0])))
             if length > pin_limit + EPSILON:
@@ -529,8 +548,9 @@ def check_stitched(checker, settings, path, masters):
     pin_count = sum(1 for p in partition_master_view.directions if scan_group(p) in (scan_in, scan_out))
     longest = max(pin_lengths)[0] if pin_lengths else 0.0
     checker.judge("scan pin links", not pin_faults and len(pin_lengths) == pin_count * len(partitions),
-                  "%d partition scan pins each on one top scan flop, longest %.2f um, limit %.1f%s"
-                  % (len(pin_lengths), longest, pin_limit, faults_text(pin_faults)))
+                  "%d partition scan pins each linked to one top scan flop (%d through repeaters), "
+                  "longest %.2f um, limit %.1f%s"
+                  % (len(pin_lengths), padded, longest, pin_limit, faults_text(pin_faults)))
 
     # Chains from port to port, with the top flops between partitions
     def scan_end(end):
