@@ -116,7 +116,7 @@ proc flop_distance {first second} {
 
 # A register's near-pin group is the set of partitions whose pins it drives
 # or reads, scan and clock pins aside. The clock tree hangs each group on
-# its partition's branch, so a chain link inside one group sees no skew
+# its partition's branch, so a chain link inside one group sees little skew
 # between subtrees.
 set group_of {}
 foreach inst [partition_insts] {
