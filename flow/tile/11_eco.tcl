@@ -95,8 +95,11 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     }
     if {[dict get $misses hold]} {
         pad_port_windows {}
+        swap_port_windows
+        pad_port_windows {}
         repair_hold $HOLD_MARGIN
     }
+    restore_scan_links
 
     # Only new, resized and moved cells move in legalization
     set locked {}

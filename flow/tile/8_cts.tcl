@@ -448,16 +448,15 @@ set_dont_touch [lmap cell [concat $branch_cells $moved_cells] {$cell getName}]
 detailed_placement
 estimate_parasitics -placement
 
-apply_port_windows
+apply_port_windows setup
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 set before_cells [llength [$block getInsts]]
 
 repair_timing -setup
 swap_port_windows
-estimate_parasitics -placement
-pad_port_windows -placement
 repair_hold $HOLD_MARGIN
+restore_scan_links
 
 detailed_placement
 check_placement -verbose

@@ -64,7 +64,7 @@ if {$antenna_layers} {
 # ============================================================================
 
 estimate_parasitics -global_routing
-apply_port_windows
+apply_port_windows setup
 set before_setup [worst_slack -max -corner ss]
 set before_hold [worst_slack -min -corner ff]
 
@@ -73,9 +73,8 @@ set before_hold [worst_slack -min -corner ff]
 global_route -start_incremental
 repair_timing -setup
 swap_port_windows
-estimate_parasitics -global_routing
-pad_port_windows -global_routing
 repair_hold $HOLD_MARGIN
+restore_scan_links
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

@@ -289,7 +289,7 @@ proc place_near_pin_registers {} {
 # Partition port windows
 # ============================================================================
 
-# Path delays set on partition pins, by pin: hold, then setup
+# Path delays set on partition pins, by pin and check
 set ::port_window_delays {}
 
 # Budget of each port group from the partition's constraints: the share of
@@ -391,7 +391,7 @@ proc clock_pin_arrivals {partition hold_corner setup_corner} {
 # setup at the slow one, as the worst paths across corners. Every figure is
 # read before the first delay is set, since each one sends the timer back
 # to the start.
-proc apply_port_windows {} {
+proc apply_port_windows {{checks {setup hold}}} {
     lassign [partition_budgets] share minimum
     set latency [partition_latency]
     lassign $::TIMING_CORNERS setup_corner - hold_corner -
@@ -423,11 +423,14 @@ proc apply_port_windows {} {
                     continue
                 }
                 # A delay set before has moved the required times by its value
+                set key [get_full_name $pin]
                 set hold_before 0.0
                 set setup_before $period
-                set key [get_full_name $pin]
-                if {[dict exists $::port_window_delays $key]} {
-                    lassign [dict get $::port_window_delays $key] hold_before setup_before
+                if {[dict exists $::port_window_delays [list $key hold]]} {
+                    set hold_before [dict get $::port_window_delays [list $key hold]]
+                }
+                if {[dict exists $::port_window_delays [list $key setup]]} {
+                    set setup_before [dict get $::port_window_delays [list $key setup]]
                 }
                 set hold_delay [expr {$reference_hold + $low - [in_ps [$hold_end data_required_time]] + $hold_before}]
                 set setup_delay [expr {$reference_setup + $maximum - $setup_margin
@@ -447,11 +450,16 @@ proc apply_port_windows {} {
     }
     foreach window $windows {
         lassign $window option pin hold_delay setup_delay
-        set_min_delay $hold_delay $option $pin
-        set_max_delay $setup_delay $option $pin
-        dict set ::port_window_delays [get_full_name $pin] [list $hold_delay $setup_delay]
+        if {"hold" in $checks} {
+            set_min_delay $hold_delay $option $pin
+            dict set ::port_window_delays [list [get_full_name $pin] hold] $hold_delay
+        }
+        if {"setup" in $checks} {
+            set_max_delay $setup_delay $option $pin
+            dict set ::port_window_delays [list [get_full_name $pin] setup] $setup_delay
+        }
     }
-    puts "port windows: [llength $windows] partition pins held to their budgets"
+    puts "port windows: [llength $windows] partition pins held to their budgets ([join $checks { and }])"
     return [llength $windows]
 }
 
@@ -654,4 +662,89 @@ proc swap_port_windows {} {
     }
     puts "port windows: $swapped cells swapped to SLVT on paths over their maximum"
     return $swapped
+}
+
+# Puts the chain follower of every register that drives a partition input
+# back on the register's own output net where a repair has hung it behind
+# buffers, and returns the number of links restored. Buffers left without
+# loads go. Only buffers are followed, so a link's polarity stays.
+proc restore_scan_links {} {
+    set block [ord::get_db_block]
+    set restored 0
+    set emptied {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm $::SCAN_OUTPUT_PIN]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        # Loads reached through buffers, with the buffers passed
+        set partition 0
+        set followers {}
+        set frontier [list $net]
+        while {[llength $frontier]} {
+            set next {}
+            foreach current $frontier {
+                foreach load [$current getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set cell [$load getInst]
+                    set master [[$cell getMaster] getName]
+                    if {[[$cell getMaster] isBlock]} {
+                        if {![string match ${::SCAN_IN_PORT}* [[$load getMTerm] getName]]} {
+                            set partition 1
+                        }
+                    } elseif {[[$load getMTerm] getName] eq $::SCAN_INPUT_PIN} {
+                        lappend followers [list $load $current]
+                    } elseif {[regexp {^(BUF|HB)} $master]} {
+                        lappend next [[$cell findITerm Y] getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+        if {!$partition} {
+            continue
+        }
+        foreach follower $followers {
+            lassign $follower load current
+            if {$current eq $net} {
+                continue
+            }
+            $load disconnect
+            $load connect $net
+            lappend emptied $current
+            incr restored
+        }
+    }
+    # Buffers that now drive nothing
+    set removed 0
+    while {[llength $emptied]} {
+        set next {}
+        foreach net [lsort -unique $emptied] {
+            if {[llength [$net getBTerms]]} {
+                continue
+            }
+            set loads 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            lappend next $input
+            incr removed
+        }
+        set emptied $next
+    }
+    puts "scan links: $restored followers put back on their port register's net, $removed buffers removed"
+    return $restored
 }

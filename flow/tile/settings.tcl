@@ -172,6 +172,7 @@ set SPINE_REGIONS {
 # their delay from wire and stand back along the spine, where the core
 # reset and the core's enable come from.
 set NEAR_PIN_REGISTERS {
+    {{u_dispatch.cand_valid_q[%d]*}         cand_valid       2.0  0.0}
     {{cand_done_q[%d]*}                      cand_done        2.0  0.0}
     {{slot_free_q[%d]*}                      slot_free        2.0  0.0}
     {{stat_idle_q[%d]*}                      stat_idle        2.0  0.0}
@@ -368,11 +369,14 @@ set PORT_WINDOW_SETUP_MARGIN 0.0
 set PORT_WINDOW_HOLD_MARGIN  12.0
 
 # Window padding
-# A partition pin short of its minimum at FF gets SLVT hold cells at the
-# pin, ahead of the general hold repair, up to the repairs' hold margin. Their
-# delay grows about 1.9 times from FF to SS, against 2.2 to 2.5 for the RVT
-# buffers that the repair picks, and the reset stage's path has too little
-# room at SS for those: it reached 420 ps at SS for 152 ps at FF.
+# The minimums are held only on the routed tile, with extracted wires. A
+# partition pin short of its minimum at FF then gets SLVT hold cells at the
+# pin, ahead of the general hold repair, up to the repairs' hold margin.
+# Their delay grows about 1.9 times from FF to SS, against 2.2 to 2.5 for
+# the RVT buffers that the repair picks, and the reset stage's path has too
+# little room at SS for those: it reached 420 ps at SS for 152 ps at FF.
+# Padded from the tree stage on, with estimated wires, the same path ended
+# about 10 ps over its minimum at FF and 30 ps over its maximum at SS.
 set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
                            HB1xp67_ASAP7_75t_SL 10.0}
 set PORT_WINDOW_PAD_LIMIT  8
