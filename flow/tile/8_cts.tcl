@@ -94,17 +94,16 @@ proc pin_centre {iterm} {
 # Branch cells
 # The row branch stands in the spine between its two partition clock pins,
 # and each partition branch in the spine right at its partition's clock pin.
-# A register that a partition branch clocks by its own clock pin moves there
-# too: placement put these few control registers beside the logic that
-# reads them, up to 100 um away, and their long leaf wires came out of
-# routing 20 ps early against the tree. The near-pin registers keep the
-# places that the spine step gave them.
+# Registers stay where placement and the spine step put them. Release 1.1
+# moved the few that a partition branch clocks by their own clock pin to
+# the branch, since their long leaf wires came out of routing 20 ps early;
+# now each of them has its chain follower within a few micrometres, and a
+# move would break that link.
 set dbu [$block getDbUnitsPerMicron]
 set branch_table {}
 set branch_cells {}
 set partition_branches {}
 set row_cells {}
-set moved 0
 dict for {row partitions} $rows {
     set row_loads {}
     set partition_loads {}
@@ -145,14 +144,6 @@ dict for {row partitions} $rows {
             set x [expr {$x - $CLOCK_BRANCH_OFFSET}]
         }
         set loads [dict get $partition_loads $partition]
-        foreach load $loads {
-            set inst [$load getInst]
-            if {[[$inst getMaster] isSequential] && [$inst findITerm $SCAN_OUTPUT_PIN] ne "NULL"
-                    && [$inst getPlacementStatus] ne "FIRM"} {
-                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-                incr moved
-            }
-        }
         set cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER -location [list $x $y] \
             -load_pins [lmap pin $loads {timing_pin $pin}] \
             -buffer_name clock_branch_$partition -net_name clock_branch_$partition]
@@ -187,8 +178,7 @@ lappend branch_cells $split_partitions $split_spine
 lappend branch_table [list root partitions [llength $row_cells]] [list root spine [llength $spine_loads]]
 
 detailed_placement
-puts "cts: [dict size $elements] clock elements near partition pins, $moved registers moved to their branch,\
-    $deeper registers behind deeper clock logic"
+puts "cts: [dict size $elements] clock elements near partition pins, $deeper registers behind deeper clock logic"
 
 # ============================================================================
 # Clock trees

@@ -172,7 +172,6 @@ set SPINE_REGIONS {
 # their delay from wire and stand back along the spine, where the core
 # reset and the core's enable come from.
 set NEAR_PIN_REGISTERS {
-    {{u_dispatch.cand_valid_q[%d]*}         cand_valid       2.0  0.0}
     {{cand_done_q[%d]*}                      cand_done        2.0  0.0}
     {{slot_free_q[%d]*}                      slot_free        2.0  0.0}
     {{stat_idle_q[%d]*}                      stat_idle        2.0  0.0}
