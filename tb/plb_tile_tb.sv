@@ -221,6 +221,10 @@ module plb_tile_tb;
   logic [15:0]  fw_held_lanes    = '0;
   logic [511:0] fw_held_data     = '0;
   int unsigned  packets_seen     = 0;
+  longint       fw_valid_cycles  = 0;
+  longint       fw_held_cycles   = 0;
+  int           fw_hold_run      = 0;
+  int           fw_hold_longest  = 0;
   bit           intake_watch     = 1'b0;
   longint       intake_cycle     = -1;
   realtime      core_release_time = 0.0;
@@ -245,6 +249,8 @@ module plb_tile_tb;
 `endif
     $display("bench: test %s, case %s, seed %0d: %0d beats accepted, %0d words checked, %0d packets",
              test_name, case_name, seed, beats_accepted, scoreboard.seen_total, packets_seen);
+    $display("bench: fw_valid high in %0d cycles, %0d of them with fw_ready low, longest hold %0d cycles",
+             fw_valid_cycles, fw_held_cycles, fw_hold_longest);
     if (error_count == 0) begin
       finished = 1'b1;
       $display("BENCH PASS");
@@ -694,6 +700,21 @@ module plb_tile_tb;
         check_packet();
         last_progress = cycle;
       end
+
+      // Back-pressure seen at the port
+      if (core_reset_done && core_high_cycles > 0 && fw_valid === 1'b1) begin
+        fw_valid_cycles += 1;
+        if (fw_ready === 1'b0) begin
+          fw_held_cycles += 1;
+          fw_hold_run += 1;
+          if (fw_hold_run > fw_hold_longest) fw_hold_longest = fw_hold_run;
+        end else begin
+          fw_hold_run = 0;
+        end
+      end else begin
+        fw_hold_run = 0;
+      end
+
       fw_stalled = fw_valid === 1'b1 && fw_ready === 1'b0 && rst_n === 1'b1;
       fw_held_lanes = fw_lanes;
       fw_held_data = fw_data;
@@ -1127,8 +1148,10 @@ module plb_tile_tb;
   // Tests
   // ==========================================================================
 
-  // A whole case as one stream
-  task automatic test_stream(input int ready_percent, input bit figure);
+  // A whole case as one stream. With pressure the back-pressure lasts
+  // through the drain, since a case that never fills a buffer delivers its
+  // packets only after its last beat, and the run fails if no packet was held.
+  task automatic test_stream(input int ready_percent, input bit figure, input bit pressure = 1'b0);
     start_case(case_name);
     fw_ready_percent = ready_percent;
     send_range(0, case_beat_count);
@@ -1143,9 +1166,11 @@ module plb_tile_tb;
       $display("bench: %0d cluster pairs in a window of %0d cycles", model_pairs, window);
       $display("FIGURE pairs_per_kcycle %0.1f", 1000.0 * real'(model_pairs) / real'(window));
     end
-    fw_ready_percent = 100;
+    if (!pressure) fw_ready_percent = 100;
     drain("end of stream");
+    fw_ready_percent = 100;
     if (model_drops != case_info[8]) fail($sformatf("the stream made %0d drops, the case's info gives %0d", model_drops, case_info[8]));
+    if (pressure && fw_held_cycles == 0) fail($sformatf("fw_ready was never low under a packet in %0d cycles with fw_valid high", fw_valid_cycles));
   endtask
 
   // Chunks longer than the queue at full rate, one to each partition: its
@@ -2515,7 +2540,7 @@ module plb_tile_tb;
         test_held();
         test_rate();
       end
-      test_stream(ready_percent, test_name == "workload");
+      test_stream(ready_percent, test_name == "workload", test_name == "dense");
       if (test_name == "boundary") test_scan_mode();
       if (test_name == "swap") test_apb_pending();
       end_test();
