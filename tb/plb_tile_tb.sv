@@ -247,6 +247,9 @@ module plb_tile_tb;
 `ifdef FILTER_FIGURE
     report_filter_time();
 `endif
+`ifdef MERGER_FIGURE
+    report_merger_fill();
+`endif
     $display("bench: test %s, case %s, seed %0d: %0d beats accepted, %0d words checked, %0d packets",
              test_name, case_name, seed, beats_accepted, scoreboard.seen_total, packets_seen);
     $display("bench: fw_valid high in %0d cycles, %0d of them with fw_ready low, longest hold %0d cycles",
@@ -306,6 +309,47 @@ module plb_tile_tb;
     $display("bench: filter busy %0d partition-cycles, stalled for room %0d, of which %0d behind a buffer closed on idle (%0d idle closes)",
              filter_busy_cycles, filter_stall_cycles, filter_lost_cycles, filter_idle_closes);
     $display("FIGURE filter_lost_percent %0.2f", filter_busy_cycles == 0 ? 0.0 : 100.0 * real'(filter_lost_cycles) / real'(filter_busy_cycles));
+  endfunction
+`endif
+
+`ifdef MERGER_FIGURE
+  // ==========================================================================
+  // Merger FIFO fill
+  // ==========================================================================
+
+  // Built only with the option MERGER_FIGURE, because the sign-off bench
+  // must not reach inside the design
+  logic [2:0] merger_count       [4];
+  logic [2:0] merger_credits     [4];
+  int         merger_deepest     [4] = '{default: 0};
+  longint     merger_full_cycles [4] = '{default: 0};
+  longint     merger_dry_cycles  [4] = '{default: 0};
+
+  assign merger_count[0] = 3'(dut.u_merger.g_stream[0].count);
+  assign merger_count[1] = 3'(dut.u_merger.g_stream[1].count);
+  assign merger_count[2] = 3'(dut.u_merger.g_stream[2].count);
+  assign merger_count[3] = 3'(dut.u_merger.g_stream[3].count);
+  assign merger_credits[0] = 3'(dut.u_part0.u_expander.credits);
+  assign merger_credits[1] = 3'(dut.u_part1.u_expander.credits);
+  assign merger_credits[2] = 3'(dut.u_part2.u_expander.credits);
+  assign merger_credits[3] = 3'(dut.u_part3.u_expander.credits);
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && core_reset_done) begin
+      for (int part = 0; part < 4; part++) begin
+        if (int'(merger_count[part]) > merger_deepest[part]) merger_deepest[part] = int'(merger_count[part]);
+        if (int'(merger_count[part]) == plb_pkg::RPL_CREDITS) merger_full_cycles[part] += 1;
+        if (merger_credits[part] == '0) merger_dry_cycles[part] += 1;
+      end
+    end
+  end
+
+  function automatic void report_merger_fill();
+    $display("bench: merger FIFOs of %0d beats, deepest %0d %0d %0d %0d, full in %0d %0d %0d %0d cycles",
+             plb_pkg::RPL_CREDITS, merger_deepest[0], merger_deepest[1], merger_deepest[2], merger_deepest[3],
+             merger_full_cycles[0], merger_full_cycles[1], merger_full_cycles[2], merger_full_cycles[3]);
+    $display("bench: partitions out of replay credit in %0d %0d %0d %0d cycles",
+             merger_dry_cycles[0], merger_dry_cycles[1], merger_dry_cycles[2], merger_dry_cycles[3]);
   endfunction
 `endif
 
