@@ -221,6 +221,10 @@ module plb_tile_tb;
   logic [15:0]  fw_held_lanes    = '0;
   logic [511:0] fw_held_data     = '0;
   int unsigned  packets_seen     = 0;
+  longint       fw_valid_cycles  = 0;
+  longint       fw_held_cycles   = 0;
+  int           fw_hold_run      = 0;
+  int           fw_hold_longest  = 0;
   bit           intake_watch     = 1'b0;
   longint       intake_cycle     = -1;
   realtime      core_release_time = 0.0;
@@ -243,8 +247,13 @@ module plb_tile_tb;
 `ifdef FILTER_FIGURE
     report_filter_time();
 `endif
+`ifdef MERGER_FIGURE
+    report_merger_fill();
+`endif
     $display("bench: test %s, case %s, seed %0d: %0d beats accepted, %0d words checked, %0d packets",
              test_name, case_name, seed, beats_accepted, scoreboard.seen_total, packets_seen);
+    $display("bench: fw_valid high in %0d cycles, %0d of them with fw_ready low, longest hold %0d cycles",
+             fw_valid_cycles, fw_held_cycles, fw_hold_longest);
     if (error_count == 0) begin
       finished = 1'b1;
       $display("BENCH PASS");
@@ -300,6 +309,47 @@ module plb_tile_tb;
     $display("bench: filter busy %0d partition-cycles, stalled for room %0d, of which %0d behind a buffer closed on idle (%0d idle closes)",
              filter_busy_cycles, filter_stall_cycles, filter_lost_cycles, filter_idle_closes);
     $display("FIGURE filter_lost_percent %0.2f", filter_busy_cycles == 0 ? 0.0 : 100.0 * real'(filter_lost_cycles) / real'(filter_busy_cycles));
+  endfunction
+`endif
+
+`ifdef MERGER_FIGURE
+  // ==========================================================================
+  // Merger FIFO fill
+  // ==========================================================================
+
+  // Built only with the option MERGER_FIGURE, because the sign-off bench
+  // must not reach inside the design
+  logic [2:0] merger_count       [4];
+  logic [2:0] merger_credits     [4];
+  int         merger_deepest     [4] = '{default: 0};
+  longint     merger_full_cycles [4] = '{default: 0};
+  longint     merger_dry_cycles  [4] = '{default: 0};
+
+  assign merger_count[0] = 3'(dut.u_merger.g_stream[0].count);
+  assign merger_count[1] = 3'(dut.u_merger.g_stream[1].count);
+  assign merger_count[2] = 3'(dut.u_merger.g_stream[2].count);
+  assign merger_count[3] = 3'(dut.u_merger.g_stream[3].count);
+  assign merger_credits[0] = 3'(dut.u_part0.u_expander.credits);
+  assign merger_credits[1] = 3'(dut.u_part1.u_expander.credits);
+  assign merger_credits[2] = 3'(dut.u_part2.u_expander.credits);
+  assign merger_credits[3] = 3'(dut.u_part3.u_expander.credits);
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && core_reset_done) begin
+      for (int part = 0; part < 4; part++) begin
+        if (int'(merger_count[part]) > merger_deepest[part]) merger_deepest[part] = int'(merger_count[part]);
+        if (int'(merger_count[part]) == plb_pkg::RPL_CREDITS) merger_full_cycles[part] += 1;
+        if (merger_credits[part] == '0) merger_dry_cycles[part] += 1;
+      end
+    end
+  end
+
+  function automatic void report_merger_fill();
+    $display("bench: merger FIFOs of %0d beats, deepest %0d %0d %0d %0d, full in %0d %0d %0d %0d cycles",
+             plb_pkg::RPL_CREDITS, merger_deepest[0], merger_deepest[1], merger_deepest[2], merger_deepest[3],
+             merger_full_cycles[0], merger_full_cycles[1], merger_full_cycles[2], merger_full_cycles[3]);
+    $display("bench: partitions out of replay credit in %0d %0d %0d %0d cycles",
+             merger_dry_cycles[0], merger_dry_cycles[1], merger_dry_cycles[2], merger_dry_cycles[3]);
   endfunction
 `endif
 
@@ -694,6 +744,21 @@ module plb_tile_tb;
         check_packet();
         last_progress = cycle;
       end
+
+      // Back-pressure seen at the port
+      if (core_reset_done && core_high_cycles > 0 && fw_valid === 1'b1) begin
+        fw_valid_cycles += 1;
+        if (fw_ready === 1'b0) begin
+          fw_held_cycles += 1;
+          fw_hold_run += 1;
+          if (fw_hold_run > fw_hold_longest) fw_hold_longest = fw_hold_run;
+        end else begin
+          fw_hold_run = 0;
+        end
+      end else begin
+        fw_hold_run = 0;
+      end
+
       fw_stalled = fw_valid === 1'b1 && fw_ready === 1'b0 && rst_n === 1'b1;
       fw_held_lanes = fw_lanes;
       fw_held_data = fw_data;
@@ -1127,8 +1192,10 @@ module plb_tile_tb;
   // Tests
   // ==========================================================================
 
-  // A whole case as one stream
-  task automatic test_stream(input int ready_percent, input bit figure);
+  // A whole case as one stream. With pressure the back-pressure lasts
+  // through the drain, since a case that never fills a buffer delivers its
+  // packets only after its last beat, and the run fails if no packet was held.
+  task automatic test_stream(input int ready_percent, input bit figure, input bit pressure = 1'b0);
     start_case(case_name);
     fw_ready_percent = ready_percent;
     send_range(0, case_beat_count);
@@ -1143,9 +1210,11 @@ module plb_tile_tb;
       $display("bench: %0d cluster pairs in a window of %0d cycles", model_pairs, window);
       $display("FIGURE pairs_per_kcycle %0.1f", 1000.0 * real'(model_pairs) / real'(window));
     end
-    fw_ready_percent = 100;
+    if (!pressure) fw_ready_percent = 100;
     drain("end of stream");
+    fw_ready_percent = 100;
     if (model_drops != case_info[8]) fail($sformatf("the stream made %0d drops, the case's info gives %0d", model_drops, case_info[8]));
+    if (pressure && fw_held_cycles == 0) fail($sformatf("fw_ready was never low under a packet in %0d cycles with fw_valid high", fw_valid_cycles));
   endtask
 
   // Chunks longer than the queue at full rate, one to each partition: its
@@ -2515,7 +2584,7 @@ module plb_tile_tb;
         test_held();
         test_rate();
       end
-      test_stream(ready_percent, test_name == "workload");
+      test_stream(ready_percent, test_name == "workload", test_name == "dense");
       if (test_name == "boundary") test_scan_mode();
       if (test_name == "swap") test_apb_pending();
       end_test();
