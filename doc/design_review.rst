@@ -95,8 +95,11 @@ that covers them.
      - high
      - The replay stream runs on credits, with a FIFO of ``RPL_CREDITS`` beats
        for each stream at the merger, counted in the top's size.
-     - ``dense`` with two seeds, ``fw_ready`` high in 60% of the cycles and
-       every word checked, and the assertions ``fifo_bound`` and ``fw_hold``.
+     - ``dense`` with two seeds, ``fw_ready`` high in 60% of the cycles with
+       random stops, kept through the drain, every word checked, and a check
+       that packets were held at the port; the assertions ``fifo_bound`` and
+       ``fw_hold``. Until release 1.3 the back-pressure ended with the last
+       beat, before the dense case's buffers closed, so no packet was held.
    * - R4
      - With chunks of up to eight and a queue of eight, a full chunk fitted
        only a partition with a free i-slot and an empty queue. The stream

@@ -1608,8 +1608,10 @@ unknown.
      - sustained workload of section 3 with ``fw_ready`` always high, prints
        ``pairs_per_kcycle``
    * - ``dense``
-     - nearly full masks with ``fw_ready`` high in 60% of the cycles, every
-       word checked, run with two seeds
+     - nearly full masks with ``fw_ready`` high in 60% of the cycles and
+       stops of 20 to 320 cycles, kept through the drain, every word checked,
+       run with two seeds. The run fails unless packets were held at the
+       port (about 2,300 held cycles of 4,250 with ``fw_valid`` high)
    * - ``swap``
      - first from reset with ``fw_ready`` held low: a disable that cuts a long
        chunk must not reach idle while words wait, and a cutoff write then
