@@ -340,7 +340,13 @@ proc pin_arrival {pin min_max} {
 }
 
 # Setup or hold uncertainty of a clock, read off its worst register check
+# before any window's path delay hides the checks, and kept
+set ::clock_uncertainties {}
 proc clock_uncertainty {clock min_max} {
+    set key [list [get_full_name $clock] $min_max]
+    if {[dict exists $::clock_uncertainties $key]} {
+        return [dict get $::clock_uncertainties $key]
+    }
     foreach end [find_timing_paths -from $clock -to $clock -path_delay $min_max -group_path_count 50] {
         if {![$end is_check] || [$end is_output_delay]} {
             continue
@@ -349,9 +355,12 @@ proc clock_uncertainty {clock min_max} {
         set margin [$end margin]
         set crpr [$end check_crpr]
         if {$min_max eq "max"} {
-            return [in_ps [expr {[$end target_clk_arrival] + $crpr - $margin - $required}]]
+            set value [in_ps [expr {[$end target_clk_arrival] + $crpr - $margin - $required}]]
+        } else {
+            set value [in_ps [expr {$required - [$end target_clk_arrival] - $crpr - $margin}]]
         }
-        return [in_ps [expr {$required - [$end target_clk_arrival] - $crpr - $margin}]]
+        dict set ::clock_uncertainties $key $value
+        return $value
     }
     error "no register check of [get_full_name $clock] to read its uncertainty from"
 }
