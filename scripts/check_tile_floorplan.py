@@ -616,6 +616,20 @@ def check_stitched(checker, settings, path, masters):
     checker.judge("scan balance", spread <= settings.number("SCAN_BALANCE"),
                   "top flops on the clk chains %s, spread %.1f %%" % (" ".join(map(str, core)), 100 * spread))
 
+    # A follower may sit behind hold cells that drive nothing else, since
+    # they load the port net as the scan input would; a buffer that also
+    # drives the port path may not carry the link.
+    def link_only(end, net):
+        current = netlist.net_of.get(end)
+        while current is not None and current != net:
+            drivers = netlist.drivers(current)
+            if len(drivers) != 1 or not repeater(drivers[0][0]) or len(netlist.loads(current)) != 1:
+                return False
+            inputs = [n for (c, p), n in netlist.net_of.items() if c == drivers[0][0]
+                      and netlist.direction((c, p)) == "INPUT"]
+            current = inputs[0] if len(inputs) == 1 else None
+        return current == net
+
     # Port registers and their followers
     link_faults = []
     links = []
@@ -630,14 +644,15 @@ def check_stitched(checker, settings, path, masters):
         if not drives_partition:
             continue
         followers = [end for end, depth in reached if end[0] in flops and end[1] == si_pin]
-        direct = [end for end in followers if end in design.nets[net]]
+        direct = [end for end in followers if end in design.nets[net] or link_only(end, net)]
         name = unescape(flop)
         if not followers:
             link_faults.append("%s has no chain follower on its %s net" % (name, qn_pin))
         elif len(followers) > 1:
             link_faults.append("%s drives %d scan inputs" % (name, len(followers)))
         elif not direct:
-            link_faults.append("%s reaches its follower %s through a buffer" % (name, unescape(followers[0][0])))
+            link_faults.append("%s reaches its follower %s through a buffer that also drives the port path"
+                               % (name, unescape(followers[0][0])))
         else:
             length = manhattan(centre(flop), centre(direct[0][0]))
             links.append((length, name, unescape(direct[0][0])))

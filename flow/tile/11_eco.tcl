@@ -93,13 +93,13 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
         repair_timing -setup
         swap_port_windows
     }
+    restore_scan_links
     if {[dict get $misses hold]} {
         pad_port_windows {}
         swap_port_windows
         pad_port_windows {}
         repair_hold $HOLD_MARGIN
     }
-    restore_scan_links
 
     # Only new, resized and moved cells move in legalization
     set locked {}

@@ -445,8 +445,8 @@ set before_cells [llength [$block getInsts]]
 
 repair_timing -setup
 swap_port_windows
-repair_hold $HOLD_MARGIN
 restore_scan_links
+repair_hold $HOLD_MARGIN
 
 detailed_placement
 check_placement -verbose

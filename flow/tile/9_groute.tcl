@@ -73,8 +73,8 @@ set before_hold [worst_slack -min -corner ff]
 global_route -start_incremental
 repair_timing -setup
 swap_port_windows
-repair_hold $HOLD_MARGIN
 restore_scan_links
+repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

@@ -674,9 +674,11 @@ proc swap_port_windows {} {
 }
 
 # Puts the chain follower of every register that drives a partition input
-# back on the register's own output net where a repair has hung it behind
-# buffers, and returns the number of links restored. Buffers left without
-# loads go. Only buffers are followed, so a link's polarity stays.
+# back on the register's own output net where a repair has hung it behind a
+# buffer that also drives the port path, and returns the number of links
+# restored. Hold cells that drive the scan input alone stay, since they
+# load the port net as the scan input would. Only buffers are followed, so
+# a link's polarity stays, and buffers left without loads go.
 proc restore_scan_links {} {
     set block [ord::get_db_block]
     set restored 0
@@ -686,13 +688,14 @@ proc restore_scan_links {} {
         if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || ![[$inst getMaster] isSequential]} {
             continue
         }
-        # Loads reached through buffers, with the buffers passed
+        # Loads reached through buffers, each with the nets passed
         set partition 0
         set followers {}
-        set frontier [list $net]
+        set frontier [list [list $net {}]]
         while {[llength $frontier]} {
             set next {}
-            foreach current $frontier {
+            foreach item $frontier {
+                lassign $item current passed
                 foreach load [$current getITerms] {
                     if {![$load isInputSignal]} {
                         continue
@@ -704,9 +707,9 @@ proc restore_scan_links {} {
                             set partition 1
                         }
                     } elseif {[[$load getMTerm] getName] eq $::SCAN_INPUT_PIN} {
-                        lappend followers [list $load $current]
+                        lappend followers [list $load $current [concat $passed [list $current]]]
                     } elseif {[regexp {^(BUF|HB)} $master]} {
-                        lappend next [[$cell findITerm Y] getNet]
+                        lappend next [list [[$cell findITerm Y] getNet] [concat $passed [list $current]]]
                     }
                 }
             }
@@ -716,8 +719,24 @@ proc restore_scan_links {} {
             continue
         }
         foreach follower $followers {
-            lassign $follower load current
+            lassign $follower load current passed
             if {$current eq $net} {
+                continue
+            }
+            # A chain of single-load cells serves the link alone
+            set shared 0
+            foreach hop [lrange $passed 1 end] {
+                set loads 0
+                foreach iterm [$hop getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads != 1} {
+                    set shared 1
+                }
+            }
+            if {!$shared} {
                 continue
             }
             $load disconnect
