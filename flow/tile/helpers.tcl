@@ -271,6 +271,12 @@ proc place_near_pin_registers {} {
                     $inst setOrient $orient
                     $inst setLocation $x $y
                     $inst setPlacementStatus FIRM
+                    foreach slvt $::NEAR_PIN_SLVT {
+                        if {[string match [literal_pattern [string map [list %d $index] $slvt]] $name]
+                                && [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+                            $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+                        }
+                    }
                     dict lappend taken $y [list $x [expr {$x + $width}]]
                     lappend lines [format "%-10s %-16s %-46s %8.2f %8.2f %6.2f" $partition $pin_name $name \
                         [to_microns [expr {$x + $width / 2}]] [to_microns [expr {$y + $height / 2}]] \
@@ -610,8 +616,8 @@ proc pad_port_windows {estimate} {
     return $added
 }
 
-# Swaps every cell on the worst path of each partition pin that misses its
-# setup window to its SLVT twin, from the launching register to the pin for
+# Swaps every cell on the worst path of each partition pin that comes near
+# its setup window's maximum to its SLVT twin, from the launching register to the pin for
 # an input and from the pin to the capturing register for an output, and
 # returns the number of cells swapped. SLVT delays grow about 1.9 times from
 # FF to SS, against 2.2 to 3 for RVT, so the path keeps its minimum at FF
@@ -631,7 +637,7 @@ proc swap_port_windows {} {
             set input [expr {[get_property $pin direction] eq "input"}]
             set option [expr {$input ? "-to" : "-through"}]
             set end [lindex [find_timing_paths $option $pin -path_delay max -corner $setup_corner] 0]
-            if {$end eq "" || [$end slack] >= 0} {
+            if {$end eq "" || [in_ps [$end slack]] >= $::PORT_WINDOW_SWAP_ROOM} {
                 continue
             }
             # Path pins from the end back to the start
@@ -669,7 +675,7 @@ proc swap_port_windows {} {
             }
         }
     }
-    puts "port windows: $swapped cells swapped to SLVT on paths over their maximum"
+    puts "port windows: $swapped cells swapped to SLVT on paths near their maximum"
     return $swapped
 }
 

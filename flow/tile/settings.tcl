@@ -186,6 +186,11 @@ set NEAR_PIN_REGISTERS {
     {{u_copy%d.u_bypass u_copy%d.u_mode_invert} rst_n        40.0 60.0}
 }
 
+# The reset stage, its bypass and the enable copy are SLVT cells. Their
+# RVT twins grow 2.4 to 3 times from FF to SS (the stage's clock to output
+# 43 to 103 ps, the bypass 18 to 53 ps), against about 2 for SLVT.
+set NEAR_PIN_SLVT         {u_copy%d.enable_q* u_copy%d.reset_stage_q* u_copy%d.u_bypass}
+
 # How far from its place a near-pin register may be legalized
 set NEAR_PIN_SEARCH       12.0
 
@@ -359,13 +364,16 @@ set CLOCK_GATE_OUTPUT_PIN GCLK
 # own figures, and its hold room 6 to 8 ps smaller, on the same parasitics.
 # Read with the clock slew at the partition pin, the partition's mean
 # latency put the setup rooms within 1 ps of flat timing's; the hold rooms
-# stayed about 8 ps apart. So the minimum carries a margin of 12 ps, the
-# repairs' own hold margin included, and the maximum none.
+# stayed about 8 ps apart. Hold cells placed by the timing ECO stage added
+# about 10 ps more at FF once routed, so with a margin of 12 ps over the
+# minimum, the repairs' own hold margin included, flat timing found the
+# reset stage's path 8 to 17 ps over its minimum. The minimum carries 6 ps,
+# and the maximum no margin.
 set PARTITION_BUDGET_SDC  constraints/plb_part.sdc
 set PORT_WINDOW_CLOCK     clk
 set PORT_WINDOW_SKIP      {clk scan_en scan_mode}
 set PORT_WINDOW_SETUP_MARGIN 0.0
-set PORT_WINDOW_HOLD_MARGIN  12.0
+set PORT_WINDOW_HOLD_MARGIN  6.0
 
 # Window padding
 # The minimums are held only on the routed tile, with extracted wires. A
@@ -379,6 +387,12 @@ set PORT_WINDOW_HOLD_MARGIN  12.0
 set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
                            HB1xp67_ASAP7_75t_SL 10.0}
 set PORT_WINDOW_PAD_LIMIT  8
+
+# A window path with less setup room than this at SS is swapped to SLVT.
+# The timing ECO stage reads pads before they are routed, and the reset
+# stage's path then ended 21 to 34 ps over its maximum at SS with no cell
+# swapped.
+set PORT_WINDOW_SWAP_ROOM  25.0
 set PORT_WINDOW_PAD_PREFIX window_pad_
 
 # Hold margin of every repair
