@@ -561,7 +561,7 @@ proc pad_port_windows {estimate} {
                 if {$end eq ""} {
                     break
                 }
-                set short [expr {$::HOLD_MARGIN - [in_ps [$end slack]]}]
+                set short [expr {$::HOLD_MARGIN - $::PORT_WINDOW_PAD_ALLOWANCE * $count - [in_ps [$end slack]]}]
                 if {$short <= 0} {
                     break
                 }

@@ -364,16 +364,13 @@ set CLOCK_GATE_OUTPUT_PIN GCLK
 # own figures, and its hold room 6 to 8 ps smaller, on the same parasitics.
 # Read with the clock slew at the partition pin, the partition's mean
 # latency put the setup rooms within 1 ps of flat timing's; the hold rooms
-# stayed about 8 ps apart. Hold cells placed by the timing ECO stage added
-# about 10 ps more at FF once routed, so with a margin of 12 ps over the
-# minimum, the repairs' own hold margin included, flat timing found the
-# reset stage's path 8 to 17 ps over its minimum. The minimum carries 6 ps,
-# and the maximum no margin.
+# stayed about 8 ps apart. So the minimum carries a margin of 12 ps, the
+# repairs' own hold margin included, and the maximum none.
 set PARTITION_BUDGET_SDC  constraints/plb_part.sdc
 set PORT_WINDOW_CLOCK     clk
 set PORT_WINDOW_SKIP      {clk scan_en scan_mode}
 set PORT_WINDOW_SETUP_MARGIN 0.0
-set PORT_WINDOW_HOLD_MARGIN  6.0
+set PORT_WINDOW_HOLD_MARGIN  12.0
 
 # Window padding
 # The minimums are held only on the routed tile, with extracted wires. A
@@ -388,11 +385,16 @@ set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 H
                            HB1xp67_ASAP7_75t_SL 10.0}
 set PORT_WINDOW_PAD_LIMIT  8
 
+# The timing ECO stage reads each hold cell before it is placed and routed,
+# and on the reset stage's path four cells came out 12.8 ps slower at FF
+# once routed. Each cell on a pin counts this much toward its margin.
+set PORT_WINDOW_PAD_ALLOWANCE 3.0
+
 # A window path with less setup room than this at SS is swapped to SLVT.
 # The timing ECO stage reads pads before they are routed, and the reset
 # stage's path then ended 21 to 34 ps over its maximum at SS with no cell
-# swapped.
-set PORT_WINDOW_SWAP_ROOM  25.0
+# swapped, and with a room of 25 ps, 10 to 17 ps over with RVT cells left.
+set PORT_WINDOW_SWAP_ROOM  60.0
 set PORT_WINDOW_PAD_PREFIX window_pad_
 
 # Hold margin of every repair
