@@ -95,7 +95,6 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     }
     restore_scan_links
     if {[dict get $misses hold]} {
-        pad_port_windows {}
         swap_port_windows
         pad_port_windows {}
         repair_hold $HOLD_MARGIN

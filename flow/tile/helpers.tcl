@@ -617,13 +617,14 @@ proc pad_port_windows {estimate} {
 }
 
 # Swaps every cell on the worst path of each partition pin that comes near
-# its setup window's maximum to its SLVT twin, from the launching register to the pin for
+# its setup window's maximum, with the hold cells that it still needs, to
+# its SLVT twin, from the launching register to the pin for
 # an input and from the pin to the capturing register for an output, and
 # returns the number of cells swapped. SLVT delays grow about 1.9 times from
 # FF to SS, against 2.2 to 3 for RVT, so the path keeps its minimum at FF
 # with less delay at SS.
 proc swap_port_windows {} {
-    lassign $::TIMING_CORNERS setup_corner - - -
+    lassign $::TIMING_CORNERS setup_corner - hold_corner -
     set db [ord::get_db]
     set swapped 0
     foreach inst [partition_insts] {
@@ -637,7 +638,20 @@ proc swap_port_windows {} {
             set input [expr {[get_property $pin direction] eq "input"}]
             set option [expr {$input ? "-to" : "-through"}]
             set end [lindex [find_timing_paths $option $pin -path_delay max -corner $setup_corner] 0]
-            if {$end eq "" || [in_ps [$end slack]] >= $::PORT_WINDOW_SWAP_ROOM} {
+            if {$end eq ""} {
+                continue
+            }
+            # A pin short of its minimum counts with the hold cells that it
+            # will get, at their growth from FF to SS
+            set room [in_ps [$end slack]]
+            set hold_end [lindex [find_timing_paths $option $pin -path_delay min -corner $hold_corner] 0]
+            if {$hold_end ne ""} {
+                set short [expr {$::HOLD_MARGIN - [in_ps [$hold_end slack]]}]
+                if {$short > 0} {
+                    set room [expr {$room - $::PORT_WINDOW_PAD_GROWTH * $short}]
+                }
+            }
+            if {$room >= $::PORT_WINDOW_SWAP_ROOM} {
                 continue
             }
             # Path pins from the end back to the start
@@ -655,7 +669,7 @@ proc swap_port_windows {} {
                     continue
                 }
                 if {[$cell isDoNotTouch]} {
-                    break
+                    continue
                 }
                 lappend cells $cell
                 if {$input && [[$cell getMaster] isSequential]} {

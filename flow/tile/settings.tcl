@@ -394,7 +394,10 @@ set PORT_WINDOW_PAD_ALLOWANCE 3.0
 # The timing ECO stage reads pads before they are routed, and the reset
 # stage's path then ended 21 to 34 ps over its maximum at SS with no cell
 # swapped, and with a room of 25 ps, 10 to 17 ps over with RVT cells left.
+# A pin still short of its minimum counts its missing delay at the growth
+# that the hold cells will have.
 set PORT_WINDOW_SWAP_ROOM  60.0
+set PORT_WINDOW_PAD_GROWTH 2.2
 set PORT_WINDOW_PAD_PREFIX window_pad_
 
 # Hold margin of every repair
