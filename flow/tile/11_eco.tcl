@@ -148,6 +148,46 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
         close $handle
     }
     puts "eco: $violations router violations left"
+
+    # Window trim
+    # Routed, a pin's hold cells can give more than its minimum needs, and
+    # the surplus costs about twice as much at SS. A pin over its maximum
+    # gives back the hold cells that its surplus at FF allows, and the
+    # changed nets are routed again.
+    read_extraction $build/11_eco.spef
+    apply_port_windows
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    set trimmed [trim_port_windows]
+    if {$trimmed} {
+        dict for {name connections} [net_pins $block] {
+            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $connections} {
+                continue
+            }
+            incr changed_nets
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    if {$trimmed} {
+        file delete $violations_file
+        detailed_route \
+            -output_drc $violations_file \
+            -bottom_routing_layer $ROUTING_LAYER_MIN \
+            -top_routing_layer $ROUTING_LAYER_MAX \
+            {*}[route_limit_options $DROUTE_TIME_LIMIT] \
+            -verbose 1
+        set violations 0
+        if {[file exists $violations_file]} {
+            set handle [open $violations_file]
+            set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+            close $handle
+        }
+        puts "eco: $violations router violations left after the window trim"
+    }
 } else {
     puts "eco: nothing fails, the routed database stays as it is"
 }

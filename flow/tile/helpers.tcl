@@ -796,3 +796,95 @@ proc restore_scan_links {} {
     puts "scan links: $restored followers put back on their port register's net, $removed buffers removed"
     return $restored
 }
+
+# Hold cells of a partition pin, from the pin outward
+proc window_pads {inst port} {
+    set pads {}
+    set iterm [$inst findITerm $port]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match $::PORT_WINDOW_PAD_PREFIX* [[$driver getInst] getName]]} {
+                break
+            }
+            lappend pads [$driver getInst]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    } else {
+        while {1} {
+            set next ""
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [string match $::PORT_WINDOW_PAD_PREFIX* [[$load getInst] getName]]} {
+                    set next [$load getInst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            lappend pads $next
+            set net [[$next findITerm Y] getNet]
+        }
+    }
+    return $pads
+}
+
+# Takes out the hold cells of each partition pin over its setup window's
+# maximum that its hold room above the repairs' margin at FF allows, the
+# slowest that fits first, and returns the number taken out. A cell's
+# delay is read at FF from the arrivals at its pins.
+proc trim_port_windows {} {
+    lassign $::TIMING_CORNERS setup_corner - hold_corner -
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        foreach pin [get_pins $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP} {
+                continue
+            }
+            set option [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+            while {1} {
+                set setup_end [lindex [find_timing_paths $option $pin -path_delay max -corner $setup_corner] 0]
+                set hold_end [lindex [find_timing_paths $option $pin -path_delay min -corner $hold_corner] 0]
+                if {$setup_end eq "" || $hold_end eq "" || [$setup_end slack] >= 0} {
+                    break
+                }
+                set surplus [expr {[in_ps [$hold_end slack]] - $::HOLD_MARGIN}]
+                set best ""
+                set best_delay 0.0
+                foreach pad [window_pads $inst $port] {
+                    set delay [expr {[pin_arrival [timing_pin [$pad findITerm Y]] min]
+                                     - [pin_arrival [timing_pin [$pad findITerm A]] min]}]
+                    if {$delay < $surplus && $delay > $best_delay} {
+                        set best $pad
+                        set best_delay $delay
+                    }
+                }
+                if {$best eq ""} {
+                    break
+                }
+                # The cell's loads go back on its input net
+                set input [[$best findITerm A] getNet]
+                set output [[$best findITerm Y] getNet]
+                set loads {}
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                odb::dbInst_destroy $best
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $input
+                }
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+    }
+    puts "port windows: $removed hold cells taken out of paths over their maximum"
+    return $removed
+}
