@@ -829,13 +829,16 @@ proc window_pads {inst port} {
     return $pads
 }
 
-# Takes out the hold cells of each partition pin over its setup window's
-# maximum that its hold room above the repairs' margin at FF allows, the
-# slowest that fits first, and returns the number taken out. A cell's
-# delay is read at FF from the arrivals at its pins.
+# Gives back the hold delay of each partition pin over its setup window's
+# maximum that its hold room above the repairs' margin at FF allows: a hold
+# cell goes, or takes a smaller hold cell's master, the largest cut that
+# fits first. A cell's delay is read at FF from the arrivals at its pins,
+# and a smaller master's in proportion to the delays of PORT_WINDOW_PADS.
+# Returns the number of cells changed.
 proc trim_port_windows {} {
     lassign $::TIMING_CORNERS setup_corner - hold_corner -
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set removed 0
     foreach inst [partition_insts] {
         set name [$inst getName]
@@ -854,37 +857,57 @@ proc trim_port_windows {} {
                 }
                 set surplus [expr {[in_ps [$hold_end slack]] - $::HOLD_MARGIN}]
                 set best ""
-                set best_delay 0.0
                 foreach pad [window_pads $inst $port] {
                     set delay [expr {[pin_arrival [timing_pin [$pad findITerm Y]] min]
                                      - [pin_arrival [timing_pin [$pad findITerm A]] min]}]
-                    if {$delay < $surplus && $delay > $best_delay} {
-                        set best $pad
-                        set best_delay $delay
+                    set master [[$pad getMaster] getName]
+                    set own [dict get $::PORT_WINDOW_PADS $master]
+                    set choices [list "" $delay]
+                    dict for {smaller estimate} $::PORT_WINDOW_PADS {
+                        if {$estimate < $own} {
+                            lappend choices $smaller [expr {$delay * (1.0 - $estimate / $own)}]
+                        }
+                    }
+                    foreach {choice cut} $choices {
+                        if {$cut < $surplus && ($best eq "" || $cut > [lindex $best 2])} {
+                            set best [list $pad $choice $cut]
+                        }
                     }
                 }
                 if {$best eq ""} {
                     break
                 }
-                # The cell's loads go back on its input net
-                set input [[$best findITerm A] getNet]
-                set output [[$best findITerm Y] getNet]
-                set loads {}
-                foreach load [$output getITerms] {
-                    if {[$load isInputSignal]} {
-                        lappend loads $load
+                lassign $best pad choice cut
+                set input [[$pad findITerm A] getNet]
+                set output [[$pad findITerm Y] getNet]
+                foreach net [list $input $output] {
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
                     }
                 }
-                odb::dbInst_destroy $best
-                foreach load $loads {
-                    $load disconnect
-                    $load connect $input
+                if {$choice ne ""} {
+                    $pad setDoNotTouch 0
+                    $pad swapMaster [$db findMaster $choice]
+                    $pad setDoNotTouch 1
+                } else {
+                    # The cell's loads go back on its input net
+                    set loads {}
+                    foreach load [$output getITerms] {
+                        if {[$load isInputSignal]} {
+                            lappend loads $load
+                        }
+                    }
+                    odb::dbInst_destroy $pad
+                    foreach load $loads {
+                        $load disconnect
+                        $load connect $input
+                    }
+                    odb::dbNet_destroy $output
                 }
-                odb::dbNet_destroy $output
                 incr removed
             }
         }
     }
-    puts "port windows: $removed hold cells taken out of paths over their maximum"
+    puts "port windows: $removed hold cells taken out or made smaller on paths over their maximum"
     return $removed
 }
