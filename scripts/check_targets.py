@@ -22,6 +22,12 @@ UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 32.0
+
+# Release 1.3 rebuilds the tile for its port budgets within 2% of release
+# 1.2's routed cells, counted as below (the top's 28,700 and four
+# partitions of 23,744)
+CELLS_BEFORE = 123676
+CELLS_TOLERANCE_PCT = 2.0
 SKEW_MAX_PS = 30.0
 INSERTION_MAX_PS = 220.0
 IR_DROP_MAX_PCT = {"plb_part": 1.0, "plb_tile": 2.0}
@@ -385,7 +391,18 @@ def main():
             yield slvt_share(top_slvt + copies * part_slvt, top_cells + copies * part_cells,
                              f"with {copies} partitions")
 
+        def tile_cells():
+            top_slvt, top_cells = slvt_count(args.tile_def, masters)
+            part_slvt, part_cells = slvt_count(args.part_def, masters)
+            rows, components = read_def(args.tile_def)
+            copies = sum(1 for component in components if component["master"] == PARTITION_MASTER)
+            total = top_cells + copies * part_cells
+            change = 100.0 * (total - CELLS_BEFORE) / CELLS_BEFORE
+            yield f"{total:,}", f"{CELLS_BEFORE:,} +- {CELLS_TOLERANCE_PCT:.0f} %", \
+                abs(change) <= CELLS_TOLERANCE_PCT, f"{change:+.2f} % against release 1.2; top {top_cells:,}"
+
         table.measure("utilization", "partition", partition_utilization)
+        table.measure("routed cells", "tile", tile_cells)
         table.measure("plain channel", "tile", plain_channels)
         table.measure("SLVT share", "partition", partition_slvt)
         table.measure("SLVT share", "tile", tile_slvt)
