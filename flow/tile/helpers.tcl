@@ -911,3 +911,76 @@ proc trim_port_windows {} {
     puts "port windows: $removed hold cells taken out or made smaller on paths over their maximum"
     return $removed
 }
+
+# Gives each input pin still short of the repairs' hold margin at FF, with
+# setup room to spare, the delay that it lacks by taking buffers on its path
+# one drive strength down, which moves a path by a few picoseconds where a
+# hold cell would move it by ten or more. A change that leaves the pin over
+# its maximum is taken back. Returns the number of cells changed.
+proc top_up_port_windows {} {
+    lassign $::TIMING_CORNERS setup_corner - hold_corner -
+    set db [ord::get_db]
+    set changed 0
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        foreach pin [get_pins -filter "direction == input" $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            set group [regsub {\[[0-9]+\]$} $port ""]
+            if {$group in $::PORT_WINDOW_SKIP} {
+                continue
+            }
+            set hold_end [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0]
+            if {$hold_end eq "" || [in_ps [$hold_end slack]] >= $::HOLD_MARGIN} {
+                continue
+            }
+            # Buffers of the path, from the pin back to the launching register
+            set buffers {}
+            foreach point [[$hold_end path] pins] {
+                set cell [sta::sta_to_db_inst [$point instance]]
+                if {$cell eq "NULL" || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                if {[[$cell getMaster] isSequential]} {
+                    break
+                }
+                if {[dict exists $::PORT_WINDOW_WEAKER [[$cell getMaster] getName]]} {
+                    lappend buffers $cell
+                }
+            }
+            foreach cell [lsort -unique $buffers] {
+                while {1} {
+                    set master [[$cell getMaster] getName]
+                    if {![dict exists $::PORT_WINDOW_WEAKER $master]} {
+                        break
+                    }
+                    set touch [$cell isDoNotTouch]
+                    $cell setDoNotTouch 0
+                    $cell swapMaster [$db findMaster [dict get $::PORT_WINDOW_WEAKER $master]]
+                    set setup_end [lindex [find_timing_paths -to $pin -path_delay max -corner $setup_corner] 0]
+                    if {$setup_end ne "" && [$setup_end slack] < 0} {
+                        $cell swapMaster [$db findMaster $master]
+                        $cell setDoNotTouch $touch
+                        break
+                    }
+                    $cell setDoNotTouch 1
+                    foreach iterm [$cell getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                            odb::dbWire_destroy [$net getWire]
+                        }
+                    }
+                    incr changed
+                    set hold_end [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0]
+                    if {[in_ps [$hold_end slack]] >= $::HOLD_MARGIN} {
+                        break
+                    }
+                }
+                if {[in_ps [$hold_end slack]] >= $::HOLD_MARGIN} {
+                    break
+                }
+            }
+        }
+    }
+    puts "port windows: $changed buffers taken a drive strength down on paths short of their minimum"
+    return $changed
+}
