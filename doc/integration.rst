@@ -24,11 +24,12 @@ force pipelines. The tile is a hardened block in ASAP7 and contains four copies
 of the hardened partition ``plb_part``. The interface specification gives the
 ports, protocols and registers.
 
-Release 1.2 adds the ``DROP_COUNT`` register (interface specification,
-section 5) by an ECO on release 1.1's routed tile (specification, section
-14). The partition, the outline, the pins and their order, and the place of
-every cell of release 1.1 are unchanged, so a chip floorplan made for release
-1.1 takes release 1.2 as it is.
+Release 1.3 is a new base of the tile, built from its RTL, which now holds
+the ``DROP_COUNT`` register that release 1.2 added by an ECO (specification,
+section 14). The partition, the outline, the pins and their order, the bump
+plan and the port budgets are those of release 1.1 and 1.2, so a chip
+floorplan made for either takes release 1.3 as it is; the cells of the spine
+are placed anew. The tile does at its ports what release 1.2 does.
 
 The outline is 232.416 x 268.110 um (width by height), frozen with release
 1.1 (specification, section 5.4); release 1.0 was 233.712 x 279.990 um.

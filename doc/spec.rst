@@ -1408,24 +1408,31 @@ of release 1.2 below show.
 
 A reset stage at the pins, padded with RVT hold cells to 137 ps at FF (the
 129 ps minimum and the 8 ps by which rebuilds have moved these paths), would
-end near 385 ps at SS, over the maximum. The same delay taken from wire comes
-to about 330 ps at SS. An earlier clock at the stage does not help enough,
-because the tile's 30 ps skew target leaves only about 10 ps for it. The
-reset stage and the enable copy therefore stand back along the spine, toward
-the reset synchronizers and the core control that feed them, and take their
-minimum mostly from wire. Flat timing of a placed and routed trial, in all
-four contexts at SS and FF, confirms both places before the release is
-built.
+end near 385 ps at SS, over the maximum. An earlier clock at the stage does
+not help enough, because the tile's 30 ps skew target leaves only about 10 ps
+for it. The reset stage and the enable copy therefore stand back along the
+spine, toward the reset synchronizers and the core control that feed them,
+and take part of their minimum from wire. Placed and routed trials, timed
+flat in all four contexts at SS and FF (run record "Budget closure"), fixed
+both places: at the same room at FF, the reset stage 100 um back came out 8
+to 14 ps better at SS than at the pins. The wire gave less than planned,
+about 30 ps at FF over 100 um with two repeaters, so most of the minimum
+still comes from hold cells, and the path closes only in SLVT cells. The
+reset stage's flop and bypass and the enable copy are SLVT cells, since in
+RVT their delays grow 2.4 and 3.0 times from FF to SS.
 
 From the clock tree on, the layout times every partition pin against its
-window. The maximum at SS, less a margin for the difference between the
-layout's parasitics and sign-off's, is the upper bound, and the frozen
-minimum at FF the lower. Both count from the partition's mean clock arrival
-at its registers, which is written beside its timing view. A pin still short
-of its minimum gets SLVT hold cells at the pin, ahead of the general hold
-repair. SLVT cells grow about 1.9 times from FF to SS, so the pad adds less
-at SS than RVT cells would. The cells of a window path that is over its
-maximum at SS are swapped to SLVT for the same reason.
+window. The maximum at SS is the upper bound, and the frozen minimum at FF,
+with 12 ps of margin for the difference between the layout's figures and flat
+timing's, the lower. Both count from the partition's mean clock arrival at
+its registers, which is written beside its timing view. The tree and
+global-route stages hold the maximums. On the routed tile the timing ECO
+stage swaps to SLVT each window path that its missing hold delay would bring
+near its maximum, pads each pin short of its minimum with SLVT hold cells at
+the pin, ahead of the general hold repair, and, once routed, gives back hold
+delay on a pin over its maximum that has room at FF. SLVT hold cells grow
+about 2.0 times from FF to SS against 2.5 for the RVT buffers of hold
+repair.
 
 The scan stitch links every partition scan pin to a top register next to it,
 through the head, middle part and tail of each chain's top segment (section
@@ -1823,3 +1830,40 @@ model, the bench cases and the bench checks of the patched copy are part of
 the project's model and bench (section 13). At its ports release 1.3
 does what release 1.2 does, ``DROP_COUNT`` included. The ECO's patches,
 stages and sign-off configuration serve release 1.2 alone.
+
+14.4 Targets of release 1.3
+---------------------------
+
+The targets of release 1.3 are listed below. The tile keeps its locked limits
+and every target of the sections above; these come on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Partition
+     - unchanged: the GDS of release 1.1 (SHA-1 ``6ffbfde2...``) and its
+       sign-off
+   * - Tile outline, pin order, bump plan, port budgets
+     - unchanged (outline 232.416 x 268.110 um, 62,313.1 um2)
+   * - Every partition port group, four contexts, ``func`` and ``shift``
+     - inside its frozen window: outside delay at most the maximum at SS
+       (374.8 ps in ``func``, 4,000 ps in ``shift``) and at least the frozen
+       minimum at FF (section 9.2)
+   * - Flat timing, both modes, SS and FF
+     - clean
+   * - Ports
+     - as release 1.2: the same function, ``DROP_COUNT`` included, and the
+       same reset edges (interface specification, section 7)
+   * - Tile sign-off and release bars
+     - SIGNOFF PASS, nothing open
+   * - Workload
+     - at least 342.3 cluster pairs per 1000 cycles
+   * - Tile cells
+     - routed cells of the whole tile within 2% of release 1.2's 123,676,
+       every added cell counted by class, and the tile's hold buffers counted
+       and compared with release 1.2's
+   * - Clock skew of the tile, partition pins included
+     - at most 30 ps

@@ -1,0 +1,194 @@
+..
+   ===========================================================================
+   budget-closure.rst
+   Partition port budgets met again by the tile of release 1.3
+   ===========================================================================
+
+==============
+Budget closure
+==============
+
+The partition's budgets (specification, section 9.2) assume that the top
+registers every partition port next to its pins. The hand-off budget table of
+release 1.2 found seven port groups over the 374.8 ps maximum at SS in
+``func``, so the partition's own sign-off no longer proved the tile. Release
+1.3 rebuilds the tile from its RTL, with the release 1.1 partition unchanged,
+so that every group lies inside its frozen window in all four contexts and
+both modes. The trials below were measured by ``make flat-timing`` on the
+layout's own extraction (``build/tile/final.v`` and ``final.spef`` with the
+partition's ``final.v`` and ``final.spef``); the release figures come from the
+sign-off parasitics of run record "Release 1.3".
+
+1 Causes and fixes
+==================
+
+The cause of each group over its window in release 1.2 and its fix are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Group
+     - Cause in release 1.2
+     - Fix in release 1.3
+   * - ``cfg_enable``
+     - one ``running_q`` in the core drove all four partitions and the core
+     - an enable copy for each partition (RTL), SLVT, placed about 75 um back
+       along the spine (30 um across, 45 um along), with SLVT hold cells at
+       the pin
+   * - ``rst_n``
+     - the partitions' pins were leaves of the reset tree of ``core_reset_n``
+     - a final reset stage for each partition (RTL), its flop and bypass
+       SLVT, placed 100 um back along the spine (40 um across, 60 um along),
+       SLVT hold cells at the pin, the path swapped to SLVT and the hold cells
+       trimmed on the routed tile
+   * - ``scan_out``
+     - the north partitions' ``scan_out`` reached the tile's ports directly
+     - the three-part stitch: the tail starts at a register next to the pin
+   * - ``scan_in``
+     - ``u_part0``'s ``scan_out`` drove ``u_part2``'s ``scan_in`` across
+       about 130 um
+     - the middle part of the stitch links both pins to registers next to
+       them
+   * - ``rpl_ready``
+     - the 1.2 restitch hung a long chain link and a repair buffer on the
+       port register's net
+     - ``ready_q`` placed at the pin; its chain follower within 5 um on the
+       same net, never behind a shared buffer
+   * - ``cand_done``
+     - ``cand_done_q[3]`` stood about 190 um from ``u_part3``'s pin
+     - ``cand_done_q`` placed at its pin
+   * - ``cfg_pair_cutoff``
+     - one ``pair_cutoff_q`` bank drove all four partitions
+     - a cutoff copy for each partition (RTL), placed bit by bit at its pins
+
+2 Method
+========
+
+The spine step places the near-pin registers of each partition on the free
+sites nearest their targets and keeps them FIRM: ``cand_done_q``,
+``slot_free_q``, ``stat_*_q``, the merger's ``ready_q`` and ``pin_valid_q``
+and the cutoff copy at the pins they serve, the reset stage and the enable
+copy at the offsets above. The candidate banks keep their spine regions. From
+the tree on, every partition pin gets a path delay that holds it to its
+window, counted from the partition's mean register latency, which the view
+session writes beside each view, read with the tile's clock slew at the pin.
+The tree and global-route stages hold the maximums. The timing ECO stage on
+the routed, extracted tile also holds the minimums. It swaps to SLVT each
+window path that its missing hold delay, counted at 2.2 times at SS, would
+bring within 60 ps of its maximum, pads each pin short of its minimum with
+SLVT hold cells at the pin, routes, reads the tile again and gives back hold
+delay on any pin over its maximum that has hold room to spare. The windows'
+minimum carries 12 ps over the frozen minimum, the repairs' 10 ps hold margin
+included, since flat timing read the hold rooms about 8 ps smaller than the
+layout's own figures; the maximum carries none.
+
+The scan stitch (specification, section 7.2) splits each chain's top segment
+in a head, a middle part and a tail, so that every partition scan pin links to
+a top register next to it. Every register that drives a partition input pin
+has its chain follower within 5 um on its own output net, chosen by setup
+slack; after each repair the follower goes back on that net wherever repair
+had hung it behind a buffer that also drives the port path. The floorplan
+check's stitched rules check both.
+
+3 Trials
+========
+
+Each trial was placed, routed and timed flat in both modes at SS and FF. Its
+worst room in each window is listed below for ``rst_n``, the group that set
+the method, with any other group outside its window. Room at SS is against
+the 374.8 ps maximum, room at FF against the 129 ps minimum; a negative room
+is outside the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 25 22 20
+
+   * - Trial
+     - Commit, change
+     - ``rst_n`` room at SS, ``u_part0`` to ``u_part3`` (ps)
+     - ``rst_n`` room at FF (ps)
+     - Other groups outside
+   * - A
+     - 5f322c1, near-pin places, windows, RVT hold repair (global route,
+       layout's figures)
+     - -5.8, -3.4, -44.8, -35.8
+     - 4.3 to 23.5
+     - north ``scan_out`` -431, -460
+   * - 1
+     - 3b2a8aa, SLVT hold cells at the pins from the tree on, SLVT swap
+     - +7.6, +26.9, +23.6, +21.5
+     - +7.1, -0.9, 0.0, +2.0
+     - north ``scan_out`` -90.0, -119.3
+   * - 2
+     - 3b2a8aa with the latency and margins of 246fa00
+     - +6.5, +7.4, +2.3, +1.1
+     - +8.4, +7.7, +9.9, +11.9
+     - ``cfg_enable`` of ``u_part1`` -13.1 at SS; north ``scan_out``
+   * - 3
+     - 1c88f81, hold cells and swaps kept from repair
+     - -30.3, -30.0, -30.4, -10.3
+     - +13.3, +14.0, +12.7, +10.8
+     - north ``scan_out``
+   * - 3, near
+     - 1c88f81 with the reset stage and enable copy at the pins
+     - -15.6, -15.6, -24.6, -20.8
+     - +5.2, +2.7, +9.3, +6.7
+     - north ``scan_out``
+   * - 4
+     - ab6c673, minimums only on the routed tile, three-part stitch
+     - -34.3, -21.4, -33.3, -27.2
+     - +17.0, +7.9, +16.4, +15.1
+     - none
+   * - 4, near
+     - ab6c673 with the reset stage and enable copy at the pins
+     - -33.2, -36.5, -25.4, -21.6
+     - +9.2, +10.8, +5.8, +3.3
+     - none; shift hold -7.4 ps on scan links
+   * - 5
+     - 914486b, SLVT reset stage and enable copy, hold margin 6 ps
+     - +5.7, -9.7, -10.7, -16.6
+     - +1.5, +6.3, +10.9, +11.3
+     - ``cfg_enable`` of ``u_part0`` -0.8 at FF
+   * - 6
+     - afd0739, 3 ps counted for each hold cell, margin 12 ps
+     - -8.2, -30.7, -16.3, -15.7
+     - +8.3, +15.0, +14.7, +10.8
+     - none
+   * - 7
+     - 4a4d4fa, swap ahead of the hold cells
+     - -17.3, +11.5, -6.9, +1.9
+     - +13.4, +1.0, +10.1, +6.0
+     - none
+   * - 8
+     - d704a7c, trim by taking hold cells out
+     - as trial 7 (no cell fitted the surplus)
+     - as trial 7
+     - none
+   * - 9
+     - c7c2d8b, trim by a smaller hold cell's master
+     - +14.1, +11.5, +10.6, +1.9
+     - +0.9, +1.0, +3.2, +6.0
+     - none
+
+The trials fixed the places of both stages. At the same room at FF, the reset
+stage 100 um back along the spine came out 8 to 14 ps better at SS than at
+the pins (trials 3 and 4 against their near variants), since its path takes
+part of its minimum from wire with SLVT repeaters, so the far place stands.
+The minimum was never the difficulty: the maximum was. The plan's estimate
+that wire with repeaters grows about 2.4 times from FF to SS did not hold for
+this path. Its 100 um of wire gave only about 30 ps at FF with two repeaters,
+and the rest of the 129 ps had to come from hold cells. What closed the
+window was SLVT throughout the path (the flop's clock to output grew 2.4
+times in RVT, the bypass 3.0 times), SLVT hold cells (about 2.0 times, against
+2.5 for the RVT buffers that hold repair picks) and a trim of the hold cells
+on the routed tile, whose rooms at FF spread over 12 ps between the contexts
+once routed.
+
+What did not work: padding from the tree stage on with estimated wires
+(trials 1 to 3: the cells grew after routing, and setup repair gave them back
+their RVT twins until they were kept), a smaller margin instead of counting
+each hold cell's routed growth (trial 5), a second padding pass (trial 6:
+its allowance began again), a swap after the padding (trials 6 and 7: it
+stopped at the first kept cell) and taking hold cells out whole (trial 8).
