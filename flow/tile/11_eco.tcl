@@ -159,7 +159,6 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     set pins_before [net_pins $block]
     global_route -start_incremental
     set trimmed [trim_port_windows]
-    incr trimmed [top_up_port_windows]
     if {$trimmed} {
         dict for {name connections} [net_pins $block] {
             if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $connections} {

@@ -398,11 +398,6 @@ set PORT_WINDOW_PAD_ALLOWANCE 3.0
 # that the hold cells will have.
 set PORT_WINDOW_SWAP_ROOM  60.0
 set PORT_WINDOW_PAD_GROWTH 2.2
-
-# On the routed tile a pin short of its minimum takes the buffers of its
-# path a drive strength down, each a few picoseconds at FF and no wider
-set PORT_WINDOW_WEAKER    {BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
-                           BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set PORT_WINDOW_PAD_PREFIX window_pad_
 
 # Hold margin of every repair
