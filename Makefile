@@ -32,9 +32,11 @@ help:
 test: ci
 
 # Every level to GDS, then the sign-off command one level at a time and the
-# project's own checks; a failing step stops the run. SIGNOFF_FLAGS=--record
+# project's own checks, the floorplan check of the stitched tile first; a
+# failing step stops the run. SIGNOFF_FLAGS=--record
 # writes both runs' figures into runs/signoff.csv.
 signoff: part-gds views tile-gds
 	$(SIGNOFF) run signoff/plb_part.toml -j 6 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/plb_tile.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) tile-check TILE_STITCHED=build/tile/final.def
 	$(MAKE) scan-shift-part scan-shift-tile xcheck flat-timing check-bumps check-targets handoff

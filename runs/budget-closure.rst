@@ -171,6 +171,16 @@ is outside the window.
      - +14.1, +11.5, +10.6, +1.9
      - +0.9, +1.0, +3.2, +6.0
      - none
+   * - 9, sign-off parasitics
+     - the same layout, flat timing on the sign-off's extraction
+     - +15.3, +16.7, +13.1, +3.9
+     - 0.0, -1.7, +1.7, +4.9
+     - none
+   * - 10
+     - 4c7b0f7, top-up of minimums by weaker buffers
+     - +15.7, +10.9, +4.3, +1.9
+     - -0.6, +1.6, +6.2, +6.1
+     - none
 
 The trials fixed the places of both stages. At the same room at FF, the reset
 stage 100 um back along the spine came out 8 to 14 ps better at SS than at
