@@ -202,3 +202,126 @@ their RVT twins until they were kept), a smaller margin instead of counting
 each hold cell's routed growth (trial 5), a second padding pass (trial 6:
 its allowance began again), a swap after the padding (trials 6 and 7: it
 stopped at the first kept cell) and taking hold cells out whole (trial 8).
+
+4 Cells and hold buffers
+========================
+
+The top's routed cells by class, against release 1.2's ECO'd tile, are listed
+below (``make cell-count-tile``; release 1.2 counted by the same script on
+its final DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - Synthesis cells kept
+     - 18,208
+     - 18,496
+     - +288
+   * - Repeaters and setup repair
+     - 7,113
+     - 7,396
+     - +283
+   * - Port buffers
+     - 464
+     - 466
+     - +2
+   * - Clock tree
+     - 657
+     - 799
+     - +142
+   * - Hold buffers
+     - 2,255
+     - 2,695
+     - +440
+   * - Port window hold cells (SLVT)
+     - 0
+     - 374
+     - +374
+   * - Tie cells
+     - 3
+     - 3
+     - 0
+   * - Total
+     - 28,700
+     - 30,229
+     - +1,529
+
+With four partitions of 23,744 routed cells the whole tile has 125,205 cells,
+1.24% over release 1.2's 123,676, inside the 2% target. The synthesized top
+grew by 391 cells (18,350 to 18,741): the four configuration copies and
+reset stages hold 136 flops, with their gates and bypasses and the core's
+one load register. The hold buffers by
+cause are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cause
+     - Release 1.2
+     - Release 1.3
+   * - Shift paths (SI and SE pins)
+     - 60
+     - 154
+   * - Ports under the 0 ps minimum budget
+     - 1,364
+     - 1,348
+   * - Register to register without logic
+     - 831
+     - 1,096
+   * - Partition pins
+     - 0
+     - 97
+   * - Total
+     - 2,255
+     - 2,695
+
+The 374 window hold cells and 97 of the hold buffers hold partition pins to
+their frozen minimums: the near-pin registers stand right at the pins, where
+release 1.2's stood up to 200 um away. The rest add 94 on shift paths and
+265 on register-to-register paths, with 16 fewer at the ports; those were
+not traced further.
+
+5 Scan stitch
+=============
+
+Each top segment's parts and longest hops from the routed tile's scan stage
+report are below; every partition scan pin links to a top register within
+7.43 um, and the 940 registers that drive partition inputs have their chain
+followers within 4.54 um on their own nets.
+
+.. code-block:: text
+
+   chain    head middle   tail  total      head    middle      tail
+   0         270    472    454   1196      70.4      90.2      50.1
+   2         299    441    456   1196     106.0     195.4      50.8
+   5         281    464    451   1196      72.7     182.8      56.7
+   8           0      -      -    246
+   links                                   940
+   longest                                4.54
+   follower in the same near-pin group      894
+   follower on the same clock net          895
+   followers brought to their register       16
+
+The floorplan check of the routed tile (``make tile-check
+TILE_STITCHED=build/tile/final.def``) passes 41 rules, the scan pin links,
+chains, balance and port links among them. On a copy of the stitched DEF
+with ``u_part2``'s ``scan_in[0]`` moved onto ``u_part0``'s ``scan_out[0]``
+net it failed three rules (scan pin links, scan chains, scan balance), and
+release 1.2's two-part stitch on the same placement failed the scan pin
+links (30 faults), scan chains (16) and port links (51, longest 56.8 um).
+
+6 Picture
+=========
+
+.. image:: images/spine-bb4720f.png
+
+The spine of release 1.3: cells grey, near-pin registers red, port window
+hold cells orange, partition edges blue. The near-pin groups stand at each
+partition's pins; the four reset stages and enable copies stand back along
+the spine near its middle.

@@ -11,52 +11,90 @@ SRAMs and expands them into 32-bit atom-pair words. The top level merges the
 four word streams into 16-lane force-work packets and holds the APB register
 file. The chip carries 24 of these tiles.
 
-![Routed tile plb_tile of release 1.1, 232.4 x 268.1 um: the four partitions around the spine, M7 shown; release 1.2 changes it only in the spine](doc/images/plb_tile.png)
+![Routed tile plb_tile of release 1.3, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: released as version 1.2 (commit 7ad78cc).** Release 1.2 adds
-the `DROP_COUNT` register by an ECO on release 1.1's routed tile. `make
-signoff`, run from a clean checkout of commit 14ff429, whose build inputs
-7ad78cc keeps, with an empty build folder, rebuilt the partition and
-release 1.1's tile from the RTL to merged GDS, applied the ECO to the tile,
-and gave **SIGNOFF PASS** for the partition `plb_part` and for the ECO'd
-tile `plb_tile-eco` (whole runs, DRC included). It then passed every check
-of the project's own on the ECO'd tile: scan shift of both levels, the
-four-state run of both the frozen RTL and the patched copy, the clock
-offsets of the ECO's gates, flat timing of both levels in both modes at SS
-and FF, the bump feed points and the targets that the command does not
-measure, and wrote the hand-off set. It took 72 minutes on 15 cores,
-which DRC runs of further seeds shared. The release bars (`signoff run
---release`) then passed at both levels on the files of that build, with
-nothing open. Every figure below comes from that run unless its row says
-otherwise.
+**Status: released as version 1.3 (commit @REL@), with two targets open.**
+Release 1.3 rebuilds the tile from its RTL, which now holds release 1.2's
+`DROP_COUNT` register, so that the partition's port budgets hold again in all
+four of its places. `make signoff`, run from a clean checkout of commit
+bb4720f with an empty build folder, built the partition and the tile from
+the RTL to merged GDS and gave **SIGNOFF PASS** for the partition `plb_part`
+and the tile `plb_tile` (whole runs, DRC included). Of the project's own
+checks, the floorplan check of the stitched tile, scan shift of both levels,
+the four-state run and flat timing of both modes at SS and FF passed; the
+targets check failed on the tile's clock skew (43.8 ps against 30 ps), so
+the run stopped there, and the bump feed points and the hand-off set were
+made after it from the same files. In flat timing every partition port group
+lies inside its frozen window in all four contexts and both modes but one:
+`rst_n` into `u_part1` is 1.7 ps under its 129 ps minimum at FF. Both misses
+stand in `signoff/pending` and under open items. @RELRUN@ Every figure below
+comes from that run unless its row says otherwise.
+
+## Release 1.3
+
+- **Commit:** @REL@, whose build inputs equal those of bb4720f.
+- **Run:** the clean-checkout run of run record "Release 1.3": `make signoff
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels. @SECOND@
+- **What changed, and why:** the hand-off budget table of release 1.2 found
+  seven partition port groups over their 374.8 ps maximum at SS (`cfg_enable`
+  up to 185.0 ps over, `rst_n`, `scan_out`, `rpl_ready`, `cand_done`,
+  `scan_in`, `cfg_pair_cutoff`), so the partition's own sign-off no longer
+  proved the tile. The RTL gives each partition its own copy of `part_enable`
+  and `pair_cutoff`, loaded one cycle after the core's, and its own final
+  reset stage after `core_reset_n`, bypassed in `scan_mode`; the top's logic
+  stays on `core_reset_n`, so the ports react to `rst_n` on the same edges
+  (specification, sections 2.8, 6.2 and 9.2). `DROP_COUNT` is part of the RTL,
+  model, cases and bench. The layout places each partition's port registers
+  by query at its pins, the reset stage and enable copy back along the spine,
+  holds every partition pin to its budget window from the tree on, fills
+  short minimums with SLVT hold cells and trims them on the routed tile, and
+  stitches each scan chain's top segment in a head, a middle part and a tail,
+  with every port register's chain follower within 5 um on its own net (run
+  record "Budget closure"). The partition is release 1.1's, its GDS the same
+  file (`6ffbfde2...`). The bench's reset runs now offer a beat in each edge
+  around a reset of each domain, and its dense runs keep `fw_ready`
+  back-pressure through the drain.
+- **Figures against the targets of release 1.3** (specification, section
+  14.4):
+
+| Target | Limit | Release 1.3 |
+|---|---|---|
+| Partition | unchanged | same GDS (`6ffbfde2...`) and sign-off |
+| Outline, pin order, bump plan, port budgets | unchanged | unchanged (62,313.1 um2) |
+| Partition port groups, four contexts, `func` and `shift` | max at SS, frozen min at FF | all inside but `rst_n` into `u_part1`, 1.7 ps under its minimum at FF (`u_part0` at it); least room at SS 3.9 ps (`rst_n` of `u_part3`) |
+| Flat timing, both modes, SS and FF | clean | @FLAT@ |
+| Ports | as release 1.2 | same function and reset edges (bench against release 1.2's RTL: same port traces in all 12 runs) |
+| Tile sign-off and release bars | SIGNOFF PASS, nothing open | @BARS@ |
+| Workload | >= 342.3 pairs per 1000 cycles | 342.3 |
+| Tile cells | within 2% of 123,676 | 125,205 (+1.24%): top 30,229, +1,529 against release 1.2 |
+| Hold buffers of the tile | counted against release 1.2 | 2,695 and 374 port window hold cells, against 2,255 |
+| Clock skew, partition pins included | <= 30 ps | 43.8 ps, missed (open items) |
+
+The top's cells against release 1.2's by class (run record "Budget
+closure", section 4): synthesis +288 (the four copies and reset stages),
+repeaters and setup buffers +283, port buffers +2, clock tree +142, hold
+buffers +440, port window hold cells +374.
+
+![Spine of release 1.3: cells grey, near-pin registers red, port window hold cells orange, partition edges blue](runs/images/spine-bb4720f.png)
 
 ## Release 1.2
 
-- **Commit:** 7ad78cc, whose build inputs equal those of 14ff429.
+- **Commit:** 7ad78cc, whose build inputs equal those of 14ff429. Release
+  1.2 is built from that commit: its patches (`eco/`), ECO stages and
+  sign-off configuration (`signoff/plb_tile_eco.toml`) left the main line
+  with release 1.3, whose RTL holds the same register. Its run records stay
+  in `runs/`.
 - **Run:** the clean-checkout run of run record "Release 1.2": `make signoff
-  SIGNOFF_FLAGS=--record`, then `--release` at both levels. Its verdict
-  lines, the project checks' summary, the recorded figures and the
-  hand-off manifest stand in that record. A second build of the same inputs,
-  the development build made before it, with its own sign-off of the ECO'd
-  tile, gave the same SHA-1 for all 29 entries of the hand-off manifest, both
-  GDS files included. CI (`make test`) passes at f1d2759 (10
-  passed, in 9 minutes from a clean clone with an empty home folder).
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels. A second build
+  of the same inputs gave the same SHA-1 for all 29 entries of the hand-off
+  manifest.
 - **What changed, and why:** software asked for a count of the candidates
   that the prefilter drops, to tune `LIST_CUTOFF`. Release 1.1's layouts
-  are frozen, so the register `DROP_COUNT` (0x020, interface
-  specification, section 5) is added as an ECO (specification, section 14;
-  run record "Drop-count ECO"). The frozen RTL and scripts are kept, and
-  `make tile-gds` still builds release 1.1's tile byte for byte. The RTL
-  change and the model, case and bench changes stand as patches in `eco/`,
-  which make applies to a copy. The ECO stages copy the changed registers'
-  fan-in cones into the routed tile with every start cell locked, clock the
-  new snapshot bits from one new leaf under each bank's gate, stitch the new
-  flops into the scan chains, route, repair and fill. The ECO has its own
-  sign-off configuration, `signoff/plb_tile_eco.toml`, with the tile's
-  locked limits, a `[frozen]` table whose start is release 1.1's routed tile
-  and its own targets. It also pads `stat_idle` of `u_part2`, which missed its
-  frozen minimum at FF by 1.1 ps in release 1.1. The partition is
-  unchanged, and `tb/` gains a test for the tile's surviving mutant 31.
+  were frozen, so the register `DROP_COUNT` (0x020, interface
+  specification, section 5) was added as an ECO on release 1.1's routed tile
+  (specification, section 14; run record "Drop-count ECO"), with its own
+  sign-off configuration and targets. It also padded `stat_idle` of
+  `u_part2`, which missed its frozen minimum at FF by 1.1 ps in release 1.1.
 - **Figures against the ECO's targets:**
 
 | Target (specification, section 14.2) | Limit | Release 1.2 |
@@ -70,7 +108,7 @@ otherwise.
 | Registers of each snapshot gate from its mean | <= 10 ps | 3.8 ps (`u_hold_gate`), 6.0 ps (`u_counts_gate`) |
 | Partition port groups at FF, flat, four contexts, both modes | >= frozen minimum | met; least room 4.5 ps; `stat_idle` of `u_part2` 89.1 ps against 66 ps |
 
-![Spine of the ECO'd tile: start cells grey, added cells red, new registers dark red, partition edges blue](runs/images/eco-spine-19f1792.png)
+![Spine of the ECO'd tile of release 1.2: start cells grey, added cells red, new registers dark red, partition edges blue](runs/images/eco-spine-19f1792.png)
 
 ## Release 1.1
 
@@ -143,8 +181,12 @@ over the entries that exist, without which the equivalence check found no
 answer at a depth of 6. Release 1.1 froze new outlines (partition 76.464 x
 129.870 um, tile 232.416 x 268.110 um), a new pin order for both levels and
 the partition's derived minimum port delays (specification, sections 5.4
-and 9.2). Release 1.2 leaves `rtl/` as it is: its RTL change stands as
-the patch `eco/1_rtl.patch`, which make applies to a copy for the ECO.
+and 9.2). Release 1.2 left `rtl/` as it was and carried its RTL change as a
+patch for its ECO. Release 1.3 changes the RTL twice, each for the hand-off
+budget table of release 1.2: commit 269aa93 folds release 1.2's `DROP_COUNT`
+into `rtl/` with its model, cases and bench checks, and commit 49d5d54 gives
+each partition its own configuration copy and final reset stage
+(`rtl/plb_part_copy.sv`; review row B4).
 
 ## Targets and results
 
@@ -154,23 +196,24 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, ECO'd tile +40.1 ps | sign-off of each level |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, ECO'd tile +9.1 ps | sign-off of each level |
-| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +7.7 ps (FF); `shift`: setup +682.1 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile @TSETUP@ | sign-off of each level |
+| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, tile @THOLD@ | sign-off of each level |
+| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | @FLATROW@ | `make flat-timing` |
 | Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns) | as specified | met | sign-off `sdc`, `slack`, tile |
-| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every minimum is met at FF (least room 4.5 ps), and some maximums are exceeded (open items) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
+| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and both modes but `rst_n` into `u_part1`, 1.7 ps under its minimum at FF (open items) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
 | Outlines (locked goals, release 1.1's) | partition <= 9,930.4 um2, tile <= 62,313.1 um2 | 9,930 um2, 62,313 um2 | sign-off `goals` |
 | Partition utilization | 56 +- 2% | 55.2% | targets |
 | Channels between partitions | <= 10 um | 8.178 um | targets |
-| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 3.4% (972 of 28,700), whole tile 6.6% (8,124 of 123,676) | targets |
+| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells @SLVTTOP@, whole tile @SLVTALL@ | targets |
+| Routed cells of the whole tile (release 1.3) | within 2% of 123,676 | 125,205 (+1.24%) | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 15.5 ps / 174.8 ps | targets |
-| Clock skew, tile (partition pins included) | 30 ps | `clk` 24.4 ps, `pclk` 13.5 ps (release 1.1: 23.7 ps, 5.3 ps) | targets |
-| Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile 1.74% VDD, 1.27% VSS, with each partition loaded at 27.5 mW; sum 2.31% | sign-off, targets |
+| Clock skew, tile (partition pins included) | 30 ps | `clk` 43.8 ps, missed (open items); `pclk` 14.9 ps (release 1.2: 24.4 ps, 13.5 ps) | targets |
+| Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile @IR@ | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.3 at six lanes and a queue of 6 (342.5 at a queue of 8, release 1.0) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; ECO'd tile 96.7% and 95% | sign-off |
-| Line and branch coverage | 90% | 100%, 100% (both levels, the ECO's copy at the tile) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.3 mW | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile @MUT@ | sign-off |
+| Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile @POWER@ | sign-off |
 
 Cell counts are estimates, and none is a target. The requirements estimate
 the partition at about 24,000 cells, the top at about 14,000 and the tile at
@@ -182,6 +225,8 @@ architecture sets. Measured:
 | Level | Synthesized | Placed | Routed |
 |---|---|---|---|
 | Partition (`FILTER_LANES` = 6) | 20,536 | 22,794 | 23,744 |
+| Top's own logic, release 1.3 | 18,741 | 26,314 | 30,229 |
+| Tile, four partitions and the top, release 1.3 | 100,885 | 117,490 | 125,205 |
 | Top's own logic, release 1.2 (ECO) | 18,350 (the patched copy) | placed by the ECO | 28,700 |
 | Tile, four partitions and the top, release 1.2 | 100,494 | placed by the ECO | 123,676 |
 | Top's own logic, release 1.1 | 18,072 | 26,440 | 28,135 |
@@ -189,8 +234,10 @@ architecture sets. Measured:
 | Tile at release 1.0 | 105,371 | 122,762 | 145,478 |
 
 Placed counts are taken after each level's placement and its repair, routed
-counts from the final stage, both without taps and fill. The ECO adds 566
-cells to release 1.1's routed top and removes one. The run records "Cell
+counts from the final stage, both without taps and fill. Release 1.2's ECO
+added 566 cells to release 1.1's routed top and removed one; release 1.3's
+top has 1,529 cells more than release 1.2's, counted by class in run record
+"Budget closure". The run records "Cell
 growth" and "Area recovery" count the growth by class and cause. Six
 filter lanes stay, since fewer lanes would lower the workload figure, which
 release 1.1 keeps within 1% of release 1.0.
@@ -200,79 +247,74 @@ against a runaway synthesis, twice the requirements' estimate.
 ## Open items
 
 `signoff/pending` holds six rows of the project's own, which the sign-off
-does not judge: the surviving mutants below, two of the partition, two of
-release 1.1's tile and the same two as drawn in the ECO's copy. Checked only
-in part:
+does not judge: the four surviving mutants below, and the two targets of
+release 1.3 that are not met.
 
-- DRC: the kit's deck runs on a sample of 10 um windows, and each draw
-  favours the windows with more wires. The partition's layout is
-  unchanged from release 1.1, and over the sign-off's own draw and 21
-  further seeds 89 of its 104 windows (85.6%) have been checked. The ECO
-  changed the drawing of 109 of the tile's 648 windows; the default draw and
-  seeds 1 to 6 of the release 1.2 layout checked 92 of them, and with
-  release 1.1's checks of the windows that did not change, 350 of the 648
-  (54.0%) have been checked at least once (run record "DRC coverage", which
-  lists the windows left). No run found a marker; the rest have not been
-  checked.
-- Flat timing finds the partition's maximum port budgets exceeded inside the
-  tile in places (below). Every minimum is met at FF in both modes and all
-  four contexts, with 4.5 ps of room at least.
+- **`rst_n` into `u_part1` at FF:** 1.7 ps under its frozen 129 ps minimum
+  in flat timing of `func` (`u_part0` at it), with 3.9 to 16.7 ps of room
+  under the 374.8 ps maximum at SS in the four contexts. The window is
+  narrower than the path's growth from FF to SS (about 2.1 times in SLVT)
+  with the top tree's clock swing against the partition's mean, and hold
+  cells come in steps of about 10 ps at FF. Ten trials (run record "Budget
+  closure") moved every other group inside its window; a weaker buffer as a
+  finer step (trial 10) left `u_part0` 0.6 ps under instead. The path meets
+  hold flat on the partition's internal slack (flat hold at FF @FLATHOLD@).
+- **Clock skew of the tile:** 43.8 ps against the 30 ps target (release
+  1.2: 24.4 ps). The registers on the partition clock branches, the
+  near-pin registers and reset stages among them, come out of routing 18 to
+  28 ps before the mean and the merger's stream 1 entries 15 ps after it.
+  Evening the branches moves the launch of the reset stages, whose windows
+  keep 0 to 5 ps of room at FF, so the tree was not tuned for this release.
+  The sign-off's own clock checks pass.
+- **DRC:** the kit's deck runs on a sample of 10 um windows, and each draw
+  favours the windows with more wires. The partition's layout is release
+  1.1's, and over the sign-off's own draw and 21 further seeds 89 of its 104
+  windows (85.6%) have been checked. @DRC@ No run found a marker; the rest
+  have not been checked.
 
 Known weaknesses, none of which fails a check:
 
-- Two partition mutants and two tile mutants survive, at release 1.1's tile
-  and in the ECO's copy alike. The partition's take the reset off the pair
-  list's buffer select, after which the buffers only swap roles, and hold
-  the partition's enable at 1, which moves a buffer close during a drain by
-  a cycle, a timing that the specification leaves free; neither was
-  simulated again. The tile's control mutant takes the reset off the
-  filter's stage tags, which the 40 ns minimum reset empties anyway. The
-  other clears the wrong stage's tag at a core reset. The `reset_core` run
-  now resets the core in each cycle of a pair's filtering in `u_part0`, with
-  its last step in that stage among them, and the mutant still survives: the
-  stale tag carries step 0 and rewrites only mask bits that the next pair
-  writes again. A comparison of the filter with and without it found
-  different outputs only after partition resets of one cycle, and the
-  minimum reset gives the partition 42 cycles or more.
-- None of the sign-off's 50 drawn mutants falls in the drop-count logic. Its
-  bench checks were each seen to fail on a hand-made bad copy of the
-  patched RTL (orphans counted, the counter kept through `rst_n` or cleared
-  by `presetn`) and on a model whose count is off by one. The identity
-  check adds nothing to the two counter checks, since the bench counts the
-  candidates taken as its own pairs plus drops.
+- Two partition mutants and two tile mutants survive. The partition's take
+  the reset off the pair list's buffer select, after which the buffers only
+  swap roles, and hold the partition's enable at 1, which moves a buffer
+  close during a drain by a cycle, a timing that the specification leaves
+  free. The tile's control mutant takes the reset off the filter's stage
+  tags, which the 40 ns minimum reset empties anyway. The other clears the
+  wrong stage's tag at a core reset; the stale tag carries step 0 and
+  rewrites only mask bits that the next pair writes again, and only a
+  partition reset of one cycle shows it, while the minimum reset gives the
+  partition 42 cycles or more (43 with the partition's new reset stage).
 - The sign-off's `rtl` check proves most compare points and runs the rest on
-  64 runs of 20,000 random cycles. In the partition 576 of 17,510 rest on
-  random cycles: 431 bits of the filter lanes' squares, 137 of their sums and
-  8 of the expander's row popcounts (`u_expander.row_size`). In the ECO'd
-  tile 5 of 31,376 do: bits of the prefilter's squares and of the merger's
-  sent-word count (5 of 31,085 at release 1.1's tile). The `equiv` check
-  proves each final netlist equal to its synthesized netlist with no point
-  left open, and the bench on the RTL and `gatesim` on both netlists
-  compare every atom-pair word with the model. No check proves that
-  synthesis kept the RTL's arithmetic for every operand: a fault that only
-  some operands show would have to be reached by the random cycles or by
-  the bench's traffic, whose `boundary` run covers the coordinate, box and
-  cutoff limits.
-- The ECO's design file gives the bench's runs as a table of names and
-  arguments, which the installed sign-off (1.6d) reads and runs, while its
-  help shows only a list. A later version of the command may need the list
-  form, with the cases' folder given another way.
+  64 runs of 20,000 random cycles: in the partition 576 of 17,510 (431 bits
+  of the filter lanes' squares, 137 of their sums, 8 of the expander's row
+  popcounts), in the tile 5 of 31,787 (bits of the prefilter's squares and
+  of the merger's sent-word count). The `equiv` check proves each final
+  netlist equal to its synthesized netlist, and the bench and `gatesim`
+  compare every atom-pair word with the model; no check proves that
+  synthesis kept the RTL's arithmetic for every operand.
+- The bench's `boundary` run is meant to run at 80% `fw_ready`, and
+  `lastdrop` holds packets too, but neither holds a packet at the port in
+  practice (0 of 88 and 0 of 3,867 cycles with `fw_valid` high); the dense
+  runs now do (about 2,300 held cycles each), and `reset_both` holds packets
+  but never fills a merger FIFO. The reset-edge sweep starts from a settled
+  state and uses the minimum reset length only.
+- The interface specification's table of what is seen during `presetn`
+  alone says that no APB access completes while `presetn` is low, while its
+  general rule, which the bench checks, lets an access performed at one of
+  the first two `pclk` edges complete. The edge at which `crd_ready` falls
+  after `presetn` alone (the sixth) and the resend latency after `rst_n`
+  (27 to 37 `clk` edges) are not specified; the bench checks bounds.
+- The windows' figures in the layout differ from flat timing's: hold rooms
+  at FF read about 8 ps larger in the layout and 2 ps larger again on its
+  own extraction than on the sign-off's. The layout's window margin (12 ps)
+  is calibrated on this layout only.
+- `PAIR_COUNT` + `DROP_COUNT` equals the candidates accepted modulo 2^32,
+  since both counters wrap (interface specification, section 5).
 - The SRAM models are typical only, so every SRAM timing and power figure is
   an estimate, and so are both IR-drop figures.
-- The flat hold margin is 7.7 ps, inside a partition's candidate queue.
-- The tile still carries 1,361 hold buffers on its coordinate inputs. The
-  early ingress clock is bounded by the tile's 30 ps skew target, and the
+- The tile still carries about 1,350 hold buffers on its coordinate inputs.
+  The early ingress clock is bounded by the tile's skew target, and the
   tile's ports keep a 0 ps minimum budget, which is the chip's interface.
-- Inside the tile, flat timing finds the partition's maximum port budgets
-  exceeded in places (setup up to 185.0 ps over on `cfg_enable` and 155.4 ps
-  on `scan_out` in `func`). Every such path meets timing flat, on the
-  partition's internal slack; the hand-off file `port_budgets.rst` lists
-  each figure. One of them comes from the ECO: `rpl_ready` into `u_part0`,
-  exactly at its maximum in release 1.1, is 63.9 ps over it, since the
-  ECO's scan stitch hung a chain's new segment on the net of the register
-  that drives that pin (run record "Drop-count ECO", section 5). Choosing
-  each chain's entry by setup slack would avoid it, and was not done for
-  this release.
 - Only R0 has been timed flat and checked for DRC. R0 and MY keep every pin
   on the chip's tracks; in MX and R180 the west edge's M4 pins fall at least
   8 nm off them, and no keep-out around the tile has been checked in a chip
@@ -299,17 +341,16 @@ Python 3.11 with its standard library).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants of the tile; the model's tests and cases; synthesis and layout of the partition through detailed placement with its gates; equivalence of the placed netlist with the RTL; the early sign-off of both levels; the floorplan check; the ECO planner's and except-list writer's tests; design, bench and coverage of the ECO's patched copy |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants of the tile; the model's tests and cases; synthesis and layout of the partition through detailed placement with its gates; equivalence of the placed netlist with the RTL; the early sign-off of both levels; the floorplan check |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make bench` | all twelve bench runs in Verilator (`make bench-4state` in the four-state simulator) |
 | `make part-gds part-clock` | the partition from RTL to a routed, merged GDS, and its clock report |
 | `make views` | the partition's abstract LEF and SS, TT and FF timing views |
-| `make tile-gds` | release 1.1's tile to a routed, merged GDS, the ECO's start |
-| `make eco-gds` | the drop-count ECO: the patched copy in `build/eco/src`, its synthesis, the cone plan, the ECO's layout stages on release 1.1's tile and the merged GDS |
-| `make eco-bench eco-xcheck` | the patched copy's bench and four-state run |
-| `make eco-clock eco-picture` | the arrivals under the ECO's two gates against their 10 ps target, and the picture of the spine with the new cells |
+| `make tile-gds` | the tile from RTL to a routed, merged GDS |
+| `make tile-check TILE_STITCHED=build/tile/final.def` | the floorplan check of the tile, with the scan stitch's and port links' rules on the routed tile |
+| `make tile-spine-picture tile-clock` | the picture of the spine with the near-pin registers and window hold cells, and the tile's clock report |
 | `make handoff` | the hand-off set of both levels in `build/handoff/`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, stand-alone SDC of each mode, pin order and tables, port budgets with flat timing, clock insertion at the clock pins, power and IR drop, with a manifest |
-| `make signoff` | every level to GDS and the ECO, then the sign-off command on the partition and the ECO'd tile, the project's own checks (scan shift of both levels, four-state runs, the ECO's gate offsets, flat timing, bump feed points, targets) and the hand-off set |
+| `make signoff` | every level to GDS, then the sign-off command on the partition and the tile, the project's own checks (floorplan check of the stitched tile, scan shift of both levels, four-state run, flat timing, bump feed points, targets) and the hand-off set |
 | `make part-final-picture tile-final-picture` | the pictures of the routed levels, as `doc/images/` holds them |
 
 Build outputs go to `build/`, which is never committed.
@@ -320,14 +361,13 @@ Build outputs go to `build/`, which is never committed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking tile testbench and the simulation models of the SRAMs and the kit cells that the RTL instantiates |
-| `eco/` | the drop-count ECO's patches (RTL, model, cases, bench), applied in order to a copy of the checkout |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | bench cases generated by the model (`cases/`), and the tests of the ECO's planner and except-list writer |
+| `tests/` | bench cases generated by the model (`cases/`) |
 | `constraints/` | timing constraints by level, both modes |
-| `flow/` | layout stages of the partition, the tile and the ECO, the partition views, the hand-off views and the frozen pin order |
+| `flow/` | layout stages of the partition and the tile, the partition views, the hand-off views and the frozen pin order |
 | `tools/` | everything that names the four installed tools |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, targets), the writer of the bump feed points, the count of checked DRC windows, and the ECO's cone planner, except-list writer and spine picture |
-| `signoff/` | sign-off configurations (the ECO's in `plb_tile_eco.toml`), locked limits and open items |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, targets), the writer of the bump feed points, the count of checked DRC windows, the cell count and the spine picture |
+| `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs, run records and sign-off excerpts |
