@@ -41,10 +41,11 @@ The last column names what covers each row. For rows R1 to A4 the bench runs
 and RTL assertions are those of the specification, section 13. All twelve runs
 pass, and every assertion is active in each of them. Rows E1 to E4 name the
 runs and checks of the ECO, whose figures stand in the run record "Drop-count
-ECO" and in the specification's section on the ECO. Rows B1 to B4 name runs
-of release 1.3 that have not been made yet, in the run records "Budget
-closure", for the placed and routed trial, and "Release 1.3". These rows
-therefore give no result.
+ECO" and in the specification's section on the ECO. Rows B1 to B4 name the
+runs of release 1.3 in the run records "Budget closure", for the placed and
+routed trials, and "Release 1.3". B2, B3 and B4 are met. B1 is met but for
+``rst_n`` into ``u_part1``, 1.7 ps under its minimum at FF, which stands
+among the open items.
 
 2 Findings
 ==========

@@ -1724,8 +1724,18 @@ with the same two survivors as release 1.1's tile. The scan shift, the
 four-state runs of the frozen RTL and of the copy, and flat timing (setup
 +38.5 ps at SS, hold +7.7 ps at FF) pass on the tile after the ECO.
 
-The sign-off of release 1.3 has not been run yet, and this section gives
-none of its figures.
+The sign-off of release 1.3, from a clean checkout of commit bb4720f, gives
+SIGNOFF PASS at both levels (run record "Release 1.3"). The bench passes
+every run, covers every line and branch of both levels and catches 29 of 30
+mutants and 19 of 20 control mutants at the tile, with the same two
+survivors as before. Its reset runs offer a beat in each ``clk`` edge around
+the assertion and the release of each reset, at four phases of the pin
+edge, and give the same port traces on the RTL of release 1.2 in all twelve
+runs. The scan shift through every chain, the four-state run and flat timing
+(setup +38.5 ps at SS, hold +4.7 ps at FF, both modes) pass. Every partition
+port group lies inside its window in all four contexts and both modes but
+``rst_n`` into ``u_part1``, 1.7 ps under its minimum at FF, and the tile's
+clock skew misses its 30 ps target (43.8 ps).
 
 14 Drop-count ECO of release 1.2
 ================================

@@ -250,13 +250,40 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / not run
      - 0
      - 9,930 / 62,313
+   * - tile release 1.3, trials 1 to 10 of run record "Budget closure": layout to final stage, flat timing on the layout's extraction
+     - 3b2a8aa to 4c7b0f7
+     - final stage; flat timing clean in every trial; partition windows as in the record
+     - +5.0 to +31.4 (flat)
+     - 0
+     - +8.5 (flat)
+     - 0
+     - 0 router
+     - 232.416 x 268.110
+   * - tile release 1.3, development build of trial 9's flow, whole sign-off
+     - c7c2d8b
+     - @DEVVERDICT@
+     - @DEVSETUP@
+     - 0
+     - @DEVHOLD@
+     - not run
+     - @DEVDRC@
+     - 62,313
+   * - release 1.3: clean checkout, ``make signoff``; ``--release`` at each level
+     - bb4720f
+     - @RELVERDICT@
+     - @RELSETUP@
+     - 0
+     - @RELHOLD@
+     - 0 / not run
+     - 0
+     - 9,930 / 62,313
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
-insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery", "Release 1.1", "Drop-count ECO" and
-"Release 1.2". Where two
+insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery", "Release 1.1", "Drop-count ECO",
+"Release 1.2", "Budget closure" and "Release 1.3". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the
