@@ -336,9 +336,9 @@ class Table:
         return any(row[4] != "pass" for row in self.rows)
 
     def text(self):
-        lines = [f"{'target':<18}{'level':<22}{'measured':>12}{'limit':>14}  {'result':<7}note"]
+        lines = [f"{'target':<18}{'level':<22}{'measured':>12}{'limit':>18}  {'result':<7}note"]
         for row in self.rows:
-            lines.append(f"{row[0]:<18}{row[1]:<22}{row[2]:>12}{row[3]:>14}  {row[4]:<7}{row[5]}")
+            lines.append(f"{row[0]:<18}{row[1]:<22}{row[2]:>12}{row[3]:>18}  {row[4]:<7}{row[5]}")
         return "\n".join(lines)
 
 
