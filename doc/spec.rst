@@ -1735,7 +1735,7 @@ runs. The scan shift through every chain, the four-state run and flat timing
 (setup +38.5 ps at SS, hold +4.7 ps at FF, both modes) pass. Every partition
 port group lies inside its window in all four contexts and both modes but
 ``rst_n`` into ``u_part1``, 1.7 ps under its minimum at FF, and the tile's
-clock skew misses its 30 ps target (43.8 ps).
+clock skew misses its 30 ps target (45.8 ps).
 
 14 Drop-count ECO of release 1.2
 ================================

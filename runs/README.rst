@@ -261,19 +261,19 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 232.416 x 268.110
    * - tile release 1.3, development build of trial 9's flow, whole sign-off
      - c7c2d8b
-     - @DEVVERDICT@
-     - @DEVSETUP@
+     - SIGNOFF FAIL on ``record`` alone (no recorded figures of the rebuilt tile yet); the other 29 checks pass, DRC included; flat timing on its parasitics as in the release
+     - +58.6
      - 0
-     - @DEVHOLD@
+     - +4.8
      - not run
-     - @DEVDRC@
+     - 0
      - 62,313
    * - release 1.3: clean checkout, ``make signoff``; ``--release`` at each level
      - bb4720f
-     - @RELVERDICT@
-     - @RELSETUP@
+     - SIGNOFF PASS at both levels; project checks pass but the targets check (tile ``clk`` skew 45.8 ps against 30 ps); ``--release`` at 4327c65: PASS at both levels, nothing open
+     - +39.1 / +58.6
      - 0
-     - @RELHOLD@
+     - +7.7 / +4.8
      - 0 / not run
      - 0
      - 9,930 / 62,313

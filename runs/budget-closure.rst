@@ -325,3 +325,120 @@ The spine of release 1.3: cells grey, near-pin registers red, port window
 hold cells orange, partition edges blue. The near-pin groups stand at each
 partition's pins; the four reset stages and enable copies stand back along
 the spine near its middle.
+
+7 Budget table, before and after
+================================
+
+The least room of each partition port group in ``func`` over the four
+contexts, with the context that sets it, is listed below: release 1.2 from
+its hand-off budget table, release 1.3 from flat timing on the sign-off
+parasitics of the same layout (hand-off file ``port_budgets.rst``). Room at
+SS is against the 374.8 ps maximum, room at FF against the frozen minimum.
+``shift`` has a maximum of 4,000 ps and the same minimums, and no group
+comes near either there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Release 1.2, SS
+     - Release 1.3, SS
+     - Release 1.2, FF
+     - Release 1.3, FF
+   * - ``cand_data``
+     - +57.5 (u_part2)
+     - +113.2 (u_part1)
+     - +13.1 (u_part2)
+     - +11.6 (u_part2)
+   * - ``cand_done``
+     - -33.0 (u_part3)
+     - +290.2 (u_part1)
+     - +32.6 (u_part0)
+     - +20.9 (u_part0)
+   * - ``cand_kind``
+     - +68.7 (u_part1)
+     - +135.6 (u_part1)
+     - +12.5 (u_part2)
+     - +17.5 (u_part2)
+   * - ``cand_last``
+     - +124.4 (u_part1)
+     - +146.5 (u_part3)
+     - +16.6 (u_part0)
+     - +22.7 (u_part2)
+   * - ``cand_valid``
+     - +49.9 (u_part3)
+     - +112.2 (u_part3)
+     - +9.2 (u_part0)
+     - +14.7 (u_part1)
+   * - ``cfg_enable``
+     - -185.0 (u_part3)
+     - +24.4 (u_part2)
+     - +11.8 (u_part0)
+     - +13.2 (u_part1)
+   * - ``cfg_pair_cutoff``
+     - -19.6 (u_part3)
+     - +123.6 (u_part3)
+     - +12.7 (u_part2)
+     - +9.1 (u_part3)
+   * - ``rpl_data``
+     - +338.6 (u_part0)
+     - +324.0 (u_part0)
+     - +15.4 (u_part0)
+     - +23.4 (u_part1)
+   * - ``rpl_lanes``
+     - +338.9 (u_part2)
+     - +324.0 (u_part2)
+     - +14.8 (u_part0)
+     - +22.2 (u_part1)
+   * - ``rpl_ready``
+     - -63.9 (u_part0)
+     - +171.8 (u_part3)
+     - +4.5 (u_part3)
+     - +7.0 (u_part2)
+   * - ``rpl_valid``
+     - +94.3 (u_part1)
+     - +204.6 (u_part0)
+     - +23.4 (u_part2)
+     - +23.8 (u_part0)
+   * - ``rst_n``
+     - -138.4 (u_part3)
+     - +3.9 (u_part3)
+     - +39.4 (u_part0)
+     - -1.7 (u_part1)
+   * - ``scan_in``
+     - -27.4 (u_part2)
+     - +147.9 (u_part2)
+     - +4.9 (u_part1)
+     - +16.4 (u_part1)
+   * - ``scan_out``
+     - -155.4 (u_part3)
+     - +235.8 (u_part2)
+     - +18.1 (u_part2)
+     - +11.2 (u_part2)
+   * - ``slot_free``
+     - +152.7 (u_part3)
+     - +290.1 (u_part1)
+     - +30.0 (u_part0)
+     - +24.5 (u_part0)
+   * - ``stat_idle``
+     - +25.9 (u_part1)
+     - +171.5 (u_part2)
+     - +23.1 (u_part2)
+     - +18.1 (u_part0)
+   * - ``stat_mask``
+     - +69.3 (u_part3)
+     - +196.6 (u_part0)
+     - +20.8 (u_part0)
+     - +13.8 (u_part3)
+   * - ``stat_pair``
+     - +92.3 (u_part3)
+     - +185.3 (u_part1)
+     - +8.9 (u_part0)
+     - +11.5 (u_part2)
+
+Every group is inside its window but ``rst_n`` into ``u_part1``, 1.7 ps
+under its minimum at FF, with ``u_part0`` at it; it stands among the open
+items. Flat timing of the same tile has setup +38.5 ps at SS and hold +4.7 ps
+at FF in both modes, so the path meets timing on the partition's internal
+slack.

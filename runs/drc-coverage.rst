@@ -642,3 +642,54 @@ The counts below are the script's output, run by run, in the order given.
 Every run passed, with no marker in a rule that stock blocks do not break.
 Over five draws, 78 of the partition's 112 windows (69.6%) were checked at
 least once; over eleven draws, 378 of the tile's 696 (54.3%).
+
+4 Release 1.3 layout of the tile
+================================
+
+Release 1.3 rebuilds the tile from its RTL, so no earlier draw counts for it;
+the partition's layout and its draws (section 1) stand. The seeds ran on
+the development build, whose merged GDS (SHA-1 ``19ff6ee3...``) equals that
+of the release run byte for byte, two side by side on two cores each, with
+the release run and its bars on the other cores:
+
+.. code-block:: text
+
+   signoff run signoff/plb_tile.toml --only drc --seed N -j 2 --out build/signoff-drc13-tile-sN
+   scripts/drc_windows.py --gds build/tile/final.gds --top plb_tile \
+       --unchecked runs/drc-unchecked-tile.txt build/signoff/plb_tile build/signoff-drc13-tile-s1 ...
+
+Each run checked 130 of the 648 windows of 9.684 x 9.932 um and took about
+47 minutes. The counts below are the script's output, run by run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Not checked before
+     - Checked so far
+   * - default draw (whole run)
+     - 130
+     - 130
+     - 130 of 648
+   * - seed 1
+     - 130
+     - 48
+     - 178 of 648
+   * - seed 2
+     - 130
+     - 36
+     - 214 of 648
+   * - seed 3
+     - 130
+     - 25
+     - 239 of 648
+   * - seed 4
+     - 130
+     - 17
+     - 256 of 648
+
+Every run passed, with no marker in a rule that stock blocks do not break.
+The draws add fewer windows each time, since each favours the windows with
+more wires; 392 windows, listed in ``runs/drc-unchecked-tile.txt``, have not
+been checked on this layout.

@@ -13,7 +13,7 @@ file. The chip carries 24 of these tiles.
 
 ![Routed tile plb_tile of release 1.3, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: released as version 1.3 (commit @REL@), with two targets open.**
+**Status: released as version 1.3 (commit 4327c65), with two targets open.**
 Release 1.3 rebuilds the tile from its RTL, which now holds release 1.2's
 `DROP_COUNT` register, so that the partition's port budgets hold again in all
 four of its places. `make signoff`, run from a clean checkout of commit
@@ -22,19 +22,30 @@ the RTL to merged GDS and gave **SIGNOFF PASS** for the partition `plb_part`
 and the tile `plb_tile` (whole runs, DRC included). Of the project's own
 checks, the floorplan check of the stitched tile, scan shift of both levels,
 the four-state run and flat timing of both modes at SS and FF passed; the
-targets check failed on the tile's clock skew (43.8 ps against 30 ps), so
+targets check failed on the tile's clock skew (45.8 ps against 30 ps), so
 the run stopped there, and the bump feed points and the hand-off set were
 made after it from the same files. In flat timing every partition port group
 lies inside its frozen window in all four contexts and both modes but one:
 `rst_n` into `u_part1` is 1.7 ps under its 129 ps minimum at FF. Both misses
-stand in `signoff/pending` and under open items. @RELRUN@ Every figure below
+stand in `signoff/pending` and under open items. It took 76 minutes on 15 cores, which a development sign-off, CI and DRC
+runs of further seeds shared. The release bars (`signoff run --release`)
+then passed at both levels at commit 4327c65, which records the run's
+figures, on the files of that build, with nothing open. Every figure below
 comes from that run unless its row says otherwise.
 
 ## Release 1.3
 
-- **Commit:** @REL@, whose build inputs equal those of bb4720f.
+- **Commit:** 4327c65, whose build inputs equal those of bb4720f.
 - **Run:** the clean-checkout run of run record "Release 1.3": `make signoff
-  SIGNOFF_FLAGS=--record`, then `--release` at both levels. @SECOND@
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels. Its verdict lines, the project
+  checks' summary and the hand-off manifest stand in that record. A second
+  build of the same inputs, the development build with its own sign-off of
+  both levels, gave the same SHA-1 for 28 of the 29 entries of the hand-off
+  manifest, both GDS files included; the 29th, `power_ir.rst`, carries the
+  tile sign-off's verdict, which the development run gave as FAIL on its
+  `record` check alone, before the rebuilt tile's figures were recorded. CI
+  (`make test`) passes at 72c91fb (8 passed, in 9 minutes from a clean clone
+  with an empty home folder).
 - **What changed, and why:** the hand-off budget table of release 1.2 found
   seven partition port groups over their 374.8 ps maximum at SS (`cfg_enable`
   up to 185.0 ps over, `rst_n`, `scan_out`, `rpl_ready`, `cand_done`,
@@ -62,13 +73,13 @@ comes from that run unless its row says otherwise.
 | Partition | unchanged | same GDS (`6ffbfde2...`) and sign-off |
 | Outline, pin order, bump plan, port budgets | unchanged | unchanged (62,313.1 um2) |
 | Partition port groups, four contexts, `func` and `shift` | max at SS, frozen min at FF | all inside but `rst_n` into `u_part1`, 1.7 ps under its minimum at FF (`u_part0` at it); least room at SS 3.9 ps (`rst_n` of `u_part3`) |
-| Flat timing, both modes, SS and FF | clean | @FLAT@ |
+| Flat timing, both modes, SS and FF | clean | clean: `func` setup +38.5 ps at SS, hold +4.7 ps at FF; `shift` setup +672.7 ps, hold +4.7 ps |
 | Ports | as release 1.2 | same function and reset edges (bench against release 1.2's RTL: same port traces in all 12 runs) |
-| Tile sign-off and release bars | SIGNOFF PASS, nothing open | @BARS@ |
+| Tile sign-off and release bars | SIGNOFF PASS, nothing open | both SIGNOFF PASS (partition 28, tile 29 checks); release bars PASS at both levels (29 and 30), nothing open |
 | Workload | >= 342.3 pairs per 1000 cycles | 342.3 |
 | Tile cells | within 2% of 123,676 | 125,205 (+1.24%): top 30,229, +1,529 against release 1.2 |
 | Hold buffers of the tile | counted against release 1.2 | 2,695 and 374 port window hold cells, against 2,255 |
-| Clock skew, partition pins included | <= 30 ps | 43.8 ps, missed (open items) |
+| Clock skew, partition pins included | <= 30 ps | 45.8 ps, missed (open items) |
 
 The top's cells against release 1.2's by class (run record "Budget
 closure", section 4): synthesis +288 (the four copies and reset stages),
@@ -196,24 +207,24 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile @TSETUP@ | sign-off of each level |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, tile @THOLD@ | sign-off of each level |
-| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | @FLATROW@ | `make flat-timing` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +58.6 ps | sign-off of each level |
+| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, tile +4.8 ps | sign-off of each level |
+| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +4.7 ps (FF); `shift`: setup +672.7 ps (SS), hold +4.7 ps (FF) | `make flat-timing` |
 | Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns) | as specified | met | sign-off `sdc`, `slack`, tile |
 | Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and both modes but `rst_n` into `u_part1`, 1.7 ps under its minimum at FF (open items) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
 | Outlines (locked goals, release 1.1's) | partition <= 9,930.4 um2, tile <= 62,313.1 um2 | 9,930 um2, 62,313 um2 | sign-off `goals` |
 | Partition utilization | 56 +- 2% | 55.2% | targets |
 | Channels between partitions | <= 10 um | 8.178 um | targets |
-| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells @SLVTTOP@, whole tile @SLVTALL@ | targets |
+| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 4.6% (1,380 of 30,229), whole tile 6.8% (8,532 of 125,205) | targets |
 | Routed cells of the whole tile (release 1.3) | within 2% of 123,676 | 125,205 (+1.24%) | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 15.5 ps / 174.8 ps | targets |
-| Clock skew, tile (partition pins included) | 30 ps | `clk` 43.8 ps, missed (open items); `pclk` 14.9 ps (release 1.2: 24.4 ps, 13.5 ps) | targets |
-| Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile @IR@ | sign-off, targets |
+| Clock skew, tile (partition pins included) | 30 ps | `clk` 45.8 ps, missed (open items); `pclk` 14.5 ps (release 1.2: 24.4 ps, 13.5 ps) | targets |
+| Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile 1.74% VDD, 1.27% VSS, with each partition loaded at 27.5 mW; sum 2.31% | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.3 at six lanes and a queue of 6 (342.5 at a queue of 8, release 1.0) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile @MUT@ | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 96.7% and 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile @POWER@ | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.7 mW | sign-off |
 
 Cell counts are estimates, and none is a target. The requirements estimate
 the partition at about 24,000 cells, the top at about 14,000 and the tile at
@@ -258,18 +269,23 @@ release 1.3 that are not met.
   cells come in steps of about 10 ps at FF. Ten trials (run record "Budget
   closure") moved every other group inside its window; a weaker buffer as a
   finer step (trial 10) left `u_part0` 0.6 ps under instead. The path meets
-  hold flat on the partition's internal slack (flat hold at FF @FLATHOLD@).
-- **Clock skew of the tile:** 43.8 ps against the 30 ps target (release
+  hold flat on the partition's internal slack (flat hold at FF +4.7 ps).
+- **Clock skew of the tile:** 45.8 ps against the 30 ps target (release
   1.2: 24.4 ps). The registers on the partition clock branches, the
   near-pin registers and reset stages among them, come out of routing 18 to
   28 ps before the mean and the merger's stream 1 entries 15 ps after it.
   Evening the branches moves the launch of the reset stages, whose windows
   keep 0 to 5 ps of room at FF, so the tree was not tuned for this release.
-  The sign-off's own clock checks pass.
+  The sign-off's own clock checks pass (port registers within 17.6 ps of
+  the mean at SS against 46.9 ps).
 - **DRC:** the kit's deck runs on a sample of 10 um windows, and each draw
   favours the windows with more wires. The partition's layout is release
   1.1's, and over the sign-off's own draw and 21 further seeds 89 of its 104
-  windows (85.6%) have been checked. @DRC@ No run found a marker; the rest
+  windows (85.6%) have been checked. On the tile of release 1.3
+  the default draw and seeds 1 to 4 checked 256 of its 648 windows (39.5%);
+  each further draw added fewer (48, 36, 25 and 17 new windows), since the
+  draw favours the windows with more wires (run record "DRC coverage",
+  section 4, and `runs/drc-unchecked-tile.txt` for the windows left). No run found a marker; the rest
   have not been checked.
 
 Known weaknesses, none of which fails a check:
