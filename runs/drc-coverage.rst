@@ -383,9 +383,10 @@ Column Row Box (um)                       Cells XOR shapes
 Of the 298 windows left unchecked, 250 lie wholly over the partitions, whose
 own layout the partition's runs check. Eleven more lie in the channel between
 the partitions (row 13) outside the spine, and 20 unchanged ones in the spine
-and the partitions' edges beside it. ``runs/drc-unchecked-tile.txt`` now
-lists the unchecked windows of the release 1.2 layout, with the changed ones
-marked, and release 1.1's list stays in its history (commit 0fa4aa9). The
+and the partitions' edges beside it. ``runs/drc-unchecked-tile.txt`` listed
+the unchecked windows of the release 1.2 layout, with the changed ones
+marked, at commit 7ad78cc; release 1.1's list stays in its history (commit
+0fa4aa9), and the file now lists those of release 1.3 (section 4). The
 windows that it lists have not been checked on the release 1.2 layout.
 
 3 Release 1.1 layout
@@ -538,8 +539,8 @@ tile lie over the partitions, whose own layout the partition's runs check.
 Five further tile seeds (9, 10, 23, 24 and 33) were stopped before they
 finished and are not counted. The windows that no run checked
 are listed, by column and row from the die's lower left corner with their
-boxes in um, in ``runs/drc-unchecked-part.txt`` and
-``runs/drc-unchecked-tile.txt``. They have not been checked.
+boxes in um, in ``runs/drc-unchecked-part.txt`` and, at the release 1.1
+commit, ``runs/drc-unchecked-tile.txt``. They have not been checked.
 
 4 Release 1.0 layout
 ====================
