@@ -270,24 +270,18 @@ nothing from the chip.
 The partition's budgets are 40% of the period outside as the maximum, and a
 minimum for each port group that release 1.1 derived from flat timing of the
 placed tile (specification, section 9.2), from -20 ps on the replay outputs
-to +129 ps on ``rst_n``. Not all of them are kept inside the tile. In flat
-timing of the release 1.2 layout, setup figures of ``func`` at SS exceed
-the maximum on ``cfg_enable`` (up to 185.0 ps, into ``u_part3``), ``rst_n``
-(up to 138.4 ps, an asynchronous input that the partition bounds by a
-maximum delay), ``scan_out`` of ``u_part2`` and ``u_part3`` (121.8 and
-155.4 ps, where the chain's end carries the tile's own 40% scan budget after
-the partition's), ``rpl_ready`` into ``u_part0`` (63.9 ps), ``cand_done`` of
-``u_part3`` (33.0 ps), ``scan_in`` into ``u_part2`` and ``u_part3`` (27.4
-and 2.5 ps) and ``cfg_pair_cutoff`` (up to 19.6 ps). ``rpl_ready`` into
-``u_part0`` was exactly at its maximum in release 1.1; the ECO's scan stitch
-hung its new chain segment on the net of the register that drives it, which
-then took a buffer (run record "Drop-count ECO"). Every minimum is met at FF
-in both modes, with 4.5 ps of room at least. In release 1.1, ``stat_idle`` of
-``u_part2`` fell 1.1 ps under its 66 ps minimum, and release 1.2 pads it on
-the tile's side to 89.1 ps. Each of these paths meets timing flat, at SS and
-FF in both modes, on the partition's internal slack; the partition's
-stand-alone sign-off does not show this, so a partition placed in another top must be
-timed flat as well.
+to +129 ps on ``rst_n``. From release 1.3 the tile keeps them in all four of
+the partition's places: in flat timing of the release 1.3 layout, at SS and
+FF in both modes, every partition port group lies inside its window, with
+one exception. ``rst_n`` into ``u_part1`` arrives 127.3 ps after the
+partition's mean register clock at FF, 1.7 ps under its 129 ps minimum, and
+``u_part0`` exactly at it; the path meets hold flat on the partition's
+internal slack (flat hold +4.7 ps). The partition's own sign-off against its
+budgets therefore proves the tile in all four places but for that one pin,
+and a partition placed in another top needs no flat run if that top keeps
+the same windows. Release 1.2 exceeded the maximum on seven groups
+(``cfg_enable`` by up to 185.0 ps); the hand-off file ``port_budgets.rst``
+gives the room of every group in each place.
 
 What the timing views leave out. The tile's own constraints bound the
 crossings between ``clk`` and ``pclk`` by ``set_max_delay -ignore_clock_latency
