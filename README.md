@@ -21,10 +21,10 @@ bb4720f with an empty build folder, built the partition and the tile from
 the RTL to merged GDS and gave **SIGNOFF PASS** for the partition `plb_part`
 and the tile `plb_tile` (whole runs, DRC included). Of the project's own
 checks, the floorplan check of the stitched tile, scan shift of both levels,
-the four-state run and flat timing of both modes at SS and FF passed; the
-targets check failed on the tile's clock skew (45.8 ps against 30 ps), so
-the run stopped there, and the bump feed points and the hand-off set were
-made after it from the same files. In flat timing every partition port group
+the four-state run, flat timing of both modes at SS and FF and the bump feed
+points passed; the targets check failed on the tile's clock skew (45.8 ps
+against 30 ps), so the run stopped there, and the hand-off set was made
+after it from the same build. In flat timing every partition port group
 lies inside its frozen window in all four contexts and both modes but one:
 `rst_n` into `u_part1` is 1.7 ps under its 129 ps minimum at FF. Both misses
 stand in `signoff/pending` and under open items. It took 76 minutes on 15 cores, which a development sign-off, CI and DRC
