@@ -27,8 +27,9 @@ against 30 ps), so the run stopped there, and the hand-off set was made
 after it from the same build. In flat timing every partition port group
 lies inside its frozen window in all four contexts and both modes but one:
 `rst_n` into `u_part1` is 1.7 ps under its 129 ps minimum at FF. Both misses
-stand in `signoff/pending` and under open items. It took 76 minutes on 15 cores, which a development sign-off, CI and DRC
-runs of further seeds shared. The release bars (`signoff run --release`)
+stand in `signoff/pending` and under open items. The run took 76 minutes on
+15 cores, which a development sign-off, CI and DRC runs of further seeds
+shared. The release bars (`signoff run --release`)
 then passed at both levels at commit 4327c65, which records the run's
 figures, on the files of that build, with nothing open. Every figure below
 comes from that run unless its row says otherwise.
@@ -37,8 +38,8 @@ comes from that run unless its row says otherwise.
 
 - **Commit:** 4327c65, whose build inputs equal those of bb4720f.
 - **Run:** the clean-checkout run of run record "Release 1.3": `make signoff
-  SIGNOFF_FLAGS=--record`, then `--release` at both levels. Its verdict lines, the project
-  checks' summary and the hand-off manifest stand in that record. A second
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels. Its verdict
+  lines, the project checks' summary and the hand-off manifest stand in that record. A second
   build of the same inputs, the development build with its own sign-off of
   both levels, gave the same SHA-1 for 28 of the 29 entries of the hand-off
   manifest, both GDS files included; the 29th, `power_ir.rst`, carries the
