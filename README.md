@@ -300,7 +300,7 @@ Known weaknesses, none of which fails a check:
   wrong stage's tag at a core reset; the stale tag carries step 0 and
   rewrites only mask bits that the next pair writes again, and only a
   partition reset of one cycle shows it, while the minimum reset gives the
-  partition 42 cycles or more (43 with the partition's new reset stage).
+  partition 42 cycles or more.
 - The sign-off's `rtl` check proves most compare points and runs the rest on
   64 runs of 20,000 random cycles: in the partition 576 of 17,510 (431 bits
   of the filter lanes' squares, 137 of their sums, 8 of the expander's row
