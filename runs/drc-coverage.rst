@@ -689,8 +689,24 @@ Each run checked 130 of the 648 windows of 9.684 x 9.932 um and took about
      - 130
      - 17
      - 256 of 648
+   * - seed 5
+     - 130
+     - 21
+     - 277 of 648
+   * - seed 6
+     - 130
+     - 16
+     - 293 of 648
+   * - seed 8
+     - 130
+     - 21
+     - 314 of 648
+   * - seed 7
+     - 130
+     - 9
+     - 323 of 648
 
 Every run passed, with no marker in a rule that stock blocks do not break.
 The draws add fewer windows each time, since each favours the windows with
-more wires; 392 windows, listed in ``runs/drc-unchecked-tile.txt``, have not
+more wires; 325 windows, listed in ``runs/drc-unchecked-tile.txt``, have not
 been checked on this layout.

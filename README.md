@@ -283,8 +283,8 @@ release 1.3 that are not met.
   favours the windows with more wires. The partition's layout is release
   1.1's, and over the sign-off's own draw and 21 further seeds 89 of its 104
   windows (85.6%) have been checked. On the tile of release 1.3
-  the default draw and seeds 1 to 4 checked 256 of its 648 windows (39.5%);
-  each further draw added fewer (48, 36, 25 and 17 new windows), since the
+  the default draw and seeds 1 to 8 checked 323 of its 648 windows (49.8%);
+  the draws added 9 to 48 new windows each, fewer as they went, since the
   draw favours the windows with more wires (run record "DRC coverage",
   section 4, and `runs/drc-unchecked-tile.txt` for the windows left). No run found a marker; the rest
   have not been checked.
