@@ -1,12 +1,12 @@
 # ============================================================================
 # plb_part.sdc
-# Partition timing constraints for functional and shift modes
+# Partition timing constraints for functional, shift and capture modes
 # ============================================================================
 
 # Mode
-# Sign-off sets SIGNOFF_MODE to func or shift. Without it (synthesis and layout)
-# the functional clock is used and scan_en is left free, so that shift paths
-# also get hold repair.
+# Sign-off sets SIGNOFF_MODE to func, shift or capture. Without it (synthesis
+# and layout) the functional clock is used and scan_en is left free, so that
+# shift paths also get hold repair.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -17,7 +17,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ============================================================================
 
 set clock_period 937.0
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set clock_period 10000.0
 }
 
@@ -41,6 +41,8 @@ if {$mode eq "func"} {
     # Shift mode selects the scan inputs of every flop and opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
 }
+# Capture mode leaves scan_en free: it is timed as an input with the port
+# budgets below, at every scan enable and clock gate test enable
 
 # ============================================================================
 # Electrical limits
@@ -93,7 +95,7 @@ if {[llength $sram_cells]} {
 # Port budgets
 # ============================================================================
 
-# Every port spends 40% of the period outside the partition, in both modes
+# Every port spends 40% of the period outside the partition, in every mode
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.4 * $clock_period}]

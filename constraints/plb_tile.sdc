@@ -1,12 +1,12 @@
 # ============================================================================
 # plb_tile.sdc
-# Tile timing constraints for functional and shift modes
+# Tile timing constraints for functional, shift and capture modes
 # ============================================================================
 
 # Mode
-# Sign-off sets SIGNOFF_MODE to func or shift. Without it (synthesis and layout)
-# the functional clocks are used and scan_en is left free, so that shift paths
-# also get hold repair.
+# Sign-off sets SIGNOFF_MODE to func, shift or capture. Without it (synthesis
+# and layout) the functional clocks are used and scan_en is left free, so that
+# shift paths also get hold repair.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -18,7 +18,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Core clock
 set core_period 937.0
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set core_period 10000.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -47,6 +47,10 @@ if {$mode eq "func"} {
     # Shift mode selects the scan inputs of every flop and opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode bypasses the reset synchronizers, so the resets come from the pins
+    set_case_analysis 1 [get_ports scan_mode]
+} elseif {$mode eq "capture"} {
+    # Capture mode bypasses the reset synchronizers, so the resets come from
+    # the pins; scan_en stays free and is timed as a test input below
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # Synthesis and layout keep the reset synchronizers and both scan_en paths
@@ -139,11 +143,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Test ports
 # ============================================================================
 
-# Scan ports carry data only in shift mode. Elsewhere the chains stay timed
-# with 40% of their clock's period outside, as the partition ports.
+# Scan ports carry data in shift mode, and scan_en switches between shift and
+# capture; both test modes give them 2 ns outside. In functional mode the
+# chains stay timed with 40% of their clock's period outside, as the
+# partition ports.
 set core_scan_budget [expr {0.4 * $core_period}]
 set apb_scan_budget [expr {0.4 * $apb_period}]
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set core_scan_budget 2000
     set apb_scan_budget 2000
 }
@@ -164,6 +170,14 @@ set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 }
+
+# In capture mode the tester changes scan_en in a cycle of either clock, so
+# it is also timed against pclk, at the pclk chain's scan enables and clock
+# gates
+if {$mode eq "capture"} {
+    set_input_delay {*}$apb_outside -max $apb_scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+}
 set core_scan_outputs [get_ports {
     scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]
@@ -178,21 +192,35 @@ set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # ============================================================================
-# Asynchronous resets
+# Resets
 # ============================================================================
 
-# rst_n is asynchronous to both clocks and reaches only reset synchronizers
-# (in shift mode it bypasses them). Bound its wires to one core period and
-# drop hold, which has no reference clock.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-# rst_n has no clock, so hold against it is meaningless
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "capture"} {
+    # In capture mode both reset synchronizers are bypassed, and the tester
+    # changes a reset pin in a cycle of either clock, which it samples
+    # directly. Each reset pin is a test input timed against both clocks,
+    # with the scan ports' 2 ns outside and a minimum of 0, so that its
+    # paths into either domain keep setup and hold.
+    foreach reset_port {rst_n presetn} {
+        set_input_delay {*}$core_outside -max 2000 [get_ports $reset_port]
+        set_input_delay {*}$core_outside -min 0 [get_ports $reset_port]
+        set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports $reset_port]
+        set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports $reset_port]
+    }
+} else {
+    # rst_n is asynchronous to both clocks and reaches only reset synchronizers
+    # (in shift mode it bypasses them). Bound its wires to one core period and
+    # drop hold, which has no reference clock.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+    # rst_n has no clock, so hold against it is meaningless
+    set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous to both clocks and reaches only reset synchronizers
-# (in shift mode it bypasses them). Bound its wires to one core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports presetn]
-# presetn has no clock, so hold against it is meaningless
-set_false_path -hold -from [get_ports presetn]
+    # presetn is asynchronous to both clocks and reaches only reset synchronizers
+    # (in shift mode it bypasses them). Bound its wires to one core period.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports presetn]
+    # presetn has no clock, so hold against it is meaningless
+    set_false_path -hold -from [get_ports presetn]
+}
 
 # ============================================================================
 # Clock domain crossings
@@ -201,6 +229,9 @@ set_false_path -hold -from [get_ports presetn]
 # Configuration crosses to clk by a toggle handshake with held data, and
 # status returns by a snapshot handshake. Bound every crossing to one core
 # period, so held data settles before the synchronized toggle selects it.
+# In capture mode the tester pulses one clock in each capture cycle, so a
+# crossing never launches and captures in the same cycle and keeps the same
+# bound and hold exceptions.
 set_max_delay -ignore_clock_latency 937 -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them is meaningless
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -208,3 +239,17 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 937 -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so hold between them is meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Test inputs in capture mode
+# A reset pin or scan_en timed against one clock also reaches the other
+# clock's registers, where the crossing bound would count its 2 ns outside
+# delay and the reference clock's latency. The same paths are timed against
+# the other clock as well, and the tester holds the input for a whole test
+# cycle, so across the clocks they are bounded by the test period.
+if {$mode eq "capture"} {
+    set test_inputs [get_ports {rst_n presetn scan_en}]
+    set_max_delay -ignore_clock_latency $core_period \
+        -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $core_period \
+        -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+}

@@ -7,7 +7,8 @@
 
 Each group's minimum is the shortest outside delay that flat timing of the
 tile measured at FF, over the four placed partitions and both modes, less a
-margin. The result is written between two marker lines into the partition's
+margin. The sign-off entries hold it in every mode: func at the functional
+period, shift and capture at the test period. The result is written between two marker lines into the partition's
 constraints, and as port entries into its sign-off configuration, so that
 the sign-off holds each group to its minimum.
 """
@@ -84,6 +85,9 @@ def block_text(budgets, margin, source):
     return "\n".join(lines) + "\n"
 
 
+TEST_MODES = ("shift", "capture")
+
+
 def entries_text(budgets, period_ns, shift_period_ns, share):
     """Port entries of the sign-off configuration, one a group and mode."""
     # Each group's entry binds its ports, so it stands ahead of the entry
@@ -91,7 +95,7 @@ def entries_text(budgets, period_ns, shift_period_ns, share):
     lines = [BEGIN]
     for (group, direction), (_, budget) in budgets.items():
         key = "input_ns" if direction == "input" else "output_ns"
-        for mode, period in (("func", period_ns), ("shift", shift_period_ns)):
+        for mode, period in (("func", period_ns),) + tuple((test, shift_period_ns) for test in TEST_MODES):
             lines.append(f'    {{ name = "{group}*", modes = ["{mode}"], '
                          f'{key} = [{budget / 1000:.3f}, {share * period:.4f}] }},')
     lines.append(f'    {{ name = "*", input_pct = [0, {100 * share:g}], output_pct = [0, {100 * share:g}], '
@@ -124,7 +128,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="partition constraints with the marker lines")
     parser.add_argument("--config", help="sign-off configuration of the partition, with the marker lines")
     parser.add_argument("--period", type=float, default=0.937, help="functional clock period in ns")
-    parser.add_argument("--shift-period", type=float, default=10.0, help="shift clock period in ns")
+    parser.add_argument("--shift-period", type=float, default=10.0, help="clock period of the test modes in ns")
     parser.add_argument("--share", type=float, default=0.4, help="share of the period outside, for the maximum")
     parser.add_argument("--write", action="store_true", help="replace the blocks instead of printing them")
     arguments = parser.parse_args()

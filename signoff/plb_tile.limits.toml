@@ -27,33 +27,44 @@ uncertainty_ns = [0.010, 0.028]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
 [[timing.port]]
 name = "crd_*"
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "fw_*"
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "apb_*"
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Reset pins are test inputs while capturing
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

@@ -28,11 +28,16 @@ sdc  = ["constraints/plb_tile.sdc"]
 name = "shift"
 sdc  = ["constraints/plb_tile.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/plb_tile.sdc"]
+
 # ============================================================================
 # Port budgets beyond the specification's
 # ============================================================================
 
-# The functional ports keep their functional budgets while shifting
+# The functional ports keep their functional budgets while shifting, as the
+# specification's limits give them in capture mode
 [[timing.port]]
 name      = "crd_*"
 modes     = ["shift"]
@@ -87,6 +92,12 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and the tester holds both resets steady while shifting"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "in capture mode the reset synchronizers are bypassed and each reset pin is a test input timed against both clocks, of which the tester pulses one in each capture cycle"
 
 [[crossing]]
 scheme = "reset"
