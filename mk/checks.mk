@@ -47,7 +47,7 @@ FLAT_TILE_SPEF    ?= $(SIGNOFF_BUILD)/plb_tile/parasitics/CORNER.spef
 FLAT_PART_SPEF    ?= $(SIGNOFF_BUILD)/plb_part/parasitics/CORNER.spef
 FLAT_SDC          ?= constraints/plb_tile.sdc
 FLAT_IDEAL_CLOCKS ?= 0
-FLAT_MODES        := func shift
+FLAT_MODES        := func shift capture
 FLAT_CORNERS      := SS FF
 
 # Every mode and corner runs, and the target fails after the last if any

@@ -101,7 +101,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPY_FILES)):
 # Each level's constraints are read on its routed database in the mode that
 # SIGNOFF_MODE selects, as the sign-off reads them, and written out with
 # every budget as a number.
-HANDOFF_MODES       := func shift
+HANDOFF_MODES       := func shift capture
 HANDOFF_SDC_FILES   := $(foreach level,plb_part plb_tile,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 HANDOFF_SDC_WRITER  := $(TILE_VIEWS_FLOW)/write_sdc.tcl flow/common/libraries.tcl
 

@@ -20,17 +20,18 @@ TILES_PER_CHIP = 24
 # added from the clock tree stage on are counted as setup repair.
 NAME_CLASSES = [
     ("window", re.compile(r"window_pad_\S+")),
+    ("capture", re.compile(r"capture_pad_\S+")),
     ("hold", re.compile(r"hold\d+")),
     ("ports", re.compile(r"(input|output|port_buffer)\d*")),
-    ("clock", re.compile(r"clkbuf_\S+|clkload\d+|sram_clock\d*|clock_(branch|split|ingress|partition|late)\S+")),
+    ("clock", re.compile(r"clkbuf_\S+|clkload\d+|sram_clock\d*|clock_(branch|registers|reset|split|ingress|partition|late|trim)\S+")),
     ("repeaters", re.compile(r"(rebuffer|split|remap|gate_clone|load_slew|max_length|wire)\d+")),
 ]
 TIMING_REPAIR = re.compile(r"(rebuffer|split|remap|gate_clone)\d+")
 CLOCK_TREE = re.compile(r"clkbuf_\S+")
-CLASS_ORDER = ["synthesis", "repeaters", "setup", "ports", "clock", "hold", "window", "tie"]
+CLASS_ORDER = ["synthesis", "repeaters", "setup", "ports", "clock", "hold", "window", "capture", "tie"]
 CLASS_TITLES = {"synthesis": "Synthesis cells kept", "repeaters": "Repeaters", "setup": "Setup repair",
                 "ports": "Port buffers", "clock": "Clock tree", "hold": "Hold buffers",
-                "window": "Port window hold cells", "tie": "Tie cells"}
+                "window": "Port window hold cells", "capture": "Capture-mode hold cells", "tie": "Tie cells"}
 
 # Traces pass inverters as well as buffers, because repair builds repeaters
 # from inverter pairs and the kit's flops have an inverted output only.

@@ -23,10 +23,10 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 32.0
 
-# Release 1.3 rebuilds the tile for its port budgets within 2% of release
-# 1.2's routed cells, counted as below (the top's 28,700 and four
-# partitions of 23,744)
-CELLS_BEFORE = 123676
+# Release 1.4 rebuilds the tile's clock tree within 2% of release 1.3's
+# routed cells, counted as below (the top's 30,229 and four partitions of
+# 23,744)
+CELLS_BEFORE = 125205
 CELLS_TOLERANCE_PCT = 2.0
 SKEW_MAX_PS = 30.0
 INSERTION_MAX_PS = 220.0
@@ -261,6 +261,10 @@ BLOCK_TITLE = re.compile(r"Clock pins of hardened blocks, late arrivals \(ps\):"
 BLOCK_ROW = re.compile(rf"block\s+(\S+)\s+(\S+)\s+({NUMBER})")
 LOAD_TITLE = re.compile(r"First loads of the clock ports, late arrivals \(ps\):")
 LOAD_ROW = re.compile(rf"load\s+(\S+)\s+(\S+)\s+({NUMBER})")
+MEAN_TITLE = re.compile(r"Mean arrival at the registers, those clocked apart included \(ps\):")
+MEAN_ROW = re.compile(rf"mean\s+(\S+)\s+({NUMBER})")
+APART_TITLE = re.compile(r"Registers clocked apart, late arrivals \(ps\):")
+APART_ROW = re.compile(rf"apart\s+(\S+)\s+(\S+)\s+({NUMBER})")
 
 
 def clock_figures(path, clocks):
@@ -276,15 +280,23 @@ def clock_figures(path, clocks):
     figures = {}
     blocks = {}
     loads = {}
+    means = {}
+    apart = {}
     for number, line in enumerate(lines[start:], start + 1):
         text = line.strip()
         if not text or any(pattern.fullmatch(text) for pattern in (CLOCK_TITLE, CLOCK_HEADING, CLOCK_PIN, BLOCK_TITLE,
-                                                            LOAD_TITLE)):
+                                                            LOAD_TITLE, MEAN_TITLE, APART_TITLE)):
             continue
+        mean = MEAN_ROW.fullmatch(text)
+        away = APART_ROW.fullmatch(text)
         block = BLOCK_ROW.fullmatch(text)
         load = LOAD_ROW.fullmatch(text)
         row = CLOCK_ROW.fullmatch(text)
-        if load is not None:
+        if mean is not None:
+            means[mean.group(1)] = float(mean.group(2))
+        elif away is not None:
+            apart.setdefault(away.group(1), []).append((away.group(2), float(away.group(3))))
+        elif load is not None:
             loads.setdefault(load.group(1), []).append(float(load.group(3)))
         elif block is not None:
             blocks.setdefault(block.group(1), []).append((block.group(2), float(block.group(3))))
@@ -298,6 +310,8 @@ def clock_figures(path, clocks):
         if name not in figures or figures[name]["sinks"] == 0:
             raise Unreadable(f"{path}: no arrivals of clock {name}")
         figures[name]["port_load"] = max(loads[name]) if name in loads else None
+        figures[name]["mean"] = means.get(name)
+        figures[name]["apart"] = apart.get(name, [])
     return figures, blocks
 
 
@@ -336,9 +350,9 @@ class Table:
         return any(row[4] != "pass" for row in self.rows)
 
     def text(self):
-        lines = [f"{'target':<18}{'level':<22}{'measured':>12}{'limit':>18}  {'result':<7}note"]
+        lines = [f"{'target':<18}{'level':<22}{'measured':>12} {'limit':>18}  {'result':<7}note"]
         for row in self.rows:
-            lines.append(f"{row[0]:<18}{row[1]:<22}{row[2]:>12}{row[3]:>18}  {row[4]:<7}{row[5]}")
+            lines.append(f"{row[0]:<18}{row[1]:<22}{row[2]:>12} {row[3]:>18}  {row[4]:<7}{row[5]}")
         return "\n".join(lines)
 
 
@@ -399,7 +413,7 @@ def main():
             total = top_cells + copies * part_cells
             change = 100.0 * (total - CELLS_BEFORE) / CELLS_BEFORE
             yield f"{total:,}", f"{CELLS_BEFORE:,} +- {CELLS_TOLERANCE_PCT:.0f} %", \
-                abs(change) <= CELLS_TOLERANCE_PCT, f"{change:+.2f} % against release 1.2; top {top_cells:,}"
+                abs(change) <= CELLS_TOLERANCE_PCT, f"{change:+.2f} % against release 1.3; top {top_cells:,}"
 
         table.measure("utilization", "partition", partition_utilization)
         table.measure("routed cells", "tile", tile_cells)
@@ -438,8 +452,21 @@ def main():
                 earliest = min(earliest, arrival + insertion)
                 latest = max(latest, arrival + insertion)
             skew = latest - earliest
-            note = f"{clock} skew" + (f", partition pins at +{insertion:.1f} ps" if pins else "")
+            apart = figures[clock]["apart"]
+            note = f"{clock} skew" + (f", partition pins at +{insertion:.1f} ps" if pins else "") \
+                + (f", {len(apart)} registers clocked apart left out" if apart else "")
             yield f"{skew:.1f} ps", f"<= {SKEW_MAX_PS:.0f} ps", skew <= SKEW_MAX_PS, note
+
+            # Registers clocked apart on purpose stay within the skew
+            # target of the mean of all registers
+            if apart:
+                mean = figures[clock]["mean"]
+                if mean is None:
+                    raise Unreadable(f"{args.tile_clock}: no mean arrival of clock {clock}")
+                pin, arrival = max(apart, key=lambda item: abs(item[1] - mean))
+                offset = arrival - mean
+                yield f"{offset:+.1f} ps", f"<= {SKEW_MAX_PS:.0f} ps off", abs(offset) <= SKEW_MAX_PS, \
+                    f"{clock} registers clocked apart, farthest from the mean of {len(apart)}: {pin}"
 
     table.measure("clock tree", "partition", partition_clock)
     table.measure("clock tree", "tile", tile_clock)

@@ -60,13 +60,23 @@ if {[info exists ::env(CLOCK_BLOCKS)]} {
     set blocks $::env(CLOCK_BLOCKS)
 }
 
+# Registers that the level's settings clock apart on purpose are listed on
+# their own, with the mean arrival of the clock's registers
+set apart_patterns {}
+if {[info exists CLOCK_APART_REGISTERS]} {
+    set apart_patterns $CLOCK_APART_REGISTERS
+}
+
 set rows {}
 set block_pins {}
+set apart_pins {}
+set means {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set earliest ""
     set latest ""
     set count 0
+    set sum 0.0
     foreach pin [all_registers -clock $name -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
@@ -75,6 +85,17 @@ foreach clock [all_clocks] {
         }
         if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} {
             lappend block_pins [list $name [get_full_name $pin] $arrival]
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        set apart 0
+        foreach pattern $apart_patterns {
+            if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} {
+                set apart 1
+            }
+        }
+        if {$apart} {
+            lappend apart_pins [list $name [get_full_name $pin] $arrival]
             continue
         }
         incr count
@@ -90,6 +111,11 @@ foreach clock [all_clocks] {
         exit 1
     }
     lappend rows [list $name $count $earliest $latest]
+    lappend means [list $name [expr {$sum / ($count + [llength [lsearch -all -index 0 $apart_pins $name]])}]]
+}
+if {[llength $apart_patterns] && ![llength $apart_pins]} {
+    puts "clock report: FAIL: no register matches $apart_patterns"
+    exit 1
 }
 
 # Clock ports
@@ -127,6 +153,18 @@ foreach row $rows {
     lassign $row name count earliest latest
     puts $report [format "%-8s %-8s %s" earliest $name [lindex $earliest 1]]
     puts $report [format "%-8s %-8s %s" latest $name [lindex $latest 1]]
+}
+puts $report ""
+puts $report "Mean arrival at the registers, those clocked apart included (ps):"
+foreach mean $means {
+    puts $report [format "%-8s %-8s %10.1f" mean {*}$mean]
+}
+if {[llength $apart_pins]} {
+    puts $report ""
+    puts $report "Registers clocked apart, late arrivals (ps):"
+    foreach pin $apart_pins {
+        puts $report [format "%-8s %-8s %-40s %10.1f" apart {*}$pin]
+    }
 }
 if {[llength $port_loads]} {
     puts $report ""

@@ -8,7 +8,7 @@ import argparse
 import re
 import sys
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[0-9.]+)\s.*-(min|max)\b.*\[get_ports \{([^}]+)\}\]\s*$")
 
 
@@ -135,7 +135,8 @@ def main():
             entry = tile[mode].get((group, direction), {"max": set(), "min": set()})
             row += [budget_text(entry["max"]), budget_text(entry["min"])]
         rows.append(row)
-    lines += simple_table(["Group", "Direction", "func max", "func min", "shift max", "shift min"], rows)
+    lines += simple_table(["Group", "Direction"] + [f"{mode} {limit}" for mode in MODES for limit in ("max", "min")],
+                          rows)
 
     lines += [
         "",
