@@ -35,7 +35,8 @@ $(eval $(call tile_route_stage,7_scan,$(TILE_BUILD)/7_scan.rpt,$(TILE_BUILD)/6_d
 $(eval $(call tile_route_stage,8_cts,$(TILE_BUILD)/8_cts.rpt,$(TILE_BUILD)/7_scan.def $(TILE_SDC)))
 $(eval $(call tile_route_stage,9_groute,$(TILE_BUILD)/9_groute.rpt,$(TILE_BUILD)/8_cts.def $(TILE_SDC)))
 $(eval $(call tile_route_stage,10_droute,$(TILE_BUILD)/10_droute.rpt,$(TILE_BUILD)/9_groute.def $(TILE_SDC)))
-$(eval $(call tile_route_stage,11_eco,$(TILE_BUILD)/11_eco.rpt,$(TILE_BUILD)/10_droute.def $(TILE_SDC)))
+$(eval $(call tile_route_stage,11_clock,$(TILE_BUILD)/11_clock.rpt,$(TILE_BUILD)/10_droute.def $(TILE_SDC)))
+$(eval $(call tile_route_stage,11_eco,$(TILE_BUILD)/11_eco.rpt,$(TILE_BUILD)/11_clock.def $(TILE_SDC)))
 $(eval $(call tile_route_stage,12_final,$(TILE_BUILD)/12_final.rpt $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def \
   $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef,$(TILE_BUILD)/11_eco.def $(TILE_SDC)))
 
@@ -63,12 +64,13 @@ $(TILE_BUILD)/clock_$(TILE_CLOCK_STAGE).rpt: $(call tile_sig,$(TILE_BUILD)/$(TIL
 	  > $(TILE_BUILD)/logs/clock_$(TILE_CLOCK_STAGE).log 2>&1 \
 	  || { tail -n 30 $(TILE_BUILD)/logs/clock_$(TILE_CLOCK_STAGE).log; exit 1; }
 
-.PHONY: tile-scan tile-cts tile-groute tile-droute tile-eco tile-final tile-gds tile-clock
+.PHONY: tile-scan tile-cts tile-groute tile-droute tile-trim tile-eco tile-final tile-gds tile-clock
 
 tile-scan: $(TILE_BUILD)/7_scan.odb
 tile-cts: $(TILE_BUILD)/8_cts.odb
 tile-groute: $(TILE_BUILD)/9_groute.odb
 tile-droute: $(TILE_BUILD)/10_droute.odb
+tile-trim: $(TILE_BUILD)/11_clock.odb
 tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-final: $(TILE_BUILD)/12_final.odb
 tile-gds: $(TILE_BUILD)/final.gds

@@ -309,6 +309,25 @@ proc outside_delay {pins direction context reference period uncertainty min_max}
     return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
 
+# Edge slacks and worst paths, with every constraint
+set edge_lines {}
+foreach context $contexts {
+    lappend edge_lines [format "%-10s %12s %12s %12s %12s" $context \
+        [edge_slack $context max input] [edge_slack $context max output] \
+        [edge_slack $context min input] [edge_slack $context min output]]
+}
+set paths_file $report_file.paths
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $paths_file
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $paths_file
+
+# In capture mode the test inputs are timed against pclk as well, and at a
+# vertex the earliest arrival can be the pclk one, which the partition's
+# clk budgets do not count. The outside delays are read with only the clk
+# references, after the verdict.
+if {[llength [get_clocks -quiet pclk]]} {
+    unset_input_delay -clock [get_clocks pclk] [all_inputs -no_clocks]
+}
+
 set clock_period [sta::time_sta_ui [[get_clocks clk] period]]
 set setup_uncertainty [clock_uncertainty max]
 set hold_uncertainty [clock_uncertainty min]
@@ -365,10 +384,8 @@ puts $report [format "%-26s %10s %10s" "hold" $hold_wns $hold_tns]
 puts $report ""
 puts $report "Worst slack of the paths across each partition's edge (ps):"
 puts $report [format "%-10s %12s %12s %12s %12s" "context" "setup in" "setup out" "hold in" "hold out"]
-foreach context $contexts {
-    puts $report [format "%-10s %12s %12s %12s %12s" $context \
-        [edge_slack $context max input] [edge_slack $context max output] \
-        [edge_slack $context min input] [edge_slack $context min output]]
+foreach line $edge_lines {
+    puts $report $line
 }
 puts $report ""
 puts $report "Outside delay of each partition port group against the partition's mean clock arrival (ps):"
@@ -386,10 +403,11 @@ foreach name [lrange $unannotated 0 19] {
 puts $report ""
 puts $report "flat timing $mode $corner: $verdict [join $failures {, }]"
 puts $report ""
+set paths [open $paths_file]
+puts -nonewline $report [read $paths]
+close $paths
+file delete $paths_file
 close $report
-
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
 
 puts "flat timing $mode $corner: setup $setup_wns ps ($setup_tns), hold $hold_wns ps ($hold_tns), $clocks clocks: $verdict"
 if {[llength $failures]} {

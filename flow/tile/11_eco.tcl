@@ -14,7 +14,7 @@ read_lef $::env(LAYOUT_PART_LEF)
 foreach {corner view} $::env(LAYOUT_PART_CORNER_LIBS) {
     read_liberty -corner $corner $view
 }
-read_db $::env(LAYOUT_BUILD)/10_droute.odb
+read_db $::env(LAYOUT_BUILD)/11_clock.odb
 set ::clock_tree_built 1
 read_timing_setup
 
@@ -35,25 +35,6 @@ proc summary {} {
         [worst_slack -min -corner ff] [total_negative_slack -min -corner ff] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count]]
-}
-
-# Pins of each signal net, with the master, place and orientation of
-# their cells
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set connections {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend connections [list [$iterm getName] [[$inst getMaster] getName] \
-                {*}[$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $connections]
-    }
-    return $pins
 }
 
 read_extraction $build/11_eco.spef

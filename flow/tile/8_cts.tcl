@@ -103,6 +103,7 @@ set dbu [$block getDbUnitsPerMicron]
 set branch_table {}
 set branch_cells {}
 set partition_branches {}
+set register_branches {}
 set row_cells {}
 dict for {row partitions} $rows {
     set row_loads {}
@@ -150,6 +151,37 @@ dict for {row partitions} $rows {
         lappend branch_cells $cell
         dict set partition_branches $partition $cell
         lappend branch_table [list partition $partition [expr {[llength $loads] - 1}]]
+
+        # Register subtree
+        # The partition pin needs the clock about 159 ps early for the
+        # partition's own insertion, and registers beside it on the branch
+        # came out of routing 18 to 28 ps before the mean. They move to a
+        # subtree of their own, balanced apart from the pin. The reset
+        # stages stay on the branch, since their launch sets the rst_n
+        # windows.
+        set registers {}
+        foreach pin $loads {
+            if {[$pin getInst] eq [$block findInst $partition]} {
+                continue
+            }
+            set apart 0
+            foreach pattern $CLOCK_APART_REGISTERS {
+                if {[string match $pattern [[$pin getInst] getName]]} {
+                    set apart 1
+                }
+            }
+            if {!$apart} {
+                lappend registers $pin
+            }
+        }
+        set side [expr {$x > [lindex $place 0] ? 1.0 : -1.0}]
+        set cell [insert_buffer -buffer_cell $CLOCK_BRANCH_BUFFER \
+            -location [list [expr {$x + $side * $CLOCK_BRANCH_OFFSET}] $y] \
+            -load_pins [lmap pin $registers {timing_pin $pin}] \
+            -buffer_name clock_registers_$partition -net_name clock_registers_$partition]
+        lappend branch_cells $cell
+        dict set register_branches $partition $cell
+        lappend branch_table [list registers $partition [llength $registers]]
     }
 }
 
@@ -410,28 +442,47 @@ dict for {gate registers} $late_gates {
 
 # Partition branches
 # The builder balanced each partition pin so that the view's latest register
-# met the top's mean, and the registers on the partition's branch with it,
-# so these lay about 20 ps and the partition's registers about 35 ps before
-# the mean. The replay outputs then needed hold padding in the top. A buffer
-# ahead of each branch cell first brings the branch's own registers to the
-# mean, and buffers at the partition pin then bring the view's latest
-# register to PARTITION_CLOCK_TARGET after it.
+# met the top's mean. Buffers at the partition pin bring the view's latest
+# register to PARTITION_CLOCK_TARGET after it, and buffers ahead of each
+# register subtree bring its registers to REGISTER_BRANCH_TARGET, which
+# allows for what routing took from them in release 1.3.
 unset_dont_touch [lmap cell $branch_cells {$cell getName}]
 foreach inst [partition_insts] {
     set name [$inst getName]
-    set branch [dict get $partition_branches $name]
+    set branch [dict get $register_branches $name]
     set branch_registers [clock_sinks [[$branch findITerm Y] getNet]]
     set branch_before [register_offset $branch_registers]
     set partition_before [partition_offset $inst]
-    lappend moved_cells {*}[delay_clock_pin [$branch findITerm A] $PARTITION_CLOCK_BUFFERS \
-        [list register_offset $branch_registers] 0.0 $PARTITION_CLOCK_TOLERANCE $PARTITION_CLOCK_STAGES \
-        clock_partition_branch_$name]
     lappend moved_cells {*}[delay_clock_pin [$inst findITerm $PARTITION_CLOCK_PIN] $PARTITION_CLOCK_BUFFERS \
         [list partition_offset $inst] $PARTITION_CLOCK_TARGET $PARTITION_CLOCK_TOLERANCE $PARTITION_CLOCK_STAGES \
         clock_partition_pin_$name]
+    lappend moved_cells {*}[delay_clock_pin [$branch findITerm A] $PARTITION_CLOCK_BUFFERS \
+        [list register_offset $branch_registers] $REGISTER_BRANCH_TARGET $REGISTER_BRANCH_TOLERANCE \
+        $PARTITION_CLOCK_STAGES clock_registers_delay_$name]
     puts [format "cts: %s, %d branch registers %+.1f -> %+.1f ps, latest partition register %+.1f -> %+.1f ps" \
         $name [llength $branch_registers] $branch_before [register_offset $branch_registers] \
         $partition_before [partition_offset $inst]]
+}
+# Reset stages
+# Each reset stage keeps the launch that its partition's rst_n window needs,
+# set apart from the mean by RESET_STAGE_OFFSETS
+set apart_registers {}
+foreach inst [$block getInsts] {
+    foreach pattern $CLOCK_APART_REGISTERS {
+        if {[string match $pattern [$inst getName]]} {
+            lappend apart_registers $inst
+        }
+    }
+}
+foreach register $apart_registers {
+    if {![regexp {^u_copy(\d+)\.} [$register getName] -> index]} {
+        error "no partition index in [$register getName]"
+    }
+    set before [register_offset [list $register]]
+    lappend moved_cells {*}[delay_clock_pin [$register findITerm $SCAN_CLOCK_PIN] $PARTITION_CLOCK_BUFFERS \
+        [list register_offset [list $register]] [dict get $RESET_STAGE_OFFSETS $index] $RESET_STAGE_TOLERANCE \
+        $PARTITION_CLOCK_STAGES clock_reset_stage_$index]
+    puts [format "cts: %s %+.1f -> %+.1f ps" [$register getName] $before [register_offset [list $register]]]
 }
 
 set_dont_touch [lmap cell [concat $branch_cells $moved_cells] {$cell getName}]
@@ -554,6 +605,23 @@ report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_
     -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded \
     -digits 1 >> $report
+
+# ============================================================================
+# Capture-mode hold
+# ============================================================================
+
+# Last, since it leaves the session's constraints in capture mode
+set capture_pads [pad_capture_pins {-placement}]
+detailed_placement
+check_placement -verbose
+set handle [open $report a]
+puts $handle ""
+puts $handle [format "%-34s %8d" "capture-mode hold cells" [llength $capture_pads]]
+foreach pad $capture_pads {
+    puts $handle [format "%-34s %s" "" "[$pad getName] [[$pad getMaster] getName]"]
+}
+close $handle
+
 puts [exec head -24 $report]
 
 if {[llength $broken]} {

@@ -69,6 +69,44 @@ proc arrivals {clock} {
     return [list $registers $partitions]
 }
 
+# Group of a register, by its clock pin's full name: the reset stages and
+# the merger's streams by name, the rest by the nearest branch cell that
+# the tile's flow named above the clock pin (clock_*), or the spine's tree
+proc register_group {pin_name} {
+    if {[string match {u_copy*.reset_stage_q*} $pin_name]} {
+        return "reset stages"
+    }
+    if {[regexp {^u_merger\.g_stream\[(\d+)\]} $pin_name -> stream]} {
+        return "merger stream $stream"
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return "spine tree"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "spine tree"
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[regexp {^clock_(branch|registers)_(u_part\d|north|south)} $name -> kind of]} {
+            return "$kind $of"
+        }
+        if {[regexp {^clock_(ingress|late)} $name -> kind]} {
+            return "$kind gates"
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm $::CLOCK_GATE_INPUT_PIN]
+        }
+        if {$iterm eq "NULL"} {
+            return "spine tree"
+        }
+    }
+}
+
 proc mean {arrivals} {
     return [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
 }
@@ -161,6 +199,26 @@ foreach clock [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK] {
         puts $handle [format "%-34s %8.1f   with insertion %.1f, %+.1f from the mean, earliest of the view %.1f" \
             "partition clock pin" $pin_arrival $late [expr {$late - $mean}] $early]
         puts $handle [format "%-34s %s" "" $name]
+    }
+
+    # Register groups
+    # Each register counts in the group of the nearest named branch cell
+    # above its clock pin, or in the spine's tree. The reset stages and the
+    # merger's streams are listed apart, by name.
+    set groups {}
+    foreach register $registers {
+        lassign $register name arrival
+        dict lappend groups [register_group $name] $arrival
+    }
+    puts $handle ""
+    puts $handle [format "%-34s %8s %9s %9s %9s" "register group" registers earliest mean latest]
+    foreach group [lsort [dict keys $groups]] {
+        set values [dict get $groups $group]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $handle [format "%-34s %8d %+9.1f %+9.1f %+9.1f" $group [llength $values] \
+            [expr {$low - $mean}] [expr {$average - $mean}] [expr {$high - $mean}]]
     }
 
     # Spread of the arrivals in 10 ps bins

@@ -798,6 +798,8 @@ proc restore_scan_links {} {
 }
 
 # Hold cells of a partition pin, from the pin outward
+# The general hold repair can add its own hold cells at a window pin,
+# beside the SLVT pads, so those count as pads too
 proc window_pads {inst port} {
     set pads {}
     set iterm [$inst findITerm $port]
@@ -805,7 +807,8 @@ proc window_pads {inst port} {
     if {[$iterm isInputSignal]} {
         while {1} {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match $::PORT_WINDOW_PAD_PREFIX* [[$driver getInst] getName]]} {
+            if {$driver eq "NULL" || !([string match $::PORT_WINDOW_PAD_PREFIX* [[$driver getInst] getName]]
+                    || [regexp {^hold\d+$} [[$driver getInst] getName]])} {
                 break
             }
             lappend pads [$driver getInst]
@@ -815,7 +818,8 @@ proc window_pads {inst port} {
         while {1} {
             set next ""
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [string match $::PORT_WINDOW_PAD_PREFIX* [[$load getInst] getName]]} {
+                if {[$load isInputSignal] && ([string match $::PORT_WINDOW_PAD_PREFIX* [[$load getInst] getName]]
+                        || [regexp {^hold\d+$} [[$load getInst] getName]])} {
                     set next [$load getInst]
                 }
             }
@@ -861,11 +865,23 @@ proc trim_port_windows {} {
                     set delay [expr {[pin_arrival [timing_pin [$pad findITerm Y]] min]
                                      - [pin_arrival [timing_pin [$pad findITerm A]] min]}]
                     set master [[$pad getMaster] getName]
-                    set own [dict get $::PORT_WINDOW_PADS $master]
                     set choices [list "" $delay]
-                    dict for {smaller estimate} $::PORT_WINDOW_PADS {
-                        if {$estimate < $own} {
-                            lappend choices $smaller [expr {$delay * (1.0 - $estimate / $own)}]
+                    if {[dict exists $::PORT_WINDOW_PADS $master]} {
+                        set own [dict get $::PORT_WINDOW_PADS $master]
+                        dict for {smaller estimate} $::PORT_WINDOW_PADS {
+                            if {$estimate < $own} {
+                                lappend choices $smaller [expr {$delay * (1.0 - $estimate / $own)}]
+                            }
+                        }
+                    } else {
+                        # A general hold cell may become its SLVT twin,
+                        # which grows less from FF to SS
+                        set twin [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
+                        if {[dict exists $::PORT_WINDOW_PADS $twin]} {
+                            set cut [expr {$delay - [dict get $::PORT_WINDOW_PADS $twin]}]
+                            if {$cut > 0} {
+                                lappend choices $twin $cut
+                            }
                         }
                     }
                     foreach {choice cut} $choices {
@@ -897,10 +913,14 @@ proc trim_port_windows {} {
                             lappend loads $load
                         }
                     }
+                    $pad setDoNotTouch 0
                     odb::dbInst_destroy $pad
                     foreach load $loads {
+                        set held [[$load getInst] isDoNotTouch]
+                        [$load getInst] setDoNotTouch 0
                         $load disconnect
                         $load connect $input
+                        [$load getInst] setDoNotTouch $held
                     }
                     odb::dbNet_destroy $output
                 }
@@ -910,4 +930,93 @@ proc trim_port_windows {} {
     }
     puts "port windows: $removed hold cells taken out or made smaller on paths over their maximum"
     return $removed
+}
+
+# Capture-mode hold at the reset bypasses
+# In capture mode the reset pins are test inputs with a minimum of 0 against
+# both clocks, and the session's constraints are switched to that for hold.
+# Hold cells go only on the bypass input of each reset multiplexer and on
+# the D input of each synchronizer's first flop, so the functional reset
+# paths keep their timing. The session's constraints are left in capture
+# mode, so this is a stage's last timing step. Returns the cells added.
+proc pad_capture_pins {estimate} {
+    lassign $::TIMING_CORNERS - - hold_corner -
+    set block [ord::get_db_block]
+    set_case_analysis 1 [get_ports $::SCAN_MODE_PORT]
+    foreach port $::CAPTURE_RESET_PORTS {
+        unset_path_exceptions -hold -from [get_ports $port]
+        set_input_delay {*}[at_mean_arrival $::SCAN_CORE_CLOCK] -min 0 [get_ports $port]
+        set_input_delay {*}[at_mean_arrival $::SCAN_APB_CLOCK] -min 0 -add_delay [get_ports $port]
+    }
+    if {[llength $estimate]} {
+        estimate_parasitics {*}$estimate
+    }
+
+    set added {}
+    foreach target $::CAPTURE_PAD_PINS {
+        lassign $target pattern port
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            incr found
+            for {set count 0} {$count < $::CAPTURE_PAD_LIMIT} {incr count} {
+                set iterm [$inst findITerm $port]
+                set pin [timing_pin $iterm]
+                set path [lindex [find_timing_paths -through $pin -path_delay min -corner $hold_corner] 0]
+                if {$path eq ""} {
+                    error "capture pads: no hold path through [get_full_name $pin]"
+                }
+                set slack [in_ps [$path slack]]
+                set short [expr {$::HOLD_MARGIN - $slack}]
+                puts [format "capture pads: %s %+.1f ps" [get_full_name $pin] $slack]
+                if {$short <= 0} {
+                    break
+                }
+                set cell [lindex $::PORT_WINDOW_PADS end-1]
+                foreach {master delay} $::PORT_WINDOW_PADS {
+                    if {$delay <= $short + 3.0} {
+                        set cell $master
+                        break
+                    }
+                }
+                set box [$iterm getBBox]
+                set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set label [string map {[ _ ] _ . _ / _ $ _} "capture_pad_[$inst getName]_${port}_$count"]
+                set pad [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name $label -net_name $label]
+                $pad setDoNotTouch 1
+                lappend added $pad
+                if {[llength $estimate]} {
+                    estimate_parasitics {*}$estimate
+                }
+            }
+        }
+        if {!$found} {
+            error "capture pads: no instance matches $pattern"
+        }
+    }
+    puts "capture pads: [llength $added] hold cells"
+    return $added
+}
+
+# Pins of each signal net, with the master, place and orientation of
+# their cells
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set connections {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend connections [list [$iterm getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $connections]
+    }
+    return $pins
 }

@@ -308,6 +308,22 @@ set CLOCK_BRANCH_OFFSET   2.0
 set CLOCK_SPLIT_BUFFER    BUFx16f_ASAP7_75t_L
 set CLOCK_SPLIT_OFFSET    3.0
 
+# Registers clocked apart
+# The four reset stages keep the early launch that their rst_n windows need,
+# within the skew target of the mean, and stay out of the skew figure.
+set CLOCK_APART_REGISTERS {u_copy*.reset_stage_q*}
+
+# Placed offsets of the reset stages from the mean, by partition index.
+# Release 1.3 placed them 16 to 20 ps before the mean, which left rst_n of
+# u_part0 and u_part1 at or under their FF minimums with 15 to 17 ps of SS
+# room, and u_part3 with 4 ps of SS room. A later clock gains about half
+# its shift at FF, so the first two move later and u_part3 a little earlier.
+# At -17 and -13 ps the rebuilt tree left u_part0 8.5 ps of FF room in the
+# layout's own timing, 2 ps under release 1.3's, and u_part1 3.9 ps over
+# its maximum with 2.8 ps of hold surplus, too little for the trim.
+set RESET_STAGE_OFFSETS   {0 -14.0 1 -9.0 2 -17.0 3 -17.5}
+set RESET_STAGE_TOLERANCE 2.0
+
 # Largest span of a leaf cluster of the tree. Without it the routed tree
 # came out about 8 ps more skewed.
 set CTS_CLUSTER_DIAMETER  30
@@ -329,10 +345,34 @@ set PARTITION_CLOCK_TOLERANCE 10.0
 set PARTITION_CLOCK_STAGES    3
 set PARTITION_CLOCK_BUFFERS   {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
+# Register subtrees of the partition branches
+# Release 1.3 placed the branch registers 6 to 8 ps before the mean, and
+# routing took them to 18 to 28 ps before it. As placed they now aim this
+# far after the mean, and the clock trim on the routed tile takes out what
+# is left.
+set REGISTER_BRANCH_TARGET    10.0
+set REGISTER_BRANCH_TOLERANCE 4.0
+
+# Clock trim of the routed tile
+# A leaf net whose earliest register lies more than CLOCK_TRIM_EARLY before
+# the mean gets one of the buffers ahead of its registers, and one whose
+# latest lies more than CLOCK_TRIM_LATE after it one of the larger drivers.
+# Each is picked to bring that register to CLOCK_TRIM_AIM from the mean.
+# The band leaves 4 ps of the 30 ps target for the picks' error.
+set CLOCK_TRIM_EARLY      15.0
+set CLOCK_TRIM_LATE       11.0
+set CLOCK_TRIM_AIM        8.0
+set CLOCK_TRIM_BUFFERS    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                           BUFx2_ASAP7_75t_R}
+set CLOCK_TRIM_DRIVERS    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Late clock gates
 # A gate whose registers lie more than the limit after the mean as placed
 # hangs this many levels higher, with its registers brought to the mean.
-set LATE_GATE_LIMIT       10.0
+# In release 1.3 no merger entry gate lay more than 10 ps after the mean
+# as placed, and one came out of routing 15 ps after it, so the limit is
+# 5 ps.
+set LATE_GATE_LIMIT       5.0
 set LATE_GATE_LEVELS      2
 
 # Early clock of the ingress registers
@@ -384,6 +424,14 @@ set PORT_WINDOW_HOLD_MARGIN  12.0
 set PORT_WINDOW_PADS      {HB4xp67_ASAP7_75t_SL 28.0 HB3xp67_ASAP7_75t_SL 21.0 HB2xp67_ASAP7_75t_SL 15.0
                            HB1xp67_ASAP7_75t_SL 10.0}
 set PORT_WINDOW_PAD_LIMIT  8
+
+# Capture-mode hold
+# The reset pins' paths in capture mode get hold cells on these pins only:
+# each reset multiplexer's bypass input and each synchronizer's first flop.
+set SCAN_MODE_PORT        scan_mode
+set CAPTURE_RESET_PORTS   {rst_n presetn}
+set CAPTURE_PAD_PINS      {{u_*reset*sync/first_stage* D} {u_*reset*sync/u_bypass A2} {u_copy*.u_bypass A2}}
+set CAPTURE_PAD_LIMIT     4
 
 # The timing ECO stage reads each hold cell before it is placed and routed,
 # and on the reset stage's path four cells came out 12.8 ps slower at FF
