@@ -243,13 +243,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Test inputs in capture mode
 # A reset pin or scan_en timed against one clock also reaches the other
 # clock's registers, where the crossing bound would count its 2 ns outside
-# delay and the reference clock's latency. The same paths are timed against
-# the other clock as well, and the tester holds the input for a whole test
-# cycle, so across the clocks they are bounded by the test period.
+# delay and the reference clock's latency. The tester holds a test input
+# for a whole test cycle, so its paths into either clock's registers are
+# bounded by the test period instead, after its outside delay; hold stays
+# checked against the capturing register's own clock.
 if {$mode eq "capture"} {
     set test_inputs [get_ports {rst_n presetn scan_en}]
-    set_max_delay -ignore_clock_latency $core_period \
-        -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
-    set_max_delay -ignore_clock_latency $core_period \
-        -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+    set_max_delay -ignore_clock_latency $core_period -from $test_inputs -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $core_period -from $test_inputs -to [get_clocks pclk]
 }
