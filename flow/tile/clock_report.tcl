@@ -138,7 +138,20 @@ puts $handle "Clock trees of $stage at SS, rising arrivals without derates (ps)"
 
 foreach clock [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK] {
     lassign [arrivals $clock] registers partitions
-    set by_arrival [lsort -real -index 1 $registers]
+    # Registers clocked apart on purpose stay out of the skew
+    set counted {}
+    foreach register $registers {
+        set apart 0
+        foreach pattern $CLOCK_APART_REGISTERS {
+            if {[string match $pattern [lindex [split [lindex $register 0] /] 0]]} {
+                set apart 1
+            }
+        }
+        if {!$apart} {
+            lappend counted $register
+        }
+    }
+    set by_arrival [lsort -real -index 1 $counted]
     lassign [lindex $by_arrival 0] earliest_pin earliest
     lassign [lindex $by_arrival end] latest_pin latest
     set mean [mean $registers]
@@ -179,6 +192,7 @@ foreach clock [list $SCAN_CORE_CLOCK $SCAN_APB_CLOCK] {
     puts $handle ""
     puts $handle "Clock $clock"
     puts $handle [format "%-34s %8d" "register clock pins" [llength $registers]]
+    puts $handle [format "%-34s %8d" "of them clocked apart" [expr {[llength $registers] - [llength $counted]}]]
     puts $handle [format "%-34s %8.1f" "latest register" $latest]
     puts $handle [format "%-34s %8.1f" "latest with 5% late derate" [dict get $derated_latest $clock]]
     puts $handle [format "%-34s %8.1f" "mean arrival" $mean]
