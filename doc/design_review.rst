@@ -35,7 +35,9 @@ requirements, the plan, the released RTL and the hand-off budget table of
 release 1.2, before any work on it. The same review found no fault in the
 enable and cutoff that reach the partitions one edge after the core, a
 disable during a drain, ``STATUS.idle``, ``presetn`` alone, both resets
-together or the allowance of 2% more cells than release 1.2.
+together or the allowance of 2% more cells than release 1.2. Rows C1 to C8
+come from the review of release 1.4 and stand in a table of their own
+(section 3).
 
 The last column names what covers each row. For rows R1 to A4 the bench runs
 and RTL assertions are those of the specification, section 13. All twelve runs
@@ -441,3 +443,128 @@ that covers them.
      - The bench's reset runs, with a beat offered at each ``clk`` edge
        around the fall and the rise of ``rst_n``, and the specification,
        sections 6.2 and 6.3, which state the partitions' two edges.
+
+3 Release 1.4
+=============
+
+Release 1.4 adds ``capture`` as a third timing mode of both levels and brings
+the tile's ``clk`` skew back within 30 ps. The change was reviewed against
+the requirements, the plan, the locked limits of both levels and the
+sign-off command's rules for clocks and ports, before any work on it. Three
+high and five low faults were shown, and each fix below is part of the
+plan for release 1.4. The last column names the check and the run record that
+covers each row: "Capture mode" for the timing of the new mode and "Clock
+tree 1.4" for the tile's clock tree.
+
+The findings are listed below in the format of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Balanced to the mean like every other register, the four partition
+       reset stages would launch 18 to 28 ps later at SS and 8 to 13 ps
+       later at FF. The ``rst_n`` windows have only 3.9 to 16.7 ps of room
+       at SS, so ``u_part3`` would exceed its 374.8 ps maximum. Trimming
+       SLVT hold cells gives back a few picoseconds at most, because they
+       grow about 2.0 times from FF to SS against about 2.2 for the clock.
+       Left early, the stages spread the tile's arrivals over 29 to 39 ps,
+       so the 30 ps skew target and the ``rst_n`` windows could not both be
+       met.
+     - high
+     - The reset stages are clocked apart on purpose. Each keeps the launch
+       that its window needs, within 30 ps of the mean at SS, and the
+       specification names them with their offsets and the reason. The
+       targets check reports them on a line of their own and keeps every
+       other register in the 30 ps figure. The ``rst_n`` target has two
+       sides, the minimum at FF and the maximum at SS.
+     - Run record "Clock tree 1.4": the targets check's skew lines, flat
+       timing of ``rst_n`` at SS and FF in all four contexts, and the
+       hand-off budget table.
+   * - C2
+     - With ``scan_mode`` at 1 the synchronizers into the other domain are
+       bypassed too, so ``presetn`` reaches ``clk`` registers and ``rst_n``
+       reaches ``pclk`` registers. Timed against its own clock only, with
+       the hold exceptions between ``clk`` and ``pclk`` in place, a change
+       of ``presetn`` during a ``clk`` capture pulse would get no hold check
+       at either corner.
+     - high
+     - In ``capture`` each reset pin is timed against both clocks, with
+       2 ns and 0 ps against each, so that its paths into either domain are
+       checked for setup and hold. The register-to-register crossings keep
+       their exceptions, because the tester pulses one clock in each capture
+       cycle, and the constraints state that reason.
+     - Run record "Capture mode": sign-off of both levels in ``capture``
+       (the ``sdc`` check, and hold at FF in the ``slack`` check) and flat
+       timing of ``capture`` at FF.
+   * - C3
+     - ``scan_en`` was held constant in every mode: 0 in ``func``, 1 in
+       ``shift`` and, as first planned, 0 in ``capture``. The change
+       between shift and capture was then timed at no ``SE`` pin and no
+       clock gate test enable. A late fall at a gate whose functional
+       enable is 0 lets the capture pulse through to its registers.
+     - high
+     - ``scan_en`` is left free in ``capture`` and is timed as an input with
+       2 ns and 0 ps at the tile, and with its port group's budget at the
+       partition. The partition's ``scan_en`` group has its window in the
+       budget table.
+     - Run record "Capture mode": sign-off of both levels in ``capture``,
+       flat timing of ``capture``, and the ``scan_en`` rows of the hand-off
+       budget table.
+   * - C4
+     - In the locked tile limits the reset pins matched only the entry for
+       all ports, which sets no input budget, so the sign-off would not
+       check their budget in ``capture``.
+     - low
+     - The locked tile limits give ``rst_n`` and ``presetn`` 2 ns and 0 ps
+       in ``capture``.
+     - Run record "Capture mode": the ``sdc`` check of the tile's sign-off
+       in ``capture``.
+   * - C5
+     - Bringing later, to the mean, the near-pin registers that capture
+       partition outputs (``cand_done_q``, ``slot_free_q``, ``stat_*_q``
+       and the chain flop after ``scan_out``) takes about half of that move
+       from their hold room at FF. The clock ECO may not add the hold cells
+       that would restore it.
+     - low
+     - The window stage of the routed tile restores the room with hold
+       cells, and the windows are measured again after the tree change, not
+       carried over from release 1.3.
+     - Run record "Clock tree 1.4": flat timing at FF in all four contexts,
+       and the hand-off budget table.
+   * - C6
+     - Hold repair placed only on the bypass side of the reset multiplexers
+       cannot reach the first flop of each reset synchronizer, whose D input
+       takes the pin with no multiplexer in between.
+     - low
+     - Hold delay for the capture paths also goes on the D input of each
+       synchronizer's first flop, within the 937 ps bound of the
+       asynchronous path in ``func``.
+     - Run record "Capture mode": hold at FF in ``capture``, and ``func``
+       timing of the bounded reset paths.
+   * - C7
+     - The plan stated that no port budget changes, yet added budgets for
+       ``capture``, among them new ones on the reset pins. Its tables of
+       clocks, resets and modes still listed two modes.
+     - low
+     - The budgets of ``func`` and ``shift`` are unchanged and ``capture``
+       adds its own. The specification lists the third mode, both clocks
+       at 10 ns in it and the reset pins as test inputs in ``capture``
+       (sections 6.1, 6.2, 7.1 and 9.1).
+     - Run record "Capture mode": the hand-off SDC files and budget table,
+       and the specification's tables.
+   * - C8
+     - The targets asked for nothing open at the sign-off, beside an
+       accepted miss on ``rst_n`` into ``u_part1``.
+     - low
+     - The sign-off itself has no pending item. The ``rst_n`` row is a check
+       of the project's own scripts and may stay listed in
+       ``signoff/pending``.
+     - Run record "Capture mode": the release bars at both levels
+       (``signoff run --release``), and ``signoff/pending``.

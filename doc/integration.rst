@@ -170,9 +170,9 @@ from the pin order and the abstracts by ``make handoff``
 ``clk`` is the CK of the chip's LPDDR5X-8533 interface at 1.067 GHz (937 ps).
 The coordinate stream is synchronous to it, so no crossing is needed at the
 south edge. ``pclk`` is the 100 MHz APB clock and may have any phase against
-``clk``. In the scan shift mode both clocks run at 100 MHz. Setup uncertainty
-is 28 ps and hold uncertainty 10 ps at the tile's pins, with 5% OCV, signed off
-at SS for setup and FF for hold.
+``clk``. In the scan modes, shift and capture, both clocks run at 100 MHz.
+Setup uncertainty is 28 ps and hold uncertainty 10 ps at the tile's pins,
+with 5% OCV, signed off at SS for setup and FF for hold.
 
 The insertion delay from each clock pin to the registers behind it is in the
 hand-off file ``clock_latency.rst``, read from the timing views at SS, TT and
@@ -232,32 +232,39 @@ with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
      - Output, max / min
      - Clock
    * - Coordinate stream
-     - ``func``
+     - every mode
      - 470 / 0 ps
      - 420 / 0 ps
      - ``clk``
    * - Force work
-     - ``func``
+     - every mode
      - 470 / 0 ps
      - 420 / 0 ps
      - ``clk``
    * - APB
-     - ``func``
+     - every mode
      - 4 / 0 ns
      - 4 / 0 ns
      - ``pclk``
    * - Scan ports, ``scan_en``, ``scan_mode``
-     - ``shift``
+     - ``shift``, ``capture``
      - 2 / 0 ns
      - 2 / 0 ns
-     - ``clk``, and ``pclk`` for chain 8
+     - ``clk``, and ``pclk`` for chain 8; ``scan_en`` against both in
+       ``capture``
    * - ``rst_n``, ``presetn``
-     - both
+     - ``func``, ``shift``
      - asynchronous
      - none
      - none
+   * - ``rst_n``, ``presetn``
+     - ``capture``
+     - 2 / 0 ns
+     - none
+     - ``clk`` and ``pclk``
 
-The hand-off SDC files (``plb_tile_func.sdc``, ``plb_tile_shift.sdc``) carry
+The hand-off SDC files (``plb_tile_func.sdc``, ``plb_tile_shift.sdc``,
+``plb_tile_capture.sdc``) carry
 these budgets as numbers, written from the routed tile in each mode. They
 stand alone: they source no file and name no path of the build machine, and
 ``make handoff`` reads each back with the hand-off netlist and SPEF and stops
@@ -270,10 +277,13 @@ nothing from the chip.
 The partition's budgets are 40% of the period outside as the maximum, and a
 minimum for each port group that release 1.1 derived from flat timing of the
 placed tile (specification, section 9.2), from -20 ps on the replay outputs
-to +129 ps on ``rst_n``. From release 1.3 the tile keeps them in all four of
-the partition's places: in flat timing of the release 1.3 layout, at SS and
-FF in both modes, every partition port group lies inside its window, with
-one exception. ``rst_n`` into ``u_part1`` arrives 127.3 ps after the
+to +129 ps on ``rst_n``. In ``shift`` and ``capture`` the maximum is 4 ns,
+and every group keeps its frozen minimum. The partition's ``scan_en`` has
+paths only in ``capture``, where it is timed with 4 ns and 0 ps. From
+release 1.3 the tile keeps the budgets in all four of the partition's
+places: in flat timing of the release 1.3 layout, at SS and FF in ``func``
+and ``shift``, every partition port group lies inside its window, with one
+exception. ``rst_n`` into ``u_part1`` arrives 127.3 ps after the
 partition's mean register clock at FF, 1.7 ps under its 129 ps minimum, and
 ``u_part0`` exactly at it; the path meets hold flat on the partition's
 internal slack (flat hold +4.7 ps). The partition's own sign-off against its
@@ -295,10 +305,12 @@ team that times the tile from its netlist and SPEF.
 
 The reset pins are the one case that the chip must treat itself. The views
 give ``rst_n`` and ``presetn`` setup arcs to both clocks, at the first
-stage of the reset synchronizers. Both pins are asynchronous: the tile's
-constraints bound their wires to one core period and drop hold, and the chip
-should do the same, or cut them, rather than time them as synchronous
-inputs.
+stage of the reset synchronizers. In operation both pins are asynchronous.
+The tile's constraints bound their wires to one core period and drop hold,
+and the chip should do the same, or cut them, rather than time them as
+synchronous inputs. In ``capture`` the tile times each of them as a test
+input against both clocks, with 2 ns and 0 ps, and the chip's test
+constraints should do the same (section 8).
 
 6 Supplies and bumps
 ====================
@@ -338,7 +350,8 @@ to their reset values. The specification, section 6, gives the details. A
 core reset needs the coordinate producer to resend the chunks whose words were
 not delivered. Both pins enter at the south (``rst_n``) and west
 (``presetn``) edges next to their clocks (section 3), and each feeds a
-two-flop synchronizer in both clock domains.
+two-flop synchronizer in both clock domains. In test the synchronizers are
+bypassed, and in capture the pins are test inputs (section 8).
 
 8 Scan
 ======
@@ -379,20 +392,25 @@ Every scan flop inverts from ``SI`` to its next ``SI``, so each chain's
 polarity follows its length. The exact order is that of the routed netlist
 in the hand-off set (``plb_tile.v`` with ``plb_part.v``).
 
-Hook-up and timing:
+The test pins are hooked up as follows. Section 5 gives their budgets.
 
-- ``scan_mode`` = 1 for the whole of test. It bypasses both reset
-  synchronizers, so the reset pins control the resets directly. It is held
-  static; its 2 ns budget in ``shift`` bounds its wire.
+- ``scan_mode`` = 1 for the whole of test. It bypasses the four reset
+  synchronizers and the partitions' reset stages, so the reset pins drive
+  the synchronous resets of both clock domains directly. It is held
+  static, and its 2 ns budget in the test modes bounds its wire.
 - ``scan_en`` = 1 selects shift and opens every clock gate. Shift runs at
-  100 MHz on both clocks. ``scan_en`` and ``scan_in`` have an input budget of
-  2 ns against ``clk`` (``scan_in[8]`` against ``pclk``), ``scan_out`` an
-  output budget of 2 ns, with 0 ps minimum; ``scan_en`` reaches about 32,300
-  flops through the tile's buffer tree, which the shift-mode sign-off times.
+  100 MHz on both clocks, and the tester holds both resets steady.
+  ``scan_en`` reaches about 32,300 flops through the tile's buffer tree.
+- ``scan_en`` = 0 selects capture, in which every clock gate follows its
+  functional enable. Both clocks run at 100 MHz, and the tester pulses
+  exactly one of them in each capture cycle, because the crossings between
+  ``clk`` and ``pclk`` are timed as asynchronous in every mode. The tester
+  can change ``scan_en`` and either reset in any capture cycle, so each of
+  them is timed against both clocks, ``scan_en`` at every scan flop's
+  ``SE`` pin and clock gate's test enable.
 - Loading the longest chain takes 4,009 shift cycles, 40 us at 100 MHz.
-- The sign-off times two modes, ``func`` and ``shift``. A capture cycle
-  with ``scan_mode`` = 1 and ``scan_en`` = 0 is neither, and has not been
-  timed.
+- The sign-off of both levels times three modes: ``func``, ``shift`` and
+  ``capture``.
 
 9 Estimates
 ===========
@@ -442,7 +460,7 @@ from constraints without port drivers.
    * - ``plb_part.v``, ``plb_tile.v``, ``.spef``
      - partition, tile
      - netlist with scan chains and extracted parasitics of the final stage
-   * - ``plb_*_func.sdc``, ``plb_*_shift.sdc``
+   * - ``plb_*_func.sdc``, ``plb_*_shift.sdc``, ``plb_*_capture.sdc``
      - partition, tile
      - stand-alone constraints of each mode, with the budgets as numbers
    * - ``plb_*_pin_order.csv``, ``plb_pin_tables.rst``

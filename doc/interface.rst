@@ -95,7 +95,7 @@ gives their budgets.
      - in
      - 1
      - asynchronous
-     - core reset, active low
+     - core reset, active low, a test input in ``capture`` (section 12)
    * - ``pclk``
      - in
      - 1
@@ -105,7 +105,7 @@ gives their budgets.
      - in
      - 1
      - asynchronous
-     - APB reset, active low
+     - APB reset, active low, a test input in ``capture`` (section 12)
    * - ``crd_valid``
      - in
      - 1
@@ -184,8 +184,8 @@ gives their budgets.
    * - ``scan_en``
      - in
      - 1
-     - ``shift``
-     - scan enable, also the clock-gate test enable
+     - test
+     - scan enable, also the clock-gate test enable (section 12)
    * - ``scan_mode``
      - in
      - 1
@@ -726,7 +726,9 @@ finish, ``STATUS.idle`` stays 0 and cutoff writes are refused.
 =====================
 
 Both resets are asynchronous and active low. Their minimum length is 40 ns
-with both clocks running (the specification, section 6.2). A domain's internal
+with both clocks running (the specification, section 6.2). The rest of this
+section holds with ``scan_mode`` at 0, and section 12 gives the resets in
+test. A domain's internal
 reset follows its pin within three edges of its clock, and the ports driven by
 that domain follow one edge later. No port accepts a transfer while the logic
 behind it is in reset. After either reset alone, the first snapshot of the
@@ -1150,3 +1152,69 @@ with the outcome or the statement that the order is free.
    * - a coordinate beat
      - a beat accepted in the cycle in which the core is disabled
      - The beat is processed.
+
+12 Test hook-up
+===============
+
+The tile has full scan, with nine chains on ``scan_in`` and ``scan_out``
+(the specification, section 7.2). ``scan_mode`` is 0 in operation and 1 for
+the whole of a test. At 1 it bypasses the four reset synchronizers and the
+partitions' reset stages, so ``rst_n`` and ``presetn`` drive the synchronous
+resets of both clock domains directly. A test alternates two phases, both at
+100 MHz on ``clk`` and ``pclk``:
+
+* Shift (``scan_en`` = 1). Every flop takes its scan input and every clock
+  gate is open. The tester holds both resets steady.
+* Capture (``scan_en`` = 0). Every flop takes its functional input and every
+  clock gate follows its functional enable. The tester pulses one clock,
+  ``clk`` or ``pclk``, in each capture cycle.
+
+The tester must never pulse both clocks in one capture cycle. The paths
+between the ``clk`` and ``pclk`` registers are timed as asynchronous
+crossings in every mode, so a capture of both domains at once is not
+covered by timing.
+
+In capture the tester can change ``scan_en`` and either reset in any cycle,
+and whichever clock pulses samples the change. These pins are therefore
+timed against both clocks in ``capture``. How each test pin and reset is
+timed in the three modes is listed below. The budgets are given in the
+specification, section 9.1, and every minimum is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``scan_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - input against ``clk`` and ``pclk``, at every ``SE`` pin and clock
+       gate test enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - against ``clk``
+     - against ``clk``
+     - against ``clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - against ``pclk``
+     - against ``pclk``
+     - against ``pclk``
+   * - ``rst_n``, ``presetn``
+     - asynchronous, wire bounded to one ``clk`` period
+     - asynchronous, held steady
+     - input against ``clk`` and ``pclk``
+   * - stream and APB ports
+     - functional budgets
+     - functional budgets
+     - functional budgets
+
+The partition sees the same modes. Its ``scan_en`` is held in ``func`` and
+``shift`` and is a timed input in ``capture``, with the budget of its port
+group. Its ``scan_mode`` pin reads nothing, because the partition has no
+reset synchronizer.

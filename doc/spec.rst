@@ -792,11 +792,11 @@ limits use them.
    * - ``clk``
      - core clock
      - south edge, in the spine
-     - 937 ps in ``func``, 10 ns in ``shift``
+     - 937 ps in ``func``, 10 ns in ``shift`` and ``capture``
    * - ``pclk``
      - APB clock, asynchronous to ``clk``
      - west edge, at the channel
-     - 10 ns in both modes
+     - 10 ns in every mode
 
 Setup uncertainty is 28 ps and hold uncertainty 10 ps. Timing is signed off at
 SS, 0.63 V and 100 C with 5% OCV, and hold also at the fast corner.
@@ -814,7 +814,8 @@ domain, where it clears only that domain's half of the crossing logic. In
 from the pins. The bypass multiplexer is built from kit cells (an inverter and
 an ``AO22x1_ASAP7_75t_R``) inside ``plb_reset_sync``, because synthesis mapped
 a plain multiplexer with a consensus term that passed the raw reset to the
-logic while ``scan_mode`` was 0.
+logic while ``scan_mode`` was 0. In ``capture`` mode each reset pin is a test
+input and is timed against both clocks (section 7.4).
 
 The internal reset asserts within three edges of the domain's clock after the
 pin falls and releases within three edges after the pin rises. The top's
@@ -934,7 +935,7 @@ sections 5.3 and 7, gives when a candidate counts, the sum with
 7.1 Modes
 ---------
 
-The two modes are listed below.
+The three modes are listed below. Sign-off times each of them at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -952,6 +953,10 @@ The two modes are listed below.
      - 1
      - 1
      - both at 10 ns (100 MHz)
+   * - ``capture``
+     - 1
+     - 0 in the capture cycles, timed as an input
+     - both at 10 ns, one of them pulsed in each capture cycle
 
 7.2 Scan
 --------
@@ -1002,7 +1007,41 @@ Register groups that load on an enable, such as queue entries, i-slots, FIFO
 entries and skid buffers, are clock gated, with 20 gates in the partition and
 33 in the tile's own logic. The clock gates are ``ICGx1_ASAP7_75t_R`` cells
 behind the ``plb_clock_gate`` wrapper. Their test enable is driven by
-``scan_en``, which opens the gates during shift.
+``scan_en``, which opens the gates during shift. In the capture cycles
+``scan_en`` is low, so every gate follows its functional enable.
+
+7.4 Capture
+-----------
+
+A pattern is loaded in ``shift``, captured with ``scan_en`` low and unloaded
+in ``shift`` again. In each capture cycle the tester pulses one clock, either
+``clk`` or ``pclk``. ``scan_mode`` stays at 1, so the four reset
+synchronizers and the partitions' reset stages are bypassed, and ``rst_n``
+and ``presetn`` reach the synchronous resets of both domains directly. This
+includes the synchronizers of the other domain. Each partition still takes
+``rst_n`` through its own input register.
+
+A test input can change in any cycle and is sampled by whichever clock
+pulses. The ``capture`` mode therefore times the following inputs against
+both clocks, with the budgets of section 9.1:
+
+* ``rst_n`` and ``presetn``, at every register that they reach through the
+  bypass and at the first flop of every synchronizer.
+* ``scan_en``, at the ``SE`` pin of every scan flop and the test enable of
+  every clock gate. The change between shift and capture is thus checked
+  at both levels and both corners. In the partition ``scan_en`` takes the
+  budget of its port group (section 9.2).
+
+The hold delay that the reset paths need in ``capture`` is placed on the
+bypass input of each reset multiplexer and on the D input of the first flop
+of each synchronizer. The reset paths of ``func`` then keep their timing,
+and the padding at a synchronizer's input stays within the one-period bound
+(937 ps) that ``func`` places on the asynchronous pins.
+
+The register-to-register paths between ``clk`` and ``pclk`` keep their
+``func`` constraints in ``capture``: a maximum delay of 937 ps and no hold
+check. Only one clock pulses in a capture cycle, so no such path launches
+and captures in the same cycle.
 
 8 Power grid and IR drop
 ========================
@@ -1165,19 +1204,28 @@ tile after the setup uncertainty.
      - 5.97 ns
    * - Test
      - ``scan_*``
-     - ``shift``
+     - ``shift``, ``capture``
      - 2 ns
      - 2 ns
      - 7.97 ns
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - ``capture``
+     - 2 ns
+     - none
+     - 7.97 ns
 
 Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. In
-``shift`` the coordinate, force-work and APB ports keep their ``func`` budgets.
-In ``func`` the scan ports stay timed with 40% of their clock's period
-outside, as the partition ports. The reset inputs are asynchronous and reach
-only their synchronizers in ``func``. They carry no budget. Their wires are
-bounded to one core period, and hold is not checked on them, because they have
-no reference clock. The inputs meet little logic before their first register,
-and ``crd_ready`` and the force-work outputs come straight from flops.
+``shift`` and ``capture`` the coordinate, force-work and APB ports keep their
+``func`` budgets, because in the chip they connect to registers on the same
+test clocks. In ``func`` the scan ports stay timed with 40% of their clock's
+period outside, as the partition ports. In ``capture`` the reset pins and
+``scan_en`` are timed against ``clk`` and against ``pclk`` (section 7.4). In
+the other modes the reset inputs are asynchronous and carry no budget, and in
+``func`` they reach only their synchronizers. Their wires are bounded to one
+core period, and hold is not checked on them, because they have no reference
+clock. The inputs meet little logic before their first register, and
+``crd_ready`` and the force-work outputs come straight from flops.
 
 9.2 Partition
 -------------
@@ -1221,7 +1269,7 @@ resulting numbers are given below.
      - 375 ps
      - 0 ps
      - 534 ps
-   * - ``shift``, 10 ns
+   * - ``shift`` and ``capture``, 10 ns
      - 4,000 ps
      - 0 ps
      - 5,972 ps
@@ -1237,8 +1285,9 @@ around a changed partition, which was up to about 8 ps between the
 development builds of release 1.1, and keeps one master for all four
 contexts. The minimums were derived from two development builds of the 1.1
 tile, after its clock tree and merger placement existed, and are frozen
-with release 1.1. Groups without a timed outside path (``scan_en``,
-``scan_mode``) keep 0 ps. The minimums are listed below.
+with release 1.1, and hold in all three modes. Groups that then had no timed
+outside path (``scan_en``, ``scan_mode``) keep 0 ps, and ``scan_en`` keeps it
+in ``capture``, where it has paths. The minimums are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1511,14 +1560,73 @@ placement:
   its own, which puts the registers about 10 ps before the mean as placed.
   The advance is bounded by the skew target below. The sign-off's 30 ps
   window for port registers is not reached.
-* A clock gate whose registers lie more than 10 ps after the mean hangs two
-  levels higher, with its registers brought to the mean. In the release 1.1
-  layout these are the status snapshot's gate and, in some builds, the
-  configuration landing's.
-* A buffer ahead of each partition branch cell brings the branch's own
-  registers to the mean, and a partition pin whose view's latest register
-  lies more than 16 ps before the mean is delayed toward it. In the release
-  1.1 layout neither was needed.
+* A clock gate whose registers lie more than 5 ps after the mean hangs two
+  levels higher, with its registers brought to the mean. Release 1.3 raised
+  only gates more than 10 ps late, and one of the merger's entry gates came
+  out of routing 15 ps after the mean.
+* Each partition branch splits at its cell into the partition's clock pin,
+  the partition's reset stage and a register subtree of its own for the
+  near-pin registers and the enable and cutoff copies. A partition pin whose
+  view's latest register lies more than 16 ps before the mean is delayed
+  toward it. Buffers ahead of each register subtree bring its registers to
+  10 ps after the mean as placed, because in release 1.3, which hung them
+  on the branch with the partition pin, routing took them to 18 to 28 ps
+  before the mean.
+* The four reset stages are clocked apart on purpose. Their launch sets the
+  ``rst_n`` windows of the partitions (section 9.2), which have only a few
+  picoseconds of room at SS and at FF, and a later clock grows about 2.2
+  times from FF to SS against about 2 for the SLVT hold cells that it would
+  save, so moving them to the mean gains nothing at FF and loses room at
+  SS. Each is placed at its own offset from the mean, listed below, and
+  must stay within 30 ps of the mean at SS. The skew target leaves them
+  out.
+
+The offsets of the reset stages from the mean register arrival at SS are
+listed below: the target that the tree stage delays each stage's clock
+toward, what it reached as placed, and the routed figure of the release
+build with the sign-off's parasitics, without derates. ``u_copy1`` aims
+latest because its window had the least room at FF in release 1.3. Its
+clock is delayed in buffer steps of 15 to 25 ps, so it ends after the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Register
+     - Partition pin
+     - Target
+     - Placed
+     - Routed
+   * - ``u_copy0.reset_stage_q``
+     - ``u_part0/rst_n``
+     - -14 ps
+     - -14.0 ps
+     - -15.0 ps
+   * - ``u_copy1.reset_stage_q``
+     - ``u_part1/rst_n``
+     - -9 ps
+     - +6.9 ps
+     - +3.0 ps
+   * - ``u_copy2.reset_stage_q``
+     - ``u_part2/rst_n``
+     - -17 ps
+     - -18.4 ps
+     - -15.2 ps
+   * - ``u_copy3.reset_stage_q``
+     - ``u_part3/rst_n``
+     - -17.5 ps
+     - -15.9 ps
+     - -16.0 ps
+
+After routing, a clock trim stage (``11_clock``) reads the tree with
+extracted wires and changes only leaf nets. A leaf whose earliest register
+lies more than 15 ps before the mean gets a buffer ahead of its registers,
+and a leaf whose latest register lies more than 11 ps after it gets a larger
+driver. Each cell is picked for the change that it makes with wires
+estimated from placement, the changed nets are routed again, and the stage's
+report lists every change with the arrivals before and after. Hold misses
+that the later clocks cause are repaired by the timing ECO stage that
+follows, with the window hold cells at the partition pins.
 
 The targets are listed below with the figures of the project's clock report
 at SS with the sign-off parasitics, without derates, from the release 1.1
@@ -1877,3 +1985,54 @@ and every target of the sections above; these come on top.
        and compared with release 1.2's
    * - Clock skew of the tile, partition pins included
      - at most 30 ps
+
+14.5 Release 1.4
+----------------
+
+Release 1.4 adds the ``capture`` mode to both levels (section 7.4) and
+brings the tile's ``clk`` tree back within the 30 ps skew target (section
+11). Release 1.3 timed no capture cycle: ``func`` held ``scan_mode`` at 0 and
+``shift`` timed only the scan paths, so the reset bypass paths and the switch
+of ``scan_en`` were timed in no mode. Its tree came out of routing with
+45.8 ps of skew, because the registers on the partition branches lay 18 to
+28 ps before the mean and the merger's stream 1 entries up to 15 ps after
+it. The RTL, the partition's layout, the outline, the pin order and the
+``func`` and ``shift`` budgets are those of release 1.3.
+
+14.6 Targets of release 1.4
+---------------------------
+
+The targets of release 1.4 are listed below. They come on top of the locked
+limits and the targets of the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Partition
+     - unchanged: the GDS of release 1.1 (SHA-1 ``6ffbfde2...``), sign-off
+       PASS in ``func``, ``shift`` and ``capture``
+   * - Tile outline, pin order, bump plan
+     - unchanged
+   * - Port budgets
+     - ``func`` and ``shift`` unchanged, ``capture`` added (section 9)
+   * - Flat timing, ``func``, ``shift`` and ``capture``, SS and FF
+     - clean in the four contexts
+   * - Every partition port group, four contexts, three modes
+     - inside its frozen window, maximum at SS and minimum at FF; ``rst_n``
+       of ``u_part1`` at least as close to its minimum at FF as in release
+       1.3 (-1.7 ps) and inside at SS, and listed while outside
+   * - ``clk`` skew of the tile, partition pins at their insertion
+     - at most 30 ps at SS over every register but the four reset stages,
+       which stay within 30 ps of the mean; ``pclk`` skew at most 30 ps
+   * - Tile sign-off and release bars
+     - SIGNOFF PASS in three modes, no sign-off item pending
+   * - Ports and function
+     - as release 1.3: the same port traces in every bench run
+   * - Tile cells
+     - routed cells within 2% of release 1.3's 125,205, hold buffers and
+       window hold cells counted by class against release 1.3
+   * - ``make signoff`` from a clean checkout
+     - every project check passes but the listed ``rst_n`` miss
