@@ -31,7 +31,7 @@ CLOCK_TREE = re.compile(r"clkbuf_\S+")
 CLASS_ORDER = ["synthesis", "repeaters", "setup", "ports", "clock", "hold", "window", "capture", "tie"]
 CLASS_TITLES = {"synthesis": "Synthesis cells kept", "repeaters": "Repeaters", "setup": "Setup repair",
                 "ports": "Port buffers", "clock": "Clock tree", "hold": "Hold buffers",
-                "window": "Port window hold cells", "capture": "Capture-mode hold cells", "tie": "Tie cells"}
+                "window": "Port window hold cells", "capture": "Capture hold cells", "tie": "Tie cells"}
 
 # Traces pass inverters as well as buffers, because repair builds repeaters
 # from inverter pairs and the kit's flops have an inverted output only.
