@@ -8,7 +8,7 @@
 Kazanlak-PLB integration notes
 ===============================
 
-These notes go with release 1.2 and its hand-off set (``make handoff``,
+These notes go with release 1.4 and its hand-off set (``make handoff``,
 ``build/handoff/``). Figures that the hand-off set itself carries are named
 by their file in it; the others come from the run that the README's release
 section names, and the layout that they describe is the one whose routed
@@ -30,6 +30,12 @@ section 14). The partition, the outline, the pins and their order, the bump
 plan and the port budgets are those of release 1.1 and 1.2, so a chip
 floorplan made for either takes release 1.3 as it is; the cells of the spine
 are placed anew. The tile does at its ports what release 1.2 does.
+
+Release 1.4 keeps release 1.3's RTL, partition, outline, pins and ``func``
+and ``shift`` budgets. It adds the ``capture`` mode, with its own budgets
+(section 5), to both levels' constraints and hand-off SDC files, and
+rebuilds the tile's clock tree, whose spine cells are placed and routed
+anew.
 
 The outline is 232.416 x 268.110 um (width by height), frozen with release
 1.1 (specification, section 5.4); release 1.0 was 233.712 x 279.990 um.
@@ -189,20 +195,20 @@ layout gives:
      - Latest (ps)
    * - ``clk``
      - SS
-     - 309.6
-     - 356.6
+     - 343.1
+     - 391.7
    * - ``clk``
      - FF
-     - 192.2
-     - 225.5
+     - 212.1
+     - 250.3
    * - ``pclk``
      - SS
-     - 177.8
-     - 199.6
+     - 132.4
+     - 152.5
    * - ``pclk``
      - FF
-     - 107.5
-     - 120.1
+     - 83.2
+     - 90.9
 
 The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin reaches its registers 132.3 to 159.9 ps later at SS and 80.3 to
@@ -210,10 +216,9 @@ The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin against the memory-fabric and force-pipeline registers that it
 talks to, by the mean of these figures, since the port budgets count from the
 mean arrival at the tile's registers (section 5). ``pclk`` needs no balance
-with ``clk``. The ECO of release 1.2 clocks its 32 new ``pclk`` snapshot bits
-from a leaf of their own under ``u_counts_gate``, 5 ps after that gate's mean,
-and the latest ``pclk`` figures are up to 8.5 ps later than at release 1.1.
-The ``clk`` figures moved by 0.5 ps at most.
+with ``clk``. The rebuilt tree of release 1.4 moves the earliest ``clk``
+figure 4.8 ps later at SS (338.3 ps in release 1.3) and the latest by 0.7 ps,
+and the ``pclk`` figures by 0.4 ps at most.
 
 5 Port timing
 =============
@@ -279,19 +284,17 @@ minimum for each port group that release 1.1 derived from flat timing of the
 placed tile (specification, section 9.2), from -20 ps on the replay outputs
 to +129 ps on ``rst_n``. In ``shift`` and ``capture`` the maximum is 4 ns,
 and every group keeps its frozen minimum. The partition's ``scan_en`` has
-paths only in ``capture``, where it is timed with 4 ns and 0 ps. From
-release 1.3 the tile keeps the budgets in all four of the partition's
-places: in flat timing of the release 1.3 layout, at SS and FF in ``func``
-and ``shift``, every partition port group lies inside its window, with one
-exception. ``rst_n`` into ``u_part1`` arrives 127.3 ps after the
-partition's mean register clock at FF, 1.7 ps under its 129 ps minimum, and
-``u_part0`` exactly at it; the path meets hold flat on the partition's
-internal slack (flat hold +4.7 ps). The partition's own sign-off against its
-budgets therefore proves the tile in all four places but for that one pin,
-and a partition placed in another top needs no flat run if that top keeps
-the same windows. Release 1.2 exceeded the maximum on seven groups
-(``cfg_enable`` by up to 185.0 ps); the hand-off file ``port_budgets.rst``
-gives the room of every group in each place.
+paths only in ``capture``, where it is timed with 4 ns and 0 ps. In flat
+timing of the release 1.4 layout, at SS and FF in ``func``, ``shift`` and
+``capture``, every partition port group lies inside its window in all four
+of the partition's places. The closest is ``rst_n`` at FF, which arrives
+0.1 to 3.1 ps over its 129 ps minimum in ``func`` (release 1.3 left
+``u_part1`` 1.7 ps under it). The partition's own sign-off against its
+budgets therefore proves the tile in all four places, and a partition placed
+in another top needs no flat run if that top keeps the same windows. Release
+1.2 exceeded the maximum on seven groups (``cfg_enable`` by up to 185.0 ps);
+the hand-off file ``port_budgets.rst`` gives the room of every group in each
+place and mode.
 
 What the timing views leave out. The tile's own constraints bound the
 crossings between ``clk`` and ``pclk`` by ``set_max_delay -ignore_clock_latency

@@ -1629,10 +1629,11 @@ that the later clocks cause are repaired by the timing ECO stage that
 follows, with the window hold cells at the partition pins.
 
 The targets are listed below with the figures of the project's clock report
-at SS with the sign-off parasitics, without derates, from the release 1.1
-run of commit 75a29cd. In the tile's figure each partition pin counts with
+at SS with the sign-off parasitics, without derates, from the release 1.4
+run of commit af03de6. In the tile's figure each partition pin counts with
 the partition's insertion from its clock port's first load, since the
-tile's arrival at the pin already holds the tile's driver.
+tile's arrival at the pin already holds the tile's driver, and the four
+reset stages are left out.
 
 .. list-table::
    :header-rows: 1
@@ -1646,10 +1647,13 @@ tile's arrival at the pin already holds the tile's driver.
      - 15.5 ps
    * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
-     - 23.7 ps
+     - 27.0 ps
+   * - Reset stages from the mean ``clk`` arrival
+     - within 30 ps
+     - -16.0 to +3.0 ps
    * - Skew of the ``pclk`` tree
      - at most 30 ps
-     - 5.3 ps
+     - 14.5 ps
    * - Insertion delay inside a partition
      - at most 220 ps
      - 174.8 ps
