@@ -97,10 +97,10 @@ alone, after its verdict and path reports.
 =========
 
 The partition's layout is release 1.1's (GDS SHA-1 ``6ffbfde2...``). The
-figures below come from the development build of the release 1.4 inputs,
-whose routed tile is the release build's (section 4): the tile's sign-off,
-flat timing with the sign-off parasitics, and the partition's sign-off run on
-the unchanged layout with the new constraints.
+figures below come from the release run (run record "Release 1.4"): the
+sign-off of both levels and flat timing with the sign-off's parasitics. The
+development build of the same inputs, whose routed tile is the same, gave
+the same flat timing figures.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +110,11 @@ the unchanged layout with the new constraints.
      - ``capture`` at SS
      - ``capture`` at FF
    * - Partition sign-off, slack
-     - PASS (54 of 54 items, every mode and corner)
-     -
+     - PASS (54 of 54 items, every mode and corner); setup +5,552.1 ps
+     - hold +7.7 ps
    * - Tile sign-off, slack
-     - PASS (54 of 54 items, every mode and corner)
-     -
+     - PASS (54 of 54 items, every mode and corner); setup +672.2 ps
+     - hold +5.3 ps
    * - Flat timing, four contexts
      - setup +672.1 ps
      - hold +7.7 ps
@@ -125,10 +125,12 @@ the unchanged layout with the new constraints.
      - 2,205.7 to 2,383.4 ps (maximum 4,000)
      - 60.4 to 151.3 ps (minimum 0)
 
-The partition's sign-off on its unchanged layout failed only its ``record``
-check, since three modes time 41,182 endpoints against the 23,664 recorded
-for two; the release run records the new figure. The early sign-off of both
-levels, which CI runs, passes with the mode.
+A first sign-off of the partition with the new constraints, before the
+release, failed only its ``record`` check, since three modes time 41,182
+endpoints against the 23,664 recorded for two; the release run recorded the
+new figure. The early sign-off of both levels, which CI runs, passes with
+the mode. The tile's worst hold slack of every mode is in ``capture`` at FF
+(+5.3 ps, against +8.5 ps in ``func``).
 
 4 Not checked
 =============
