@@ -481,5 +481,5 @@ from constraints without port drivers.
        (section 6)
    * - ``flat_timing_*.rpt``
      - tile
-     - flat timing of both modes at SS and FF: the summary, the table by
+     - flat timing of three modes at SS and FF: the summary, the table by
        partition place and the worst paths

@@ -1493,9 +1493,9 @@ stands in the same near-pin group, within a few micrometres. The port net
 gets no buffer for the link, and the stitch chooses among the nearest
 candidates by setup slack at the register's output.
 
-The hand-off budget table of release 1.3 gives the room of every group in
-all four contexts and both modes. Once every group lies inside its window,
-the partition's sign-off against its budgets again proves the tile.
+The hand-off budget table gives the room of every group in all four
+contexts and all three modes. With every group inside its window, as in
+release 1.4, the partition's sign-off against its budgets proves the tile.
 
 10 Routing layers
 =================
@@ -1844,10 +1844,12 @@ survivors as before. Its reset runs offer a beat in each ``clk`` edge around
 the assertion and the release of each reset, at four phases of the pin
 edge, and give the same port traces on the RTL of release 1.2 in all twelve
 runs. The scan shift through every chain, the four-state run and flat timing
-(setup +38.5 ps at SS, hold +4.7 ps at FF, both modes) pass. Every partition
-port group lies inside its window in all four contexts and both modes but
-``rst_n`` into ``u_part1``, 1.7 ps under its minimum at FF, and the tile's
-clock skew misses its 30 ps target (45.8 ps).
+(setup +38.5 ps at SS, hold +4.7 ps at FF, both modes) passed in release
+1.3. Every partition port group lay inside its window in all four contexts
+and both modes but ``rst_n`` into ``u_part1``, 1.7 ps under its minimum at
+FF, and the tile's clock skew missed its 30 ps target (45.8 ps). Release
+1.4 meets both, and its flat timing of three modes passes (setup +38.5 ps
+at SS, hold +7.7 ps at FF; run record "Release 1.4").
 
 14 Drop-count ECO of release 1.2
 ================================
