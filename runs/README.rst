@@ -277,13 +277,59 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / not run
      - 0
      - 9,930 / 62,313
+   * - tile release 1.3 layout, ``capture`` mode, first draft of 890a178's constraints: sign-off, timing checks only
+     - e0b4a0a with the draft constraints
+     - ``slack`` FAIL in ``capture`` setup only (crossing bound on the test inputs, 10,393 endpoints); hold passes in every mode
+     - -2,154.6 (``capture``)
+     - 
+     - +0.5 (``capture``)
+     - not run
+     - not run
+     - 62,313
+   * - partition, release 1.1 layout with the ``capture`` constraints of 890a178, whole sign-off
+     - 890a178
+     - SIGNOFF FAIL on ``record`` alone (41,182 timed endpoints against 23,664 recorded for two modes); 28 checks pass, DRC included
+     - +39.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,930
+   * - tile release 1.4, clock trials of run record "Clock tree 1.4": layout to the ECO stage, layout's own timing
+     - 8d6b41c with the trials' offsets
+     - ECO stage; skew 24.4 to 27.1 ps as trimmed; ``rst_n`` windows as in the record
+     - -3.9 to +7.1
+     - 0
+     - -0.7 to +7.9
+     - 0
+     - 106 router (as in release 1.3)
+     - 232.416 x 268.110
+   * - tile release 1.4, development build, whole sign-off stopped after 25 checks passed (DRC and mutants left to the release run); flat timing and targets on its parasitics
+     - 32b080a
+     - 25 checks PASS (``slack`` 54 of 54, ``clocks``, ``sdc``, ``crossings``, ``gatesim``); flat timing clean in three modes; targets pass
+     - +38.5 (flat)
+     - 0
+     - +7.7 (flat)
+     - not run
+     - not run
+     - 62,313
+   * - release 1.4: clean checkout, ``make signoff``; ``--release`` at each level at 2f40f2c on the same files
+     - af03de6
+     - SIGNOFF PASS at both levels in three modes; every project check passes (exit 0); ``--release``: PASS at both levels, nothing open
+     - +39.1 / +50.1
+     - 0
+     - +7.7 / +5.3
+     - 0 / not run
+     - 0
+     - 9,930 / 62,313
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
 first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
 insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery", "Release 1.1", "Drop-count ECO",
-"Release 1.2", "Budget closure" and "Release 1.3". Where two
+"Release 1.2", "Budget closure", "Release 1.3", "Capture mode", "Clock
+tree 1.4" and "Release 1.4". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the

@@ -54,6 +54,25 @@ bench passes its 16 items, covers every line and branch, and catches 29 of
 30 mutants and 19 of 20 control mutants; the deck ran on 130 of the 648
 windows with no marker in a rule that stock blocks do not break.
 
+Release bars, at commit 2f40f2c, which records the figures above, on the
+files of the same build:
+
+.. code-block:: text
+
+   signoff run signoff/plb_part.toml --release -j 6 --out build/signoff-rel-part
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS plb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/plb_tile.toml --release -j 4 --out build/signoff-rel-tile
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS plb_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check of both bar runs passed again, the tile's ``drc`` on the
+same 130 windows.
+
 2 Project checks
 ================
 
