@@ -708,5 +708,83 @@ Each run checked 130 of the 648 windows of 9.684 x 9.932 um and took about
 
 Every run passed, with no marker in a rule that stock blocks do not break.
 The draws add fewer windows each time, since each favours the windows with
-more wires; 325 windows, listed in ``runs/drc-unchecked-tile.txt``, have not
-been checked on this layout.
+more wires; 325 windows have not been checked on this layout. The list of
+them stands in the history of ``runs/drc-unchecked-tile.txt`` (commit
+e0b4a0a); the file now lists those of release 1.4 (section 5).
+
+5 Release 1.4 layout of the tile
+================================
+
+Release 1.4 places and routes the tile's spine anew with the rebuilt clock
+tree, so no earlier draw counts for it; the partition's layout and its draws
+(section 1) stand. The default draw is that of the release run's whole
+sign-off (the release bars drew the same 130 windows again). The seeds ran
+on the development build, whose merged GDS (SHA-1 ``96dc2e0b...``) equals
+that of the release run byte for byte, two or three side by side on two
+cores each, beside the release run, its bars and the second build's
+sign-off:
+
+.. code-block:: text
+
+   signoff run signoff/plb_tile.toml --only drc --seed N -j 2 --out build/signoff-drc14-tile-sN
+   scripts/drc_windows.py --gds build/tile/final.gds --top plb_tile \
+       --unchecked runs/drc-unchecked-tile.txt RELEASE/signoff/plb_tile build/signoff-drc14-tile-s1 ...
+
+Each run checked 130 of the 648 windows and took 32 to 42 minutes. The
+counts below are the script's output, run by run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Not checked before
+     - Checked so far
+   * - default draw (release run)
+     - 130
+     - 130
+     - 130 of 648
+   * - seed 1
+     - 130
+     - 50
+     - 180 of 648
+   * - seed 2
+     - 130
+     - 36
+     - 216 of 648
+   * - seed 3
+     - 130
+     - 26
+     - 242 of 648
+   * - seed 4
+     - 130
+     - 17
+     - 259 of 648
+   * - seed 5
+     - 130
+     - 19
+     - 278 of 648
+   * - seed 6
+     - 130
+     - 17
+     - 295 of 648
+   * - seed 7
+     - 130
+     - 11
+     - 306 of 648
+   * - seed 8
+     - 130
+     - 18
+     - 324 of 648
+   * - seed 9
+     - 130
+     - 16
+     - 340 of 648
+   * - seed 10
+     - 130
+     - 11
+     - 351 of 648
+
+Every run passed, with no marker in a rule that stock blocks do not break.
+The 297 windows that no run checked are listed in
+``runs/drc-unchecked-tile.txt``; they have not been checked on this layout.

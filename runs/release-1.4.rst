@@ -119,3 +119,9 @@ The hand-off manifest holds 33 entries, four of them new with the mode: the
 ``capture`` at SS and FF. Its revision line reads ``af03de6-dirty``, because
 the run's ``--record`` had written ``runs/signoff.csv`` into the clone
 before the set was made; no build input was changed.
+
+A second build of the same inputs, the development build in another
+checkout, gave the same SHA-1 for all 33 entries. Its own sign-off of both
+levels, run with the release run's figures recorded, gave SIGNOFF PASS (29
+and 30 checks), and its ``make flat-timing`` and ``make handoff`` then gave
+the same files.

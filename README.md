@@ -11,30 +11,84 @@ SRAMs and expands them into 32-bit atom-pair words. The top level merges the
 four word streams into 16-lane force-work packets and holds the APB register
 file. The chip carries 24 of these tiles.
 
-![Routed tile plb_tile of release 1.3, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
+![Routed tile plb_tile of release 1.4, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: released as version 1.3 (commit 4327c65), with two targets open.**
-Release 1.3 rebuilds the tile from its RTL, which now holds release 1.2's
-`DROP_COUNT` register, so that the partition's port budgets hold again in all
-four of its places. `make signoff`, run from a clean checkout of commit
-bb4720f with an empty build folder, built the partition and the tile from
-the RTL to merged GDS and gave **SIGNOFF PASS** for the partition `plb_part`
-and the tile `plb_tile` (whole runs, DRC included). Of the project's own
-checks, the floorplan check of the stitched tile, scan shift of both levels,
-the four-state run, flat timing of both modes at SS and FF and the bump feed
-points passed; the targets check failed on the tile's clock skew (45.8 ps
-against 30 ps), so the run stopped there, and the hand-off set was made
-after it from the same build. In flat timing every partition port group
-lies inside its frozen window in all four contexts and both modes but one:
-`rst_n` into `u_part1` is 1.7 ps under its 129 ps minimum at FF. Both misses
-stand in `signoff/pending` and under open items. The run took 76 minutes on
-15 cores, which a development sign-off, CI and DRC runs of further seeds
-shared. The release bars (`signoff run --release`)
-then passed at both levels at commit 4327c65, which records the run's
+**Status: released as version 1.4 (commit 2f40f2c), with every target met.**
+Release 1.4 times the capture cycle of a scan test at both levels, as a
+third mode `capture`, and brings the tile's `clk` skew back within 30 ps.
+`make signoff`, run from a clean checkout of commit af03de6 with an empty
+build folder, built the partition and the tile from the RTL to merged GDS,
+gave **SIGNOFF PASS** for the partition `plb_part` and the tile `plb_tile`
+in `func`, `shift` and `capture` (whole runs, DRC included), and passed
+every project check: the floorplan check of the stitched tile, scan shift of
+both levels, the four-state run, flat timing of three modes at SS and FF,
+the bump feed points and the targets. It exited 0 after 71 minutes on 15
+cores, which DRC runs of further seeds shared. In flat timing every
+partition port group lies inside its frozen window in all four contexts and
+three modes. The release bars (`signoff run --release`)
+then passed at both levels at commit 2f40f2c, which records the run's
 figures, on the files of that build, with nothing open. Every figure below
 comes from that run unless its row says otherwise.
 
+## Release 1.4
+
+- **Commit:** 2f40f2c, whose build inputs equal those of af03de6.
+- **Run:** the clean-checkout run of run record "Release 1.4": `make signoff
+  SIGNOFF_FLAGS=--record`, then `--release` at both levels. Its verdict
+  lines, the project checks' summary and the hand-off manifest stand in that
+  record. A second build of the same inputs, the development build with
+  its own sign-off of both levels (SIGNOFF PASS, 29 and 30 checks at the
+  recorded figures), gave the same SHA-1 for all 33 entries of the hand-off
+  manifest. CI (`make test`) passes at 32b080a, whose build inputs equal
+  those of af03de6 but `signoff/pending` (8 passed, in 9 minutes from a
+  clean clone with an empty home folder).
+- **What changed, and why:** release 1.3 timed `func` with `scan_mode` at 0
+  and `shift` with `scan_en` at 1, so the reset bypass paths and the switch
+  of `scan_en` between shift and capture were timed in no mode, and its
+  targets check failed on 45.8 ps of `clk` skew. Both levels' constraints,
+  sign-off configurations and locked limits now hold `capture`
+  (`scan_mode` 1, `scan_en` free, both clocks at 10 ns): the reset pins are
+  test inputs against both clocks, `scan_en` is timed at every scan enable
+  and clock gate, and the crossings keep their bound and hold exceptions
+  (specification, section 7.4; run record "Capture mode"). The tree stage
+  puts capture-mode hold cells only on the reset multiplexers' bypass inputs
+  and the synchronizers' first flops (one was needed). The tile's tree
+  splits each partition branch into the partition pin, the reset stage and a
+  register subtree aimed after the mean, raises late clock gates from 5 ps,
+  clocks the four reset stages apart at the launch their `rst_n` windows
+  need, and trims the routed tree on its leaf nets in a new stage
+  (specification, section 11; run record "Clock tree 1.4"). Flat timing,
+  the hand-off SDC files and the budget table gain the mode. The RTL, the
+  partition (GDS `6ffbfde2...`), the outline, the pins and the `func` and
+  `shift` budgets are release 1.3's.
+- **Figures against the targets of release 1.4** (specification, section
+  14.6):
+
+| Target | Limit | Release 1.4 |
+|---|---|---|
+| Partition | unchanged, SIGNOFF PASS in three modes | same GDS (`6ffbfde2...`); SIGNOFF PASS (28 checks), setup +39.1 ps, hold +7.7 ps in every mode |
+| Outline, pin order, bump plan | unchanged | unchanged (62,313.1 um2) |
+| Port budgets | `func` and `shift` unchanged, `capture` added | as specified; the sign-off's `sdc` check passes in three modes at both levels |
+| Flat timing, three modes, SS and FF | clean, four contexts | clean: `func` setup +38.5 ps, hold +7.7 ps; `shift` and `capture` setup +672.1 ps, hold +7.7 ps |
+| Partition port groups, four contexts, three modes | max at SS, frozen min at FF; `rst_n` of `u_part1` at least as close as -1.7 ps at FF and inside at SS | all inside; least room at FF +0.1 ps (`rst_n` of `u_part0`), `u_part1` +3.1 ps; least room at SS +10.5 ps (`rst_n` of `u_part1`) |
+| `clk` skew of the tile, partition pins at their insertion | <= 30 ps but the reset stages, which stay within 30 ps of the mean; `pclk` <= 30 ps | 27.0 ps (release 1.3: 45.8 ps); reset stages -16.0 to +3.0 ps from the mean; `pclk` 14.5 ps |
+| Tile sign-off and release bars | SIGNOFF PASS in three modes, nothing pending | SIGNOFF PASS (29 checks), setup +50.1 ps (`func` SS), hold +5.3 ps (`capture` FF); release bars PASS at both levels (29 and 30 checks), nothing open |
+| Ports and function | the same port traces as release 1.3 in every bench run | `rtl/`, `tb/` and `model/` are byte for byte release 1.3's, so each run drives and sees the same traces; the bench passes its 16 items |
+| Tile cells | within 2% of 125,205, hold cells by class | 124,932 (-0.22%): top 29,956; hold buffers 2,645 and 264 window hold cells, against 2,695 and 374; 1 capture-mode hold cell |
+| `make signoff` from a clean checkout | every project check passes | exit 0 |
+
+The top's cells against release 1.3's by class (run record "Clock tree
+1.4", section 4): synthesis +13, repeaters and setup buffers -139, port
+buffers 0, clock tree +12, hold buffers -50, port window hold cells -110,
+capture-mode hold cells +1.
+
 ## Release 1.3
+
+Release 1.3 rebuilt the tile from its RTL, which then took in release 1.2's
+`DROP_COUNT` register, so that the partition's port budgets held again in
+all four of its places. Its `make signoff` stopped at the targets check on
+the tile's clock skew (45.8 ps against 30 ps), and `rst_n` into `u_part1`
+was 1.7 ps under its minimum at FF; release 1.4 closes both.
 
 - **Commit:** 4327c65, whose build inputs equal those of bb4720f.
 - **Run:** the clean-checkout run of run record "Release 1.3": `make signoff
@@ -198,7 +252,10 @@ patch for its ECO. Release 1.3 changes the RTL twice, each for the hand-off
 budget table of release 1.2: commit 269aa93 folds release 1.2's `DROP_COUNT`
 into `rtl/` with its model, cases and bench checks, and commit 49d5d54 gives
 each partition its own configuration copy and final reset stage
-(`rtl/plb_part_copy.sv`; review row B4).
+(`rtl/plb_part_copy.sv`; review row B4). Release 1.4 leaves `rtl/`, the
+outlines, the pin order and the `func` and `shift` budgets as they were; its
+constraints add the `capture` mode with budgets of its own (review rows C2
+to C4 and C7).
 
 ## Targets and results
 
@@ -208,24 +265,24 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +58.6 ps | sign-off of each level |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition +7.7 ps, tile +4.8 ps | sign-off of each level |
-| Flat timing, both levels, four contexts, `func` and `shift` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +4.7 ps (FF); `shift`: setup +672.7 ps (SS), hold +4.7 ps (FF) | `make flat-timing` |
-| Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns) | as specified | met | sign-off `sdc`, `slack`, tile |
-| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and both modes but `rst_n` into `u_part1`, 1.7 ps under its minimum at FF (open items) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +50.1 ps | sign-off of each level |
+| Hold at FF, 10 ps uncertainty, three modes | >= 0 | partition +7.7 ps, tile +5.3 ps (`capture`; `func` +8.5 ps) | sign-off of each level |
+| Flat timing, both levels, four contexts, `func`, `shift` and `capture` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +7.7 ps (FF); `shift` and `capture`: setup +672.1 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
+| Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns; resets 2 ns in `capture`) | as specified | met | sign-off `sdc`, `slack`, tile |
+| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and three modes, the least room +0.1 ps (`rst_n` of `u_part0` at FF) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
 | Outlines (locked goals, release 1.1's) | partition <= 9,930.4 um2, tile <= 62,313.1 um2 | 9,930 um2, 62,313 um2 | sign-off `goals` |
 | Partition utilization | 56 +- 2% | 55.2% | targets |
 | Channels between partitions | <= 10 um | 8.178 um | targets |
-| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 4.6% (1,380 of 30,229), whole tile 6.8% (8,532 of 125,205) | targets |
-| Routed cells of the whole tile (release 1.3) | within 2% of 123,676 | 125,205 (+1.24%) | targets |
+| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 3.7% (1,119 of 29,956), whole tile 6.6% (8,271 of 124,932) | targets |
+| Routed cells of the whole tile (release 1.4) | within 2% of 125,205 | 124,932 (-0.22%) | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 15.5 ps / 174.8 ps | targets |
-| Clock skew, tile (partition pins included) | 30 ps | `clk` 45.8 ps, missed (open items); `pclk` 14.5 ps (release 1.2: 24.4 ps, 13.5 ps) | targets |
+| Clock skew, tile (partition pins included, reset stages apart within 30 ps of the mean) | 30 ps | `clk` 27.0 ps, reset stages -16.0 to +3.0 ps; `pclk` 14.5 ps (release 1.3: 45.8 ps and 14.5 ps) | targets |
 | Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile 1.74% VDD, 1.27% VSS, with each partition loaded at 27.5 mW; sum 2.31% | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.3 at six lanes and a queue of 6 (342.5 at a queue of 8, release 1.0) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 96.7% and 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.7 mW | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.6 mW | sign-off |
 
 Cell counts are estimates, and none is a target. The requirements estimate
 the partition at about 24,000 cells, the top at about 14,000 and the tile at
@@ -237,6 +294,8 @@ architecture sets. Measured:
 | Level | Synthesized | Placed | Routed |
 |---|---|---|---|
 | Partition (`FILTER_LANES` = 6) | 20,536 | 22,794 | 23,744 |
+| Top's own logic, release 1.4 | 18,741 | 26,314 | 29,956 |
+| Tile, four partitions and the top, release 1.4 | 100,885 | 117,490 | 124,932 |
 | Top's own logic, release 1.3 | 18,741 | 26,314 | 30,229 |
 | Tile, four partitions and the top, release 1.3 | 100,885 | 117,490 | 125,205 |
 | Top's own logic, release 1.2 (ECO) | 18,350 (the patched copy) | placed by the ECO | 28,700 |
@@ -249,7 +308,8 @@ Placed counts are taken after each level's placement and its repair, routed
 counts from the final stage, both without taps and fill. Release 1.2's ECO
 added 566 cells to release 1.1's routed top and removed one; release 1.3's
 top has 1,529 cells more than release 1.2's, counted by class in run record
-"Budget closure". The run records "Cell
+"Budget closure", and release 1.4's 273 fewer than release 1.3's, counted in
+run record "Clock tree 1.4". The run records "Cell
 growth" and "Area recovery" count the growth by class and cause. Six
 filter lanes stay, since fewer lanes would lower the workload figure, which
 release 1.1 keeps within 1% of release 1.0.
@@ -258,36 +318,18 @@ against a runaway synthesis, twice the requirements' estimate.
 
 ## Open items
 
-`signoff/pending` holds six rows of the project's own, which the sign-off
-does not judge: the four surviving mutants below, and the two targets of
-release 1.3 that are not met.
+No target of release 1.4 is open. `signoff/pending` holds four rows of the
+project's own, which the sign-off does not judge: the surviving mutants
+below.
 
-- **`rst_n` into `u_part1` at FF:** 1.7 ps under its frozen 129 ps minimum
-  in flat timing of `func` (`u_part0` at it), with 3.9 to 16.7 ps of room
-  under the 374.8 ps maximum at SS in the four contexts. The window is
-  narrower than the path's growth from FF to SS (about 2.1 times in SLVT)
-  with the top tree's clock swing against the partition's mean, and hold
-  cells come in steps of about 10 ps at FF. Ten trials (run record "Budget
-  closure") moved every other group inside its window; a weaker buffer as a
-  finer step (trial 10) left `u_part0` 0.6 ps under instead. The path meets
-  hold flat on the partition's internal slack (flat hold at FF +4.7 ps).
-- **Clock skew of the tile:** 45.8 ps against the 30 ps target (release
-  1.2: 24.4 ps). The registers on the partition clock branches, the
-  near-pin registers and reset stages among them, come out of routing 18 to
-  28 ps before the mean and the merger's stream 1 entries 15 ps after it.
-  Evening the branches moves the launch of the reset stages, whose windows
-  keep 0 to 5 ps of room at FF, so the tree was not tuned for this release.
-  The sign-off's own clock checks pass (port registers within 17.6 ps of
-  the mean at SS against 46.9 ps).
 - **DRC:** the kit's deck runs on a sample of 10 um windows, and each draw
   favours the windows with more wires. The partition's layout is release
   1.1's, and over the sign-off's own draw and 21 further seeds 89 of its 104
-  windows (85.6%) have been checked. On the tile of release 1.3
-  the default draw and seeds 1 to 8 checked 323 of its 648 windows (49.8%);
-  the draws added 9 to 48 new windows each, fewer as they went, since the
-  draw favours the windows with more wires (run record "DRC coverage",
-  section 4, and `runs/drc-unchecked-tile.txt` for the windows left). No run found a marker; the rest
-  have not been checked.
+  windows (85.6%) have been checked. On the tile of release 1.4 the
+  release run's draw and seeds 1 to 10 checked 351 of its 648 windows
+  (54.2%); the draws added 11 to 50 new windows each (run record "DRC
+  coverage", section 5, and `runs/drc-unchecked-tile.txt` for the 297
+  windows left). No run found a marker; the rest have not been checked.
 
 Known weaknesses, none of which fails a check:
 
@@ -322,9 +364,17 @@ Known weaknesses, none of which fails a check:
   after `presetn` alone (the sixth) and the resend latency after `rst_n`
   (27 to 37 `clk` edges) are not specified; the bench checks bounds.
 - The windows' figures in the layout differ from flat timing's: hold rooms
-  at FF read about 8 ps larger in the layout and 2 ps larger again on its
-  own extraction than on the sign-off's. The layout's window margin (12 ps)
-  is calibrated on this layout only.
+  at FF of `rst_n` read 8.8 to 9.9 ps larger in the layout's own timing than
+  in flat timing on the sign-off's parasitics. The layout's window margin
+  (12 ps) is calibrated on this layout only, and `rst_n` of `u_part0` keeps
+  0.1 ps of room at FF: any change to the spine can take it outside.
+- In `capture` the paths of `rst_n`, `presetn` and `scan_en` into either
+  clock's registers are bounded by a 10 ns `set_max_delay` from the ports,
+  which counts their 2 ns outside delay, in place of a setup check against
+  the capturing clock; the sign-off notes them as timed by `set_max_delay`
+  alone. Hold is checked against the capturing register's own clock.
+- The reset stages' clocks are delayed in buffer steps of 15 to 25 ps, so
+  `u_copy1`'s stage lies 3.0 ps after the mean, not at its -9 ps target.
 - `PAIR_COUNT` + `DROP_COUNT` equals the candidates accepted modulo 2^32,
   since both counters wrap (interface specification, section 5).
 - The SRAM models are typical only, so every SRAM timing and power figure is
@@ -339,8 +389,8 @@ Known weaknesses, none of which fails a check:
 - The tile's width (232.416 um) is set by the seven-column bump plan, not by
   the near-square rule (223.4 um); a new bump plan for a narrower tile was
   not tried.
-- The sign-off times `func` and `shift`; a capture cycle with `scan_mode` =
-  1 and `scan_en` = 0 is neither, and has not been timed.
+- The capture mode is timed at both levels, but no capture pattern has been
+  generated or simulated; the scan shift simulation covers the chains only.
 - The tile's timing views leave out the clock-crossing `set_max_delay`
   exceptions. The crossings run from register to register inside the tile,
   which no timing view models, so the chip needs nothing for them; the
@@ -380,7 +430,7 @@ Build outputs go to `build/`, which is never committed.
 | `tb/` | the self-checking tile testbench and the simulation models of the SRAMs and the kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | bench cases generated by the model (`cases/`) |
-| `constraints/` | timing constraints by level, both modes |
+| `constraints/` | timing constraints by level, three modes |
 | `flow/` | layout stages of the partition and the tile, the partition views, the hand-off views and the frozen pin order |
 | `tools/` | everything that names the four installed tools |
 | `scripts/` | the project's own checks (floorplan, scan shift, flat timing, targets), the writer of the bump feed points, the count of checked DRC windows, the cell count and the spine picture |
