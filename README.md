@@ -39,9 +39,8 @@ comes from that run unless its row says otherwise.
   record. A second build of the same inputs, the development build with
   its own sign-off of both levels (SIGNOFF PASS, 29 and 30 checks at the
   recorded figures), gave the same SHA-1 for all 33 entries of the hand-off
-  manifest. CI (`make test`) passes at 32b080a, whose build inputs equal
-  those of af03de6 but `signoff/pending` (8 passed, in 9 minutes from a
-  clean clone with an empty home folder).
+  manifest. CI (`make test`) passes at ac3b469 (8 passed, in 7 minutes from
+  a clean clone with an empty home folder).
 - **What changed, and why:** release 1.3 timed `func` with `scan_mode` at 0
   and `shift` with `scan_en` at 1, so the reset bypass paths and the switch
   of `scan_en` between shift and capture were timed in no mode, and its
