@@ -28,6 +28,8 @@ module plb_cfg_cdc (
   logic resend_q;
   logic acknowledge_q;
   logic acknowledge_sync;
+  logic down_q;
+  logic down_sync;
   logic in_flight;
   logic launch;
 
@@ -38,7 +40,17 @@ module plb_cfg_cdc (
     .data_out (acknowledge_sync)
   );
 
-  assign in_flight = request_q != acknowledge_sync;
+  plb_sync u_down_sync (
+    .clk      (pclk),
+    .reset_n  (pclk_half_reset_n),
+    .data_in  (down_q),
+    .data_out (down_sync)
+  );
+
+  // While the clk half is reported in reset, its acknowledge means nothing:
+  // the transfer counts as in flight until the pclk half's own reset starts
+  // the resend.
+  assign in_flight = request_q != acknowledge_sync || down_sync;
   assign launch    = !in_flight && (send || resend_q);
 
   // A reset of either half leaves the clk side without a configuration, so
@@ -67,6 +79,8 @@ module plb_cfg_cdc (
   logic [31:0] landed_pair_cutoff_q;
   logic        landed_clk;
 
+  logic        down_late_q;
+
   plb_sync u_request_sync (
     .clk      (clk),
     .reset_n  (clk_half_reset_n),
@@ -76,9 +90,19 @@ module plb_cfg_cdc (
 
   assign arrive = request_sync != acknowledge_q;
 
+  // The reset of this half is sent to the pclk half two clk edges before it
+  // clears the acknowledge, so that the pclk half sees the reset no later
+  // than the cleared acknowledge.
+  always_ff @(posedge clk) begin
+    down_q      <= !clk_half_reset_n;
+    down_late_q <= down_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!clk_half_reset_n) begin
-      acknowledge_q   <= 1'b0;
+      if (down_late_q) begin
+        acknowledge_q <= 1'b0;
+      end
       landed_valid_q  <= 1'b0;
       landed_enable_q <= 1'b0;
     end else if (arrive) begin

@@ -82,6 +82,8 @@ module plb_stat_cdc (
   logic                  request_q;
   logic                  request_sync;
   logic                  acknowledge_q;
+  logic                  down_q;
+  logic                  down_late_q;
   logic                  capture;
   logic [2:0]            events;
   logic [2:0]            pending_q;
@@ -100,11 +102,21 @@ module plb_stat_cdc (
   assign capture = request_sync != acknowledge_q;
   assign events  = {cut_event, orphan_error, chunk_error};
 
+  // The reset of this half is sent to the pclk half two clk edges before it
+  // clears the acknowledge, so that the pclk half sees the reset no later
+  // than the cleared acknowledge.
+  always_ff @(posedge clk) begin
+    down_q      <= !clk_half_reset_n;
+    down_late_q <= down_q;
+  end
+
   // Events are kept until a snapshot carries them, so none is lost between
   // two snapshots.
   always_ff @(posedge clk) begin
     if (!clk_half_reset_n) begin
-      acknowledge_q <= 1'b0;
+      if (down_late_q) begin
+        acknowledge_q <= 1'b0;
+      end
       pending_q     <= '0;
     end else if (capture) begin
       acknowledge_q <= request_sync;
@@ -132,6 +144,7 @@ module plb_stat_cdc (
   // ==========================================================================
 
   logic                  acknowledge_sync;
+  logic                  down_sync;
   logic                  started_q;
   logic                  clean_q;
   logic                  quiet;
@@ -146,7 +159,17 @@ module plb_stat_cdc (
     .data_out (acknowledge_sync)
   );
 
-  assign quiet  = request_q == acknowledge_sync;
+  plb_sync u_down_sync (
+    .clk      (pclk),
+    .reset_n  (pclk_half_reset_n),
+    .data_in  (down_q),
+    .data_out (down_sync)
+  );
+
+  // While the clk half is reported in reset, its acknowledge means nothing:
+  // no snapshot arrives and none is requested until the pclk half's own
+  // reset, so that a report is taken whole or not at all.
+  assign quiet  = request_q == acknowledge_sync && !down_sync;
   assign arrive = quiet && started_q;
 
   // A snapshot is clean when no configuration transfer was started, pending

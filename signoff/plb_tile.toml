@@ -108,8 +108,9 @@ reason = "both resets are asynchronous pins, each synchronized into both clock d
 # Toggle handshakes
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request_q*", "u_cfg_cdc.acknowledge_q*", "u_stat_cdc.request_q*", "u_stat_cdc.acknowledge_q*"]
-reason = "request and acknowledge toggles of the configuration and status handshakes"
+from   = ["u_cfg_cdc.request_q*", "u_cfg_cdc.acknowledge_q*", "u_cfg_cdc.down_q*",
+          "u_stat_cdc.request_q*", "u_stat_cdc.acknowledge_q*", "u_stat_cdc.down_q*"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, and the flag by which the clk half of each reports its reset two clk edges before the reset clears its acknowledge"
 
 # Configuration held in pclk while its toggle is in flight
 [[crossing]]
@@ -121,7 +122,7 @@ reason = "the register file holds the configuration from the request toggle unti
 [[crossing]]
 scheme = "qualified"
 from   = ["u_stat_cdc.hold_counts_q*", "u_stat_cdc.hold_events_q*", "u_stat_cdc.hold_drained_q*"]
-reason = "the snapshot is loaded only on a synchronized request and held until the next; the pclk side reads it on the synchronized acknowledge"
+reason = "the snapshot is loaded only on a synchronized request and held until the next; the pclk side reads it on the synchronized acknowledge, and only while the synchronized reset flag of the clk half is clear, so an acknowledge that the clk half's reset cleared is never read as one"
 
 # ============================================================================
 # Structure
