@@ -759,8 +759,14 @@ proc restore_scan_links {} {
             if {!$shared} {
                 continue
             }
+            # A follower swapped to SLVT for its port window is held against
+            # resizing, which does not bar moving its scan input
+            set cell [$load getInst]
+            set held [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
             $load disconnect
             $load connect $net
+            $cell setDoNotTouch $held
             lappend emptied $current
             incr restored
         }

@@ -281,8 +281,9 @@ set SCAN_LINK_DEPTH       4
 # linked to nothing and has setup slack (ps) to spare, from at most the
 # pull distance, moved beside it. A few port registers stand alone, such
 # as the enable copies, which stand back along the spine for their minimum
-# delay.
-set SCAN_PULL_LIMIT       40.0
+# delay. The cutoff copies of u_part0 stand where the placer may leave
+# fewer free flops within 40 um than they need, so the distance is 60 um.
+set SCAN_PULL_LIMIT       60.0
 set SCAN_PULL_SLACK       100.0
 
 # A synchronizer's second stage follows its first in the chain, so the
