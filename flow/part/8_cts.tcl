@@ -62,18 +62,15 @@ clock_tree_synthesis \
 # SRAM clock pins onto the register tree
 # ============================================================================
 
-# Each SRAM gets a buffer of its own on the tree, hung on the net three
-# levels above the leaf buffer nearest its clock pin. Its 25 fF pin, hung
-# straight on a tree net, slowed that whole branch by 60 ps. Leaves behind a
-# clock gate are passed over, since the SRAM clock must never stop.
+# Each SRAM gets a buffer of its own on the tree, hung on the net that feeds
+# the leaf buffer nearest its clock pin. Its 25 fF pin, hung straight on a
+# tree net, slowed that whole branch by 60 ps. Leaves behind a clock gate are
+# passed over, since the SRAM clock must never stop.
 
-# Early SRAM clock
-# The SRAMs are clocked early on purpose, so that their inputs meet the
-# SRAM hold margin below without buffers. Beside the leaf they were clocked
-# 4 to 11 ps ahead of the mean at SS, and hold repair put about 480 buffers
-# on their inputs, nearly all on write data. Three levels up they are 74 to
-# 91 ps ahead and need none, while the SRAM input paths keep over 120 ps of
-# setup slack at SS and the read paths gain as much.
+# SRAM clock at the leaf
+# The lift counts tree levels above that net. At 0 the SRAMs are clocked
+# within about 2 ps of the mean register and keep their hold buffers, because
+# an earlier clock breaks the 30 ps skew target over all clock pins.
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
 set SRAM_CLOCK_LIFT   0
 
