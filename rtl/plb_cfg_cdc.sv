@@ -88,7 +88,9 @@ module plb_cfg_cdc (
     .data_out (request_sync)
   );
 
-  assign arrive = request_sync != acknowledge_q;
+  // The acknowledge outlasts the synchronizer's reset by two edges, so
+  // nothing may be taken while this half is in reset
+  assign arrive = clk_half_reset_n && request_sync != acknowledge_q;
 
   // The reset of this half is sent to the pclk half two clk edges before it
   // clears the acknowledge, so that the pclk half sees the reset no later

@@ -99,7 +99,9 @@ module plb_stat_cdc (
     .data_out (request_sync)
   );
 
-  assign capture = request_sync != acknowledge_q;
+  // The acknowledge outlasts the synchronizer's reset by two edges, so
+  // nothing may be taken while this half is in reset
+  assign capture = clk_half_reset_n && request_sync != acknowledge_q;
   assign events  = {cut_event, orphan_error, chunk_error};
 
   // The reset of this half is sent to the pclk half two clk edges before it
