@@ -582,19 +582,31 @@ them are ignored.
 
 The counters are kept in the core and are cleared only by ``rst_n``. The
 ``pclk`` side holds a snapshot of them, which is cleared by ``presetn`` and
-refreshed continuously. A value read is at most 10 ``pclk`` cycles old. The
-sticky bits are held in the register file. They are set by the events that a
-snapshot carries, and no event between two snapshots is lost. They are cleared
-by a W1C write and by ``presetn``, and kept through ``rst_n``. ``STATUS.idle``
-is set from a snapshot too, and a read that returns ``idle`` = 1 also returns
-the final counts of the drained work, except around ``rst_n`` (section 7). A
-disable cut is recorded only in bit 3 and does not count in ``ERROR_COUNT``.
-A chunk cut by the drain that ``presetn`` starts sets bit 3 only when its end
-marker is sent after the core's half of the status crossing has left reset,
-which happens only when the chunk's partition has no free queue entry for the
-marker for the whole reset. Software must therefore take bit 3 after an APB
-reset as either value; the other bits read 0 and ``idle`` reads 1 once that
-drain has finished.
+refreshed continuously. Snapshots follow each other without a gap, each
+arriving three ``pclk`` cycles after its request. A value read is at most six
+``pclk`` cycles older than the read, counted from the ``clk`` edge at which the
+core's counter adds the item to the ``pclk`` edge that performs the read.
+``WORD_COUNT`` adds a packet at the ``clk`` edge after the one at which it
+moves.
+
+The sticky bits are held in the register file. They are set by the events
+that the snapshots carry, and no event between two snapshots is lost. They are
+cleared by a W1C write and by ``presetn``, and kept through ``rst_n``. Either
+reset pin also resets the core's half of the status crossing. An event that
+the dispatcher handles while that half is in reset is lost, and so is an event
+that no snapshot has carried into the register file when that half enters
+reset. An event handled six ``pclk`` cycles or more before ``rst_n`` falls is
+never lost. ``STATUS.idle`` is set from a snapshot too, and a read that returns
+``idle`` = 1 also returns the final counts of the drained work, except around
+``rst_n`` (section 7). A disable cut is recorded only in bit 3 and does not
+count in ``ERROR_COUNT``.
+
+A chunk cut by the drain that ``presetn`` starts, a chunk error or an orphan
+sets its bit only when the dispatcher handles it after the core's half of the
+status crossing has left reset. That happens only when the dispatcher waits for
+a free queue entry or a free i-slot through the whole reset. Software must
+therefore take bits 1 to 3 after an APB reset as either value, and ``idle``
+reads 1 once that drain has finished.
 
 ``DROP_COUNT`` counts the candidates that the dispatcher takes with a chunk
 open and drops because s > ``LIST_CUTOFF`` (section 3.4). A candidate counts in
@@ -647,8 +659,11 @@ performed. The outcome of each access is given below.
      - a configuration transfer is pending or in flight, the resend after a
        reset included
      - waits with ``apb_ready`` low until that transfer's acknowledge has
-       returned to ``pclk``, then starts its own. Writes reach the core in the
-       order in which they complete.
+       returned to ``pclk``, then starts its own. A transfer's acknowledge is
+       back in ``pclk`` at the second ``pclk`` edge after the transfer starts,
+       and the next write is performed at the third at the earliest, so a
+       configuration write waits only for the resend after a reset. Writes
+       reach the core in the order in which they complete.
    * - write to ``CTRL``
      - none
      - written, and ``STATUS.idle`` is cleared, also when the value is unchanged
@@ -689,12 +704,16 @@ The cutoffs are changed by clearing ``CTRL.enable``, waiting for
 ========================
 
 The core acts on the ``enable`` value of the last configuration that has
-landed. When its ``enable`` rises, the core loads its working copy of both
-cutoffs from that configuration, drives the pair cutoff and ``cfg_enable`` = 1
-to the partitions and opens intake. Each partition receives both one ``clk``
-edge after the core, through a copy in the top (section 8). A partition's flush
-after a disable therefore starts one edge later than in release 1.2, which
-changes no outcome that this specification gives.
+landed. A configuration lands at the third ``clk`` edge after the ``pclk`` edge
+that starts its transfer (section 5.4), or the fourth when a synchronizer takes
+an extra edge. The core acts on it at the next edge, unless an enable is held
+pending as described below, and ``crd_ready`` follows one edge later. When its
+``enable`` rises, the core loads its working copy of both cutoffs from that
+configuration, drives the pair cutoff and ``cfg_enable`` = 1 to the partitions
+and opens intake. Each partition receives both one ``clk`` edge after the core,
+through a copy in the top (section 8). A partition's flush after a disable
+therefore starts one edge later than in release 1.2, which changes no outcome
+that this specification gives.
 
 When its ``enable`` falls, the core stops intake at once. The beats already
 accepted are processed. If a chunk is still open after the last of them, the
@@ -719,8 +738,12 @@ It is set only by a snapshot that reports the core as drained and during whose
 round trip no configuration transfer was started, pending or in flight. A
 snapshot that overlaps the transfer of a ``CTRL`` write therefore cannot set
 it, and a ``CTRL`` write performed in the same ``pclk`` cycle as a drained
-snapshot arrives leaves it 0. While ``fw_ready`` is held low a drain cannot
-finish, ``STATUS.idle`` stays 0 and cutoff writes are refused.
+snapshot arrives leaves it 0. The first snapshot that can set it after a
+``CTRL`` write is requested at the third, fourth or fifth ``pclk`` edge after
+the edge that performs the write. ``idle`` is therefore set at the sixth edge
+at the earliest, and by the eighth after a write of 0 that finds the core
+without work. While ``fw_ready`` is held low a drain cannot finish,
+``STATUS.idle`` stays 0 and cutoff writes are refused.
 
 7 Resets at the ports
 =====================
@@ -732,9 +755,8 @@ test. A domain's internal
 reset follows its pin within three edges of its clock, and the ports driven by
 that domain follow one edge later. No port accepts a transfer while the logic
 behind it is in reset. After either reset alone, the first snapshot of the
-counters lands at most 13 ``pclk`` cycles after the pin rises, because the
-``pclk`` half of the status crossing leaves reset within three ``pclk`` edges
-and a snapshot is at most 10 ``pclk`` cycles old.
+counters lands at the sixth ``pclk`` edge after the pin rises, or the seventh
+when a synchronizer takes an extra edge.
 
 The tile's ports follow ``rst_n`` on the same edges in release 1.3 as in
 release 1.2. Inside the tile, the partitions enter and leave reset two
@@ -754,15 +776,20 @@ What is seen at the ports during and after ``rst_n`` alone is listed below.
    * - ``crd_ready``
      - low. Beats accepted before the reset are lost.
      - low until the resent configuration has landed and, with
-       ``CTRL.enable`` = 1, the core has loaded the cutoffs. A beat offered in
+       ``CTRL.enable`` = 1, the core has loaded the cutoffs (section 6). The
+       resend starts at the third ``pclk`` edge after ``rst_n`` rises, or the
+       fourth when a synchronizer takes an extra edge. With ``CTRL.enable`` =
+       1, ``crd_ready`` therefore rises at the latest at the sixth ``clk`` edge
+       after the fourth ``pclk`` edge after ``rst_n`` rises. A beat offered in
        the first cycle waits.
    * - ``fw_valid``
      - low. Words not yet delivered are lost.
      - low until new work produces words
    * - APB read of ``STATUS`` or a counter
-     - completes. ``STATUS`` keeps its bits, and the counters read the
-       snapshot taken before the reset. With the tile idle, a read returns
-       ``idle`` = 1 with the counts from before the reset.
+     - completes. ``STATUS`` keeps its bits, less the events that section
+       5.3 gives as lost, and the counters read the snapshot taken before the
+       reset. With the tile idle, a read returns ``idle`` = 1 with the counts
+       from before the reset.
      - completes. Until the first snapshot after the reset has landed, a read
        returns the same as during the reset, a read in the first ``pclk``
        cycle included. That snapshot carries counters of 0, and from it on
@@ -774,7 +801,7 @@ What is seen at the ports during and after ``rst_n`` alone is listed below.
    * - APB write
      - waits, once the ``pclk`` copy of ``rst_n`` is low. A write performed
        at one of the first two ``pclk`` edges after ``rst_n`` falls
-       completes.
+       completes. One performed at the third edge completes or waits.
      - completes under the rules of section 5.4, once the ``pclk`` copy of
        ``rst_n`` is high. A write to ``CTRL`` or an accepted cutoff write
        first waits for the resent configuration.
@@ -794,7 +821,9 @@ What is seen during and after ``presetn`` alone is listed below.
      - While ``presetn`` is low
      - After ``presetn`` rises
    * - APB
-     - ``apb_ready`` low, no access completes
+     - An access performed at one of the first two ``pclk`` edges after
+       ``presetn`` falls completes, one performed at the third completes or
+       waits, and none later completes while ``presetn`` is low.
      - An access already in its access phase completes once the internal
        reset has released. Registers hold their reset values, ``STATUS``
        included. ``STATUS.idle`` reads 0 until the drain is reported, and a
@@ -804,7 +833,8 @@ What is seen during and after ``presetn`` alone is listed below.
        ``presetn`` does not clear. A write to ``CTRL`` waits for the resent
        configuration.
    * - ``crd_ready``
-     - low, because the core's ``enable`` is cleared. An open chunk is closed
+     - low, because the core's ``enable`` is cleared. No beat is taken after
+       the sixth ``clk`` edge after ``presetn`` falls. An open chunk is closed
        as in section 6.
      - low until ``CTRL.enable`` is written 1 and the drain has finished
    * - ``fw_valid``

@@ -381,12 +381,15 @@ partition at full masks makes eight beats in 11 cycles, so a long run of dense
 entries in one partition is held by the credit loop, while four busy
 partitions are held first by the merger.
 
-The testbench's sustained workload runs i-lists of 8 to 48 candidates in chunks
-of at most four, without idle cycles, with about half of the candidates passing
-the prefilter and 13 mask bits set on average. The run ``mixed`` adds idle gaps
-at chunk boundaries. The workload run prints the figure ``pairs_per_kcycle``,
-whose
-goal is 240, set as 96% of the peak at the planned 4 lanes. The goal holds at
+The testbench's sustained workload runs i-lists of 8 to 48 candidates without
+idle cycles. Each i-list is cut into chunks of four candidates, the last chunk
+taking the rest, and each chunk opens with its own i-load. About half of the
+candidates pass the prefilter, with 13 mask bits set on average. The run
+``mixed`` adds idle gaps at chunk boundaries. The workload run prints the
+figure ``pairs_per_kcycle``, which counts the cluster pairs tested in the whole
+case over the ``clk`` cycles from the edge that accepts its first beat to the
+edge that accepts its last, both edges counted. Its goal is 240, set as 96% of
+the peak at the planned 4 lanes. The goal holds at
 both lane counts, as listed below. The bound is the reference model's, from the
 slowest of the stream, the filters, the expanders and the merger with perfect
 balance across the partitions.
@@ -913,8 +916,10 @@ One chunk is therefore tested against one set of cutoffs.
 The counters, the protocol events and the core's drain state cross back by a
 snapshot handshake that repeats continuously. An event is kept in the core
 until a snapshot carries it, and sets its sticky ``STATUS`` bit in the register
-file. A value read over APB is at most 10 ``pclk`` cycles old. The synchronizer
-flops sit behind the ``plb_sync`` and ``plb_reset_sync`` wrappers.
+file. Snapshots follow each other without a gap, so a value read over APB is
+at most six ``pclk`` cycles old (interface specification, section 5.3). The
+synchronizer flops sit behind the ``plb_sync`` and ``plb_reset_sync``
+wrappers.
 
 The fifth counter, ``DROP_COUNT``, counts the candidates that the prefilter
 drops in an open chunk. Release 1.2 added it to the routed tile as an ECO
@@ -925,7 +930,7 @@ counter is kept in the core beside the other four and cleared only by
 ``rst_n``. It crosses in the same snapshot as the others, which is 144 bits
 wide (the 16-bit ``ERROR_COUNT`` and four 32-bit counters) against 112 bits
 before release 1.2. The handshake did not change with the wider snapshot, so
-a read is still at most 10 ``pclk`` cycles old. The interface specification,
+a read is as old as before. The interface specification,
 sections 5.3 and 7, gives when a candidate counts, the sum with
 ``PAIR_COUNT`` at idle and what a read around ``rst_n`` returns.
 
