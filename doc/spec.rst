@@ -921,6 +921,20 @@ at most six ``pclk`` cycles old (interface specification, section 5.3). The
 synchronizer flops sit behind the ``plb_sync`` and ``plb_reset_sync``
 wrappers.
 
+Under either reset the ``clk`` half of each crossing enters reset up to 30 ns
+before the ``pclk`` half, because its reset synchronizer runs on the faster
+clock. Its reset clears the acknowledge, which the ``pclk`` half must
+not read as the answer to a request. The ``clk`` half therefore sends its
+reset to the ``pclk`` half as a flag (``down_q``) through a synchronizer of its
+own, raised two ``clk`` edges before the reset clears the acknowledge. The
+crossings' 937 ps bound keeps the flag at least one ``clk`` period ahead at the
+``pclk`` synchronizers, so the flag is seen there no later than the cleared
+acknowledge. While the flag reads 1, the ``pclk`` half counts a configuration
+transfer as in flight, so a configuration write waits, and it takes no
+snapshot and requests none. A snapshot is therefore taken whole or not at
+all, and one dropped this way loses the events that it carries. The ``pclk``
+half's own reset then starts the resend and a new snapshot.
+
 The fifth counter, ``DROP_COUNT``, counts the candidates that the prefilter
 drops in an open chunk. Release 1.2 added it to the routed tile as an ECO
 (section 14), and from release 1.3 it is part of the RTL, with the same
