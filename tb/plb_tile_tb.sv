@@ -1585,6 +1585,7 @@ module plb_tile_tb;
     drop_count_core_reset();
     reset_in_each_step();
     reset_edges(RESET_CORE);
+    idle_across_resets();
   endtask
 
   // Core resets in each cycle of one cluster pair's filtering. The first
@@ -2512,6 +2513,162 @@ module plb_tile_tb;
         point += 1;
       end
     end
+  endtask
+
+  // ==========================================================================
+  // STATUS.idle across core resets
+  // ==========================================================================
+
+  // With CTRL.enable at 1, STATUS.idle reads 0 through a core reset at any
+  // point. A snapshot from before the reset must not set it, and one taken
+  // after it overlaps the resend. Sticky bits cleared before the reset stay
+  // clear.
+  localparam realtime WRITE_SWEEP_NS  = 4.0 * PCLK_PERIOD_NS;
+  localparam realtime RESEND_START_NS = 20.0;
+  localparam realtime RESEND_SWEEP_NS = 50.0;
+
+  // The status handshake restarts when the pclk half leaves reset. A round
+  // trip takes about three pclk cycles and the request alternates its level,
+  // so a point's first edge is counted from that release over six edges.
+  localparam int HANDSHAKE_PHASES = 6;
+  localparam int RESEND_PHASES    = 3;
+
+  bit          sweep_released = 1'b0;
+  int          sweep_falls    = 0;
+  int unsigned sweep_points   = 0;
+  int unsigned sweep_faults   = 0;
+
+  // Reads STATUS until the last pulse has ended and the first snapshot
+  // after it has surely landed
+  task automatic watch_enabled_status(input string what);
+    logic [31:0] status;
+    bit faulty;
+    faulty = 1'b0;
+    while (!sweep_released || $realtime < core_release_time + RENEW_NS) begin
+      read_status(status);
+      if (!faulty && (status[STATUS_IDLE] !== 1'b0 || !sticky_match(status))) begin
+        fail($sformatf("%s: STATUS reads %01h with CTRL.enable at 1 after rst_n fall %0d, expected %01h", what, status[3:0],
+                       sweep_falls, {model_cut_bit, model_orphan_bit, model_chunk_bit, 1'b0}));
+        faulty = 1'b1;
+        sweep_faults += 1;
+      end
+    end
+    sweep_points += 1;
+  endtask
+
+  task automatic sweep_pulse();
+    sweep_falls += 1;
+    core_reset_pulse();
+  endtask
+
+  // First pclk edge, three or more ahead, at the phase from the last release
+  function automatic longint phase_edge(int phase);
+    longint release_edge;
+    longint edge_number;
+    release_edge = pclk_edge_before(core_release_time) + 1;
+    edge_number = pcycle + 3;
+    while ((edge_number - release_edge) % HANDSHAKE_PHASES != phase) edge_number += 1;
+    return edge_number;
+  endfunction
+
+  // A CTRL write of 1 from idle, and rst_n falling a number of clk cycles
+  // after the edge that performs it
+  task automatic reset_after_write(input int phase, input int step);
+    string what;
+    logic [31:0] status;
+    longint write_edge;
+    what = $sformatf("rst_n %0d clk cycles after a CTRL write at handshake phase %0d", step, phase);
+
+    // Disabled and drained
+    apb_write_checked(ADDR_CTRL, 32'h0, 1'b0, {what, ": CTRL disable"});
+    wait_idle(status, what);
+    if (!sticky_match(status)) fail($sformatf("%s: STATUS reads %01h at idle", what, status[3:0]));
+
+    // Write at its phase, reset after it
+    write_edge = phase_edge(phase);
+    wait (pcycle >= write_edge - 2);
+    #(PCLK_DRIVE_NS);
+    sweep_released = 1'b0;
+    sweep_falls = 0;
+    fork
+      begin
+        logic [31:0] unused;
+        logic error;
+        int waits;
+        apb_access(1'b1, ADDR_CTRL, 32'h1, unused, error, waits, 1'b1);
+        if (error !== 1'b0 || waits != 1) fail($sformatf("%s: the write took %0d access cycles, apb_slverr %b", what, waits + 1, error));
+        note_write(ADDR_CTRL, 32'h1);
+        watch_enabled_status(what);
+      end
+      begin
+        wait (pcycle >= write_edge);
+        repeat (step) @(posedge clk);
+        #(CLK_DRIVE_NS);
+        sweep_pulse();
+        sweep_released = 1'b1;
+      end
+    join
+    wait_crd_ready(what);
+  endtask
+
+  // Two core resets with the tile enabled, the second a number of clk
+  // cycles into the resend after the first
+  task automatic reset_during_resend(input int phase, input int step);
+    string what;
+    real fall_phase;
+    longint fall_edge;
+    fall_phase = (real'(phase) + 0.5) / real'(RESEND_PHASES);
+    what = $sformatf("second rst_n %0d clk cycles after %0.0f ns from the first, which fell at phase %0d",
+                     step, RESEND_START_NS, phase);
+
+    // A CTRL write clears STATUS.idle, so that each point starts clean
+    apb_write_checked(ADDR_CTRL, 32'h1, 1'b0, {what, ": CTRL enable"});
+    wait_pclk(RESET_SETTLE);
+
+    // Both resets, the first at its phase
+    fall_edge = phase_edge(phase * HANDSHAKE_PHASES / RESEND_PHASES);
+    wait (pcycle >= fall_edge);
+    #(fall_phase * PCLK_PERIOD_NS);
+    @(posedge clk);
+    #(CLK_DRIVE_NS);
+    sweep_released = 1'b0;
+    sweep_falls = 0;
+    fork
+      watch_enabled_status(what);
+      begin
+        sweep_pulse();
+        #(RESEND_START_NS);
+        @(posedge clk);
+        repeat (step) @(posedge clk);
+        #(CLK_DRIVE_NS);
+        sweep_pulse();
+        sweep_released = 1'b1;
+      end
+    join
+    wait_crd_ready(what);
+  endtask
+
+  // Across a CTRL write's transfer, then across the resend after a reset,
+  // in steps of one clk cycle
+  task automatic idle_across_resets();
+    int write_steps;
+    int resend_steps;
+    clear_status(4'b1110, "sticky bits before the idle sweeps");
+    write_steps = $rtoi(WRITE_SWEEP_NS / period_ns) + 1;
+    resend_steps = $rtoi(RESEND_SWEEP_NS / period_ns) + 1;
+    sweep_points = 0;
+    sweep_faults = 0;
+
+    for (int step = 0; step < write_steps; step++) begin
+      for (int phase = 0; phase < HANDSHAKE_PHASES; phase++) reset_after_write(phase, step);
+    end
+
+    for (int step = 0; step < resend_steps; step++) begin
+      for (int phase = 0; phase < RESEND_PHASES; phase++) reset_during_resend(phase, step);
+    end
+
+    $display("bench: STATUS with CTRL.enable at 1 across core resets: %0d points, %0d of them wrong", sweep_points, sweep_faults);
+    drain("after the idle sweeps");
   endtask
 
   // Short stream for the four-state check of the control outputs
