@@ -1586,6 +1586,7 @@ module plb_tile_tb;
     reset_in_each_step();
     reset_edges(RESET_CORE);
     idle_across_resets();
+    sticky_across_resets();
   endtask
 
   // Core resets in each cycle of one cluster pair's filtering. The first
@@ -2669,6 +2670,168 @@ module plb_tile_tb;
 
     $display("bench: STATUS with CTRL.enable at 1 across core resets: %0d points, %0d of them wrong", sweep_points, sweep_faults);
     drain("after the idle sweeps");
+  endtask
+
+  // ==========================================================================
+  // Sticky bits across core resets
+  // ==========================================================================
+
+  // The bit of an orphan is cleared at the first pclk edge at which a read
+  // can see it, and rst_n falls around the orphan's report. No later report
+  // may set the bit again. The report edge is found beforehand in calibration
+  // passes, because a read followed by a clear would come too late for the
+  // reset.
+  localparam int      REPORT_WINDOW   = 20;
+  localparam int      READ_SPACING    = 3;
+  localparam int      STICKY_LEAD     = 2;
+  localparam realtime STICKY_SWEEP_NS = 4.0 * PCLK_PERIOD_NS;
+
+  int orphan_item = -1;
+  int report_delay [HANDSHAKE_PHASES];
+
+  task automatic launch_orphan(input longint launch_edge);
+    wait (pcycle >= launch_edge);
+    #(PCLK_DRIVE_NS);
+    send_queue.push_back(orphan_item);
+  endtask
+
+  // STATUS read performed at a given pclk edge
+  task automatic read_status_at(input longint edge_number, output logic [31:0] status, input string what);
+    logic error;
+    int waits;
+    wait (pcycle >= edge_number - 2);
+    if (pcycle != edge_number - 2) fail($sformatf("%s: a STATUS read could not start two pclk edges ahead", what));
+    #(PCLK_DRIVE_NS);
+    apb_access(1'b0, ADDR_STATUS, '0, status, error, waits, 1'b1);
+    if (waits != 1) fail($sformatf("%s: a STATUS read took %0d access cycles", what, waits + 1));
+  endtask
+
+  // First pclk edge after the launch, among every third edge from offset,
+  // at which a read sees the orphan's bit; -1 when none does
+  task automatic find_report(input int phase, input int offset, output int delay);
+    string what;
+    logic [31:0] status;
+    longint launch_edge;
+    what = $sformatf("calibration of an orphan at handshake phase %0d, reads from edge %0d", phase, offset);
+    launch_edge = phase_edge(phase);
+    launch_orphan(launch_edge);
+    delay = -1;
+    for (int edge_offset = 2 + offset; edge_offset <= REPORT_WINDOW; edge_offset += READ_SPACING) begin
+      read_status_at(launch_edge + edge_offset, status, what);
+      if (status[STATUS_IDLE] !== 1'b0 || status[STATUS_CHUNK] !== 1'b0 || status[STATUS_CUT] !== 1'b0) begin
+        fail($sformatf("%s: STATUS reads %01h with CTRL.enable at 1", what, status[3:0]));
+      end
+      if (status[STATUS_ORPHAN] === 1'b1) begin
+        delay = edge_offset;
+        break;
+      end
+    end
+    clear_status(4'b0100, {what, ": clear"});
+  endtask
+
+  // Passes with reads offset by one edge give the exact report edge
+  task automatic calibrate_report(input int phase);
+    int delays [READ_SPACING];
+    int first;
+    first = REPORT_WINDOW + 1;
+    for (int offset = 0; offset < READ_SPACING; offset++) begin
+      find_report(phase, offset, delays[offset]);
+      if (delays[offset] < 0) begin
+        fail($sformatf("calibration at handshake phase %0d: no read within %0d pclk edges of the launch saw the orphan",
+                       phase, REPORT_WINDOW));
+      end else if (delays[offset] < first) begin
+        first = delays[offset];
+      end
+    end
+    report_delay[phase] = first;
+    for (int offset = 0; offset < READ_SPACING; offset++) begin
+      if (delays[offset] >= 0 && delays[offset] >= first + READ_SPACING) begin
+        fail($sformatf("calibration at handshake phase %0d: the passes disagree on the report edge", phase));
+      end
+    end
+    if (first <= 2) fail($sformatf("calibration at handshake phase %0d: the first read saw the orphan", phase));
+    $display("bench: orphan launched at handshake phase %0d is first read at pclk edge %0d after its launch", phase, first);
+  endtask
+
+  // An orphan, the clear of its bit at the first edge that can read it, and
+  // rst_n falling a number of clk cycles after a pclk edge ahead of the report
+  task automatic reset_after_report(input int phase, input int step);
+    string what;
+    longint launch_edge;
+    longint clear_edge;
+    what = $sformatf("orphan at handshake phase %0d cleared after its report, rst_n %0d clk cycles from %0d pclk edges before the report",
+                     phase, step, STICKY_LEAD);
+    launch_edge = phase_edge(phase);
+    clear_edge = launch_edge + report_delay[phase];
+    sweep_released = 1'b0;
+    sweep_falls = 0;
+    fork
+      begin
+        logic [31:0] unused;
+        logic error;
+        int waits;
+        launch_orphan(launch_edge);
+        wait (pcycle >= clear_edge - 2);
+        if (pcycle != clear_edge - 2) fail($sformatf("%s: the clear could not start two pclk edges ahead", what));
+        #(PCLK_DRIVE_NS);
+        apb_access(1'b1, ADDR_STATUS, 32'h4, unused, error, waits, 1'b1);
+        if (error !== 1'b0) fail($sformatf("%s: the clear gave apb_slverr %b", what, error));
+        model_orphan_bit = 1'b0;
+        watch_enabled_status(what);
+      end
+      begin
+        wait (pcycle >= clear_edge - 1 - STICKY_LEAD);
+        @(posedge clk);
+        repeat (step) @(posedge clk);
+        #(CLK_DRIVE_NS);
+        sweep_pulse();
+        sweep_released = 1'b1;
+      end
+    join
+    wait_crd_ready(what);
+  endtask
+
+  // Calibration at every handshake phase, then the sweep at the two phases
+  // that lie in the middle of three launches sharing one report. Snapshots
+  // are captured every three pclk cycles, so such an orphan is handled at
+  // least a pclk cycle away from a capture, and its report edge does not move
+  // with the phase of clk against pclk.
+  task automatic sticky_across_resets();
+    int chunk;
+    int steps;
+    int middle[$];
+    chunk = chunk_with_candidates(0, 1);
+    if (chunk < 0) begin
+      fail("the case has no chunk with a candidate for the orphans");
+      finish_run();
+    end
+    orphan_item = chunk_first(chunk) + 1;
+    honour_idle = 1'b0;
+    clear_status(4'b1110, "sticky bits before the sticky sweep");
+    enable_tile();
+    wait_crd_ready("sticky sweep");
+
+    for (int phase = 0; phase < HANDSHAKE_PHASES; phase++) calibrate_report(phase);
+    for (int phase = 0; phase < HANDSHAKE_PHASES; phase++) begin
+      int earlier;
+      int later;
+      earlier = report_delay[(phase + HANDSHAKE_PHASES - 1) % HANDSHAKE_PHASES];
+      later = report_delay[(phase + 1) % HANDSHAKE_PHASES];
+      if (earlier == report_delay[phase] + 1 && later == report_delay[phase] - 1) middle.push_back(phase);
+    end
+    if (middle.size() != 2) begin
+      fail($sformatf("calibration: %0d handshake phases lie in the middle of a report, expected 2", middle.size()));
+      return;
+    end
+
+    steps = $rtoi(STICKY_SWEEP_NS / period_ns) + 1;
+    sweep_points = 0;
+    sweep_faults = 0;
+    foreach (middle[index]) begin
+      for (int step = 0; step < steps; step++) reset_after_report(middle[index], step);
+    end
+    $display("bench: sticky bits across core resets after a cleared report: %0d points, %0d of them wrong", sweep_points, sweep_faults);
+    drain("after the sticky sweep");
   endtask
 
   // Short stream for the four-state check of the control outputs
