@@ -216,3 +216,72 @@ report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_
 report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded \
     -digits 1 >> $report
 puts [exec head -10 $report]
+
+# ============================================================================
+# Capture-mode hold
+# ============================================================================
+
+# The clock trim moves leaf arrivals after the tree stage has padded the
+# reset inputs for capture mode, so these pins are measured again on the
+# routed tile's extraction. Last, since it leaves the session's constraints
+# in capture mode.
+read_extraction $build/11_eco.spef
+set violations_file $build/11_eco_drc.rpt
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+set pins_before [net_pins $block]
+global_route -start_incremental
+set capture_pads [pad_capture_pins {}]
+if {[llength $capture_pads]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name connections} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $connections} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+set capture_violations 0
+if {[llength $capture_pads]} {
+    file delete $violations_file
+    detailed_route \
+        -output_drc $violations_file \
+        -bottom_routing_layer $ROUTING_LAYER_MIN \
+        -top_routing_layer $ROUTING_LAYER_MAX \
+        {*}[route_limit_options $DROUTE_TIME_LIMIT] \
+        -verbose 1
+    if {[file exists $violations_file]} {
+        set handle [open $violations_file]
+        set capture_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    save_stage 11_eco
+}
+
+set handle [open $report a]
+puts $handle ""
+puts $handle [format "%-34s %8d" "capture-mode hold cells" [llength $capture_pads]]
+foreach pad $capture_pads {
+    puts $handle [format "%-34s %s" "" "[$pad getName] [[$pad getMaster] getName]"]
+}
+if {[llength $capture_pads]} {
+    puts $handle [format "%-34s %8d" "router violations after them" $capture_violations]
+}
+close $handle
