@@ -1587,6 +1587,7 @@ module plb_tile_tb;
     reset_edges(RESET_CORE);
     idle_across_resets();
     sticky_across_resets();
+    writes_across_resend();
   endtask
 
   // Core resets in each cycle of one cluster pair's filtering. The first
@@ -2832,6 +2833,150 @@ module plb_tile_tb;
     end
     $display("bench: sticky bits across core resets after a cleared report: %0d points, %0d of them wrong", sweep_points, sweep_faults);
     drain("after the sticky sweep");
+  endtask
+
+  // ==========================================================================
+  // CTRL writes across the resend
+  // ==========================================================================
+
+  // The resend after a core reset starts at pclk edge 3 or 4 after the rise
+  // and its acknowledge is back two edges later, so a CTRL write that meets
+  // it is performed at edge 6 or 7. A configuration lands at clk edge 3 or 4
+  // after the pclk edge that starts it, and crd_ready is first sampled with
+  // the new enable three clk edges after that.
+  localparam int RESEND_EDGE_FIRST = 3;
+  localparam int RESEND_EDGE_LAST  = 4;
+  localparam int ACKNOWLEDGE_EDGES = 2;
+  localparam int LAND_EDGE_FIRST   = 3;
+  localparam int LAND_EDGE_LAST    = 4;
+  localparam int READY_AFTER_LAND  = 3;
+  localparam int WRITE_STARTS      = 4;
+
+  int unsigned resend_points = 0;
+  int unsigned resend_faults = 0;
+
+  // Start 0 puts the access phase inside the reset, with its first access
+  // cycle ending at the fourth pclk edge after the fall, where every write
+  // waits. Start n puts the setup cycle right after pclk edge n after the rise.
+  task automatic write_across_resend(input int step, input int start, input bit value);
+    string       what;
+    realtime     rise_time;
+    realtime     fall_time;
+    longint      pclk_fall_edge;
+    longint      pclk_rise_edge;
+    longint      clk_rise_edge;
+    longint      start_edge;
+    longint      done_edge;
+    longint      performed;
+    longint      performed_clk;
+    longint      earliest;
+    longint      latest;
+    longint      open_edge;
+    longint      change_edge;
+    logic [31:0] unused;
+    logic        error;
+    int          waits;
+    int          errors_before;
+    errors_before = error_count;
+
+    // Rise a number of clk cycles after a pclk edge, clear of the pclk edges
+    @(posedge pclk);
+    rise_time = clk_edge_time(clk_edge_before(pclk_edge_time(pcycle + 6)) + 1 + step) + CLK_DRIVE_NS;
+    if (!clear_of_pclk(rise_time)) rise_time += period_ns / 2.0;
+    fall_time = rise_time - RESET_NS;
+    pclk_fall_edge = pclk_edge_before(fall_time);
+    pclk_rise_edge = pclk_edge_before(rise_time);
+    clk_rise_edge = clk_edge_before(rise_time);
+    start_edge = start == 0 ? pclk_fall_edge + HOLD_EDGES - 1 : pclk_rise_edge + start;
+    what = $sformatf("CTRL write of %0d %s, rst_n rising at pclk phase %0.2f", value,
+                     start == 0 ? "waiting through the core reset" : $sformatf("from pclk edge rise+%0d", start),
+                     pclk_offset(rise_time) / PCLK_PERIOD_NS);
+    if (crd_ready !== !value) fail($sformatf("%s: crd_ready is %b before the reset", what, crd_ready));
+
+    // Reset and write
+    fork
+      begin
+        #(fall_time - $realtime);
+        core_reset_pulse();
+      end
+      begin
+        wait (pcycle >= start_edge);
+        if (pcycle != start_edge) fail($sformatf("%s: the write could not start at its pclk edge", what));
+        #(PCLK_DRIVE_NS);
+        apb_access(1'b1, ADDR_CTRL, {31'd0, value}, unused, error, waits, 1'b1);
+        done_edge = pcycle;
+      end
+    join
+    note_write(ADDR_CTRL, {31'd0, value});
+    if (value) begin
+      model_list_cutoff = shadow_list_cutoff;
+      model_pair_cutoff = shadow_pair_cutoff;
+    end
+    if (core_release_time - rise_time > 0.002 || rise_time - core_release_time > 0.002) begin
+      fail($sformatf("%s: rst_n rose at %0.3f ns, not at %0.3f ns", what, core_release_time, rise_time));
+    end
+
+    // Performed after the resend's acknowledge, answered for one cycle
+    performed = done_edge - 1;
+    earliest = pclk_rise_edge + RESEND_EDGE_FIRST + ACKNOWLEDGE_EDGES + 1;
+    latest = pclk_rise_edge + RESEND_EDGE_LAST + ACKNOWLEDGE_EDGES + 1;
+    if (performed < earliest || performed > latest) begin
+      fail($sformatf("%s: performed at pclk edge %s, expected %s or %s", what, offset_name(1'b1, int'(performed - pclk_rise_edge)),
+                     offset_name(1'b1, int'(earliest - pclk_rise_edge)), offset_name(1'b1, int'(latest - pclk_rise_edge))));
+    end
+    if (error !== 1'b0) fail($sformatf("%s: apb_slverr %b", what, error));
+    wait (pcycle >= performed + 2);
+    if (pclk_trace[(performed + 2) % PCLK_TRACE_DEPTH] !== 1'b0) fail($sformatf("%s: apb_ready high for more than one cycle", what));
+
+    // crd_ready follows the resend, then the written enable
+    performed_clk = clk_edge_before(pclk_edge_time(performed));
+    wait (cycle >= performed_clk + LAND_EDGE_LAST + READY_AFTER_LAND + 2);
+    open_edge = clk_rise_edge + 1;
+    if (!value) begin
+      earliest = clk_edge_before(pclk_edge_time(pclk_rise_edge + RESEND_EDGE_FIRST)) + LAND_EDGE_FIRST + READY_AFTER_LAND;
+      latest = clk_edge_before(pclk_edge_time(pclk_rise_edge + RESEND_EDGE_LAST)) + LAND_EDGE_LAST + READY_AFTER_LAND;
+      open_edge = trace_find(clk_rise_edge + 1, cycle, READY_BIT, 1'b1);
+      if (open_edge < earliest || open_edge > latest) begin
+        fail($sformatf("%s: crd_ready high from clk edge %s after the resend, expected %s to %s", what,
+                       offset_name(1'b1, int'(open_edge - clk_rise_edge)), offset_name(1'b1, int'(earliest - clk_rise_edge)),
+                       offset_name(1'b1, int'(latest - clk_rise_edge))));
+      end
+    end
+    earliest = performed_clk + LAND_EDGE_FIRST + READY_AFTER_LAND;
+    latest = performed_clk + LAND_EDGE_LAST + READY_AFTER_LAND;
+    change_edge = trace_find(open_edge, cycle, READY_BIT, value);
+    if (change_edge < earliest || change_edge > latest) begin
+      fail($sformatf("%s: crd_ready %b from clk edge %s, expected %s or %s", what, value,
+                     offset_name(1'b1, int'(change_edge - clk_rise_edge)), offset_name(1'b1, int'(earliest - clk_rise_edge)),
+                     offset_name(1'b1, int'(latest - clk_rise_edge))));
+    end
+    trace_expect(what, change_edge, cycle, READY_BIT, value, "crd_ready", clk_rise_edge, clk_rise_edge);
+    read_expect(ADDR_CTRL, {31'd0, value}, {what, ": CTRL readback"});
+
+    $display("bench: resend, %s: performed at pclk edge %s, crd_ready %b from clk edge %0d after it", what,
+             offset_name(1'b1, int'(performed - pclk_rise_edge)), value, int'(change_edge - performed_clk));
+    resend_points += 1;
+    if (error_count != errors_before) resend_faults += 1;
+  endtask
+
+  // Every clk phase of the rise over one pclk period, for each start of the
+  // write. Writes of 1 and 0 alternate, so that each point finds the enable
+  // that the previous one wrote.
+  task automatic writes_across_resend();
+    int steps;
+    int point;
+    steps = $rtoi($ceil(PCLK_PERIOD_NS / period_ns));
+    point = 0;
+    resend_points = 0;
+    resend_faults = 0;
+    for (int start = 0; start < WRITE_STARTS; start++) begin
+      for (int step = 0; step < steps; step++) begin
+        write_across_resend(step, start, point % 2 == 0);
+        point += 1;
+      end
+    end
+    $display("bench: CTRL writes across the resend after a core reset: %0d points, %0d of them wrong", resend_points, resend_faults);
+    drain("after the resend sweep");
   endtask
 
   // Short stream for the four-state check of the control outputs
