@@ -321,8 +321,12 @@ set CLOCK_APART_REGISTERS {u_copy*.reset_stage_q*}
 # its shift at FF, so the first two move later and u_part3 a little earlier.
 # At -17 and -13 ps the rebuilt tree left u_part0 8.5 ps of FF room in the
 # layout's own timing, 2 ps under release 1.3's, and u_part1 3.9 ps over
-# its maximum with 2.8 ps of hold surplus, too little for the trim.
-set RESET_STAGE_OFFSETS   {0 -14.0 1 -9.0 2 -17.0 3 -17.5}
+# its maximum with 2.8 ps of hold surplus, too little for the trim. One
+# buffer steps a stage by 15 to 25 ps, so u_part2's stage, 26 ps early
+# without one, lands near -9 ps at a target of -17 ps, where its rst_n came
+# 0.2 ps under its FF minimum in flat timing of the tile with the crossing
+# flags. Its target of -2 ps picks a slower buffer, about 4 ps later.
+set RESET_STAGE_OFFSETS   {0 -14.0 1 -9.0 2 -2.0 3 -17.5}
 set RESET_STAGE_TOLERANCE 2.0
 
 # Largest span of a leaf cluster of the tree. Without it the routed tree
