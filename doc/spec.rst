@@ -1055,7 +1055,10 @@ The hold delay that the reset paths need in ``capture`` is placed on the
 bypass input of each reset multiplexer and on the D input of the first flop
 of each synchronizer. The reset paths of ``func`` then keep their timing,
 and the padding at a synchronizer's input stays within the one-period bound
-(937 ps) that ``func`` places on the asynchronous pins.
+(937 ps) that ``func`` places on the asynchronous pins. These pins are
+padded by the tree stage with wires estimated from placement, and again by
+the timing ECO stage with the routed tile's extraction, because the clock
+trim between them moves the synchronizers' clocks.
 
 The register-to-register paths between ``clk`` and ``pclk`` keep their
 ``func`` constraints in ``capture``: a maximum delay of 937 ps and no hold
@@ -1782,7 +1785,14 @@ unknown.
      - ``rst_n`` alone at 40 ns in mid-chunk and longer at a random point, with
        APB accesses during it and in the first ``pclk`` cycle after it, then
        at 40 ns in each cycle of one cluster pair's filtering in ``u_part0``,
-       each followed by the same pair alone to a drain
+       each followed by the same pair alone to a drain. Then ``rst_n`` swept
+       in ``clk`` steps across a ``CTRL`` write's transfer and across the
+       resend after an earlier ``rst_n``, with ``STATUS`` read throughout
+       (``idle`` = 0 while ``CTRL.enable`` = 1), across the report of an
+       orphan whose sticky bit is cleared at the edge at which calibration
+       reads saw it set, and across the resend with a ``CTRL`` write waiting
+       for it, which must be performed at ``pclk`` edge 6 or 7 after the
+       rise
    * - ``reset_apb``
      - ``presetn`` alone at 40 ns in mid-chunk with the output held, with an
        access during it, then at a random point with a read in the first
@@ -2061,3 +2071,48 @@ limits and the targets of the sections above.
        window hold cells counted by class against release 1.3
    * - ``make signoff`` from a clean checkout
      - every project check passes but the listed ``rst_n`` miss
+
+14.7 Release 1.5
+----------------
+
+Release 1.5 mends the configuration and status crossings at a reset of
+their ``clk`` half (section 6.4): no decision of a ``pclk`` half rests on an
+acknowledge that the ``clk`` half's reset cleared, so ``STATUS.idle`` is no
+longer set by a snapshot that was never captured while ``CTRL.enable`` is 1,
+and a cleared sticky bit is not set again by such a snapshot. The tile is
+built again from its RTL through the whole layout flow. The partition, the
+outline, the pin order, the bump plan and the port budgets of every mode are
+those of release 1.4.
+
+14.8 Targets of release 1.5
+---------------------------
+
+The targets of release 1.5 are listed below. They come on top of the locked
+limits and the targets of the sections above, those of release 1.4
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Partition
+     - unchanged: the GDS of release 1.1 (SHA-1 ``6ffbfde2...``), sign-off
+       PASS in ``func``, ``shift`` and ``capture``
+   * - Tile outline, pin order, bump plan, port budgets
+     - unchanged
+   * - ``STATUS`` across core resets
+     - the bench's ``rst_n`` sweeps across a ``CTRL`` write's transfer and
+       across the resend read ``idle`` = 0 while ``CTRL.enable`` = 1, and
+       no sticky bit cleared after its report is set again; the checks fail
+       on release 1.4's RTL
+   * - Crossing entries of the sign-off configuration
+     - true of the mended logic
+   * - Every partition port group, four contexts, three modes
+     - inside its frozen window in flat timing, maximum at SS and minimum
+       at FF
+   * - Tile sign-off
+     - SIGNOFF PASS at both levels in three modes, flat timing clean
+   * - ``make signoff`` from a clean checkout
+     - every project check passes
