@@ -15,19 +15,19 @@ plb_part,timed_endpoints,41182
 plb_part,wire_length_um,158333
 plb_tile,bench_longest_stall_cycles,19
 plb_tile,bench_pairs_per_kcycle,342.3
-plb_tile,cell_area_um2,5566.98
+plb_tile,cell_area_um2,5778.02
 plb_tile,core_area_um2,21195.7
 plb_tile,die_area_um2,62313.1
-plb_tile,excepted_endpoints,33327
+plb_tile,excepted_endpoints,33415
 plb_tile,exceptions,15
-plb_tile,hold_slack_ns,0.005279
+plb_tile,hold_slack_ns,0.008122
 plb_tile,max_delays_ns,10.937
 plb_tile,period_ns,0.937
-plb_tile,power_mw,117.617
-plb_tile,setup_slack_ns,0.050072
-plb_tile,synth_cells,18741
-plb_tile,timed_endpoints,75879
-plb_tile,wire_length_um,460401
+plb_tile,power_mw,117.786
+plb_tile,setup_slack_ns,0.047675
+plb_tile,synth_cells,18676
+plb_tile,timed_endpoints,75935
+plb_tile,wire_length_um,464028
 plb_tile-eco,bench_longest_stall_cycles,19
 plb_tile-eco,bench_pairs_per_kcycle,342.3
 plb_tile-eco,cell_area_um2,5419.46
