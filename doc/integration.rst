@@ -8,7 +8,7 @@
 Kazanlak-PLB integration notes
 ===============================
 
-These notes go with release 1.4 and its hand-off set (``make handoff``,
+These notes go with release 1.5 and its hand-off set (``make handoff``,
 ``build/handoff/``). Figures that the hand-off set itself carries are named
 by their file in it; the others come from the run that the README's release
 section names, and the layout that they describe is the one whose routed
@@ -37,6 +37,13 @@ and ``shift`` budgets. It adds the ``capture`` mode, with its own budgets
 rebuilds the tile's clock tree, whose spine cells are placed and routed
 anew.
 
+Release 1.5 mends what ``STATUS`` reports around a core reset (interface
+specification, sections 5.3 and 7) and rebuilds the tile from its RTL. The
+partition, the outline, the pins and their order, the bump plan and the
+budgets of every mode are release 1.4's, so a chip floorplan made for
+release 1.4 takes release 1.5 as it is. The tile's clock insertion moved
+(section 4).
+
 The outline is 232.416 x 268.110 um (width by height), frozen with release
 1.1 (specification, section 5.4); release 1.0 was 233.712 x 279.990 um.
 Cell counts leave out taps and fill. Power figures are estimates, because
@@ -53,11 +60,11 @@ the SRAM models are typical only.
      - 62,313 um2
      - 1.50 mm2
    * - Cells after synthesis (four partitions and the top)
-     - 100,216
-     - 2.41 million
+     - 100,820
+     - 2.42 million
    * - Cells as routed
-     - 123,111
-     - 2.95 million
+     - 127,415
+     - 3.06 million
    * - SRAM macros
      - 16
      - 384
@@ -65,8 +72,8 @@ the SRAM models are typical only.
      - 32.8 mW
      - 787 mW
    * - Power on the workload at SS, four partitions included (estimate)
-     - 117.3 mW
-     - 2.81 W
+     - 117.8 mW
+     - 2.83 W
 
 2 Orientation and keep-outs
 ===========================
@@ -195,20 +202,20 @@ layout gives:
      - Latest (ps)
    * - ``clk``
      - SS
-     - 343.1
-     - 391.7
+     - 319.1
+     - 374.2
    * - ``clk``
      - FF
-     - 212.1
-     - 250.3
+     - 201.7
+     - 239.4
    * - ``pclk``
      - SS
-     - 132.4
-     - 152.5
+     - 138.3
+     - 151.0
    * - ``pclk``
      - FF
-     - 83.2
-     - 90.9
+     - 83.6
+     - 92.9
 
 The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin reaches its registers 132.3 to 159.9 ps later at SS and 80.3 to
@@ -216,9 +223,10 @@ The ``clk`` figures include the partitions' own trees (the partition's
 ``clk`` pin against the memory-fabric and force-pipeline registers that it
 talks to, by the mean of these figures, since the port budgets count from the
 mean arrival at the tile's registers (section 5). ``pclk`` needs no balance
-with ``clk``. The rebuilt tree of release 1.4 moves the earliest ``clk``
-figure 4.8 ps later at SS (338.3 ps in release 1.3) and the latest by 0.7 ps,
-and the ``pclk`` figures by 0.4 ps at most.
+with ``clk``. The rebuilt tile of release 1.5 moves the ``clk`` figures
+24.0 ps (earliest) and 17.5 ps (latest) earlier at SS against release 1.4
+(343.1 and 391.7 ps), and the ``pclk`` figures by 6 ps at most, so the
+chip's tree must be balanced again for release 1.5.
 
 5 Port timing
 =============
@@ -285,10 +293,10 @@ placed tile (specification, section 9.2), from -20 ps on the replay outputs
 to +129 ps on ``rst_n``. In ``shift`` and ``capture`` the maximum is 4 ns,
 and every group keeps its frozen minimum. The partition's ``scan_en`` has
 paths only in ``capture``, where it is timed with 4 ns and 0 ps. In flat
-timing of the release 1.4 layout, at SS and FF in ``func``, ``shift`` and
+timing of the release 1.5 layout, at SS and FF in ``func``, ``shift`` and
 ``capture``, every partition port group lies inside its window in all four
 of the partition's places. The closest is ``rst_n`` at FF, which arrives
-0.1 to 3.1 ps over its 129 ps minimum in ``func`` (release 1.3 left
+2.1 to 7.4 ps over its 129 ps minimum in ``func`` (release 1.3 left
 ``u_part1`` 1.7 ps under it). The partition's own sign-off against its
 budgets therefore proves the tile in all four places, and a partition placed
 in another top needs no flat run if that top keeps the same windows. Release

@@ -1517,7 +1517,8 @@ candidates by setup slack at the register's output.
 
 The hand-off budget table gives the room of every group in all four
 contexts and all three modes. With every group inside its window, as in
-release 1.4, the partition's sign-off against its budgets proves the tile.
+releases 1.4 and 1.5, the partition's sign-off against its budgets proves
+the tile.
 
 10 Routing layers
 =================
@@ -1606,9 +1607,12 @@ placement:
 The offsets of the reset stages from the mean register arrival at SS are
 listed below: the target that the tree stage delays each stage's clock
 toward, what it reached as placed, and the routed figure of the release
-build with the sign-off's parasitics, without derates. ``u_copy1`` aims
-latest because its window had the least room at FF in release 1.3. Its
-clock is delayed in buffer steps of 15 to 25 ps, so it ends after the mean.
+build with the sign-off's parasitics, without derates. A stage's clock is
+delayed in buffer steps of 15 to 25 ps, so it can land well after its
+target, and the trim and routing then move the mean. ``u_copy2`` aims at
+-2 ps because one buffer at its earlier target of -17 ps left its ``rst_n``
+0.2 ps under the FF minimum in flat timing, and the slower buffer that the
+later target picks gives that window room.
 
 .. list-table::
    :header-rows: 1
@@ -1622,23 +1626,23 @@ clock is delayed in buffer steps of 15 to 25 ps, so it ends after the mean.
    * - ``u_copy0.reset_stage_q``
      - ``u_part0/rst_n``
      - -14 ps
-     - -14.0 ps
-     - -15.0 ps
+     - -3.1 ps
+     - -8.2 ps
    * - ``u_copy1.reset_stage_q``
      - ``u_part1/rst_n``
      - -9 ps
-     - +6.9 ps
-     - +3.0 ps
+     - -3.4 ps
+     - -12.1 ps
    * - ``u_copy2.reset_stage_q``
      - ``u_part2/rst_n``
-     - -17 ps
-     - -18.4 ps
-     - -15.2 ps
+     - -2 ps
+     - -2.3 ps
+     - -4.5 ps
    * - ``u_copy3.reset_stage_q``
      - ``u_part3/rst_n``
      - -17.5 ps
-     - -15.9 ps
-     - -16.0 ps
+     - -6.9 ps
+     - -10.0 ps
 
 After routing, a clock trim stage (``11_clock``) reads the tree with
 extracted wires and changes only leaf nets. A leaf whose earliest register
@@ -1651,8 +1655,8 @@ that the later clocks cause are repaired by the timing ECO stage that
 follows, with the window hold cells at the partition pins.
 
 The targets are listed below with the figures of the project's clock report
-at SS with the sign-off parasitics, without derates, from the release 1.4
-run of commit af03de6. In the tile's figure each partition pin counts with
+at SS with the sign-off parasitics, without derates, from the release 1.5
+run of commit 89c6fc7. In the tile's figure each partition pin counts with
 the partition's insertion from its clock port's first load, since the
 tile's arrival at the pin already holds the tile's driver, and the four
 reset stages are left out.
@@ -1669,13 +1673,13 @@ reset stages are left out.
      - 15.5 ps
    * - Skew of the top's ``clk`` tree, partition pins included
      - at most 30 ps
-     - 27.0 ps
+     - 27.6 ps
    * - Reset stages from the mean ``clk`` arrival
      - within 30 ps
-     - -16.0 to +3.0 ps
+     - -12.1 to -4.5 ps
    * - Skew of the ``pclk`` tree
      - at most 30 ps
-     - 14.5 ps
+     - 4.4 ps
    * - Insertion delay inside a partition
      - at most 220 ps
      - 174.8 ps
@@ -1878,7 +1882,10 @@ runs. The scan shift through every chain, the four-state run and flat timing
 and both modes but ``rst_n`` into ``u_part1``, 1.7 ps under its minimum at
 FF, and the tile's clock skew missed its 30 ps target (45.8 ps). Release
 1.4 meets both, and its flat timing of three modes passes (setup +38.5 ps
-at SS, hold +7.7 ps at FF; run record "Release 1.4").
+at SS, hold +7.7 ps at FF; run record "Release 1.4"). Release 1.5 passes
+the same checks with the rebuilt tile, and its bench catches 29 of 30
+mutants and 19 of 20 control mutants at each level (run record "Release
+1.5").
 
 14 Drop-count ECO of release 1.2
 ================================
