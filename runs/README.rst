@@ -322,6 +322,51 @@ markers and, where run, the kit deck's markers. Area is the die area.
      - 0 / not run
      - 0
      - 9,930 / 62,313
+   * - tile release 1.5, development build, first crossing mend (bf533d4) with the scan stitch's 60 um pull (56270b1): layout to GDS; sign-off ``crossings``, ``electrical``, ``slack``
+     - 56270b1
+     - final, GDS; the three checks PASS
+     - +31.7
+     - 0
+     - +3.3
+     - 0
+     - 0 router
+     - 62,313
+   * - tile release 1.5, development build with capture and landing gated by the reset (0efffa6): layout to GDS; sign-off without function checks and DRC
+     - 0efffa6
+     - 21 checks PASS; ``slack`` FAIL on ``capture`` hold at FF, ``presetn`` into ``u_apb_reset_clk_sync/first_stage`` (-2.1 ps)
+     - +47.3
+     - 0
+     - -2.1 (``capture``)
+     - 0
+     - 0 router
+     - 62,313
+   * - tile release 1.5, development build with the ECO stage's capture pads (ff4bf40): sign-off ``slack``, ``electrical``; flat timing and budget table
+     - ff4bf40
+     - both PASS; flat timing clean; ``rst_n`` of ``u_part2`` 0.2 ps under its FF minimum in the budget table
+     - +47.3
+     - 0
+     - +8.0
+     - 0
+     - 0 router
+     - 62,313
+   * - tile release 1.5, development build with ``u_part2``'s reset stage later (89c6fc7): sign-off ``slack``, ``electrical``; flat timing and budget table
+     - 89c6fc7
+     - both PASS; flat timing clean; every partition port group inside, least room +2.1 ps at FF
+     - +47.7
+     - 0
+     - +8.1
+     - 0
+     - 0 router
+     - 62,313
+   * - release 1.5: clean checkout, ``make signoff``; the tile's ``--release`` at 7905556 on the same files
+     - 89c6fc7
+     - SIGNOFF PASS at both levels in three modes; every project check passes (exit 0); tile ``--release``: PASS (30 checks), nothing open; partition bars not run again
+     - +39.1 / +47.7
+     - 0
+     - +7.7 / +8.1
+     - 0 / not run
+     - 0
+     - 9,930 / 62,313
 
 The records beside this table give the cause and fix of the runs that decided
 something: "First synthesis and the lane count", "Partition layout sign-off,
@@ -329,7 +374,7 @@ first two runs", "Tile sign-off, first run", "Tile closure", "Tile
 size", "Release bars", "Tile global-route overflow", "Cell growth", "Clock
 insertion", "DRC coverage", "Release 1.0", "Partition hold buffers", "Ingress clock", "Area recovery", "Release 1.1", "Drop-count ECO",
 "Release 1.2", "Budget closure", "Release 1.3", "Capture mode", "Clock
-tree 1.4" and "Release 1.4". Where two
+tree 1.4", "Release 1.4", "Crossing reset" and "Release 1.5". Where two
 figures stand in one cell, the first is the partition's and the second the
 tile's. The excerpts folder holds the
 verdict lines of the whole sign-off runs, and the recorded figures of the

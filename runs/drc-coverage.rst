@@ -788,3 +788,56 @@ counts below are the script's output, run by run.
 Every run passed, with no marker in a rule that stock blocks do not break.
 The 297 windows that no run checked are listed in
 ``runs/drc-unchecked-tile.txt``; they have not been checked on this layout.
+
+6 Release 1.5 layout of the tile
+================================
+
+Release 1.5 builds the tile again from its RTL, so no draw of release 1.4
+counts for it; the partition's layout and its draws (section 1) stand. The
+default draw is that of the release run's whole sign-off. The seeds ran on
+the development build, whose merged GDS (SHA-1 ``b026a9ee...``) equals that
+of the release run byte for byte, two side by side on two cores each,
+beside the release run and the tile's release bars:
+
+.. code-block:: text
+
+   signoff run signoff/plb_tile.toml --only drc --seed N -j 2 --out build/signoff-drc15-tile-sN
+   scripts/drc_windows.py --gds build/tile/final.gds --top plb_tile \
+       --unchecked runs/drc-unchecked-tile.txt RELEASE/signoff/plb_tile build/signoff-drc15-tile-s1 ...
+
+Each run checked 130 of the 648 windows and took 69 to 71 minutes, with no
+marker in a rule that stock blocks do not break. A run of seed 3 started
+earlier was stopped after a few minutes to leave the release run's draw the
+cores, and is not counted; seed 3 was run again in full. The counts below
+are the script's output, run by run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Not checked before
+     - Checked so far
+   * - default draw (release run)
+     - 130
+     - 130
+     - 130 of 648
+   * - seed 1
+     - 130
+     - 51
+     - 181 of 648
+   * - seed 2
+     - 130
+     - 36
+     - 217 of 648
+   * - seed 3
+     - 130
+     - 28
+     - 245 of 648
+   * - seed 4
+     - 130
+     - 15
+     - 260 of 648
+
+260 of the 648 windows (40.1%) have been checked; the 388 left are listed in
+``runs/drc-unchecked-tile.txt``, which the script writes.

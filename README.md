@@ -11,24 +11,75 @@ SRAMs and expands them into 32-bit atom-pair words. The top level merges the
 four word streams into 16-lane force-work packets and holds the APB register
 file. The chip carries 24 of these tiles.
 
-![Routed tile plb_tile of release 1.4, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
+![Routed tile plb_tile of release 1.5, 232.4 x 268.1 um: the four partitions around the spine, M7 shown](doc/images/plb_tile.png)
 
-**Status: released as version 1.4 (commit 2f40f2c), with every target met.**
-Release 1.4 times the capture cycle of a scan test at both levels, as a
-third mode `capture`, and brings the tile's `clk` skew back within 30 ps.
-`make signoff`, run from a clean checkout of commit af03de6 with an empty
-build folder, built the partition and the tile from the RTL to merged GDS,
-gave **SIGNOFF PASS** for the partition `plb_part` and the tile `plb_tile`
-in `func`, `shift` and `capture` (whole runs, DRC included), and passed
-every project check: the floorplan check of the stitched tile, scan shift of
-both levels, the four-state run, flat timing of three modes at SS and FF,
-the bump feed points and the targets. It exited 0 after 71 minutes on 15
-cores, which DRC runs of further seeds shared. In flat timing every
-partition port group lies inside its frozen window in all four contexts and
-three modes. The release bars (`signoff run --release`)
-then passed at both levels at commit 2f40f2c, which records the run's
-figures, on the files of that build, with nothing open. Every figure below
-comes from that run unless its row says otherwise.
+**Status: released as version 1.5 (commit 7905556), with every target met.
+The tile's release bars passed; the partition's, unchanged since release
+1.4, were not run again (open items).** Release 1.5 mends the
+configuration and status crossings at a core reset: release 1.4 could leave
+`STATUS.idle` at 1 on an enabled tile after `rst_n`, and set a cleared
+sticky bit again. `make signoff`, run from a clean checkout of commit
+89c6fc7 with an empty build folder, built the partition and the tile from
+the RTL to merged GDS, gave **SIGNOFF PASS** for the partition `plb_part`
+and the tile `plb_tile` in `func`, `shift` and `capture` (whole runs, DRC
+included), and passed every project check: the floorplan check of the
+stitched tile, scan shift of both levels, the four-state run, flat timing
+of three modes at SS and FF, the bump feed points and the targets. It
+exited 0 after 111 minutes on 15 cores, which DRC runs of further seeds
+shared. In flat timing every partition port group lies inside its frozen
+window in all four contexts and three modes. Every figure below comes from
+that run unless its row says otherwise.
+
+## Release 1.5
+
+- **Commit:** 7905556, whose build inputs equal those of 89c6fc7.
+- **Run:** the clean-checkout run of run record "Release 1.5": `make
+  signoff SIGNOFF_FLAGS=--record`, then the tile's `--release` at
+  7905556 on the same files (PASS, 30 checks, nothing open). Its verdict lines, the project checks'
+  summary and the hand-off manifest stand in that record. The development
+  build of the same inputs gave the same tile GDS (`b026a9ee...`) and routed
+  DEF. CI (`make test`) passes at c75a1f0 (8 passed, in 11 minutes from a clean
+  clone with an empty home folder); the commits after it change only
+  records, recorded figures, the picture and documents.
+- **What changed, and why:** the `clk` half of each crossing enters reset up
+  to 30 ns before the `pclk` half, and its reset cleared the acknowledge,
+  which the `pclk` half read as an answer. The status crossing then took a
+  snapshot that had never been captured, with the drained flag and events
+  of the last real capture. Each `clk` half now raises a synchronized flag
+  two `clk` edges before its reset clears the acknowledge, takes nothing
+  while in reset, and the `pclk` half neither takes nor requests a snapshot
+  and counts a configuration transfer as in flight while the flag reads 1
+  (specification, section 6.4; run record "Crossing reset"). The sign-off
+  configuration's crossing entries name the flags. The bench's `reset_core`
+  run sweeps `rst_n` across a `CTRL` write's transfer, across the resend,
+  across a sticky bit's report and clear, and across a `CTRL` write waiting
+  for the resend. On release 1.4's RTL the first two sweeps read a wrong
+  `STATUS` at 66 of 420 points and the third at 7 of 86. The interface specification states the crossings'
+  latencies, the reset edges and the events that a core reset loses. The
+  tile is built again from its RTL. Its flow pulls scan followers from 60
+  um, keeps a held flop's scan link, pads the reset inputs for capture-mode
+  hold again on the routed tile, and clocks `u_part2`'s reset stage about
+  4 ps later. The partition (GDS `6ffbfde2...`), the outline, the pins and
+  every mode's budgets are release 1.4's; the partition's `8_cts.tcl`
+  comment on the SRAM clock is corrected, and the partition rebuilt from it
+  is the same file.
+- **Figures against the targets of release 1.5** (specification, section
+  14.8):
+
+| Target | Limit | Release 1.5 |
+|---|---|---|
+| Partition | unchanged, SIGNOFF PASS in three modes | same GDS (`6ffbfde2...`); SIGNOFF PASS (28 checks), setup +39.1 ps, hold +7.7 ps |
+| Outline, pin order, bump plan, port budgets | unchanged | unchanged (62,313.1 um2); the sign-off's `sdc` check passes in three modes at both levels |
+| `STATUS` across core resets | `idle` = 0 while `CTRL.enable` = 1, no cleared sticky bit set again; the checks fail on release 1.4 | `reset_core` passes (0 of 420, 0 of 86 and 0 of 44 points wrong); on release 1.4's RTL 66 of 420 and 7 of 86 fail |
+| Crossing entries | true of the mended logic | the flags listed with the handshake toggles; `crossings` passes (10 items) |
+| Partition port groups, four contexts, three modes | inside, maximum at SS, minimum at FF | all inside; least room at FF +2.1 ps (`rst_n` of `u_part2`), at SS +6.7 ps (`rst_n` of `u_part0`) |
+| Tile sign-off | SIGNOFF PASS in three modes, flat timing clean | SIGNOFF PASS (29 checks), setup +47.7 ps, hold +8.1 ps; flat timing clean |
+| `make signoff` from a clean checkout | every project check passes | exit 0 |
+
+The top's cells against release 1.4's by class (run record "Release 1.5",
+section 4): synthesis -23, repeaters +2,484, setup repair -373, port
+buffers -1, clock tree -17, hold buffers +174, port window hold cells +235,
+capture-mode hold cells +4.
 
 ## Release 1.4
 
@@ -254,7 +305,10 @@ each partition its own configuration copy and final reset stage
 (`rtl/plb_part_copy.sv`; review row B4). Release 1.4 leaves `rtl/`, the
 outlines, the pin order and the `func` and `shift` budgets as they were; its
 constraints add the `capture` mode with budgets of its own (review rows C2
-to C4 and C7).
+to C4 and C7). Release 1.5 changes the RTL of the two crossings twice, for
+the `STATUS` fault at a core reset found in release 1.4: commit bf533d4 adds
+the `clk` half's reset flag, and commit 0efffa6 stops capture and landing
+while that half is in reset (run record "Crossing reset").
 
 ## Targets and results
 
@@ -264,24 +318,24 @@ lines stand in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +50.1 ps | sign-off of each level |
-| Hold at FF, 10 ps uncertainty, three modes | >= 0 | partition +7.7 ps, tile +5.3 ps (`capture`; `func` +8.5 ps) | sign-off of each level |
-| Flat timing, both levels, four contexts, `func`, `shift` and `capture` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +7.7 ps (FF); `shift` and `capture`: setup +672.1 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
+| Setup at SS, 937 ps, 5% OCV, 28 ps uncertainty | >= 0 | partition +39.1 ps, tile +47.7 ps | sign-off of each level |
+| Hold at FF, 10 ps uncertainty, three modes | >= 0 | partition +7.7 ps, tile +8.1 ps | sign-off of each level |
+| Flat timing, both levels, four contexts, `func`, `shift` and `capture` | clean at SS and FF | `func`: setup +38.5 ps (SS), hold +7.7 ps (FF); `shift` and `capture`: setup +710.1 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
 | Tile port budgets (stream 470/420 ps, APB 4 ns, scan 2 ns; resets 2 ns in `capture`) | as specified | met | sign-off `sdc`, `slack`, tile |
-| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and three modes, the least room +0.1 ps (`rst_n` of `u_part0` at FF) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
+| Partition port budgets | 40% of the period outside; minimums derived by group (specification, section 9.2) | met at the partition's sign-off; in flat timing every group lies inside its window in all four contexts and three modes, the least room +2.1 ps (`rst_n` of `u_part2` at FF) | sign-off `sdc`, `slack`, partition; `make flat-timing` and the hand-off file `port_budgets.rst` |
 | Outlines (locked goals, release 1.1's) | partition <= 9,930.4 um2, tile <= 62,313.1 um2 | 9,930 um2, 62,313 um2 | sign-off `goals` |
 | Partition utilization | 56 +- 2% | 55.2% | targets |
 | Channels between partitions | <= 10 um | 8.178 um | targets |
-| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 3.7% (1,119 of 29,956), whole tile 6.6% (8,271 of 124,932) | targets |
-| Routed cells of the whole tile (release 1.4) | within 2% of 125,205 | 124,932 (-0.22%) | targets |
+| SLVT share | <= 32% of cells | partition 7.5%, tile's own cells 4.4% (1,432 of 32,439), whole tile 6.7% (8,584 of 127,415) | targets |
+| Routed cells of the whole tile (releases 1.4 and 1.5) | within 2% of 125,205 | 127,415 (+1.77%) | targets |
 | Clock skew / insertion, partition | 30 ps / 220 ps | 15.5 ps / 174.8 ps | targets |
-| Clock skew, tile (partition pins included, reset stages apart within 30 ps of the mean) | 30 ps | `clk` 27.0 ps, reset stages -16.0 to +3.0 ps; `pclk` 14.5 ps (release 1.3: 45.8 ps and 14.5 ps) | targets |
+| Clock skew, tile (partition pins included, reset stages apart within 30 ps of the mean) | 30 ps | `clk` 27.6 ps, reset stages -12.1 to -4.5 ps; `pclk` 4.4 ps (release 1.4: 27.0 ps and 14.5 ps) | targets |
 | Static IR drop | 1% partition + 2% tile = 3% | partition 0.57%; tile 1.74% VDD, 1.27% VSS, with each partition loaded at 27.5 mW; sum 2.31% | sign-off, targets |
 | Sustained workload | >= 240 cluster pairs per 1000 cycles | 342.3 at six lanes and a queue of 6 (342.5 at a queue of 8, release 1.0) | bench `workload` run |
 | Candidate latency | <= 6 cycles | 5, held by RTL assertions | `candidate_latency`, `candidate_bypass` |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; tile 96.7% and 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% (both levels) | sign-off |
-| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.6 mW | sign-off |
+| Power on the workload at SS (estimate) | none | partition 27.2 mW, tile 117.8 mW | sign-off |
 
 Cell counts are estimates, and none is a target. The requirements estimate
 the partition at about 24,000 cells, the top at about 14,000 and the tile at
@@ -293,6 +347,8 @@ architecture sets. Measured:
 | Level | Synthesized | Placed | Routed |
 |---|---|---|---|
 | Partition (`FILTER_LANES` = 6) | 20,536 | 22,794 | 23,744 |
+| Top's own logic, release 1.5 | 18,676 | 26,367 | 32,439 |
+| Tile, four partitions and the top, release 1.5 | 100,820 | 117,543 | 127,415 |
 | Top's own logic, release 1.4 | 18,741 | 26,314 | 29,956 |
 | Tile, four partitions and the top, release 1.4 | 100,885 | 117,490 | 124,932 |
 | Top's own logic, release 1.3 | 18,741 | 26,314 | 30,229 |
@@ -308,7 +364,8 @@ counts from the final stage, both without taps and fill. Release 1.2's ECO
 added 566 cells to release 1.1's routed top and removed one; release 1.3's
 top has 1,529 cells more than release 1.2's, counted by class in run record
 "Budget closure", and release 1.4's 273 fewer than release 1.3's, counted in
-run record "Clock tree 1.4". The run records "Cell
+run record "Clock tree 1.4", and release 1.5's 2,483 more than release
+1.4's, counted in run record "Release 1.5". The run records "Cell
 growth" and "Area recovery" count the growth by class and cause. Six
 filter lanes stay, since fewer lanes would lower the workload figure, which
 release 1.1 keeps within 1% of release 1.0.
@@ -317,18 +374,21 @@ against a runaway synthesis, twice the requirements' estimate.
 
 ## Open items
 
-No target of release 1.4 is open. `signoff/pending` holds four rows of the
+No target of release 1.5 is open. `signoff/pending` holds four rows of the
 project's own, which the sign-off does not judge: the surviving mutants
-below.
+below. The partition's release bars were not run again for release 1.5,
+since its GDS, sign-off figures and survivors are release 1.4's, whose bars
+passed.
 
 - **DRC:** the kit's deck runs on a sample of 10 um windows, and each draw
   favours the windows with more wires. The partition's layout is release
   1.1's, and over the sign-off's own draw and 21 further seeds 89 of its 104
-  windows (85.6%) have been checked. On the tile of release 1.4 the
-  release run's draw and seeds 1 to 10 checked 351 of its 648 windows
-  (54.2%); the draws added 11 to 50 new windows each (run record "DRC
-  coverage", section 5, and `runs/drc-unchecked-tile.txt` for the 297
-  windows left). No run found a marker; the rest have not been checked.
+  windows (85.6%) have been checked. The tile of release 1.5 is placed and
+  routed anew, so release 1.4's draws do not count for it: the release
+  run's draw and seeds 1 to 4 checked 260 of its 648 windows (40.1%; run
+  record "DRC coverage", section 6, and `runs/drc-unchecked-tile.txt` for
+  the 388 windows left). No run found a marker; the rest have not been
+  checked.
 
 Known weaknesses, none of which fails a check:
 
@@ -356,24 +416,34 @@ Known weaknesses, none of which fails a check:
   runs now do (about 2,300 held cycles each), and `reset_both` holds packets
   but never fills a merger FIFO. The reset-edge sweep starts from a settled
   state and uses the minimum reset length only.
-- The interface specification's table of what is seen during `presetn`
-  alone says that no APB access completes while `presetn` is low, while its
-  general rule, which the bench checks, lets an access performed at one of
-  the first two `pclk` edges complete. The edge at which `crd_ready` falls
-  after `presetn` alone (the sixth) and the resend latency after `rst_n`
-  (27 to 37 `clk` edges) are not specified; the bench checks bounds.
 - The windows' figures in the layout differ from flat timing's: hold rooms
-  at FF of `rst_n` read 8.8 to 9.9 ps larger in the layout's own timing than
-  in flat timing on the sign-off's parasitics. The layout's window margin
-  (12 ps) is calibrated on this layout only, and `rst_n` of `u_part0` keeps
-  0.1 ps of room at FF: any change to the spine can take it outside.
+  at FF of `rst_n` read 8 to 10 ps larger in the layout's own timing than
+  in flat timing on the sign-off's parasitics, and the window padding counts
+  3 ps less margin for each hold cell on a pin, so a routed `rst_n` can end
+  under its minimum in flat timing. The rebuilt tile first put `rst_n` of
+  `u_part2` 0.2 ps under it, mended by a later clock of its reset stage; the
+  least room at FF is now 2.1 ps, and any change to the spine can take a
+  group outside again.
 - In `capture` the paths of `rst_n`, `presetn` and `scan_en` into either
   clock's registers are bounded by a 10 ns `set_max_delay` from the ports,
   which counts their 2 ns outside delay, in place of a setup check against
   the capturing clock; the sign-off notes them as timed by `set_max_delay`
   alone. Hold is checked against the capturing register's own clock.
 - The reset stages' clocks are delayed in buffer steps of 15 to 25 ps, so
-  `u_copy1`'s stage lies 3.0 ps after the mean, not at its -9 ps target.
+  they land up to 11 ps from their targets as placed (`u_copy0` at -3.1 ps
+  for -14 ps), and a target is a choice among buffers rather than a delay.
+- Two parts of the crossing mend show at no port in a zero-delay
+  simulation, so no bench check fails without them: the configuration
+  crossing's reset flag and the two-edge wait before the acknowledge clears.
+  The sticky-bit check of `reset_core` exercises the orphan bit only and
+  takes the report's edge from calibration passes, which rests on the
+  simulation being deterministic. The bounds that allow an extra
+  synchronizer edge are accepted by the bench but never seen.
+- The rebuilt tile's top has 2,483 more cells than release 1.4's, most of
+  them placement repeaters that release 1.4's setup repair had replaced and
+  that of release 1.5 kept, since the step lowered the worst slack by
+  0.2 ps; the tile's cells are 1.77% over release 1.3's, inside the 2%
+  target.
 - `PAIR_COUNT` + `DROP_COUNT` equals the candidates accepted modulo 2^32,
   since both counters wrap (interface specification, section 5).
 - The SRAM models are typical only, so every SRAM timing and power figure is
