@@ -178,5 +178,4 @@ build, ended with exit 0 after 4291 s:
    SIGNOFF PASS plb_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every other check passed again, the ``drc`` on 130 windows of the default
-draw, with
-the same figures as the release run. Nothing of the tile is open.
+draw, with the same figures as the release run. Nothing of the tile is open.
